@@ -1,0 +1,619 @@
+.. ====================================================================
+.. plan.rst
+.. Specification of the Golay preamble synchronizer
+.. ====================================================================
+
+=====================================================
+golay_sync: Golay preamble synchronizer specification
+=====================================================
+
+1. Design
+=========
+
+The block ``golay_sync`` finds the 802.11ay short training field (STF) in
+a four-channel 60 GHz capture, decides between bonded and single-channel
+reception, estimates the carrier frequency offset and sends the
+derotated winning stream to the demodulator. It runs on one core clock,
+``core_clk``, of 1.408 GHz (710 ps) and on the configuration ring clock,
+``ring_clk``, of 100 MHz. It is implemented flat on ASAP7 with eight
+128x64 two-port lag memories (``fakeregfile_128x64``).
+
+The size parameter ``CHANNELS`` is the number of 2.16 GHz channels
+searched. It takes 4 (the implemented value) or 2. Any other value
+stops elaboration.
+
+The main figures at ``CHANNELS`` = 4 are listed below.
+
+============================  ==============================================
+Figure                        Value
+============================  ==============================================
+Input                         5 samples of 8-bit I and Q per cycle, 7.04 Gsps
+Streams                       S (7.04 Gsps), P0 and P1 (3.52 Gsps),
+                              C0 to C3 (1.76 Gsps)
+Hypotheses                    H0 to H3 on C0 to C3 (length 128), H4 and H5
+                              on P0 and P1 (length 256), H6 on S (length 512)
+Output                        up to 5 derotated samples per cycle, a
+                              descriptor and 7 detection flags
+Detection latency             at most 36 cycles (section 12)
+Lag memories                  8 macros of 128 words of 64 bits
+============================  ==============================================
+
+2. Clocks, resets and time base
+===============================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. No clock is divided inside the block. The
+lower sample rates are carried as word strobes and clock-gate enables on
+``core_clk``.
+
+=============  ===========  ========================  =================
+Clock          Period       Domain                    Shift mode period
+=============  ===========  ========================  =================
+``core_clk``   710 ps       data path, arbiter        5 ns
+``ring_clk``   10 ns        ring node, register file  5 ns
+=============  ===========  ========================  =================
+
+The two clocks are asynchronous. Every signal that crosses between them
+goes through a two-stage synchronizer (``sync_bit``) or is held stable
+by a four-phase request and acknowledge handshake (section 10.4).
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low. Each is
+synchronized into its own domain by a two-stage reset synchronizer
+(``sync_reset``), whose output is the synchronized reset used by every
+register of that domain as a synchronous reset. A reset must last at
+least three cycles of its domain's clock, with the clock running.
+
+The synchronized core reset is asserted from the second rising edge of
+``core_clk`` after ``core_rst_n`` falls and released from the second
+rising edge after ``core_rst_n`` rises. The ring reset behaves the same
+way on ``ring_clk``. Edges below are counted from these synchronized
+changes.
+
+While the synchronized core reset is active, ``afe_q`` captures zeros,
+``dm_valid``, ``dm_desc_valid`` and ``dm_det`` are low, the arbiter is
+idle and ``commit_q`` is set. While the synchronized ring reset is
+active, ``ring_out_valid`` is low and ring input words are dropped.
+Section 10.6 gives what each reset alone does to the other domain.
+
+2.3 Time base
+-------------
+
+The core keeps a free-running cycle counter ``tick``. It is 0 in the
+first cycle after the synchronized core reset is released and increases
+by one in every cycle. It never stops, and ``afe_valid`` does not affect
+it. All word indices below are defined from ``tick``.
+
+* S word ``t`` is the word that ``afe_q`` holds in the cycle with
+  ``tick`` = ``t``. Its samples are S samples ``5t`` to ``5t+4``, lane 0
+  first.
+* P word ``u`` holds P samples ``5u`` to ``5u+4``. C word ``v`` holds
+  C samples ``5v`` to ``5v+4``.
+* P sample ``m`` stands at S sample ``2m``, and C sample ``k`` stands at
+  P sample ``2k``.
+
+An input word without ``afe_valid`` enters as zeros, so the word indices
+never slip.
+
+3. Ports
+========
+
+The ports are listed below. All of them are synchronous to the clock
+named in the last column except the resets.
+
+=====================  ===  =====  ===========================================  =========
+Port                   Dir  Width  Function                                     Clock
+=====================  ===  =====  ===========================================  =========
+``core_clk``           in   1      core clock                                   
+``core_rst_n``         in   1      core reset, asynchronous, active low         
+``afe_valid``          in   1      input word valid                             core
+``afe_data``           in   80     5 lanes of ``{Q[7:0], I[7:0]}``, lane 0 in   core
+                                   bits 15:0 and earliest
+``dm_valid``           out  1      output word valid                            core
+``dm_data``            out  80     5 derotated samples, lanes as ``afe_data``   core
+``dm_desc_valid``      out  1      descriptor valid, one cycle                  core
+``dm_desc_mode``       out  2      0 single channel, 1 bonded pair, 2 bonded    core
+                                   quad
+``dm_desc_hyp``        out  3      winning hypothesis                           core
+``dm_desc_time``       out  16     output sample index of the first channel     core
+                                   estimation field sample
+``dm_desc_freq``       out  24     frequency word in use                        core
+``dm_det``             out  7      Ga detection flag for each hypothesis        core
+``ring_clk``           in   1      ring clock                                   
+``ring_rst_n``         in   1      ring reset, asynchronous, active low         
+``ring_in_valid``      in   1      ring input word valid                        ring
+``ring_in_data``       in   16     ring input word                              ring
+``ring_out_valid``     out  1      ring output word valid                       ring
+``ring_out_data``      out  16     ring output word                             ring
+``scan_en``            in   1      scan shift enable                            both
+``scan_in``            in   33     chain inputs, 0 to 31 on ``core_clk``, 32    both
+                                   on ``ring_clk``
+``scan_out``           out  33     chain outputs                                both
+=====================  ===  =====  ===========================================  =========
+
+The scan ports are present in the RTL with ``scan_out`` tied low. The
+chains are stitched after placement.
+
+4. Sample input
+===============
+
+``sample_in`` holds the input register ``afe_q``. In each cycle,
+``afe_q`` takes ``afe_data`` when ``afe_valid`` is high and zero
+otherwise. ``afe_q`` is the first broadcast. It feeds the stage-1
+registers of the splitter, the first register of bank H6, the write data
+of both H6 lag memories and the H6 estimator.
+
+At ``CHANNELS`` = 2 the AFE sends one word every second cycle, with any
+phase against ``tick``. A valid word is held in ``afe_q`` until the next
+S strobe (even ``tick``), and a held word that is not replaced stays
+valid for that strobe only. Section 13 gives the map.
+
+5. Splitter
+===========
+
+5.1 Arithmetic
+--------------
+
+The splitter mixes by powers of j and decimates by 2 with one half-band
+filter, in two stages. Stage 1 forms P0 and P1 from S. Stage 2 forms C0
+and C1 from P0, and C2 and C3 from P1.
+
+The mixers are listed below, with ``n`` the input sample index of the
+stage.
+
+======  ======  ==============  =================  ===================
+Output  Input   Mixer           Band at the input  Band of the output
+======  ======  ==============  =================  ===================
+P0      S       j^n             -fs/2 to 0         C0 and C1
+P1      S       (-j)^n          0 to +fs/2         C2 and C3
+C0      P0      j^n             lower half of P0   -3fs/8 of S
+C1      P0      (-j)^n          upper half of P0   -fs/8 of S
+C2      P1      j^n             lower half of P1   +fs/8 of S
+C3      P1      (-j)^n          upper half of P1   +3fs/8 of S
+======  ======  ==============  =================  ===================
+
+Multiplying ``I + jQ`` by j gives ``-Q + jI``. The mixed value is
+carried at 9 bits, so that negating -128 does not overflow.
+
+The half-band filter has 11 taps ``h`` = [3, 0, -25, 0, 150, 256, 150,
+0, -25, 0, 3], with a gain of 512 at DC. Output sample ``m`` of a stage
+is, for I and Q alike,
+
+``y(m) = sat8((sum(h[k] * x(2m - k), k = 0..10) + 256) >>> 9)``
+
+where ``x`` is the mixed input, ``>>>`` is an arithmetic shift, so the
+sum is rounded to nearest with ties up, and ``sat8`` limits to -128 to
+127. Input samples before ``tick`` = 0 are zero.
+
+5.2 Word timing
+---------------
+
+The splitter presents each word with a one-cycle valid at its output,
+which is also the input of the bank, the lag memory, the estimator and
+the derotator of that stream. The arrival cycles below are
+requirements on the RTL.
+
+======  =========================  =============================
+Stream  Word                       Arrival cycle (``tick``)
+======  =========================  =============================
+S       ``t``                      ``t`` (``afe_q``)
+P0, P1  ``u``                      ``2u + 4``
+C0..C3  ``v``                      ``4v + 9``
+======  =========================  =============================
+
+Filter taps advance only on their stream's words. Taps and pipeline
+registers are cleared by the synchronized core reset, which keeps their
+clocks enabled.
+
+6. Golay correlator banks
+=========================
+
+6.1 Sequences
+-------------
+
+Each bank correlates its stream with the Golay pair of its length.
+The pair of length ``N = 2^K`` is defined by the delay vector ``D`` and
+the weight vector ``W`` below.
+
+======  ===========================================  ===========================================
+N       D                                            W
+======  ===========================================  ===========================================
+128     1, 8, 2, 4, 16, 32, 64                       -1, -1, -1, -1, +1, -1, -1
+256     1, 8, 2, 4, 16, 32, 64, 128                  -1, -1, -1, -1, +1, -1, -1, -1
+512     1, 8, 2, 4, 16, 32, 64, 128, 256             -1, -1, -1, -1, +1, -1, -1, -1, -1
+======  ===========================================  ===========================================
+
+The sequences are generated by the recursion
+
+``A0(n) = B0(n) = delta(n)``,
+``Ak(n) = Wk * A(k-1)(n) + B(k-1)(n - Dk)``,
+``Bk(n) = Wk * A(k-1)(n) - B(k-1)(n - Dk)``,
+
+with ``Ga = AK`` and ``Gb = BK`` over ``n = 0 .. N-1``.
+
+6.2 Saturation
+--------------
+
+Each sample of the bank's stream is reduced to 3-bit I and Q by
+``q = clip(x >>> 4, -4, 3)``.
+
+6.3 Correlator
+--------------
+
+The correlator applies its stages in the order of ``D``, the first
+delay at the 3-bit input, so that one structure gives both correlations:
+
+``a0(n) = b0(n) = q(n)``,
+``ak(n) = a(k-1)(n - Dk) + Wk * b(k-1)(n)``,
+``bk(n) = a(k-1)(n - Dk) - Wk * b(k-1)(n)``.
+
+The outputs ``a = aK`` and ``b = bK`` are the correlations with Ga and
+Gb, and peak at ``N * q`` on the last sample of a matching block:
+``a(n) = sum(q(n - N + 1 + i) * Ga(i))`` and likewise for ``b``. Stage
+``k`` keeps a delay line of the last ``Dk`` samples of ``a(k-1)``, at
+``2 + k`` bits for I and Q each. The delay lines of the three lengths
+hold 2,026, 4,586 and 10,218 registers. They advance only on the
+stream's words, through their clock gates, and are neither reset nor
+cleared.
+
+6.4 Metric, threshold and detection
+-----------------------------------
+
+For every lane, the metrics are ``ma = |Re a| + |Im a|`` and
+``mb = |Re b| + |Im b|`` (13 bits). A lane hits Ga when
+``ma >= thresh_h`` and Gb when ``mb >= thresh_h``, with ``thresh_h``
+the 13-bit threshold of the hypothesis (section 10.3).
+
+For each word the bank reports, in one register stage, the event
+``ev`` (the word was processed), ``ga_hit`` (some lane hits Ga),
+``ga_lane`` (the hitting lane of largest ``ma``, the lowest on a tie),
+``ga_metric`` and ``ga_value`` (``ma`` and ``a`` of that lane),
+``gb_hit`` and ``gb_lane`` (the lowest lane that hits Gb). Hits are
+forced low while ``mask_q`` is set.
+
+``dm_det[h]`` is ``ga_hit`` of bank ``h``, one cycle after the event
+register. The bank latencies are requirements on the RTL.
+
+============  ================================  =======================
+Bank          Event register, from arrival ``c``  ``dm_det`` at the port
+============  ================================  =======================
+H0 to H5      ``c + 8``                         ``c + 9``
+H6            ``c + 9``                         ``c + 10``
+============  ================================  =======================
+
+6.5 Commit and mask
+-------------------
+
+While ``commit_q`` is set, every bank holds its delay lines through their
+clock-gate enables and clears its pipeline, metric and event registers,
+so ``ev`` and all hits are low. The clear is the last gate in front of
+each register, and every register that the clear or the reset reaches
+is clocked in every cycle. ``commit_q`` reaches every cleared bank
+register, every bank clock-gate enable and every lag memory write
+enable one cycle after its own edge.
+
+``mask_q`` is set for 128 cycles after search is armed. It covers the
+refill of every delay line and lag memory (one Golay period, 102.4
+cycles, plus the pipeline) at any strobe phase.
+
+7. Lag memories
+===============
+
+Each hypothesis writes its stream into a lag memory of one Golay period,
+so that its estimator can form ``r(n) * conj(r(n - N))``. One period is
+512 S-sample times (102.4 cycles) for every hypothesis. An 80-bit word is
+stored as two 40-bit halves, bits 39:0 and bits 79:40.
+
+=========  =======  ===========================================================
+Stream     Macros   Write
+=========  =======  ===========================================================
+S          2        word ``t`` at entry ``t mod 128``, low half in the first
+                    macro and high half in the second
+P0, P1     1 each   low half of word ``u`` at entry ``2u mod 128``, high half
+                    at ``2u + 1 mod 128``
+C0..C3     1 each   low half of word ``v`` at entry ``2v mod 128``, high half
+                    at ``2v + 1 mod 128``
+=========  =======  ===========================================================
+
+The lag of ``N`` samples spans two stored words (``N mod 5`` is 2, 1 and
+3 for S, P and C), and the older one is the previous read, so each macro
+needs one read and one write in each cycle. Read and write entries of
+one macro stay at least 25 entries apart, and an assertion in
+``lag_memory`` holds that they never meet. Write enables are low while
+``commit_q`` is set. ``wmask_in`` is tied high and data bits 63:40 are
+tied low. The wrapper ``lag_ram`` holds the macro.
+
+8. Frequency estimators
+=======================
+
+Each estimator forms, for every sample of its stream, the product
+``p(n) = r'(n) * conj(r'(n - N))``, where ``r' = x >>> 4`` reduces I and
+Q to 4 bits. ``Re p = I I' + Q Q'`` and ``Im p = Q I' - I Q'``, with
+primed values from the lag memory.
+
+The products of the five lanes of a word are added to the accumulator
+``acc`` in the cycle ``c + 4``, where ``c`` is the word's arrival cycle.
+Time is cut into blocks of 128 cycles, and a block ends in each cycle
+with ``tick mod 128 = 127``. At a block end, ``b2`` takes ``b1``, ``b1``
+takes ``acc`` plus that cycle's products, and ``acc`` is cleared. The
+estimator reports ``e = b1 + b2`` (19-bit signed I and Q). While
+``commit_q`` or ``mask_q`` is set, ``acc``, ``b1`` and ``b2`` are zero.
+
+9. Mode arbiter
+===============
+
+9.1 Peak tracking
+-----------------
+
+The arbiter keeps, for each hypothesis ``h``, the registers ``since_h``
+(10 bits, words since the last accepted peak, saturating at 1023),
+``lane_h``, ``run_h`` (3 bits, saturating at 7), ``metric_h`` and
+``value_h``. They take their reset values (``since`` 1023, the rest 0)
+while the state is IDLE or TRACK, and when search is armed.
+
+In each cycle in which bank ``h`` reports ``ev``:
+
+* with no Ga hit, ``since_h`` increases by one;
+* with a Ga hit, the distance is ``d = 5 * since_h + ga_lane - lane_h``:
+
+  - if ``N - 1 <= d <= N + 1``, the peak is periodic: ``run_h``
+    increases by one and the peak is accepted;
+  - if ``d > N + 1``, ``run_h`` becomes 1 and the peak is accepted;
+  - otherwise the hit is ignored and ``since_h`` increases by one.
+
+An accepted peak sets ``since_h`` to 0 and loads ``lane_h``,
+``metric_h`` and ``value_h`` from the event. Hypothesis ``h`` is
+qualified while ``run_h >= qual``.
+
+9.2 States
+----------
+
+The arbiter has the states below. ``commit_q`` is set in IDLE and
+TRACK, and clear in SEARCH and SELECTED.
+
+==========  =========================================================
+State       Meaning
+==========  =========================================================
+IDLE        after a reset or a stop command; waits for arm
+SEARCH      banks run; waits for a qualified hypothesis
+SELECTED    winner chosen; frequency word computed, output running;
+            waits for the sign inversion and then the Gb peak
+TRACK       decision taken; banks held; output running until the
+            track length elapses
+==========  =========================================================
+
+Arm sets SEARCH, clears ``commit_q`` and ``run_q``, clears the trackers
+and sets ``mask_q`` for 128 cycles. An arm command from the ring arms
+in every state. In TRACK, search is armed again when the track length
+(``track * 16`` cycles) has elapsed, unless ``track`` is 0.
+
+A stop command sets IDLE, sets ``commit_q`` and clears ``run_q``.
+
+In SEARCH, in the first cycle in which some hypothesis is qualified, the
+arbiter selects the winner: the qualified hypothesis of the widest class
+(H6, then H4 and H5, then H0 to H3), then of the largest ``metric_h``,
+then of the lowest index. It goes to SELECTED and latches the
+autocorrelation sum of the estimators that the winner covers.
+
+==========  ======  ===============================
+Winner      Mode    Estimators summed
+==========  ======  ===============================
+H0 to H3    0       its own
+H4          1       H4, H0, H1
+H5          1       H5, H2, H3
+H6          2       all seven
+==========  ======  ===============================
+
+All lags are 512 S-sample times, so the products of every stream turn
+by the same angle for one carrier offset and may be summed.
+
+9.3 Angle and frequency word
+----------------------------
+
+The angle of the sum ``(X, Y)`` is found by CORDIC in vectoring mode,
+one iteration per cycle, on 26-bit ``x`` and ``y`` and a 24-bit angle
+``z`` in units of 2^-24 turn. If ``X < 0``, ``x = -X``, ``y = -Y`` and
+``z = 2^23``, else ``x = X``, ``y = Y`` and ``z = 0``. Then, for
+``i = 0 .. 19``, with ``A_i = round(2^24 * atan(2^-i) / (2 * pi))``:
+
+* if ``y >= 0``: ``x += y >>> i``, ``y -= x_old >>> i``, ``z += A_i``;
+* else: ``x -= y >>> i``, ``y += x_old >>> i``, ``z -= A_i``.
+
+With ``theta`` the 24-bit ``z`` read as signed, the frequency word is
+``F = -(theta >>> log2(N))`` modulo 2^24, where ``N`` is the winner's
+length. ``run_q`` is set 21 cycles after the selection edge, and the
+derotator runs while it is set.
+
+9.5 Register timing
+-------------------
+
+The state, ``commit_q``, ``mask_q`` and ``run_q`` are registers, and the
+cycles below are requirements on the RTL. An event of cycle ``c`` is one
+that the arbiter sees in its inputs in cycle ``c``, and it acts from
+cycle ``c + 1``.
+
+====================================  ==========================================
+Event in cycle ``c``                  Effect
+====================================  ==========================================
+selection                             SELECTED from ``c + 1``, ``run_q`` from
+                                      ``c + 22``
+decision                              TRACK and ``commit_q`` from ``c + 1``
+arm (command or end of track)         SEARCH from ``c + 1``, ``commit_q`` and
+                                      ``run_q`` clear from ``c + 1``, ``mask_q``
+                                      set from ``c + 1`` to ``c + 128``
+end of track                          the cycle ``c = c_d + 16 * track``, for a
+                                      decision in ``c_d``
+stop command                          IDLE and ``commit_q`` from ``c + 1``
+loss in SELECTED                      the cycle 1,024 cycles after the last
+                                      accepted peak of the winner, or after the
+                                      selection; SEARCH from ``c + 1``
+====================================  ==========================================
+
+The arbiter sees a bank's event registers in the same cycle, with no
+stage between them. Qualification and selection read the tracker
+registers, so an accepted peak in cycle ``c`` raises ``run_h`` from
+``c + 1``, and the selection that it causes is made in cycle ``c + 1``
+from the estimators' sums of that cycle. The loss counter is cleared in
+the cycle after a selection or an accepted peak of the winner, counts
+every cycle in SELECTED, and the loss is the cycle in which it reads
+1,023.
+
+9.4 Inversion, decision and descriptor
+--------------------------------------
+
+In SELECTED, a periodic accepted peak of the winner whose value ``v``
+gives ``Re(v * conj(value_h)) < 0`` marks the sign inversion at the end
+of the STF. After the inversion, the first Gb hit of the winner is the
+decision: ``commit_q`` is set, the state goes to TRACK and the
+descriptor is sent.
+
+The descriptor gives ``mode``, ``hyp`` = winner, ``freq`` = ``F`` and
+``time = 5 * (w_gb - w_first) + l_gb - (N - 1)`` modulo 2^16. Here
+``w_gb`` and ``l_gb`` are the winner's word and lane of the Gb peak and
+``w_first`` is the word index of the first output word, so ``time`` is
+the index in the output stream of the first sample of the channel
+estimation field.
+
+If the winner has no accepted peak and no decision for 1,024 cycles in
+SELECTED, the arbiter returns to SEARCH, clears ``run_q`` and the
+trackers, and does not set ``mask_q``.
+
+An arm command in the cycle of a decision wins, and no descriptor is
+sent.
+
+10. Ring node
+=============
+
+10.1 Packets
+------------
+
+The ring carries 16-bit words with a valid and never stalls. A packet is
+a header word followed by a data word, possibly with idle cycles in
+between. The node addressed by hop count executes a request and turns it
+into a response, which travels on round the ring.
+
+========  =============  =====================================================
+Bits      Field          Meaning
+========  =============  =====================================================
+15        ``resp``       1 in a response
+14:12     ``hop``        hops still to go; the node with hop 0 executes
+11:8      ``op``         request: 0 read, 1 write, 2 arm, 3 stop;
+                         response: status 0 done, 1 refused, 2 bad request
+7:0       ``addr``       register address
+========  =============  =====================================================
+
+Every word is forwarded one ``ring_clk`` cycle after it arrives. A
+response and a request with ``hop`` > 0 pass unchanged, except that
+``hop`` is decreased. A request with ``hop`` = 0 is executed: the
+header goes out as a response with its status, and the data word goes
+out as the register's value for a read, and unchanged otherwise.
+
+10.2 Requests
+-------------
+
+A read is always executed, and a read of an unknown address gives 0
+with status 2. A write to a configuration register, an arm and a stop
+are refused (status 1, nothing changes) while the core is not ready or a
+reload is in flight (section 10.5). A write to a read-only or unknown
+address gives status 2. Op codes 4 to 15 give status 2.
+
+10.3 Registers
+--------------
+
+The registers are listed below. All lie in the ring domain.
+
+=======  ============  ======  =========  ==================================
+Address  Name          Access  Reset      Function
+=======  ============  ======  =========  ==================================
+0x00     ``ID``        RO      0x60A5     block identifier
+0x01     ``STATUS``    RO      0          [1:0] state, [4:2] winner,
+                                          [6:5] mode, [7] core ready,
+                                          [8] reload in flight
+0x02     ``QUAL``      RW      3          [2:0] periodic peaks to qualify
+0x03     ``TRACK``     RW      0x0100     [15:0] track length, 16 cycles
+                                          a unit, 0 for no re-arm
+0x10+h   ``THRESH_h``  RW      0x0200     [12:0] threshold of hypothesis h
+=======  ============  ======  =========  ==================================
+
+A ``QUAL`` of 0 acts as 1.
+
+10.4 Configuration and status transfers
+---------------------------------------
+
+The core keeps a copy of ``QUAL``, ``TRACK`` and the thresholds. The node
+sends the whole register file with a command code (0 load, 1 arm, 2 stop)
+over a four-phase handshake: the node holds the data and raises
+``cfg_req``; the core takes the data when it sees the request high and
+raises ``cfg_ack``; the node drops the request when it sees the
+acknowledge, and the core drops the acknowledge when it sees the request
+low. A write or command that arrives while a transfer is in flight is
+carried by the next one, and of several commands the last is carried.
+
+The core returns its state, winner and mode over a second handshake of
+the same kind, which it repeats whenever it is idle, so ``STATUS`` lags
+the core by a few ring cycles.
+
+10.5 Core ready
+---------------
+
+The core register ``core_up`` is cleared by the core reset. The node
+sets ``seen_down`` when it sees ``core_up`` low, and clears it when it
+sees ``core_up`` high again. The core sets ``core_up`` when it sees
+``seen_down`` high. So even a core reset of three cycles is seen by the
+node, however short against ``ring_clk``. On the rising edge of
+``core_up`` as seen by the node, the node reloads the core's copy. The
+core refuses an arm until its copy has been loaded since its reset.
+
+10.6 Each reset alone
+---------------------
+
+A core reset alone clears the core's copy, the arbiter and the data
+path. The node refuses core-bound writes and commands until ``core_up``
+has risen and the reload has completed, then accepts them. A transfer
+cut by the core reset is finished after it, because the request is a
+level. The core is idle until armed.
+
+A ring reset alone returns the register file to its defaults, drops any
+packet in progress, and after its release reloads the defaults into the
+core with a stop command, so the core is idle until armed. After the
+release, the first word that arrives is taken as a header.
+
+11. Derotator
+=============
+
+Each stream reaches the derotator through four transport registers, so a
+word that arrives at its bank in cycle ``c`` (section 5.2) reaches the
+derotator in cycle ``c + 4``. A word of the winner that reaches the
+derotator in a cycle with ``run_q`` set is derotated and sent. Output sample ``j`` (counted from the first sample
+sent after ``run_q`` rose) is multiplied by ``c + j s``, where the NCO
+phase is ``phi = (j * F) mod 2^24``, the table index is ``phi[23:14]``,
+and ``c = floor(511 * cos(2 pi idx / 1024) + 0.5)``,
+``s = floor(511 * sin(2 pi idx / 1024) + 0.5)`` (10-bit signed). Then
+
+``I' = sat8((I c - Q s + 256) >>> 9)`` and
+``Q' = sat8((I s + Q c + 256) >>> 9)``,
+
+which rounds to nearest with ties up and saturates to 8 bits. Each
+input word gives one output word on ``dm_data`` with ``dm_valid``.
+
+12. Latency
+===========
+
+The detection latency counts from the cycle in which ``afe_data``
+carries the last sample of a Golay block to the cycle in which its
+``dm_det`` flag is high. The bound is 36 cycles for every hypothesis.
+The exact figure of each hypothesis follows from sections 5.2 and 6.4
+and the block's phase, and the testbench measures the largest.
+
+13. CHANNELS = 2
+================
+
+At ``CHANNELS`` = 2 the input is one word every second cycle (3.52
+Gsps), held as section 4 says. The splitter has stage 2 alone, which
+forms C0 and C1 from S. The hypotheses are H0 and H1 on C0 and C1
+(length 128) and H2 on S (length 256, mode 1, covering H0 and H1). Three
+macros are used, and ``dm_det`` has three bits.
