@@ -205,7 +205,9 @@ P0, P1  ``u``                      ``2u + 4``
 C0..C3  ``v``                      ``4v + 9``
 ======  =========================  =============================
 
-Filter taps advance only on their stream's words. Taps and pipeline
+Stream data is defined only in its valid cycle, and every consumer
+qualifies it with the valid. Filter taps advance only on their stream's
+words. Taps and pipeline
 registers are cleared by the synchronized core reset, which keeps their
 clocks enabled.
 
@@ -248,8 +250,11 @@ The correlator applies its stages in the order of ``D``, the first
 delay at the 3-bit input, so that one structure gives both correlations:
 
 ``a0(n) = b0(n) = q(n)``,
-``ak(n) = a(k-1)(n - Dk) + Wk * b(k-1)(n)``,
-``bk(n) = a(k-1)(n - Dk) - Wk * b(k-1)(n)``.
+``ak(n) = Wk * a(k-1)(n - Dk) + b(k-1)(n)``,
+``bk(n) = Wk * a(k-1)(n - Dk) - b(k-1)(n)``.
+
+The weight stands on the delayed branch. On the other branch the outputs
+would carry the product of the weights, which is -1 at length 256.
 
 The outputs ``a = aK`` and ``b = bK`` are the correlations with Ga and
 Gb, and peak at ``N * q`` on the last sample of a matching block:
@@ -272,8 +277,10 @@ For each word the bank reports, in one register stage, the event
 ``ev`` (the word was processed), ``ga_hit`` (some lane hits Ga),
 ``ga_lane`` (the hitting lane of largest ``ma``, the lowest on a tie),
 ``ga_metric`` and ``ga_value`` (``ma`` and ``a`` of that lane),
-``gb_hit`` and ``gb_lane`` (the lowest lane that hits Gb). Hits are
-forced low while ``mask_q`` is set.
+``gb_hit`` and ``gb_lane`` (the lowest lane that hits Gb). While
+``mask_q`` is set, the hits are forced low at the input of the event
+register, like the commit's clear, so an arm in cycle ``c`` masks the
+events of cycles ``c + 2`` to ``c + 129``.
 
 ``dm_det[h]`` is ``ga_hit`` of bank ``h``, one cycle after the event
 register. The bank latencies are requirements on the RTL.
@@ -331,8 +338,9 @@ tied low. The wrapper ``lag_ram`` holds the macro.
 =======================
 
 Each estimator forms, for every sample of its stream, the product
-``p(n) = r'(n) * conj(r'(n - N))``, where ``r' = x >>> 4`` reduces I and
-Q to 4 bits. ``Re p = I I' + Q Q'`` and ``Im p = Q I' - I Q'``, with
+``p(n) = r'(n) * conj(r'(n - N))``, where
+``r' = clip((x + 8) >>> 4, -8, 7)`` rounds I and Q to 4 bits. Rounding
+instead of truncation keeps the angle from being pulled towards zero. ``Re p = I I' + Q Q'`` and ``Im p = Q I' - I Q'``, with
 primed values from the lag memory.
 
 The products of the five lanes of a word are added to the accumulator
@@ -358,7 +366,9 @@ while the state is IDLE or TRACK, and when search is armed.
 In each cycle in which bank ``h`` reports ``ev``:
 
 * with no Ga hit, ``since_h`` increases by one;
-* with a Ga hit, the distance is ``d = 5 * since_h + ga_lane - lane_h``:
+* with a Ga hit, the distance in samples is
+  ``d = 5 * (since_h + 1) + ga_lane - lane_h``, because ``since_h`` has not
+  yet counted the word of the event:
 
   - if ``N - 1 <= d <= N + 1``, the peak is periodic: ``run_h``
     increases by one and the peak is accepted;
@@ -416,8 +426,10 @@ by the same angle for one carrier offset and may be summed.
 
 The angle of the sum ``(X, Y)`` is found by CORDIC in vectoring mode,
 one iteration per cycle, on 26-bit ``x`` and ``y`` and a 24-bit angle
-``z`` in units of 2^-24 turn. If ``X < 0``, ``x = -X``, ``y = -Y`` and
-``z = 2^23``, else ``x = X``, ``y = Y`` and ``z = 0``. Then, for
+``z`` in units of 2^-24 turn. The sums are first scaled by 8, which
+still fits 26 bits after the CORDIC gain and gives the shifted terms
+three fractional bits. If ``X < 0``, ``x = -8X``, ``y = -8Y`` and
+``z = 2^23``, else ``x = 8X``, ``y = 8Y`` and ``z = 0``. Then, for
 ``i = 0 .. 19``, with ``A_i = round(2^24 * atan(2^-i) / (2 * pi))``:
 
 * if ``y >= 0``: ``x += y >>> i``, ``y -= x_old >>> i``, ``z += A_i``;
@@ -427,6 +439,33 @@ With ``theta`` the 24-bit ``z`` read as signed, the frequency word is
 ``F = -(theta >>> log2(N))`` modulo 2^24, where ``N`` is the winner's
 length. ``run_q`` is set 21 cycles after the selection edge, and the
 derotator runs while it is set.
+
+9.4 Inversion, decision and descriptor
+--------------------------------------
+
+In SELECTED, a periodic accepted peak of the winner whose value ``v``
+gives ``Re(v * conj(value_h)) < 0`` marks the sign inversion at the end
+of the STF. After the inversion, the first Gb hit of the winner is the
+decision: ``commit_q`` is set, the state goes to TRACK and the
+descriptor is sent.
+
+The descriptor gives ``mode``, ``hyp`` = winner, ``freq`` = ``F`` and
+``time = 5 * (w_gb - w_first) + l_gb - (N - 1)`` modulo 2^16. Here
+``w_gb`` and ``l_gb`` are the winner's word and lane of the Gb peak and
+``w_first`` is the word index of the first output word, so ``time`` is
+the index in the output stream of the first sample of the channel
+estimation field.
+
+If the winner has no accepted peak and no decision for 1,024 cycles in
+SELECTED, the arbiter returns to SEARCH, clears ``run_q`` and the
+trackers, and does not set ``mask_q``.
+
+An arm command in the cycle of a decision wins, and no descriptor is
+sent. A Gb hit in the cycle of the inversion does not decide. An
+accepted peak or a decision in the cycle of a loss keeps the winner.
+The descriptor is valid in the cycle after the decision. The decision
+comes at least one Golay period after ``run_q`` rises, so ``time`` always
+points into words already sent.
 
 9.5 Register timing
 -------------------
@@ -462,29 +501,6 @@ the cycle after a selection or an accepted peak of the winner, counts
 every cycle in SELECTED, and the loss is the cycle in which it reads
 1,023.
 
-9.4 Inversion, decision and descriptor
---------------------------------------
-
-In SELECTED, a periodic accepted peak of the winner whose value ``v``
-gives ``Re(v * conj(value_h)) < 0`` marks the sign inversion at the end
-of the STF. After the inversion, the first Gb hit of the winner is the
-decision: ``commit_q`` is set, the state goes to TRACK and the
-descriptor is sent.
-
-The descriptor gives ``mode``, ``hyp`` = winner, ``freq`` = ``F`` and
-``time = 5 * (w_gb - w_first) + l_gb - (N - 1)`` modulo 2^16. Here
-``w_gb`` and ``l_gb`` are the winner's word and lane of the Gb peak and
-``w_first`` is the word index of the first output word, so ``time`` is
-the index in the output stream of the first sample of the channel
-estimation field.
-
-If the winner has no accepted peak and no decision for 1,024 cycles in
-SELECTED, the arbiter returns to SEARCH, clears ``run_q`` and the
-trackers, and does not set ``mask_q``.
-
-An arm command in the cycle of a decision wins, and no descriptor is
-sent.
-
 10. Ring node
 =============
 
@@ -507,8 +523,8 @@ Bits      Field          Meaning
 ========  =============  =====================================================
 
 Every word is forwarded one ``ring_clk`` cycle after it arrives. A
-response and a request with ``hop`` > 0 pass unchanged, except that
-``hop`` is decreased. A request with ``hop`` = 0 is executed: the
+response passes unchanged. A request with ``hop`` > 0 passes with
+``hop`` decreased by one and its data word unchanged. A request with ``hop`` = 0 is executed: the
 header goes out as a response with its status, and the data word goes
 out as the register's value for a read, and unchanged otherwise.
 
@@ -613,7 +629,11 @@ and the block's phase, and the testbench measures the largest.
 ================
 
 At ``CHANNELS`` = 2 the input is one word every second cycle (3.52
-Gsps), held as section 4 says. The splitter has stage 2 alone, which
-forms C0 and C1 from S. The hypotheses are H0 and H1 on C0 and C1
+Gsps), held as section 4 says. S word ``w`` is presented at ``tick`` =
+``2w`` and holds the last valid AFE word of ticks ``2w - 2`` and
+``2w - 1``, and its mixer index is ``n = 5w + lane``. If two valid words
+arrive between strobes, the later one is kept. The splitter has one
+stage, which forms C0 (mixer j^n) and C1 (mixer (-j)^n) from S. C word
+``v`` arrives at ``tick`` = ``4v + 5``. The hypotheses are H0 and H1 on C0 and C1
 (length 128) and H2 on S (length 256, mode 1, covering H0 and H1). Three
 macros are used, and ``dm_det`` has three bits.

@@ -1,0 +1,283 @@
+#!/usr/bin/env python3
+# ====================================================================
+# test_model.py
+# Self-checks of the golay_sync reference model
+# ====================================================================
+
+import math
+import sys
+
+import numpy as np
+
+import golay_sync_model as model
+
+results = []
+
+
+def check(name, passed, detail=""):
+    results.append(passed)
+    print(("ok    " if passed else "FAIL  ") + name + ("" if passed else ": " + detail))
+
+
+def direct_correlation(q, sequence):
+    """a(n) = sum of q(n - N + 1 + i) * G(i), zero before the first sample."""
+    length = q.shape[1]
+    return np.stack([np.convolve(row, sequence[::-1])[:length] for row in q])
+
+
+def correlator_matches(length, q, delays, weights):
+    ga, gb = model.golay_pair(length)
+    a, b = model.golay_correlate(q, delays, weights)
+    return (np.array_equal(a, direct_correlation(q, ga))
+            and np.array_equal(b, direct_correlation(q, gb)))
+
+
+def correlator_mismatch(length, q, delays, weights):
+    ga, gb = model.golay_pair(length)
+    a, b = model.golay_correlate(q, delays, weights)
+    a_direct = direct_correlation(q, ga)
+    b_direct = direct_correlation(q, gb)
+    if np.array_equal(a, -a_direct) and np.array_equal(b, -b_direct):
+        return "outputs are the negated correlations"
+    return f"{int((a != a_direct).sum())} Ga and {int((b != b_direct).sum())} Gb values differ"
+
+
+def complementary(ga, gb):
+    length = len(ga)
+    total = np.correlate(ga, ga, "full") + np.correlate(gb, gb, "full")
+    expected = np.zeros(2 * length - 1, dtype=np.int64)
+    expected[length - 1] = 2 * length
+    return np.array_equal(total, expected)
+
+
+def angle_error(x, y, angles=model.CORDIC_ANGLES):
+    """CORDIC angle minus atan2, in units of 2^-24 turn."""
+    theta = model.cordic_angle(x, y, angles)
+    reference = math.atan2(y, x) / (2 * math.pi) * (1 << 24)
+    return (theta - reference + (1 << 23)) % (1 << 24) - (1 << 23)
+
+
+def angle_bound(x, y):
+    # 16 angle LSB for the table and the last step, plus 8 input LSB at
+    # the vector's length. x and y carry no fractional bits, so every
+    # shift truncates by up to one input LSB.
+    return 16 + 8 * (1 << 24) / (2 * math.pi * math.hypot(x, y))
+
+
+rng = np.random.default_rng(7)
+
+# ====================================================================
+# Golay pairs
+# ====================================================================
+
+for length in (128, 256, 512):
+    ga, gb = model.golay_pair(length)
+    check(f"N={length} Ga and Gb are complementary", complementary(ga, gb))
+
+ga, _ = model.golay_pair(128)
+check("complementary test rejects (Ga, Ga)", not complementary(ga, ga))
+
+# ====================================================================
+# Correlators against direct correlation (R1)
+# ====================================================================
+
+for length in (128, 256, 512):
+    delays, weights = model.golay_vectors(length)
+    ga, gb = model.golay_pair(length)
+    symbol = np.array([[3], [-2]], dtype=np.int64)
+
+    for name, sequence in (("Ga", ga), ("Gb", gb)):
+        q = np.concatenate([np.zeros((2, 37), dtype=np.int64), symbol * sequence,
+                            np.zeros((2, 50), dtype=np.int64)], axis=1)
+        check(f"N={length} {name} input: recursion equals direct correlation",
+              correlator_matches(length, q, delays, weights),
+              correlator_mismatch(length, q, delays, weights))
+
+        # Last sample of the block carries N * q on its own output
+        a, b = model.golay_correlate(q, delays, weights)
+        peak = (a if name == "Ga" else b)[:, 37 + length - 1]
+        check(f"N={length} {name} input: peak is N*q on the last sample",
+              np.array_equal(peak, length * symbol[:, 0]),
+              f"peak {peak.tolist()}, expected {(length * symbol[:, 0]).tolist()}")
+
+    q = rng.integers(-4, 4, size=(2, 4 * length), dtype=np.int64)
+    check(f"N={length} random input: recursion equals direct correlation",
+          correlator_matches(length, q, delays, weights),
+          correlator_mismatch(length, q, delays, weights))
+
+    # The longest delay at the input turns the Gb output into a convolution
+    q = np.concatenate([gb[None, :], np.zeros((1, length), dtype=np.int64)])
+    _, b_reverse = model.golay_correlate(q, delays[::-1], weights[::-1])
+    _, b_forward = model.golay_correlate(q, delays, weights)
+    reverse_peak = int(np.abs(b_reverse[0]).max())
+    forward_peak = int(np.abs(b_forward[0]).max())
+    check(f"N={length} reverse stage order loses the Gb peak ({reverse_peak} against "
+          f"{forward_peak})", forward_peak == length and reverse_peak < length // 2)
+
+    wrong = list(weights)
+    wrong[4] = -wrong[4]
+    q = rng.integers(-4, 4, size=(2, 4 * length), dtype=np.int64)
+    check(f"N={length} comparison rejects a wrong weight vector",
+          not correlator_matches(length, q, delays, tuple(wrong)))
+
+# ====================================================================
+# Correlator widths
+# ====================================================================
+
+# Each stage output is a signed sum of 3-bit samples, so its range
+# follows from the sign pattern of its coefficients.
+registers = {}
+for length in (128, 256, 512):
+    delays, weights = model.golay_vectors(length)
+    fits = True
+    for stage in range(1, len(delays) + 1):
+        previous_a, _ = model.golay_pair(1 << (stage - 1), delays[:stage - 1], weights[:stage - 1])
+        largest = 3 * int((previous_a > 0).sum()) + 4 * int((previous_a < 0).sum())
+        smallest = -(4 * int((previous_a > 0).sum()) + 3 * int((previous_a < 0).sum()))
+        bits = 2 + stage
+        fits &= -(1 << (bits - 1)) <= smallest and largest < (1 << (bits - 1))
+    registers[length] = sum(2 * step * (2 + stage)
+                            for stage, step in enumerate(delays, start=1))
+    check(f"N={length} delay-line stages fit 2+k bits", fits)
+
+check(f"delay-line registers {registers[128]}, {registers[256]}, {registers[512]}",
+      (registers[128], registers[256], registers[512]) == (2026, 4586, 10218))
+
+ga, gb = model.golay_pair(512)
+worst = max(3 * int((g > 0).sum()) + 4 * int((g < 0).sum()) for g in (ga, gb))
+check(f"N=512 correlation fits 13-bit I and Q and metric ({worst} per part)",
+      2 * worst < (1 << 13) and worst < (1 << 12))
+
+check("estimator sum b1 + b2 fits 19 bits",
+      2 * model.BLOCK_CYCLES * model.LANES * 2 * 8 * 8 < (1 << 18))
+
+# ====================================================================
+# CORDIC
+# ====================================================================
+
+worst_ratio = 0.0
+for _ in range(20000):
+    magnitude = 2 ** rng.uniform(7, 20)
+    angle = rng.uniform(-math.pi, math.pi)
+    x = int(round(magnitude * math.cos(angle)))
+    y = int(round(magnitude * math.sin(angle)))
+    worst_ratio = max(worst_ratio, abs(angle_error(x, y)) / angle_bound(x, y))
+check(f"CORDIC against atan2 over random vectors (worst {worst_ratio:.2f} of bound)",
+      worst_ratio <= 1.0)
+
+axes = [(1 << 20, 0), (0, 1 << 20), (-(1 << 20), 0), (0, -(1 << 20)),
+        (-(1 << 20), 1), (-(1 << 20), -1), (-1000, 0), (1000, -1000)]
+check("CORDIC on the axes and the negative x axis",
+      all(abs(angle_error(x, y)) <= angle_bound(x, y) for x, y in axes))
+
+wrong_angles = tuple(model.rounded((1 << 24) * 2.0 ** -i / (2 * math.pi)) for i in range(20))
+worst_wrong = max(abs(angle_error(x, y, wrong_angles)) / angle_bound(x, y)
+                  for x, y in [(100000, 70000), (-50000, 90000), (3000, -200000)])
+check(f"CORDIC check rejects a wrong angle table ({worst_wrong:.1f} of bound)",
+      worst_wrong > 1.0)
+
+theta = model.cordic_angle(-200000, -100)
+check("frequency word of a negative angle", model.frequency_word(theta, 512)
+      == (-(theta >> 9)) % (1 << 24) and model.frequency_word(theta, 512) < (1 << 23))
+
+# ====================================================================
+# NCO table
+# ====================================================================
+
+exact = model.NCO_AMPLITUDE * np.cos(2 * np.pi * np.arange(1024) / 1024) + 0.5
+margin = np.abs(exact - np.round(exact)).min()
+check(f"NCO table has no rounding tie within floating point ({margin:.4f})", margin > 1e-6)
+check("NCO table fits 10-bit signed",
+      max(np.abs(model.NCO_COS).max(), np.abs(model.NCO_SIN).max()) <= 511)
+
+# ====================================================================
+# Splitter
+# ====================================================================
+
+centres = (-3 / 8, -1 / 8, 1 / 8, 3 / 8)
+words = 400
+n = np.arange(words * model.LANES)
+leaks = []
+gains = []
+for band, centre in enumerate(centres):
+    tone = 90 * np.exp(2j * np.pi * centre * n)
+    lanes = np.stack([np.round(tone.real), np.round(tone.imag)], axis=-1)
+    lanes = lanes.astype(np.int64).reshape(words, model.LANES, 2)
+    streams = model.front_end(np.ones(words, dtype=np.int64), lanes)
+    level = [np.abs(streams[h][:, 200:1000]).max() for h in range(4)]
+    gains.append(level[band])
+    leaks.append(max(level[h] for h in range(4) if h != band))
+check(f"sub-band tones reach their own C stream (gain {min(gains)} of 90, leak "
+      f"{max(leaks)})", min(gains) >= 85 and max(leaks) <= 10)
+
+constant = np.full((64, model.LANES, 2), 100, dtype=np.int64)
+stream = model.halfband_decimate(model.sample_input(np.ones(64, dtype=np.int64), constant))
+check("half-band gain is one at DC", np.all(stream[:, 20:100] == 100))
+
+# ====================================================================
+# Mask and refill
+# ====================================================================
+
+# After an arm in tick c every delay line must hold only words that
+# arrived from c + 1 before the last masked event register (c + 129).
+covered = True
+for h in range(model.HYPOTHESES):
+    span = model.LENGTHS[h]
+    for arm in range(1000, 1004):
+        first = next(w for w in range(2000) if model.arrival_tick(h, w) >= arm + 1)
+        clean = first + math.ceil((span - 1) / model.LANES) + 1
+        event = model.arrival_tick(h, clean) + model.EVENT_DELAY[h]
+        covered &= event <= arm + model.MASK_CYCLES + 1
+check("mask covers the delay-line refill at every strobe phase", covered)
+
+# ====================================================================
+# One H6 packet through the whole block
+# ====================================================================
+
+length = 512
+ga, gb = model.golay_pair(length)
+chips = np.concatenate([ga] * 6 + [-ga, -gb, -ga, gb, -ga, -gb, ga, -gb, -ga, -gb]
+                       + [rng.choice([-1, 1], 3000)])
+offset = 1.3e6 / 7.04e9
+start = 600 * model.LANES + 2
+total = 3000
+signal = np.zeros(total * model.LANES, dtype=complex)
+k = np.arange(len(chips))
+signal[start:start + len(chips)] = 90 * chips * np.exp(2j * np.pi * offset * k + 0.4j)
+lanes = np.stack([np.round(signal.real), np.round(signal.imag)], axis=-1)
+lanes = lanes.astype(np.int64).reshape(total, model.LANES, 2)
+config = model.Config(qual=3, track=40, thresholds=(4000,) * 6 + (1500,))
+result = model.simulate(np.ones(total, dtype=np.int64), lanes, config, {100: "arm"}, total)
+
+check("H6 packet: one selection of H6 and one decision",
+      [s[1] for s in result.selections] == [6] and len(result.descriptors) == 1,
+      f"selections {result.selections}, descriptors {result.descriptors}")
+if result.descriptors and result.selections:
+    _, mode, hyp, time, freq = result.descriptors[0]
+    first_word = (result.output_runs[0][1] - model.OUTPUT_DELAY - model.TRANSPORT_DELAY)
+    cef_start = start + model.LANES + 7 * length
+    check("H6 packet: descriptor time is the first CEF sample",
+          time == cef_start - model.LANES * first_word and mode == 2 and hyp == 6,
+          f"time {time}, expected {cef_start - model.LANES * first_word}")
+    expected = (-offset * (1 << 24)) % (1 << 24)
+    error = (freq - expected + (1 << 23)) % (1 << 24) - (1 << 23)
+    # Flooring to 4 bits before the products pulls the angle towards zero
+    check(f"H6 packet: frequency word within 5% of the offset ({error:+.0f} of "
+          f"{expected - (1 << 24):.0f} LSB)", abs(error) < 0.05 * offset * (1 << 24))
+    check("H6 packet: output from selection + 22 to the end of the track, every cycle",
+          result.output_runs[0][3] == result.output_runs[0][2] - result.output_runs[0][1] + 1
+          and result.output_runs[0][1] == result.selections[0][0] + model.RUN_DELAY
+          + model.OUTPUT_DELAY
+          and result.output_runs[0][2] == result.decisions[0][0] + 16 * 40 + model.OUTPUT_DELAY)
+
+later = model.simulate(np.ones(total, dtype=np.int64), lanes, config, {400: "arm"}, total)
+check("outputs do not depend on the arm cycle in the silence",
+      (later.dm, later.det, later.descriptors) == (result.dm, result.det, result.descriptors))
+
+# ====================================================================
+# Summary
+# ====================================================================
+
+failed = results.count(False)
+print(f"{len(results) - failed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
