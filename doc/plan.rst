@@ -254,7 +254,9 @@ delay at the 3-bit input, so that one structure gives both correlations:
 ``bk(n) = Wk * a(k-1)(n - Dk) - b(k-1)(n)``.
 
 The weight stands on the delayed branch. On the other branch the outputs
-would carry the product of the weights, which is -1 at length 256.
+would carry the product of the weights, which is -1 at length 256. The
+sign carried inside the stages is free, as long as ``a`` and ``b`` leave
+the correlator with the sign above.
 
 The outputs ``a = aK`` and ``b = bK`` are the correlations with Ga and
 Gb, and peak at ``N * q`` on the last sample of a matching block:
