@@ -616,7 +616,9 @@ and ``c = floor(511 * cos(2 pi idx / 1024) + 0.5)``,
 ``Q' = sat8((I s + Q c + 256) >>> 9)``,
 
 which rounds to nearest with ties up and saturates to 8 bits. Each
-input word gives one output word on ``dm_data`` with ``dm_valid``.
+input word gives one output word on ``dm_data`` with ``dm_valid``, five
+cycles after it reaches the derotator, so a word that arrives at its bank
+in cycle ``c`` is sent in cycle ``c + 9``.
 
 12. Latency
 ===========

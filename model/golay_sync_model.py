@@ -40,11 +40,9 @@ DETECT_DELAY    = 1
 ESTIMATOR_DELAY = 4
 TRANSPORT_DELAY = 4
 
-# The specification leaves the derotator's own pipeline open. dm_valid
-# is taken to follow the derotator input by three cycles (phase and
-# table, multiply, round and saturate). Only the output tick depends on
-# it, never the order or the content of the output words.
-OUTPUT_DELAY = 3
+# dm_valid follows the derotator input by five cycles. Only the output
+# tick depends on it, never the order or the content of the words.
+OUTPUT_DELAY = 5
 
 BLOCK_CYCLES = 128
 MASK_CYCLES  = 128

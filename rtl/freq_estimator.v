@@ -19,19 +19,34 @@ module freq_estimator (
     // Lane products
     // ----------------------------------------------------------------
 
-    // Each lane forms r'(n) * conj(r'(n - N)) from the upper four bits of
-    // I and Q, which is x >>> 4. Both parts lie within -128 to 128.
+    // Each lane forms r'(n) * conj(r'(n - N)) from I and Q rounded to
+    // four bits. Both parts lie within -128 to 128.
     wire [89:0] products;
     reg  [89:0] products_q;
+
+    // clip((x + 8) >>> 4, -8, 7)
+    function [3:0] round_to_four;
+        input [7:0] sample;
+        reg   [8:0] biased;
+        begin
+            biased        = {sample[7], sample} + 9'd8;
+            round_to_four = (biased[8:7] == 2'b01) ? 4'd7 : biased[7:4];
+        end
+    endfunction
 
     genvar lane;
     generate
         for (lane = 0; lane < 5; lane = lane + 1) begin : g_lane
 
-            wire signed [8:0] cur_i = {{5{cur_data[16 * lane + 7]}},  cur_data[16 * lane + 7  : 16 * lane + 4]};
-            wire signed [8:0] cur_q = {{5{cur_data[16 * lane + 15]}}, cur_data[16 * lane + 15 : 16 * lane + 12]};
-            wire signed [8:0] lag_i = {{5{lag_data[16 * lane + 7]}},  lag_data[16 * lane + 7  : 16 * lane + 4]};
-            wire signed [8:0] lag_q = {{5{lag_data[16 * lane + 15]}}, lag_data[16 * lane + 15 : 16 * lane + 12]};
+            wire [3:0] cur_i_round = round_to_four(cur_data[16 * lane +: 8]);
+            wire [3:0] cur_q_round = round_to_four(cur_data[16 * lane + 8 +: 8]);
+            wire [3:0] lag_i_round = round_to_four(lag_data[16 * lane +: 8]);
+            wire [3:0] lag_q_round = round_to_four(lag_data[16 * lane + 8 +: 8]);
+
+            wire signed [8:0] cur_i = {{5{cur_i_round[3]}}, cur_i_round};
+            wire signed [8:0] cur_q = {{5{cur_q_round[3]}}, cur_q_round};
+            wire signed [8:0] lag_i = {{5{lag_i_round[3]}}, lag_i_round};
+            wire signed [8:0] lag_q = {{5{lag_q_round[3]}}, lag_q_round};
 
             wire signed [8:0] product_re = cur_i * lag_i + cur_q * lag_q;
             wire signed [8:0] product_im = cur_q * lag_i - cur_i * lag_q;

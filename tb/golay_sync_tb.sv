@@ -1,0 +1,1738 @@
+// ====================================================================
+// golay_sync_tb.sv
+// Self-checking top-level testbench of golay_sync
+// ====================================================================
+
+`timescale 1ns / 1ps
+
+module golay_sync_tb;
+
+    // ================================================================
+    // Sizes and register map
+    // ================================================================
+
+    localparam integer MAX_TICKS  = 1 << 17;
+    localparam integer MAX_WORDS  = 1 << 17;
+    localparam integer MAX_DESC   = 256;
+    localparam integer MAX_BLOCKS = 1024;
+    localparam integer RING_LOG   = 1 << 12;
+    localparam integer NEVER      = 1 << 30;
+
+    localparam [7:0] ADDR_ID     = 8'h00;
+    localparam [7:0] ADDR_STATUS = 8'h01;
+    localparam [7:0] ADDR_QUAL   = 8'h02;
+    localparam [7:0] ADDR_TRACK  = 8'h03;
+    localparam [7:0] ADDR_THRESH = 8'h10;
+
+    localparam [3:0] OP_READ  = 4'd0;
+    localparam [3:0] OP_WRITE = 4'd1;
+    localparam [3:0] OP_ARM   = 4'd2;
+    localparam [3:0] OP_STOP  = 4'd3;
+
+    localparam [3:0] ST_DONE    = 4'd0;
+    localparam [3:0] ST_REFUSED = 4'd1;
+    localparam [3:0] ST_BAD     = 4'd2;
+
+    localparam [15:0] ID_VALUE  = 16'h60A5;
+    localparam [15:0] READY_BIT = 16'h0080;
+
+    // ================================================================
+    // Design under test
+    // ================================================================
+
+    reg         core_clk;
+    reg         core_rst_n;
+    reg         afe_valid;
+    reg  [79:0] afe_data;
+    wire        dm_valid;
+    wire [79:0] dm_data;
+    wire        dm_desc_valid;
+    wire [1:0]  dm_desc_mode;
+    wire [2:0]  dm_desc_hyp;
+    wire [15:0] dm_desc_time;
+    wire [23:0] dm_desc_freq;
+    wire [6:0]  dm_det;
+    reg         ring_clk;
+    reg         ring_rst_n;
+    reg         ring_in_valid;
+    reg  [15:0] ring_in_data;
+    wire        ring_out_valid;
+    wire [15:0] ring_out_data;
+    reg         scan_en;
+    reg  [32:0] scan_in;
+    wire [32:0] scan_out;
+
+    golay_sync dut (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .afe_valid     (afe_valid),
+        .afe_data      (afe_data),
+        .dm_valid      (dm_valid),
+        .dm_data       (dm_data),
+        .dm_desc_valid (dm_desc_valid),
+        .dm_desc_mode  (dm_desc_mode),
+        .dm_desc_hyp   (dm_desc_hyp),
+        .dm_desc_time  (dm_desc_time),
+        .dm_desc_freq  (dm_desc_freq),
+        .dm_det        (dm_det),
+        .ring_clk      (ring_clk),
+        .ring_rst_n    (ring_rst_n),
+        .ring_in_valid (ring_in_valid),
+        .ring_in_data  (ring_in_data),
+        .ring_out_valid(ring_out_valid),
+        .ring_out_data (ring_out_data),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    initial begin
+        core_rst_n    = 1'b0;
+        ring_rst_n    = 1'b0;
+        afe_valid     = 1'b0;
+        afe_data      = 80'd0;
+        ring_in_valid = 1'b0;
+        ring_in_data  = 16'd0;
+        scan_en       = 1'b0;
+        scan_in       = 33'd0;
+    end
+
+    // ================================================================
+    // Clocks
+    // ================================================================
+
+    string  test_name;
+    real    period_ns;
+    integer core_period_ps;
+    integer core_low_ps;
+    integer core_high_ps;
+
+    // Both halves are whole picoseconds, so the period is exact and
+    // the phase against ring_clk is known to the bench.
+    initial begin
+        period_ns = 0.71;
+        if ($value$plusargs("period_ns=%f", period_ns))
+            $display("core_clk period %0.3f ns", period_ns);
+        core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+        core_low_ps    = core_period_ps / 2;
+        core_high_ps   = core_period_ps - core_low_ps;
+        core_clk = 1'b0;
+        forever begin
+            #(core_low_ps / 1000.0);
+            core_clk = 1'b1;
+            #(core_high_ps / 1000.0);
+            core_clk = 1'b0;
+        end
+    end
+
+    initial begin
+        ring_clk = 1'b0;
+        forever begin
+            #5 ring_clk = 1'b1;
+            #5 ring_clk = 1'b0;
+        end
+    end
+
+    integer core_cycle = 0;
+    integer ring_cycle = 0;
+
+    always @(posedge core_clk)
+        core_cycle <= core_cycle + 1;
+
+    always @(posedge ring_clk)
+        ring_cycle <= ring_cycle + 1;
+
+    // Edge times from the cycle counts, which are exact where $realtime
+    // may be rounded to the time unit. The falling edge in core cycle k
+    // comes at k periods, and the one in ring cycle r at r * 10 ns.
+    function automatic longint core_fall_ps();
+        return longint'(core_cycle) * core_period_ps;
+    endfunction
+
+    function automatic longint ring_fall_ps();
+        return longint'(ring_cycle) * 10000;
+    endfunction
+
+    // ================================================================
+    // Resets
+    // ================================================================
+
+    // The synchronizers assert two edges after the pin falls and
+    // release two edges after it rises. Registers take the reset at
+    // every edge from the third after the fall to the second after
+    // the rise, so the registered outputs are low from the cycle
+    // after the third edge through tick 0.
+    integer tick_base        = NEVER;
+    integer core_quiet_from  = 3;
+    integer core_quiet_to    = NEVER;
+    integer ring_base        = NEVER;
+    integer ring_quiet_from  = 3;
+    integer ring_quiet_to    = NEVER;
+    integer ring_drop_from   = 0;
+    integer ring_drop_to     = NEVER;
+    longint tick0_ps         = 0;
+
+    function automatic integer tick();
+        return core_cycle - tick_base;
+    endfunction
+
+    // Called at a core_clk falling edge. Ticks keep counting from the
+    // old base until the release.
+    task automatic core_reset_assert();
+        core_rst_n      = 1'b0;
+        core_quiet_from = core_cycle + 3;
+        core_quiet_to   = NEVER;
+    endtask
+
+    // Called at a core_clk falling edge.
+    task automatic core_reset_release();
+        core_rst_n    = 1'b1;
+        core_quiet_to = core_cycle + 2;
+        tick_base     = core_cycle + 2;
+        tick0_ps      = core_fall_ps() + longint'(core_low_ps) + longint'(core_period_ps);
+    endtask
+
+    // Called at a ring_clk falling edge.
+    task automatic ring_reset_assert();
+        ring_rst_n      = 1'b0;
+        ring_quiet_from = ring_cycle + 3;
+        ring_quiet_to   = NEVER;
+        ring_drop_from  = ring_cycle + 2;
+        ring_drop_to    = NEVER;
+        ring_base       = NEVER;
+    endtask
+
+    // Called at a ring_clk falling edge.
+    task automatic ring_reset_release();
+        ring_rst_n    = 1'b1;
+        ring_quiet_to = ring_cycle + 2;
+        ring_drop_to  = ring_cycle + 1;
+        ring_base     = ring_cycle + 2;
+    endtask
+
+    task automatic wait_tick(input integer target);
+        while (tick() < target)
+            @(negedge core_clk);
+    endtask
+
+    task automatic wait_ring_cycles(input integer count);
+        repeat (count) @(negedge ring_clk);
+    endtask
+
+    // Both pins are low from time zero.
+    task automatic start_up();
+        repeat (4) @(negedge ring_clk);
+        ring_reset_release();
+        @(negedge ring_clk);
+        @(negedge core_clk);
+        core_reset_release();
+    endtask
+
+    // ================================================================
+    // Failure reporting and watchdog
+    // ================================================================
+
+    integer fail_count   = 0;
+    integer fail_limit   = 1;
+    longint watchdog_ns  = 200000;
+    longint watchdog_cap = 0;
+
+    initial begin
+        if ($value$plusargs("max_fail=%d", fail_limit))
+            $display("stopping after %0d failures", fail_limit);
+        if ($value$plusargs("watchdog_ns=%d", watchdog_cap))
+            $display("watchdog at most %0d ns", watchdog_cap);
+    end
+
+    task automatic fail(input string message);
+        $display("BENCH FAIL %0s: %0s (core cycle %0d, tick %0d, ring cycle %0d)",
+                 test_name, message, core_cycle, core_cycle - tick_base, ring_cycle);
+        fail_count = fail_count + 1;
+        if (fail_count >= fail_limit)
+            $fatal(1, "BENCH FAIL %0s", test_name);
+    endtask
+
+    initial begin : watchdog
+        longint elapsed;
+        elapsed = 0;
+        while (elapsed < watchdog_ns && (watchdog_cap == 0 || elapsed < watchdog_cap)) begin
+            #1000;
+            elapsed = elapsed + 1000;
+        end
+        fail($sformatf("watchdog expired after %0d ns", elapsed));
+        $fatal(1, "BENCH FAIL %0s: watchdog", test_name);
+    end
+
+    // ================================================================
+    // Core port monitor
+    // ================================================================
+
+    bit core_idle = 1'b0;
+
+    always @(negedge core_clk) begin : core_monitor
+        integer t;
+        t = tick();
+
+        if (core_idle && (dm_valid !== 1'b0 || dm_desc_valid !== 1'b0 || dm_det !== 7'd0))
+            fail($sformatf("dm_valid %b, dm_desc_valid %b, dm_det %b while the core should be idle",
+                           dm_valid, dm_desc_valid, dm_det));
+
+        if (core_cycle >= core_quiet_from && core_cycle <= core_quiet_to) begin
+            if (dm_valid !== 1'b0 || dm_desc_valid !== 1'b0 || dm_det !== 7'd0)
+                fail($sformatf("dm_valid %b, dm_desc_valid %b, dm_det %b during the core reset",
+                               dm_valid, dm_desc_valid, dm_det));
+        end
+
+        if (core_cycle >= core_quiet_from) begin
+            if ($isunknown({dm_valid, dm_desc_valid, dm_det}))
+                fail("unknown core control output after reset");
+            if (dm_valid === 1'b1 && $isunknown(dm_data))
+                fail("unknown dm_data with dm_valid");
+            if (dm_desc_valid === 1'b1 && $isunknown({dm_desc_mode, dm_desc_hyp, dm_desc_time, dm_desc_freq}))
+                fail("unknown descriptor with dm_desc_valid");
+        end
+
+        // C streams reach dm_det at ticks 2 mod 4, P streams at odd ticks
+        if (t >= 0) begin
+            if (dm_det[3:0] !== 4'd0 && (t % 4) != 2)
+                fail($sformatf("dm_det %b off the C word phase", dm_det));
+            if (dm_det[5:4] !== 2'd0 && (t % 2) != 1)
+                fail($sformatf("dm_det %b off the P word phase", dm_det));
+        end
+    end
+
+    // ================================================================
+    // Ring port monitor
+    // ================================================================
+
+    // Every word taken is forwarded in the next ring cycle, so the
+    // output valid of cycle c is the input valid of cycle c - 1.
+    reg        ring_sent_valid [0:RING_LOG-1];
+    reg        ring_got_valid  [0:RING_LOG-1];
+    reg [15:0] ring_got_word   [0:RING_LOG-1];
+
+    always @(posedge ring_clk) begin : ring_monitor
+        integer c;
+        reg     expected;
+        c = ring_cycle;
+        ring_sent_valid[c % RING_LOG] = ring_in_valid;
+        ring_got_valid[c % RING_LOG]  = ring_out_valid;
+        ring_got_word[c % RING_LOG]   = ring_out_data;
+
+        if (c >= 3) begin
+            expected = ring_sent_valid[(c - 1) % RING_LOG];
+            if (c - 1 >= ring_drop_from && c - 1 <= ring_drop_to)
+                expected = 1'b0;
+            if (c >= ring_quiet_from && c <= ring_quiet_to)
+                expected = 1'b0;
+            if (ring_out_valid !== expected)
+                fail($sformatf("ring_out_valid %b in ring cycle %0d, expected %b", ring_out_valid, c, expected));
+        end
+    end
+
+    // ================================================================
+    // Ring requests
+    // ================================================================
+
+    reg [15:0] shadow [0:255];
+
+    function automatic bit reg_known(input [7:0] addr);
+        return addr <= ADDR_TRACK || (addr >= ADDR_THRESH && addr <= ADDR_THRESH + 6);
+    endfunction
+
+    function automatic bit reg_writable(input [7:0] addr);
+        return addr == ADDR_QUAL || addr == ADDR_TRACK || (addr >= ADDR_THRESH && addr <= ADDR_THRESH + 6);
+    endfunction
+
+    function automatic [15:0] reg_mask(input [7:0] addr);
+        if (addr == ADDR_QUAL)
+            return 16'h0007;
+        if (addr == ADDR_TRACK)
+            return 16'hFFFF;
+        return 16'h1FFF;
+    endfunction
+
+    function automatic [7:0] thresh_addr(input integer h);
+        return ADDR_THRESH + h[7:0];
+    endfunction
+
+    task automatic shadow_defaults();
+        integer h;
+        for (h = 0; h < 256; h = h + 1)
+            shadow[h] = 16'd0;
+        shadow[ADDR_ID]    = ID_VALUE;
+        shadow[ADDR_QUAL]  = 16'd3;
+        shadow[ADDR_TRACK] = 16'h0100;
+        for (h = 0; h < 7; h = h + 1)
+            shadow[thresh_addr(h)] = 16'h0200;
+    endtask
+
+    initial shadow_defaults();
+
+    function automatic [15:0] header(input bit resp, input [2:0] hop, input [3:0] op, input [7:0] addr);
+        return {resp, hop, op, addr};
+    endfunction
+
+    // Idle cycles carry changing data with the valid low.
+    function automatic [15:0] idle_word();
+        return {ring_cycle[7:0] ^ 8'hA5, ~ring_cycle[7:0]};
+    endfunction
+
+    // Drives one word in the next ring cycle.
+    task automatic ring_put(input bit valid, input [15:0] word);
+        @(negedge ring_clk);
+        ring_in_valid = valid;
+        ring_in_data  = valid ? word : idle_word();
+    endtask
+
+    task automatic ring_send(input [15:0] head, input [15:0] data, input integer gap,
+                             output integer head_cycle, output integer data_cycle);
+        ring_put(1'b1, head);
+        head_cycle = ring_cycle;
+        repeat (gap) ring_put(1'b0, 16'd0);
+        ring_put(1'b1, data);
+        data_cycle = ring_cycle;
+    endtask
+
+    task automatic ring_wait_logged(input integer cycle);
+        while (ring_cycle < cycle + 1)
+            @(negedge ring_clk);
+    endtask
+
+    // Output words of a packet sent in head_cycle and data_cycle.
+    task automatic ring_response(input integer head_cycle, input integer data_cycle,
+                                 output [15:0] head_out, output [15:0] data_out);
+        ring_wait_logged(data_cycle + 1);
+        if (ring_got_valid[(head_cycle + 1) % RING_LOG] !== 1'b1 || ring_got_valid[(data_cycle + 1) % RING_LOG] !== 1'b1)
+            fail("ring packet not forwarded");
+        head_out = ring_got_word[(head_cycle + 1) % RING_LOG];
+        data_out = ring_got_word[(data_cycle + 1) % RING_LOG];
+    endtask
+
+    task automatic ring_packet(input [15:0] head, input [15:0] data, input integer gap,
+                               output [15:0] head_out, output [15:0] data_out);
+        integer head_cycle;
+        integer data_cycle;
+        ring_send(head, data, gap, head_cycle, data_cycle);
+        ring_put(1'b0, 16'd0);
+        ring_response(head_cycle, data_cycle, head_out, data_out);
+    endtask
+
+    // Checks the response frame of a request executed by this node.
+    task automatic check_response(input [15:0] head, input [15:0] data,
+                                  input [15:0] head_out, input [15:0] data_out,
+                                  output [3:0] status);
+        if (head_out[15] !== 1'b1 || head_out[14:12] !== head[14:12] || head_out[7:0] !== head[7:0])
+            fail($sformatf("response header %04h to request %04h", head_out, head));
+        status = head_out[11:8];
+        if (head[11:8] != OP_READ && data_out !== data)
+            fail($sformatf("data word %04h of request %04h came back as %04h", data, head, data_out));
+    endtask
+
+    task automatic ring_request(input [3:0] op, input [7:0] addr, input [15:0] data, input integer gap,
+                                output [3:0] status, output [15:0] value);
+        reg [15:0] head;
+        reg [15:0] head_out;
+        head = header(1'b0, 3'd0, op, addr);
+        ring_packet(head, data, gap, head_out, value);
+        check_response(head, data, head_out, value, status);
+    endtask
+
+    task automatic reg_read(input [7:0] addr, output [15:0] value);
+        reg [3:0] status;
+        ring_request(OP_READ, addr, 16'hD00D ^ {8'd0, addr}, 0, status, value);
+        if (!reg_known(addr)) begin
+            if (status !== ST_BAD || value !== 16'd0)
+                fail($sformatf("read of unknown address %02h gave status %0d value %04h", addr, status, value));
+        end else begin
+            if (status !== ST_DONE)
+                fail($sformatf("read of %02h gave status %0d", addr, status));
+            if (addr != ADDR_STATUS && value !== shadow[addr])
+                fail($sformatf("register %02h reads %04h, expected %04h", addr, value, shadow[addr]));
+        end
+    endtask
+
+    // Resolves the status of a write against the register model.
+    task automatic write_result(input [7:0] addr, input [15:0] value, input [3:0] status);
+        if (!reg_writable(addr)) begin
+            if (status !== ST_BAD)
+                fail($sformatf("write to %02h gave status %0d, expected 2", addr, status));
+        end else if (status === ST_DONE) begin
+            shadow[addr] = value & reg_mask(addr);
+        end else if (status !== ST_REFUSED) begin
+            fail($sformatf("write to %02h gave status %0d", addr, status));
+        end
+    endtask
+
+    task automatic reg_write(input [7:0] addr, input [15:0] value, output [3:0] status);
+        reg [15:0] echo;
+        ring_request(OP_WRITE, addr, value, 0, status, echo);
+        write_result(addr, value, status);
+    endtask
+
+    task automatic reg_write_ok(input [7:0] addr, input [15:0] value);
+        reg [3:0] status;
+        reg_write(addr, value, status);
+        if (status !== ST_DONE && reg_writable(addr))
+            fail($sformatf("write to %02h refused with status %0d", addr, status));
+    endtask
+
+    task automatic command(input [3:0] op, output [3:0] status);
+        reg [15:0] echo;
+        ring_request(op, 8'h00, 16'h0F0F, 0, status, echo);
+        if (status !== ST_DONE && status !== ST_REFUSED)
+            fail($sformatf("command %0d gave status %0d", op, status));
+    endtask
+
+    task automatic command_ok(input [3:0] op);
+        reg [3:0] status;
+        command(op, status);
+        if (status !== ST_DONE)
+            fail($sformatf("command %0d refused with status %0d", op, status));
+    endtask
+
+    task automatic wait_ready();
+        reg [15:0] value;
+        integer    tries;
+        tries = 0;
+        value = 16'd0;
+        while (!(value[7] === 1'b1 && value[8] === 1'b0)) begin
+            reg_read(ADDR_STATUS, value);
+            tries = tries + 1;
+            if (tries > 100) begin
+                fail("core never became ready");
+                break;
+            end
+        end
+    endtask
+
+    task automatic read_all_config();
+        reg [15:0] value;
+        integer    h;
+        reg_read(ADDR_ID, value);
+        reg_read(ADDR_QUAL, value);
+        reg_read(ADDR_TRACK, value);
+        for (h = 0; h < 7; h = h + 1)
+            reg_read(thresh_addr(h), value);
+    endtask
+
+    // STATUS once the core has settled: ready, no reload, given state.
+    task automatic expect_state(input [1:0] state);
+        reg [15:0] value;
+        reg_read(ADDR_STATUS, value);
+        if (value[7] !== 1'b1 || value[8] !== 1'b0 || value[1:0] !== state || value[15:9] !== 7'd0)
+            fail($sformatf("STATUS %04h, expected state %0d with the core ready", value, state));
+    endtask
+
+    // ================================================================
+    // Case files
+    // ================================================================
+
+    reg [83:0] afe_mem  [0:MAX_TICKS-1];
+    reg [79:0] dm_mem   [0:MAX_WORDS-1];
+    reg [6:0]  det_exp  [0:MAX_TICKS-1];
+    reg [6:0]  det_seen [0:MAX_TICKS-1];
+    reg [1:0]  desc_mode [0:MAX_DESC-1];
+    reg [2:0]  desc_hyp  [0:MAX_DESC-1];
+    reg [15:0] desc_time [0:MAX_DESC-1];
+    reg [23:0] desc_freq [0:MAX_DESC-1];
+    integer    desc_tick [0:MAX_DESC-1];
+    integer    block_hyp  [0:MAX_BLOCKS-1];
+    integer    block_last [0:MAX_BLOCKS-1];
+
+    string  case_name;
+    integer afe_lines;
+    integer dm_lines;
+    integer desc_lines;
+    integer det_lines;
+    integer block_count;
+    integer packet_count;
+    integer meta_cycles;
+    integer meta_latency;
+    integer window_start;
+    integer window_end;
+    integer cfg_qual;
+    integer cfg_track;
+    integer cfg_thresh [0:6];
+    integer cfg_arm_tick;
+    integer cfg_first_tick;
+
+    function automatic integer open_case_file(input string name);
+        integer fd;
+        fd = $fopen({"tests/cases/", case_name, "/", name}, "r");
+        if (fd == 0)
+            $fatal(1, "BENCH FAIL %0s: cannot open tests/cases/%0s/%0s", test_name, case_name, name);
+        return fd;
+    endfunction
+
+    task automatic load_case(input string name);
+        integer           fd;
+        integer           code;
+        integer           value;
+        integer           first;
+        integer           second;
+        integer           h;
+        reg [83:0]        word84;
+        reg [79:0]        word80;
+        reg [8*40-1:0]    key;
+        reg [8*40-1:0]    figure;
+
+        case_name = name;
+
+        fd = open_case_file("afe.hex");
+        afe_lines = 0;
+        code = $fscanf(fd, "%h", word84);
+        while (code == 1) begin
+            if (afe_lines >= MAX_TICKS)
+                $fatal(1, "BENCH FAIL afe.hex longer than the bench holds");
+            afe_mem[afe_lines] = word84;
+            afe_lines = afe_lines + 1;
+            code = $fscanf(fd, "%h", word84);
+        end
+        $fclose(fd);
+
+        fd = open_case_file("dm.hex");
+        dm_lines = 0;
+        code = $fscanf(fd, "%h", word80);
+        while (code == 1) begin
+            if (dm_lines >= MAX_WORDS)
+                $fatal(1, "BENCH FAIL dm.hex longer than the bench holds");
+            dm_mem[dm_lines] = word80;
+            dm_lines = dm_lines + 1;
+            code = $fscanf(fd, "%h", word80);
+        end
+        $fclose(fd);
+
+        fd = open_case_file("desc.txt");
+        desc_lines = 0;
+        code = $fscanf(fd, "%d %d %d %h", first, second, value, word80);
+        while (code == 4) begin
+            desc_mode[desc_lines] = first[1:0];
+            desc_hyp[desc_lines]  = second[2:0];
+            desc_time[desc_lines] = value[15:0];
+            desc_freq[desc_lines] = word80[23:0];
+            desc_lines = desc_lines + 1;
+            code = $fscanf(fd, "%d %d %d %h", first, second, value, word80);
+        end
+        $fclose(fd);
+
+        for (h = 0; h < MAX_TICKS; h = h + 1)
+            det_exp[h] = 7'd0;
+        fd = open_case_file("det.txt");
+        det_lines = 0;
+        code = $fscanf(fd, "%d %h", first, value);
+        while (code == 2) begin
+            if (first < 0 || first >= MAX_TICKS)
+                $fatal(1, "BENCH FAIL det.txt tick %0d out of range", first);
+            det_exp[first] = value[6:0];
+            det_lines = det_lines + 1;
+            code = $fscanf(fd, "%d %h", first, value);
+        end
+        $fclose(fd);
+
+        cfg_qual       = -1;
+        cfg_track      = -1;
+        cfg_arm_tick   = -1;
+        cfg_first_tick = -1;
+        for (h = 0; h < 7; h = h + 1)
+            cfg_thresh[h] = -1;
+        fd = open_case_file("config.txt");
+        code = $fscanf(fd, "%s %d", key, value);
+        while (code == 2) begin
+            if (key == "qual")
+                cfg_qual = value;
+            else if (key == "track")
+                cfg_track = value;
+            else if (key == "arm_tick")
+                cfg_arm_tick = value;
+            else if (key == "first_tick")
+                cfg_first_tick = value;
+            else if (key == "thresh0") cfg_thresh[0] = value;
+            else if (key == "thresh1") cfg_thresh[1] = value;
+            else if (key == "thresh2") cfg_thresh[2] = value;
+            else if (key == "thresh3") cfg_thresh[3] = value;
+            else if (key == "thresh4") cfg_thresh[4] = value;
+            else if (key == "thresh5") cfg_thresh[5] = value;
+            else if (key == "thresh6") cfg_thresh[6] = value;
+            else
+                $fatal(1, "BENCH FAIL unknown key %0s in config.txt", key);
+            code = $fscanf(fd, "%s %d", key, value);
+        end
+        $fclose(fd);
+        if (cfg_qual < 0 || cfg_track < 0 || cfg_arm_tick < 0 || cfg_first_tick < 0)
+            $fatal(1, "BENCH FAIL config.txt of %0s is incomplete", name);
+        for (h = 0; h < 7; h = h + 1)
+            if (cfg_thresh[h] < 0)
+                $fatal(1, "BENCH FAIL config.txt of %0s has no thresh%0d", name, h);
+
+        meta_cycles  = -1;
+        meta_latency = -1;
+        window_start = -1;
+        window_end   = -1;
+        block_count  = 0;
+        packet_count = 0;
+        fd = open_case_file("meta.txt");
+        code = $fscanf(fd, "%s", key);
+        while (code == 1) begin
+            if (key == "cycles") begin
+                code = $fscanf(fd, "%d", meta_cycles);
+            end else if (key == "packet") begin
+                code = $fscanf(fd, "%d %d %d", h, first, second);
+                packet_count = packet_count + 1;
+            end else if (key == "block") begin
+                code = $fscanf(fd, "%d %d", h, first);
+                if (block_count >= MAX_BLOCKS)
+                    $fatal(1, "BENCH FAIL meta.txt lists too many blocks");
+                block_hyp[block_count]  = h;
+                block_last[block_count] = first;
+                block_count = block_count + 1;
+            end else if (key == "figure") begin
+                code = $fscanf(fd, "%s %d", figure, value);
+                if (figure == "detect_latency_cycles")
+                    meta_latency = value;
+            end else if (key == "window") begin
+                code = $fscanf(fd, "%d %d", window_start, window_end);
+            end else begin
+                $fatal(1, "BENCH FAIL unknown key %0s in meta.txt", key);
+            end
+            code = $fscanf(fd, "%s", key);
+        end
+        $fclose(fd);
+        if (meta_cycles < 0 || meta_cycles >= MAX_TICKS)
+            $fatal(1, "BENCH FAIL meta.txt of %0s gives no usable cycle count", name);
+
+        $display("case %0s: %0d input words, %0d output words, %0d descriptors, %0d flag cycles, %0d packets, %0d blocks, %0d cycles",
+                 name, afe_lines, dm_lines, desc_lines, det_lines, packet_count, block_count, meta_cycles);
+    endtask
+
+    // ================================================================
+    // Case player and checker
+    // ================================================================
+
+    // The player drives line t - play_offset of afe.hex in the cycle
+    // with tick t, and zeros from case tick play_cut on. With
+    // junk_in_reset it drives changing valid words while core_rst_n is
+    // low and through tick 0, which must change no output. The checker
+    // compares dm_det up to det_to, and output words and descriptors
+    // in order up to out_to (both ticks of the design).
+    bit     play_on        = 1'b0;
+    integer play_offset    = 0;
+    integer play_cut       = NEVER;
+    bit     junk_in_reset  = 1'b0;
+    bit     check_on       = 1'b0;
+    integer det_to         = -1;
+    integer out_to         = -1;
+    integer dm_count       = 0;
+    integer desc_count     = 0;
+    integer window_count   = 0;
+    integer last_out_tick  = -1;
+    integer first_det_tick = -1;
+
+    task automatic checker_clear();
+        integer h;
+        dm_count       = 0;
+        desc_count     = 0;
+        window_count   = 0;
+        last_out_tick  = -1;
+        first_det_tick = -1;
+        for (h = 0; h < MAX_TICKS; h = h + 1)
+            det_seen[h] = 7'd0;
+    endtask
+
+    function automatic [79:0] junk_word(input integer seed);
+        reg [31:0] x;
+        x = seed * 32'h9E3779B1 + 32'h7F4A7C15;
+        return {x, ~x, x[15:0]};
+    endfunction
+
+    always @(negedge core_clk) begin : player
+        integer t;
+        integer ct;
+        t  = tick();
+        ct = t - play_offset;
+
+        if (play_on && t >= 0 && ct >= 0 && ct < afe_lines && ct < play_cut) begin
+            afe_valid = afe_mem[ct][80];
+            afe_data  = afe_mem[ct][79:0];
+        end else if (junk_in_reset && (core_rst_n === 1'b0 || t <= 0)) begin
+            afe_valid = 1'b1;
+            afe_data  = junk_word(core_cycle);
+        end else begin
+            afe_valid = 1'b0;
+            afe_data  = 80'd0;
+        end
+
+        if (check_on && t >= 0) begin
+            if (t < MAX_TICKS)
+                det_seen[t] = dm_det;
+            if (dm_det !== 7'd0 && first_det_tick < 0)
+                first_det_tick = t;
+
+            if (t <= det_to) begin
+                if (dm_det !== ((ct >= 0 && ct < MAX_TICKS) ? det_exp[ct] : 7'd0))
+                    fail($sformatf("dm_det %b at case tick %0d, expected %b", dm_det, ct,
+                                   (ct >= 0 && ct < MAX_TICKS) ? det_exp[ct] : 7'd0));
+            end
+
+            if (t <= out_to && dm_valid === 1'b1) begin
+                if (dm_count >= dm_lines)
+                    fail($sformatf("output word %0d at case tick %0d beyond the %0d expected", dm_count, ct, dm_lines));
+                else if (dm_data !== dm_mem[dm_count])
+                    fail($sformatf("output word %0d at case tick %0d is %020h, expected %020h",
+                                   dm_count, ct, dm_data, dm_mem[dm_count]));
+                dm_count = dm_count + 1;
+                last_out_tick = t;
+                if (ct >= window_start && ct <= window_end)
+                    window_count = window_count + 1;
+            end
+
+            if (t <= out_to && dm_desc_valid === 1'b1) begin
+                if (desc_count >= desc_lines)
+                    fail($sformatf("descriptor %0d at case tick %0d beyond the %0d expected", desc_count, ct, desc_lines));
+                else if (dm_desc_mode !== desc_mode[desc_count] || dm_desc_hyp !== desc_hyp[desc_count] ||
+                         dm_desc_time !== desc_time[desc_count] || dm_desc_freq !== desc_freq[desc_count])
+                    fail($sformatf("descriptor %0d at case tick %0d is mode %0d hyp %0d time %0d freq %06h, expected %0d %0d %0d %06h",
+                                   desc_count, ct, dm_desc_mode, dm_desc_hyp, dm_desc_time, dm_desc_freq,
+                                   desc_mode[desc_count], desc_hyp[desc_count], desc_time[desc_count], desc_freq[desc_count]));
+                if (desc_count < MAX_DESC)
+                    desc_tick[desc_count] = t;
+                desc_count = desc_count + 1;
+            end
+        end
+    end
+
+    // Writes the case's configuration, then arms in time for arm_tick.
+    task automatic configure_case();
+        integer h;
+        reg_write_ok(ADDR_QUAL, cfg_qual[15:0]);
+        reg_write_ok(ADDR_TRACK, cfg_track[15:0]);
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), cfg_thresh[h][15:0]);
+    endtask
+
+    // The node has executed the arm when its response leaves, and the
+    // core takes it within one more ring cycle and a few core cycles.
+    task automatic arm_case();
+        integer margin;
+        command_ok(OP_ARM);
+        margin = 10000 / core_period_ps + 8;
+        if (tick() + margin > cfg_arm_tick + play_offset)
+            fail($sformatf("arm reached the core after case tick %0d, too late for arm_tick %0d",
+                           tick() - play_offset, cfg_arm_tick));
+    endtask
+
+    task automatic check_counts();
+        if (dm_count != dm_lines)
+            fail($sformatf("%0d output words, expected %0d", dm_count, dm_lines));
+        if (desc_count != desc_lines)
+            fail($sformatf("%0d descriptors, expected %0d", desc_count, desc_lines));
+    endtask
+
+    // Largest distance from a block's last input sample to its flag.
+    task automatic detect_latency(output integer worst);
+        integer b;
+        integer t;
+        integer found;
+        worst = -1;
+        for (b = 0; b < block_count; b = b + 1) begin
+            found = -1;
+            for (t = block_last[b] + play_offset + 1; t <= block_last[b] + play_offset + 200 && t < MAX_TICKS && found < 0; t = t + 1)
+                if (det_seen[t][block_hyp[b]] === 1'b1)
+                    found = t - play_offset;
+            if (found < 0)
+                fail($sformatf("no dm_det[%0d] within 200 cycles of the block ending at case tick %0d",
+                               block_hyp[b], block_last[b]));
+            else if (found - block_last[b] > worst)
+                worst = found - block_last[b];
+        end
+    endtask
+
+    task automatic play_case_start(input string name);
+        load_case(name);
+        checker_clear();
+        play_offset = 0;
+        play_cut    = NEVER;
+        det_to      = meta_cycles;
+        out_to      = meta_cycles;
+        play_on     = 1'b1;
+        check_on    = 1'b1;
+    endtask
+
+    // ================================================================
+    // Run: a case folder, compared bit-exactly
+    // ================================================================
+
+    task automatic run_case(input string name);
+        integer latency;
+        real    gsps;
+
+        play_case_start(name);
+        watchdog_ns = longint'(meta_cycles) * core_period_ps / 1000 * 2 + 20000;
+        start_up();
+        wait_ready();
+        configure_case();
+        arm_case();
+        wait_tick(meta_cycles + 1);
+        check_counts();
+
+        // a case without flags gives no latency
+        if (block_count > 0 && det_lines > 0) begin
+            detect_latency(latency);
+            $display("detection latency %0d cycles, the model gives %0d", latency, meta_latency);
+            if (name == "workload")
+                $display("FIGURE detect_latency_cycles %0d", latency);
+            if (meta_latency >= 0 && latency != meta_latency)
+                fail($sformatf("detection latency %0d cycles, the model gives %0d", latency, meta_latency));
+            if (name != "workload" && latency > 36)
+                fail($sformatf("detection latency %0d cycles exceeds 36", latency));
+        end
+
+        // the model's quad-mode window, with the design's output words
+        if (window_start >= 0) begin
+            gsps = 5.0 * window_count / ((window_end - window_start + 1) * period_ns);
+            $display("quad-mode window %0d to %0d: %0d output words", window_start, window_end, window_count);
+            $display("FIGURE out_gsps %0.4f", gsps);
+            if (valid_at(window_start) !== 1'b1 || valid_at(window_end) !== 1'b1 ||
+                valid_at(window_end + 1) !== 1'b0)
+                fail($sformatf("quad-mode run of the design from tick %0d to %0d, the model's from %0d to %0d",
+                               valid_run_start(window_start), valid_run_end(window_end), window_start, window_end));
+        end
+    endtask
+
+    // ================================================================
+    // Output valid history for the window ends
+    // ================================================================
+
+    reg valid_seen [0:MAX_TICKS-1];
+
+    always @(negedge core_clk) begin : valid_history
+        integer t;
+        t = tick();
+        if (t >= 0 && t < MAX_TICKS)
+            valid_seen[t] = dm_valid;
+    end
+
+    // ends of the output run nearest to a tick
+    function automatic integer valid_run_start(input integer t);
+        integer u;
+        u = t - 64;
+        while (u < t + 64 && valid_at(u) !== 1'b1)
+            u = u + 1;
+        while (u > 0 && valid_at(u - 1) === 1'b1)
+            u = u - 1;
+        return u;
+    endfunction
+
+    function automatic integer valid_run_end(input integer t);
+        integer u;
+        u = t + 64;
+        while (u > t - 64 && valid_at(u) !== 1'b1)
+            u = u - 1;
+        while (valid_at(u + 1) === 1'b1)
+            u = u + 1;
+        return u;
+    endfunction
+
+    function automatic logic valid_at(input integer t);
+        if (t + play_offset < 0 || t + play_offset >= MAX_TICKS)
+            return 1'b0;
+        return valid_seen[t + play_offset];
+    endfunction
+
+    // ================================================================
+    // Run: every threshold at zero
+    // ================================================================
+
+    // Every word hits, so once the mask ends each bank flags every word
+    // of its stream. With a zero input every lane ties at lane 0, so a
+    // distance is a multiple of 5 and only the length-256 banks see one
+    // within N +- 1 (every 51 P words). H4 wins. A QUAL of 0 acts as 1,
+    // and then H6 wins on its first peak.
+    bit     zero_on = 1'b0;
+    integer zero_arm_limit;
+    integer zero_arm_tick;
+    integer zero_first_h6;
+    integer zero_first_out;
+    integer zero_last_out;
+    integer zero_out_step;
+    integer zero_out_bank;
+    integer zero_out_min;
+    integer zero_out_max;
+
+    always @(negedge core_clk) begin : zero_monitor
+        integer t;
+        integer bank_first;
+        reg [6:0] expected;
+        t = tick();
+        if (zero_on && t >= 0) begin
+            if (zero_first_h6 < 0 && dm_det !== 7'd0) begin
+                if (dm_det[6] !== 1'b1)
+                    fail($sformatf("first flags %b after the mask do not include H6", dm_det));
+                zero_first_h6 = t;
+                if (t - zero_arm_tick < 128 || t - zero_arm_tick > 128 + zero_arm_limit)
+                    fail($sformatf("first flag %0d cycles after the arm was sent", t - zero_arm_tick));
+            end
+            if (zero_first_h6 >= 0) begin
+                expected = {1'b1, (t % 2 == 1) ? 2'b11 : 2'b00, (t % 4 == 2) ? 4'hF : 4'h0};
+                if (dm_det !== expected)
+                    fail($sformatf("dm_det %b with every word hitting, expected %b", dm_det, expected));
+            end
+            if (dm_desc_valid !== 1'b0)
+                fail("descriptor without a sign inversion");
+            if (dm_valid === 1'b1) begin
+                if (dm_data !== 80'd0)
+                    fail($sformatf("output word %020h from a zero input", dm_data));
+                if (zero_first_out < 0) begin
+                    zero_first_out = t;
+                    // first flag of the winner's bank, on its word phase
+                    bank_first = zero_first_h6;
+                    if (zero_out_bank == 4)
+                        bank_first = zero_first_h6 + ((zero_first_h6 % 2 == 1) ? 0 : 1);
+                    if (zero_first_h6 < 0 || t < bank_first + zero_out_min || t > bank_first + zero_out_max)
+                        fail($sformatf("output started at tick %0d, first winner flag at %0d, allowed %0d to %0d later",
+                                       t, bank_first, zero_out_min, zero_out_max));
+                end else if (t - zero_last_out != zero_out_step) begin
+                    fail($sformatf("output words %0d cycles apart, expected %0d", t - zero_last_out, zero_out_step));
+                end
+                zero_last_out = t;
+            end
+        end
+    end
+
+    task automatic zero_phase(input integer step, input integer bank, input integer out_min, input integer out_max,
+                              input integer cycles);
+        zero_first_h6  = -1;
+        zero_first_out = -1;
+        zero_last_out  = -1;
+        zero_out_step  = step;
+        zero_out_bank  = bank;
+        zero_out_min   = out_min;
+        zero_out_max   = out_max;
+        zero_arm_tick  = tick();
+        command_ok(OP_ARM);
+        zero_on = 1'b1;
+        wait_tick(zero_arm_tick + cycles);
+        if (zero_first_out < 0)
+            fail("no selection and no output with every word hitting");
+        else if (tick() - zero_last_out > step + 1)
+            fail("output stopped while selected");
+        zero_on = 1'b0;
+    endtask
+
+    task automatic run_thresh_zero();
+        integer    h;
+        reg [15:0] value;
+        watchdog_ns = 40000;
+
+        // An arm that follows a write waits for that write's transfer:
+        // two four-phase handshakes of four crossings, each at most three
+        // cycles of the receiving clock, after its own header and data.
+        zero_arm_limit = (2 * 2 * 3 + 3) * (10000 / core_period_ps + 1) + 2 * 2 * 3;
+        zero_on = 1'b0;
+        start_up();
+        wait_ready();
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), 16'd0);
+
+        // QUAL 3: H4 qualifies on its third peak, 204 cycles after its
+        // first, and run_q rises 22 cycles after the qualifying flag.
+        zero_phase(2, 4, 2 * 102 + 22, 2 * 102 + 22 + 16, 700);
+        expect_state(2'd2);
+        reg_read(ADDR_STATUS, value);
+        if (value[6:2] !== {2'd1, 3'd4})
+            fail($sformatf("STATUS %04h, expected winner 4 in mode 1", value));
+
+        command_ok(OP_STOP);
+        wait_ring_cycles(12);
+        expect_state(2'd0);
+
+        // QUAL 0: H6 qualifies on its first peak
+        reg_write_ok(ADDR_QUAL, 16'd0);
+        zero_phase(1, 6, 22, 22 + 16, 400);
+        expect_state(2'd2);
+        reg_read(ADDR_STATUS, value);
+        if (value[6:2] !== {2'd2, 3'd6})
+            fail($sformatf("STATUS %04h, expected winner 6 in mode 2", value));
+    endtask
+
+    // ================================================================
+    // Run: ring register access
+    // ================================================================
+
+    task automatic run_ring_access();
+        reg [15:0] value;
+        reg [15:0] head_out;
+        reg [15:0] data_out;
+        reg [3:0]  status;
+        integer    h;
+        integer    op;
+        integer    hop;
+        integer    head_cycle [0:3];
+        integer    data_cycle [0:3];
+        reg [15:0] head_sent [0:3];
+        reg [15:0] data_sent [0:3];
+
+        watchdog_ns = 60000;
+        start_up();
+        wait_ready();
+
+        // reset values
+        reg_read(ADDR_STATUS, value);
+        if (value !== READY_BIT)
+            fail($sformatf("STATUS %04h after reset, expected %04h", value, READY_BIT));
+        read_all_config();
+
+        // unknown addresses read as zero with status 2
+        reg_read(8'h04, value);
+        reg_read(8'h0F, value);
+        reg_read(8'h17, value);
+        reg_read(8'h20, value);
+        reg_read(8'h80, value);
+        reg_read(8'hFF, value);
+
+        // write and read back, with the unused bits dropped
+        reg_write_ok(ADDR_QUAL, 16'd5);
+        reg_read(ADDR_QUAL, value);
+        reg_write_ok(ADDR_QUAL, 16'hFFFA);
+        reg_read(ADDR_QUAL, value);
+        reg_write_ok(ADDR_TRACK, 16'hA5C3);
+        reg_read(ADDR_TRACK, value);
+        reg_write_ok(ADDR_TRACK, 16'h0000);
+        reg_read(ADDR_TRACK, value);
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), 16'hE000 | (16'h0111 * h[15:0] + 16'h0111));
+        for (h = 0; h < 7; h = h + 1)
+            reg_read(thresh_addr(h), value);
+        reg_write_ok(ADDR_THRESH + 3, 16'hFFFF);
+        reg_read(ADDR_THRESH + 3, value);
+        read_all_config();
+
+        // read-only and unknown addresses refuse writes with status 2
+        reg_write(ADDR_ID, 16'h1234, status);
+        reg_write(ADDR_STATUS, 16'hFFFF, status);
+        reg_write(8'h04, 16'h5555, status);
+        reg_write(8'h17, 16'h0001, status);
+        reg_write(8'hFF, 16'hFFFF, status);
+        read_all_config();
+
+        // op codes 4 to 15 are bad requests and change nothing
+        for (op = 4; op < 16; op = op + 1) begin
+            ring_request(op[3:0], ADDR_QUAL, 16'h0001, 0, status, value);
+            if (status !== ST_BAD)
+                fail($sformatf("op %0d gave status %0d", op, status));
+        end
+        read_all_config();
+
+        // idle cycles between header and data
+        for (h = 1; h <= 7; h = h + 3) begin
+            ring_request(OP_WRITE, thresh_addr(h - 1), 16'h0A00 + h[15:0], h, status, value);
+            write_result(thresh_addr(h - 1), 16'h0A00 + h[15:0], status);
+            if (status !== ST_DONE)
+                fail("write with idle cycles refused");
+            ring_request(OP_READ, thresh_addr(h - 1), 16'h0000, h + 1, status, value);
+            if (status !== ST_DONE || value !== shadow[thresh_addr(h - 1)])
+                fail($sformatf("read with %0d idle cycles gave status %0d value %04h", h + 1, status, value));
+        end
+
+        // packets back to back
+        head_sent[0] = header(1'b0, 3'd0, OP_WRITE, ADDR_TRACK);
+        data_sent[0] = 16'h1357;
+        head_sent[1] = header(1'b0, 3'd0, OP_READ, ADDR_TRACK);
+        data_sent[1] = 16'h0000;
+        head_sent[2] = header(1'b0, 3'd0, OP_WRITE, ADDR_QUAL);
+        data_sent[2] = 16'h0002;
+        head_sent[3] = header(1'b0, 3'd0, OP_READ, ADDR_ID);
+        data_sent[3] = 16'hFFFF;
+        for (h = 0; h < 4; h = h + 1)
+            ring_send(head_sent[h], data_sent[h], 0, head_cycle[h], data_cycle[h]);
+        ring_put(1'b0, 16'd0);
+        for (h = 0; h < 4; h = h + 1) begin
+            ring_response(head_cycle[h], data_cycle[h], head_out, data_out);
+            check_response(head_sent[h], data_sent[h], head_out, data_out, status);
+            if (status !== ST_DONE)
+                fail($sformatf("back-to-back packet %0d gave status %0d", h, status));
+        end
+        shadow[ADDR_TRACK] = 16'h1357;
+        shadow[ADDR_QUAL]  = 16'h0002;
+        ring_response(head_cycle[1], data_cycle[1], head_out, data_out);
+        if (data_out !== 16'h1357)
+            fail($sformatf("read right after a write gave %04h", data_out));
+        ring_response(head_cycle[3], data_cycle[3], head_out, data_out);
+        if (data_out !== ID_VALUE)
+            fail($sformatf("ID read back to back gave %04h", data_out));
+        read_all_config();
+
+        // requests for nodes further on pass with the hop count lowered
+        for (hop = 1; hop < 8; hop = hop + 1) begin
+            for (op = 0; op < 6; op = op + 1) begin
+                ring_packet(header(1'b0, hop[2:0], op[3:0], ADDR_QUAL), 16'h0006 ^ hop[15:0], op % 3,
+                            head_out, data_out);
+                if (head_out !== header(1'b0, hop[2:0] - 3'd1, op[3:0], ADDR_QUAL) || data_out !== (16'h0006 ^ hop[15:0]))
+                    fail($sformatf("request with hop %0d op %0d forwarded as %04h %04h", hop, op, head_out, data_out));
+            end
+        end
+
+        // responses pass unchanged, whatever their hop count
+        for (hop = 0; hop < 8; hop = hop + 3) begin
+            ring_packet(header(1'b1, hop[2:0], ST_DONE, ADDR_QUAL), 16'h0007, hop % 2, head_out, data_out);
+            if (head_out !== header(1'b1, hop[2:0], ST_DONE, ADDR_QUAL) || data_out !== 16'h0007)
+                fail($sformatf("response with hop %0d forwarded as %04h %04h", hop, head_out, data_out));
+        end
+        read_all_config();
+        wait_ring_cycles(8);
+        expect_state(2'd0);
+
+        // arm and stop, from this node and past it
+        ring_packet(header(1'b0, 3'd2, OP_ARM, 8'h00), 16'h0000, 0, head_out, data_out);
+        wait_ring_cycles(12);
+        expect_state(2'd0);
+        command_ok(OP_ARM);
+        wait_ring_cycles(12);
+        expect_state(2'd1);
+        ring_packet(header(1'b0, 3'd1, OP_STOP, 8'h00), 16'h0000, 0, head_out, data_out);
+        wait_ring_cycles(12);
+        expect_state(2'd1);
+        command_ok(OP_STOP);
+        wait_ring_cycles(12);
+        expect_state(2'd0);
+        read_all_config();
+    endtask
+
+    // ================================================================
+    // Run: ring reset alone in the middle of a packet
+    // ================================================================
+
+    task automatic run_ring_reset();
+        reg [15:0] value;
+        reg [15:0] head;
+        integer    head_cycle;
+
+        play_case_start("fullscale");
+        watchdog_ns = 60000;
+        start_up();
+        wait_ready();
+        configure_case();
+        arm_case();
+        while (first_det_tick < 0 && tick() < meta_cycles)
+            @(negedge core_clk);
+        if (first_det_tick < 0)
+            fail("the case raised no flag");
+        wait_tick(first_det_tick + 40);
+        reg_read(ADDR_STATUS, value);
+        if (value[1:0] === 2'd0)
+            fail($sformatf("STATUS %04h shows the core idle during a packet", value));
+
+        // header of a write, then the reset before its data word
+        head = header(1'b0, 3'd0, OP_WRITE, ADDR_QUAL);
+        ring_put(1'b1, head);
+        head_cycle = ring_cycle;
+        @(negedge ring_clk);
+        ring_reset_assert();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        det_to = tick();
+        out_to = tick();
+        ring_put(1'b0, 16'd0);
+        ring_put(1'b1, 16'h0006);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_WRITE, ADDR_TRACK));
+        ring_put(1'b1, 16'h0033);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_READ, ADDR_ID));
+        @(negedge ring_clk);
+        ring_reset_release();
+        ring_in_valid = 1'b1;
+        ring_in_data  = 16'h0044;
+        ring_put(1'b1, 16'h0055);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_READ, ADDR_QUAL));
+        if (ring_cycle != ring_base)
+            fail("bench timing: first packet is not in the first cycle after release");
+        ring_put(1'b1, 16'hBEEF);
+        ring_put(1'b0, 16'd0);
+        shadow_defaults();
+        ring_wait_logged(ring_base + 2);
+
+        if (ring_got_valid[(head_cycle + 1) % RING_LOG] !== 1'b1 ||
+            ring_got_word[(head_cycle + 1) % RING_LOG] !== header(1'b1, 3'd0, ST_DONE, ADDR_QUAL))
+            fail($sformatf("header before the reset answered %04h", ring_got_word[(head_cycle + 1) % RING_LOG]));
+        if (ring_got_word[(ring_base + 1) % RING_LOG] !== header(1'b1, 3'd0, ST_DONE, ADDR_QUAL) ||
+            ring_got_word[(ring_base + 2) % RING_LOG] !== 16'h0003)
+            fail($sformatf("read in the first cycle after release answered %04h %04h",
+                           ring_got_word[(ring_base + 1) % RING_LOG], ring_got_word[(ring_base + 2) % RING_LOG]));
+
+        // defaults, reloaded into the core with a stop
+        wait_ready();
+        wait_tick(tick() + 40);
+        core_idle = 1'b1;
+        read_all_config();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        wait_tick(tick() + 300);
+        core_idle = 1'b0;
+    endtask
+
+    // ================================================================
+    // Run: core reset alone during a packet
+    // ================================================================
+
+    integer traffic_phase;
+    integer traffic_packets;
+    event   traffic_header;
+
+    // Writes, reads and stops around the core reset, which starts with
+    // the first header. Writes before the reset keep the case's values.
+    // Writes and commands must be accepted, then refused, then accepted
+    // again, each result consistent with the register model.
+    task automatic core_reset_traffic();
+        reg [15:0] head;
+        reg [15:0] data;
+        reg [15:0] head_out;
+        reg [15:0] data_out;
+        reg [3:0]  status;
+        integer    head_cycle;
+        integer    data_cycle;
+        integer    accepted_after;
+        integer    resumed_cycle;
+        integer    p;
+        string     outcomes;
+
+        traffic_phase  = 0;
+        outcomes       = "";
+        accepted_after = 0;
+        resumed_cycle  = -1;
+        p = 0;
+        while (!(traffic_phase == 2 && accepted_after >= 6)) begin
+            data = 16'h0000;
+            case (p % 8)
+                0, 4: begin
+                    head = header(1'b0, 3'd0, OP_WRITE, thresh_addr((p / 4) % 7));
+                    data = cfg_thresh[(p / 4) % 7][15:0];
+                end
+                1, 5: begin
+                    head = header(1'b0, 3'd0, OP_WRITE, ADDR_TRACK);
+                    data = 16'h5A00 + p[15:0];
+                end
+                2, 6:
+                    head = header(1'b0, 3'd0, OP_READ, ADDR_TRACK);
+                3:
+                    head = header(1'b0, 3'd0, OP_STOP, 8'h00);
+                default:
+                    head = header(1'b0, 3'd0, OP_READ, ADDR_STATUS);
+            endcase
+            ring_put(1'b1, head);
+            head_cycle = ring_cycle;
+            -> traffic_header;
+            ring_put(1'b1, data);
+            data_cycle = ring_cycle;
+            ring_put(1'b0, 16'd0);
+            ring_response(head_cycle, data_cycle, head_out, data_out);
+            check_response(head, data, head_out, data_out, status);
+
+            if (head[11:8] == OP_READ) begin
+                if (status !== ST_DONE)
+                    fail($sformatf("read %04h gave status %0d", head, status));
+                if (head[7:0] == ADDR_TRACK && data_out !== shadow[ADDR_TRACK])
+                    fail($sformatf("TRACK reads %04h, the accepted writes give %04h", data_out, shadow[ADDR_TRACK]));
+                // STATUS takes a few ring cycles to follow the core
+                if (head[7:0] == ADDR_STATUS && traffic_phase == 2) begin
+                    if (data_out[7] !== 1'b1 || data_out[8] !== 1'b0)
+                        fail($sformatf("STATUS %04h after requests were accepted again", data_out));
+                    if (ring_cycle - resumed_cycle > 12 && data_out[1:0] !== 2'd0)
+                        fail($sformatf("STATUS %04h, the core should be idle after its reset", data_out));
+                end
+            end else begin
+                if (status !== ST_DONE && status !== ST_REFUSED)
+                    fail($sformatf("request %04h gave status %0d", head, status));
+                if (head[11:8] == OP_WRITE)
+                    write_result(head[7:0], data, status);
+                outcomes = {outcomes, (status === ST_DONE) ? "A" : "R"};
+                if (status === ST_REFUSED) begin
+                    if (traffic_phase == 2)
+                        fail("a request was refused after requests were accepted again");
+                    traffic_phase = 1;
+                end else if (traffic_phase == 1) begin
+                    traffic_phase = 2;
+                    resumed_cycle = ring_cycle;
+                end
+                if (traffic_phase == 2)
+                    accepted_after = accepted_after + 1;
+            end
+            p = p + 1;
+            if (p > 80)
+                fail($sformatf("requests still %0s after 80 packets", (traffic_phase == 0) ? "accepted, none refused" : "refused"));
+        end
+        traffic_packets = p;
+        $display("writes and commands around the core reset, A accepted, R refused: %0s", outcomes);
+    endtask
+
+    task automatic run_core_reset();
+        integer arm_ready;
+
+        play_case_start("fullscale");
+        watchdog_ns = longint'(meta_cycles) * core_period_ps / 1000 * 3 + 40000;
+        start_up();
+        wait_ready();
+        configure_case();
+        arm_case();
+        while (dm_count < 8 && tick() < meta_cycles)
+            @(negedge core_clk);
+        if (dm_count < 8)
+            fail("the case gave no output to interrupt");
+
+        // The reset is timed so that the synchronized core reset ends
+        // within the ring cycle of a header, which the node then takes
+        // in its first cycle after the release.
+        fork
+            core_reset_traffic();
+            begin
+                @(traffic_header);
+                @(negedge core_clk);
+                det_to = tick() + 2;
+                out_to = tick() + 2;
+                junk_in_reset = 1'b1;
+                play_on = 1'b0;
+                core_reset_assert();
+                repeat (3) @(negedge core_clk);
+                check_on = 1'b0;
+                core_reset_release();
+                repeat (3) @(negedge core_clk);
+                core_idle = 1'b1;
+            end
+        join
+        $display("%0d requests around the core reset", traffic_packets);
+
+        // Replay from the new tick 0, armed again in time. Should the arm
+        // come too late, the replay moves by whole 128-cycle estimator
+        // blocks, which keeps every strobe, block and lag memory phase.
+        reg_write_ok(ADDR_TRACK, cfg_track[15:0]);
+        core_idle = 1'b0;
+        checker_clear();
+        play_offset = 0;
+        arm_ready = tick() + 4 * (10000 / core_period_ps + 1);
+        if (arm_ready > cfg_arm_tick)
+            play_offset = ((arm_ready - cfg_arm_tick) / 128 + 1) * 128;
+        if (play_offset != 0)
+            $display("replay moved by %0d cycles to arm in time", play_offset);
+        det_to   = meta_cycles + play_offset;
+        out_to   = meta_cycles + play_offset;
+        play_on  = 1'b1;
+        check_on = 1'b1;
+        junk_in_reset = 1'b0;
+        arm_case();
+        read_all_config();
+        wait_tick(meta_cycles + play_offset + 1);
+        check_counts();
+    endtask
+
+    // ================================================================
+    // Run: arm in the cycle of a decision
+    // ================================================================
+
+    // The arm reaches the core over the ring, so its core cycle is set
+    // by the send time against tick 0. Each trial resets the core,
+    // chooses the release so that the arm leaves at a chosen offset,
+    // and replays the case up to its decision.
+    // The descriptor is valid in the cycle after the decision. The
+    // output runs from 22 cycles after the qualifying flag and stops
+    // after the word that reaches the derotator in the arm's cycle, so
+    // with the H6 stream, a word every cycle, the calibration run gives
+    // the derotator delay and each trial's end of output its arm cycle.
+    integer race_desc_tick;
+    integer race_delay;
+    integer race_trials;
+    real    race_x    [0:63];
+    bit     race_desc [0:63];
+
+    task automatic race_trial(input real x_target, input bit send_arm, output real x_sent, output bit got_desc);
+        longint fall_ps;
+        longint ring_ps;
+        longint send_ps;
+        integer ring_at_fall;
+        integer m;
+        integer m_first;
+        integer m_try;
+        integer hold;
+        integer hold_try;
+        real    error;
+        real    best_error;
+        integer arm_tick;
+        integer end_tick;
+        integer last_out;
+        integer arm_cycle;
+        reg [15:0] head_out;
+        reg [15:0] data_out;
+        reg [15:0] value;
+
+        // release time for the wanted offset
+        @(negedge ring_clk);
+        ring_ps = ring_fall_ps();
+        ring_at_fall = ring_cycle;
+        #0.001;
+        @(negedge core_clk);
+        fall_ps = core_fall_ps();
+        // A ring cycle is not a whole number of core cycles, so trading
+        // ring cycles against reset cycles sets the send time finely.
+        m_first = $rtoi((x_target * 1000.0 + (fall_ps - ring_ps) + 4 * core_period_ps + core_low_ps) / 10000.0) + 1;
+        best_error = 1.0e9;
+        for (m_try = m_first; m_try < m_first + 16; m_try = m_try + 1) begin
+            hold_try = $rtoi(((10000.0 * m_try - (fall_ps - ring_ps) - core_low_ps - core_period_ps - x_target * 1000.0)
+                              / core_period_ps) + 0.5);
+            error = 10000.0 * m_try - (fall_ps - ring_ps) - core_low_ps - core_period_ps - hold_try * core_period_ps
+                    - x_target * 1000.0;
+            if (error < 0.0)
+                error = -error;
+            if (hold_try >= 3 && error < best_error) begin
+                best_error = error;
+                m = m_try;
+                hold = hold_try;
+            end
+        end
+        if (!send_arm)
+            hold = 3;
+        send_ps = ring_ps + 10000 * m;
+
+        play_on  = 1'b0;
+        check_on = 1'b0;
+        core_reset_assert();
+        repeat (hold) @(negedge core_clk);
+        core_reset_release();
+        x_sent = (send_ps - tick0_ps) / 1000.0;
+
+        // The cut input reaches the output words 8 cycles later at the
+        // earliest, and nothing changes before the arm is sent.
+        checker_clear();
+        play_offset = 0;
+        play_cut    = send_arm ? race_desc_tick : NEVER;
+        det_to      = NEVER;
+        out_to      = NEVER;
+        if (send_arm) begin
+            arm_tick = $rtoi(x_sent / period_ns);
+            det_to   = (arm_tick < race_desc_tick + 5) ? arm_tick : race_desc_tick + 5;
+            out_to   = race_desc_tick + 5;
+        end
+        play_on     = 1'b1;
+        check_on    = 1'b1;
+        wait_ready();
+        arm_case();
+
+        if (send_arm) begin
+            if (ring_cycle >= ring_at_fall + m)
+                fail("bench timing: arm send time already passed");
+            while (ring_cycle < ring_at_fall + m - 1)
+                @(negedge ring_clk);
+            ring_packet(header(1'b0, 3'd0, OP_ARM, 8'h00), 16'h0000, 0, head_out, data_out);
+            if (head_out !== header(1'b1, 3'd0, ST_DONE, 8'h00))
+                fail($sformatf("arm answered %04h", head_out));
+            // nothing else is in flight, so the arm acts within a few ring cycles
+            end_tick = ((arm_tick > race_desc_tick) ? arm_tick : race_desc_tick) + 160;
+            while (tick() < end_tick) begin
+                @(negedge core_clk);
+                if (tick() > arm_tick + 100 && dm_valid !== 1'b0)
+                    fail("output still running 100 cycles after the arm");
+                if (tick() > race_desc_tick + 5 && dm_desc_valid === 1'b1)
+                    fail("descriptor after the decision cycle");
+            end
+            expect_state(2'd1);
+        end else begin
+            while (desc_count == 0 && tick() < meta_cycles)
+                @(negedge core_clk);
+            if (desc_count == 0)
+                fail("the case gives no descriptor to race");
+            race_desc_tick = desc_tick[0];
+            wait_tick(race_desc_tick + 20);
+        end
+
+        got_desc = (desc_count != 0);
+        if (desc_count > 1)
+            fail($sformatf("%0d descriptors in one trial", desc_count));
+        if (got_desc && desc_tick[0] != race_desc_tick)
+            fail($sformatf("descriptor at tick %0d, the undisturbed decision gives %0d", desc_tick[0], race_desc_tick));
+
+        if (!send_arm) begin
+            race_calibrate();
+        end else begin
+            last_out = end_tick;
+            while (last_out > 0 && valid_at(last_out) !== 1'b1)
+                last_out = last_out - 1;
+            arm_cycle = last_out - race_delay;
+            if (got_desc != (arm_cycle > race_desc_tick - 1))
+                fail($sformatf("arm in cycle %0d, decision in cycle %0d, descriptor %0s",
+                               arm_cycle, race_desc_tick - 1, got_desc ? "sent" : "not sent"));
+            $display("arm race: arm sent %0.3f ns after tick 0 acts in decision cycle %0s%0d, descriptor %0s",
+                     x_sent, (arm_cycle >= race_desc_tick - 1) ? "+" : "", arm_cycle - race_desc_tick + 1,
+                     got_desc ? "sent" : "not sent");
+        end
+    endtask
+
+    task automatic race_calibrate();
+        integer qual;
+        integer t;
+        integer seen;
+        integer last_flag;
+        integer first_out;
+        if (desc_hyp[0] != 3'd6)
+            fail("the raced case must decide on H6, whose output words come every cycle");
+        qual = (cfg_qual == 0) ? 1 : cfg_qual;
+        seen = 0;
+        last_flag = -1;
+        for (t = 0; t < race_desc_tick && seen < qual; t = t + 1)
+            if (det_seen[t][6] === 1'b1) begin
+                if (seen > 0 && (t - last_flag < 102 || t - last_flag > 103))
+                    fail($sformatf("H6 flags %0d cycles apart before the selection", t - last_flag));
+                seen = seen + 1;
+                last_flag = t;
+            end
+        first_out = 0;
+        while (first_out < race_desc_tick && valid_at(first_out) !== 1'b1)
+            first_out = first_out + 1;
+        race_delay = first_out - last_flag - 22;
+        if (seen < qual || race_delay < 0)
+            fail($sformatf("qualifying flag at tick %0d, first output at %0d", last_flag, first_out));
+        $display("arm race: qualifying flag at tick %0d, first output word at %0d, derotator delay %0d, descriptor at %0d",
+                 last_flag, first_out, race_delay, race_desc_tick);
+    endtask
+
+    task automatic race_record(input real x, input bit got_desc);
+        race_x[race_trials]    = x;
+        race_desc[race_trials] = got_desc;
+        race_trials = race_trials + 1;
+    endtask
+
+    task automatic run_arm_race();
+        real    x_decision;
+        real    x_low;
+        real    x_high;
+        real    x_mid;
+        real    x_sent;
+        real    latency_ns;
+        bit     got_desc;
+        integer i;
+        integer j;
+        integer tries;
+        integer flips;
+        real    x_swap;
+        bit     d_swap;
+
+        play_case_start("fullscale");
+        watchdog_ns = longint'(meta_cycles) * core_period_ps / 1000 * 24 + 40000;
+        race_trials = 0;
+        start_up();
+        wait_ready();
+        configure_case();
+
+        // undisturbed decision
+        race_trial(0.0, 1'b0, x_sent, got_desc);
+
+        // The arm takes about two ring cycles and a few core cycles
+        // from its header to the arbiter.
+        latency_ns = 22.0;
+        x_decision = race_desc_tick * period_ns - latency_ns;
+        x_low  = x_decision - 40.0;
+        x_high = x_decision + 40.0;
+
+        tries = 0;
+        race_trial(x_low, 1'b1, x_sent, got_desc);
+        race_record(x_sent, got_desc);
+        while (got_desc && tries < 3) begin
+            x_low = x_low - 60.0;
+            race_trial(x_low, 1'b1, x_sent, got_desc);
+            race_record(x_sent, got_desc);
+            tries = tries + 1;
+        end
+        x_low = x_sent;
+        if (got_desc)
+            fail("no arm early enough to stop the descriptor");
+        race_trial(x_high, 1'b1, x_sent, got_desc);
+        race_record(x_sent, got_desc);
+        while (!got_desc && tries < 6) begin
+            x_high = x_high + 60.0;
+            race_trial(x_high, 1'b1, x_sent, got_desc);
+            race_record(x_sent, got_desc);
+            tries = tries + 1;
+        end
+        x_high = x_sent;
+        if (!got_desc)
+            fail("no arm late enough to let the descriptor out");
+
+        // bisection down to one core cycle
+        while (x_high - x_low > period_ns) begin
+            x_mid = (x_low + x_high) / 2.0;
+            race_trial(x_mid, 1'b1, x_sent, got_desc);
+            race_record(x_sent, got_desc);
+            if (x_sent <= x_low || x_sent >= x_high)
+                break;
+            if (got_desc)
+                x_high = x_sent;
+            else
+                x_low = x_sent;
+        end
+
+        // Scan around the switch in half cycles. The realised send
+        // times are exact, and sends less than a cycle apart reach the
+        // core at most one cycle apart, so no arm cycle is skipped where
+        // neighbouring sends are that close.
+        x_mid = (x_low + x_high) / 2.0;
+        for (i = -8; i <= 8; i = i + 1) begin
+            race_trial(x_mid + i * period_ns / 2.0, 1'b1, x_sent, got_desc);
+            race_record(x_sent, got_desc);
+        end
+
+        for (i = 0; i < race_trials; i = i + 1)
+            for (j = i + 1; j < race_trials; j = j + 1)
+                if (race_x[j] < race_x[i]) begin
+                    x_swap = race_x[i]; race_x[i] = race_x[j]; race_x[j] = x_swap;
+                    d_swap = race_desc[i]; race_desc[i] = race_desc[j]; race_desc[j] = d_swap;
+                end
+
+        for (i = 1; i < race_trials; i = i + 1)
+            if (race_x[i] > x_mid - 3.0 * period_ns && race_x[i - 1] < x_mid + 3.0 * period_ns &&
+                race_x[i] - race_x[i - 1] >= period_ns)
+                fail($sformatf("bench timing: no arm sent between %0.3f and %0.3f ns", race_x[i - 1], race_x[i]));
+
+        // Sorted by send time, the trials show one switch, from no
+        // descriptor to the descriptor of the undisturbed case.
+        flips = 0;
+        for (i = 1; i < race_trials; i = i + 1)
+            if (race_desc[i] != race_desc[i - 1]) begin
+                flips = flips + 1;
+                if (!race_desc[i])
+                    fail($sformatf("arm sent at %0.3f ns lets the descriptor out, a later one at %0.3f ns does not",
+                                   race_x[i - 1], race_x[i]));
+            end
+        if (flips != 1)
+            fail($sformatf("%0d switches between the two outcomes", flips));
+        $display("arm race: %0d trials, switch between arms sent %0.3f and %0.3f ns after tick 0",
+                 race_trials, x_low, x_high);
+    endtask
+
+    // ================================================================
+    // Test selection
+    // ================================================================
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        #0.002;
+        $display("test %0s", test_name);
+        if (test_name == "workload" || test_name == "gaps" || test_name == "thresh_max" ||
+            test_name == "fullscale" || test_name == "lost")
+            run_case(test_name);
+        else if (test_name == "thresh_zero")
+            run_thresh_zero();
+        else if (test_name == "ring_access")
+            run_ring_access();
+        else if (test_name == "core_reset")
+            run_core_reset();
+        else if (test_name == "ring_reset")
+            run_ring_reset();
+        else if (test_name == "arm_race")
+            run_arm_race();
+        else
+            fail($sformatf("unknown test %0s", test_name));
+
+        repeat (4) @(negedge ring_clk);
+        if (fail_count != 0)
+            $fatal(1, "BENCH FAIL %0s: %0d failures", test_name, fail_count);
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
