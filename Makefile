@@ -1,0 +1,121 @@
+# ====================================================================
+# Makefile
+# Build, test and sign-off targets of golay_sync
+# ====================================================================
+
+include tools/tools.mk
+
+SIGNOFF_CONFIG := signoff/golay_sync.toml
+RTL            := $(sort $(wildcard rtl/*.v))
+STAGES         := floorplan macros scan pins power place
+STAMP_DIR      := build/stamps
+
+.PHONY: all synth layout place picture cases test-model bench function \
+        channels2 reset-x early floorplan-check equiv timing-check ci \
+        signoff clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# --------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------
+
+# A stamp is rewritten only when the checksum of its inputs changes, so
+# a fresh checkout or a touched file does not redo a stage whose inputs
+# are the same.
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/synth.sum: FORCE
+	$(call content_stamp,$(RTL) tools/synthesize.tcl constraints/func.sdc)
+
+$(STAMP_DIR)/flow.sum: FORCE
+	$(call content_stamp,$(wildcard flow/*.tcl) constraints/func.sdc)
+
+FORCE:
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/golay_sync.v
+
+$(SYNTH_DIR)/golay_sync.v: $(STAMP_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR).log 2>&1
+
+# --------------------------------------------------------------------
+# Layout through placement
+# --------------------------------------------------------------------
+
+# Each stage reads the database of the one before it and saves its own.
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/golay_sync.v $(STAMP_DIR)/flow.sum
+	@mkdir -p $(FLOW_DIR)
+	$(call LAYOUT_STAGE,floorplan)
+
+$(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/1_floorplan.odb
+	$(call LAYOUT_STAGE,macros)
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_macros.odb
+	$(call LAYOUT_STAGE,scan)
+
+$(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/3_scan.odb
+	$(call LAYOUT_STAGE,pins)
+
+$(FLOW_DIR)/5_power.odb: $(FLOW_DIR)/4_pins.odb
+	$(call LAYOUT_STAGE,power)
+
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/5_power.odb
+	$(call LAYOUT_STAGE,place)
+
+layout place: $(FLOW_DIR)/6_place.odb
+
+picture: $(FLOW_DIR)/6_place.odb
+	$(DRAW_PICTURE)
+
+# --------------------------------------------------------------------
+# Model and cases
+# --------------------------------------------------------------------
+
+cases:
+	python3 model/make_cases.py
+
+test-model:
+	python3 model/test_model.py
+
+# --------------------------------------------------------------------
+# Function
+# --------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+channels2:
+	tests/channels2/run.sh
+
+reset-x:
+	tests/reset_x/run.sh
+
+# --------------------------------------------------------------------
+# Checks on the placed block
+# --------------------------------------------------------------------
+
+early: $(FLOW_DIR)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def --out build/signoff/early -j $(THREADS)
+
+# --------------------------------------------------------------------
+# Whole sign-off, outside CI
+# --------------------------------------------------------------------
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
