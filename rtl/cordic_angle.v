@@ -19,7 +19,7 @@ module cordic_angle (
     // Arctangent table, 2^-24 turn units
     // ----------------------------------------------------------------
 
-    function [23:0] arctan;
+    function automatic [23:0] arctan;
         input integer step;
         begin
             case (step)

@@ -71,7 +71,7 @@ module derotator_lane (
     // Shift and saturate to 8 bits
     // ----------------------------------------------------------------
 
-    function [7:0] saturate;
+    function automatic [7:0] saturate;
         input [9:0] scaled;
         begin
             if (!scaled[9] && scaled[8:7] != 2'b00) begin

@@ -25,7 +25,7 @@ module freq_estimator (
     reg  [89:0] products_q;
 
     // clip((x + 8) >>> 4, -8, 7)
-    function [3:0] round_to_four;
+    function automatic [3:0] round_to_four;
         input [7:0] sample;
         reg   [8:0] biased;
         begin

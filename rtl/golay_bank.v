@@ -28,7 +28,7 @@ module golay_bank #(
     // Stage delays and weights
     // ----------------------------------------------------------------
 
-    function integer stage_delay;
+    function automatic integer stage_delay;
         input integer stage;
         begin
             case (stage)
@@ -41,14 +41,14 @@ module golay_bank #(
         end
     endfunction
 
-    function integer stage_weight;
+    function automatic integer stage_weight;
         input integer stage;
         begin
             stage_weight = (stage == 5) ? 1 : -1;
         end
     endfunction
 
-    function integer weight_product;
+    function automatic integer weight_product;
         input integer stages;
         integer stage;
         begin

@@ -209,7 +209,7 @@ module halfband_decimator #(
     assign high_data = {high_last_q, high_first_q};
 
     // Taps of the unit whose window starts at sample start
-    function [111:0] pick;
+    function automatic [111:0] pick;
         input [239:0] samples;
         input integer start;
         begin

@@ -258,7 +258,7 @@ module halfband_dual_decimator (
     assign out_data[319:240] = {fourth_q[63:48], third_q[63:48], second_q[63:48], second_q[95:80], first_q[63:48]};
 
     // Taps of the unit whose window starts at sample start
-    function [111:0] pick;
+    function automatic [111:0] pick;
         input [239:0] samples;
         input integer start;
         begin

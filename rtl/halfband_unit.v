@@ -150,7 +150,7 @@ module halfband_unit (
     assign low_sample  = {saturate(low_q_sum),  saturate(low_i_sum)};
     assign high_sample = {saturate(high_q_sum), saturate(high_i_sum)};
 
-    function [7:0] saturate;
+    function automatic [7:0] saturate;
         input [9:0] sum;
         begin
             if (sum[9] != sum[8]) begin

@@ -50,7 +50,7 @@ module mode_arbiter #(
 
     // Class 0 is a single channel, 1 a bonded pair, 2 the bonded quad.
     // At CHANNELS = 2 the full-rate stream S is hypothesis 2, class 1.
-    function [1:0] hyp_class;
+    function automatic [1:0] hyp_class;
         input integer h;
         begin
             if (CHANNELS == 2) begin
@@ -61,7 +61,7 @@ module mode_arbiter #(
         end
     endfunction
 
-    function [3:0] class_log2n;
+    function automatic [3:0] class_log2n;
         input [1:0] class_index;
         begin
             class_log2n = 4'd7 + {2'b00, class_index};
@@ -69,7 +69,7 @@ module mode_arbiter #(
     endfunction
 
     // Cycles per word, as a power of two
-    function [1:0] class_word_shift;
+    function automatic [1:0] class_word_shift;
         input [1:0] class_index;
         begin
             if (CHANNELS == 2) begin
@@ -81,7 +81,7 @@ module mode_arbiter #(
     endfunction
 
     // Arrival cycle of word 0 at the bank
-    function [17:0] class_arrival;
+    function automatic [17:0] class_arrival;
         input [1:0] class_index;
         begin
             if (CHANNELS == 2) begin
@@ -95,14 +95,14 @@ module mode_arbiter #(
 
     // Bank event register after the derotator input, 8 or 9 cycles
     // after arrival against 4
-    function [17:0] class_event_lag;
+    function automatic [17:0] class_event_lag;
         input [1:0] class_index;
         begin
             class_event_lag = (class_log2n(class_index) == 4'd9) ? 18'd5 : 18'd4;
         end
     endfunction
 
-    function [15:0] class_length_less_one;
+    function automatic [15:0] class_length_less_one;
         input [1:0] class_index;
         begin
             class_length_less_one = (16'd1 << class_log2n(class_index)) - 16'd1;
