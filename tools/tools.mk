@@ -29,3 +29,12 @@ LAYOUT_STAGE = env FLOW_RESULTS=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/golay_syn
 # since it cannot read the layout tool's database.
 DRAW_PICTURE = env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) \
     openroad -no_splash -exit flow/picture.tcl
+
+# --------------------------------------------------------------------
+# Checks on the placed block
+# --------------------------------------------------------------------
+
+CHECK_FLOORPLAN   = env DESIGN=$(FLOW_DIR)/6_place.odb laypnr -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+CHECK_BROADCASTS  = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_broadcasts.tcl
+REPORT_CORNERS    = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit flow/corners.tcl
+CHECK_EQUIVALENCE = env SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) EQUIV_DIR=build/equiv tools/equivalence.sh
