@@ -34,7 +34,7 @@ $(STAMP_DIR)/synth.sum: FORCE
 	$(call content_stamp,$(RTL) tools/synthesize.tcl constraints/func.sdc)
 
 $(STAMP_DIR)/flow.sum: FORCE
-	$(call content_stamp,$(wildcard flow/*.tcl) constraints/func.sdc)
+	$(call content_stamp,$(foreach stage,setup $(STAGES),flow/$(stage).tcl) constraints/func.sdc)
 
 FORCE:
 
@@ -95,7 +95,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 channels2:
 	tests/channels2/run.sh
@@ -109,6 +109,34 @@ reset-x:
 
 early: $(FLOW_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def --out build/signoff/early -j $(THREADS)
+
+floorplan-check: $(FLOW_DIR)/6_place.odb
+	$(CHECK_FLOORPLAN)
+
+timing-check: $(FLOW_DIR)/6_place.odb
+	$(CHECK_BROADCASTS)
+	$(REPORT_CORNERS) | tee $(FLOW_DIR)/6_place_corners.txt
+	python3 scripts/check_slack.py $(FLOW_DIR)/6_place_corners.txt signoff/pending placed
+
+equiv: $(FLOW_DIR)/6_place.odb
+	$(CHECK_EQUIVALENCE)
+
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+
+# Every check runs, and the last line counts them.
+ci:
+	scripts/run_checks.sh \
+	    model        "python3 model/test_model.py" \
+	    function     "$(MAKE) function" \
+	    channels2    "tests/channels2/run.sh" \
+	    reset_x      "tests/reset_x/run.sh" \
+	    place        "$(MAKE) place" \
+	    early        "$(MAKE) early" \
+	    floorplan    "$(MAKE) floorplan-check" \
+	    timing       "$(MAKE) timing-check" \
+	    equivalence  "$(MAKE) equiv"
 
 # --------------------------------------------------------------------
 # Whole sign-off, outside CI

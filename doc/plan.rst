@@ -145,7 +145,9 @@ chains are stitched after placement.
 ``afe_q`` takes ``afe_data`` when ``afe_valid`` is high and zero
 otherwise. ``afe_q`` is the first broadcast. It feeds the stage-1
 registers of the splitter, the first register of bank H6, the write data
-of both H6 lag memories and the H6 estimator.
+of both H6 lag memories, the H6 lag memory's first pipeline register
+(which carries the current word to the H6 estimator) and the derotator's
+first transport register.
 
 At ``CHANNELS`` = 2 the AFE sends one word every second cycle, with any
 phase against ``tick``. A valid word is held in ``afe_q`` until the next
