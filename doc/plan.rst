@@ -628,8 +628,36 @@ in cycle ``c`` is sent in cycle ``c + 9``.
 The detection latency counts from the cycle in which ``afe_data``
 carries the last sample of a Golay block to the cycle in which its
 ``dm_det`` flag is high. The bound is 36 cycles for every hypothesis.
-The exact figure of each hypothesis follows from sections 5.2 and 6.4
-and the block's phase, and the testbench measures the largest.
+
+For H6 the peak falls in the S word that holds the block's last sample,
+so the latency is exactly 11 cycles: one to ``afe_q``, nine to the event
+register and one to the port. For the other hypotheses the peak
+follows the half-band filters' group delay (5 S samples in stage 1, 5
+P samples in stage 2) and the word phase, so the figure depends on where
+the block ends within a word. The table below gives the range that the
+reference model finds over 20 sample phases and 8 carrier phases.
+
+==========  ================  ===================================
+Hypothesis  Latency (cycles)  Path
+==========  ================  ===================================
+H0 to H3    18 to 22          ``afe_q``, two split stages, bank
+H4, H5      14 to 15          ``afe_q``, one split stage, bank
+H6          11                ``afe_q``, bank
+==========  ================  ===================================
+
+The budget of the longest hypotheses is shown below.
+
+======================================  ======
+Step                                    Cycles
+======================================  ======
+``afe_q``                               1
+Stage 1 pipeline and P word assembly    3 + 2
+Stage 2 pipeline and C word assembly    3 + 4
+Word phase and filter delay             up to 4
+Bank to the event register              8
+``dm_det`` register                     1
+Worst case, against 36                  22
+======================================  ======
 
 13. CHANNELS = 2
 ================
@@ -643,3 +671,50 @@ stage, which forms C0 (mixer j^n) and C1 (mixer (-j)^n) from S. C word
 ``v`` arrives at ``tick`` = ``4v + 5``. The hypotheses are H0 and H1 on C0 and C1
 (length 128) and H2 on S (length 256, mode 1, covering H0 and H1). Three
 macros are used, and ``dm_det`` has three bits.
+
+14. Sizes and margins
+=====================
+
+14.1 Cells
+----------
+
+The first synthesis at ``CHANNELS`` = 4 gave 119,069 cells, against the
+plan's estimate of 83,000. The count by unit is in the run records. The
+banks are 70,137 cells, of which 35,394 are registers, and 22,590
+inverters stand at register outputs because every scan-capable ASAP7
+flop has only an inverted output. At ``CHANNELS`` = 2 the block
+synthesizes to 55,071 cells.
+
+14.2 Outline
+------------
+
+The core is sized so that the scan-inserted cells, the tap cells and the
+eight macros fill 66% of it, at an aspect ratio of 1.6:1. With flops
+counted at the size of their scan twins, this gives a core of 250.3 by
+156.3 um in 579 rows. The macro row is 8 x 8.36 um of macros, with a
+channel of 18 um between the west core edge and the first macro and
+34.3 um between pairs.
+
+14.3 Pins
+---------
+
+The pins per edge are listed below.
+
+=====  ====  =========================================================
+Edge   Pins  Signals
+=====  ====  =========================================================
+West   81    ``afe_valid``, ``afe_data``
+East   134   ``dm_valid``, ``dm_data``, ``dm_desc_*``, ``dm_det``
+North  36    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+South  69    ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``,
+             ``scan_out``
+=====  ====  =========================================================
+
+14.4 Broadcasts
+---------------
+
+``afe_q`` reaches 428 endpoints and ``commit_q`` 8,706 (7,884 cleared
+bank registers, 29 bank clock-gate enables, 8 lag memory write enables,
+784 estimator registers and one arbiter register). Both are timed as
+single-cycle paths with no exception.
+

@@ -1,0 +1,26 @@
+.. ====================================================================
+.. runs.rst
+.. Table of layout runs
+.. ====================================================================
+
+=====
+Runs
+=====
+
+Every run that decided something is listed below, with its record. WNS
+and TNS are func mode at SS with 5% OCV and 21 ps setup uncertainty;
+hold is at FF. Overflow and DRC count wait for routing.
+
+====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
+Run   Commit       Stage      WNS (ps)    TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)  Cells
+====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
+r01   ce8f724      placement  -90.7       -4,257      not run    n/a       n/a    22,529 [1]  127,290
+r02   ce8f724      synthesis  n/a         n/a         n/a        n/a       n/a    9,522 [1]   55,071 [2]
+r03   e127339      placement  +13.5       0           -8.4       n/a       n/a    26,394      126,509
+====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
+
+[1] Cell area of the synthesized netlist. [2] Synthesized cells at
+``CHANNELS`` = 2.
+
+Records: ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
+``r03_placement_repair.rst``.
