@@ -33,9 +33,10 @@ requirements.
      - high
      - Every correlator applies its stages in the order of its delay
        vector, the first delay at the input (specification 6.3).
-     - Model self-test of every length against direct correlation with
-       Ga and Gb, and against the reversed order; bench runs whose
-       descriptor timing rests on the Gb peak of every hypothesis.
+     - Model self-test (``model/test_model.py``) of every length against
+       direct correlation with Ga and Gb, and against the reversed order.
+       Bench runs ``workload`` and ``gaps``, whose descriptor timing rests
+       on the Gb peak of every hypothesis.
    * - R2
      - Bank H0 opens its gate on C strobes only, so a commit set between
        strobes clears the bank up to three cycles late, and a reset
@@ -44,15 +45,16 @@ requirements.
      - Every register that a clear or reset reaches is clocked in every
        cycle. Delay lines are held, not cleared, and bank clock-gate
        enables are commit endpoints (specification 6.5).
-     - Four-state reset simulation, gate-level bench runs from random
-       starts, broadcast timing script.
+     - Four-state reset simulation (``tests/reset_x``) and the broadcast
+       check (``scripts/check_broadcasts.tcl``, r03). The gate-level bench
+       runs from random starts belong to the whole sign-off, not yet run.
    * - R3
      - If pipelines advance only on valid words, a 15-cycle gap after a
        block's last sample moves the H0 flag from 22 to 37 cycles.
      - high
      - The time base never stops. Invalid words enter as zeros
        (specification 2.3 and 4).
-     - Bench run ``gaps``.
+     - Bench run ``gaps`` (latency 22 cycles, as without gaps).
    * - R4
      - If the slow-rate correlator registers step on C strobes, five of
        them take 20 cycles and the latency reaches 37 to 43.
@@ -60,7 +62,7 @@ requirements.
      - Only delay lines and filter taps advance on strobes. Pipeline
        registers move every cycle with a valid bit.
      - The figure ``bench_detect_latency_cycles`` over all seven
-       hypotheses.
+       hypotheses: 22 cycles in the ``workload`` run.
    * - R5
      - Clearing all 17,000 bank registers and 8-bit estimator products
        exceed the cell budget.
@@ -68,7 +70,8 @@ requirements.
      - The commit holds delay lines through their clock gates and clears
        only pipeline, metric and event registers. Estimator products use
        4-bit samples.
-     - Trial synthesis, counted by unit in the run records.
+     - Trial synthesis, counted by unit in run r01. The banks still came
+       to 70,137 cells and the block to 119,069, so the size stays open.
    * - R6
      - A core reset alone leaves the core on defaults while the register
        file reads back programmed values, and ring writes made during it
@@ -77,8 +80,8 @@ requirements.
      - The register file is the one owner. A core-ready flag, refused
        requests while it is low, and a reload when it rises
        (specification 10.4 to 10.6).
-     - Bench runs with a core reset alone while ring writes arrive, and a
-       ring reset alone mid-packet.
+     - Bench runs ``core_reset`` (ring writes around a core reset) and
+       ``ring_reset`` (a ring reset between a header and its data word).
    * - R7
      - With a two-stage synchronizer, ``afe_q`` still takes words at the
        two edges after ``core_rst_n`` falls, and an access in the first
@@ -87,16 +90,16 @@ requirements.
      - Port behaviour is stated in edges of the synchronized reset, with
        a minimum reset of three cycles and a running clock
        (specification 2.2).
-     - Bench runs of each reset alone in mid-traffic, with an access in
-       the first cycle after the synchronized release.
+     - Bench runs ``core_reset`` and ``ring_reset``, each with an access
+       in the first cycle after the synchronized release.
    * - R8
      - At ``CHANNELS`` = 2 the block has no quad mode and delivers at
        most 3.52 Gsps, so the output goal of 7.04 cannot pass.
      - medium
      - The goals are those of ``CHANNELS`` = 4, and are derived again
        before any sign-off at 2 (specification 13).
-     - Elaboration and synthesis at ``CHANNELS`` = 2, with the cell count
-       in the run records.
+     - Synthesis at ``CHANNELS`` = 2 (run r02, 55,071 cells) and the
+       two-channel test ``tests/channels2``.
    * - R9
      - A 12 um channel between the west core edge and the westmost macro
        leaves rows of about 10 um without taps for about 280 hold
@@ -104,7 +107,8 @@ requirements.
      - medium
      - A channel that ends at a core edge is at least 16 um wide, one
        between pairs at least 24 um.
-     - Floorplan check script and the tap rule of the early sign-off run.
+     - Floorplan check (``scripts/check_floorplan.tcl``, west channel
+       18 um) and the tap rule of the early sign-off run (r03).
    * - R10
      - An own trunk with unbalanced gated branches gave 84 ps of skew,
        and the stock tree 270 to 330 ps at a similar size.
@@ -112,7 +116,7 @@ requirements.
      - Clock gates at equal depth at the trunk taps, ungated branches
        behind an always-enabled gate, gates cloned per leaf cluster, and
        a skew bound for the tree builder.
-     - Skew script on the routed database (not yet run).
+     - Skew check on the clock tree database (not yet built).
    * - R11
      - The plan gave 50 entries between read and write addresses, but S
        and P are 25 or 26 entries apart around the ring.
@@ -130,8 +134,9 @@ requirements.
        qualify, and the derotated output starts then. The banks keep
        running, and the commit and descriptor follow at the Gb peak
        (specification 9.2 to 9.4).
-     - Bench runs that compare every output word and the descriptor
-       time, which points into the words already sent.
+     - Bench runs ``workload``, ``gaps``, ``fullscale`` and ``lost``, which
+       compare every output word and the descriptor time, which points
+       into the words already sent.
    * - S2
      - A core reset of three core cycles (2.13 ns) is missed by
        ``ring_clk`` in about four cases of five, so the node never
@@ -139,11 +144,13 @@ requirements.
      - high
      - ``core_up`` stays low until the node acknowledges that it has seen
        it low, and the node reloads on its rise (specification 10.5).
-     - Bench run with a core reset of exactly three cycles.
+     - Bench run ``core_reset``, with a core reset of exactly three
+       cycles.
    * - S3
      - At ``CHANNELS`` = 2 the free-running strobes can sit on the
        opposite phase to the AFE's words, so every word is dropped.
      - high
      - At ``CHANNELS`` = 2 a valid word is held until the next strobe
        (specification 4 and 13).
-     - Simulation at ``CHANNELS`` = 2 with both input phases.
+     - ``tests/channels2``, with the AFE words on even and on odd ticks
+       and a decoy word before each.
