@@ -21,7 +21,7 @@ SYNTHESIZE = gatesyn tools/synthesize.tcl $(SYNTH_DIR) $(THREADS)
 # One stage: $(call LAYOUT_STAGE,floorplan) runs flow/floorplan.tcl,
 # which reads the database of the stage before it from $(FLOW_DIR) and
 # writes its own .odb and .def there. The stages in order are
-# floorplan, macros, scan, pins, power and place.
+# floorplan, macros, scan, pins, power, place and cts.
 LAYOUT_STAGE = env FLOW_RESULTS=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/golay_sync.v \
     laypnr -threads $(THREADS) -no_splash -log $(FLOW_DIR)/$(1).log -exit flow/$(1).tcl
 
@@ -37,4 +37,5 @@ DRAW_PICTURE = env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) \
 CHECK_FLOORPLAN   = env DESIGN=$(FLOW_DIR)/6_place.odb laypnr -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 CHECK_BROADCASTS  = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_broadcasts.tcl
 REPORT_CORNERS    = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit flow/corners.tcl
+CHECK_SKEW        = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_skew.tcl
 CHECK_EQUIVALENCE = env SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) EQUIV_DIR=build/equiv tools/equivalence.sh
