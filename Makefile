@@ -10,9 +10,9 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place picture cases test-model bench function \
-        channels2 reset-x early floorplan-check equiv timing-check ci \
-        signoff clean
+.PHONY: all synth layout place cts picture cases test-model bench function \
+        channels2 reset-x early floorplan-check equiv timing-check skew-check \
+        ci signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,6 +74,18 @@ $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/5_power.odb
 
 layout place: $(FLOW_DIR)/6_place.odb
 
+# --------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------
+
+$(STAMP_DIR)/cts.sum: FORCE
+	$(call content_stamp,flow/cts.tcl constraints/func.sdc)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_place.odb $(STAMP_DIR)/cts.sum
+	$(call LAYOUT_STAGE,cts)
+
+cts: $(FLOW_DIR)/7_cts.odb
+
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
 
@@ -122,6 +134,15 @@ equiv: $(FLOW_DIR)/6_place.odb
 	$(CHECK_EQUIVALENCE)
 
 # --------------------------------------------------------------------
+# Checks on the clock trees
+# --------------------------------------------------------------------
+
+skew-check: $(FLOW_DIR)/7_cts.odb
+	$(CHECK_SKEW)
+	env STAGE=7_cts $(REPORT_CORNERS) | tee $(FLOW_DIR)/7_cts_corners.txt
+	python3 scripts/check_slack.py $(FLOW_DIR)/7_cts_corners.txt signoff/pending cts
+
+# --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
 
@@ -136,7 +157,9 @@ ci:
 	    early        "$(MAKE) early" \
 	    floorplan    "$(MAKE) floorplan-check" \
 	    timing       "$(MAKE) timing-check" \
-	    equivalence  "$(MAKE) equiv"
+	    equivalence  "$(MAKE) equiv" \
+	    cts          "$(MAKE) cts" \
+	    skew         "$(MAKE) skew-check"
 
 # --------------------------------------------------------------------
 # Whole sign-off, outside CI

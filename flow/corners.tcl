@@ -28,7 +28,14 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
+# Once the tree is built, port budgets follow it and clocks propagate.
+if {$stage ne "6_place"} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/func.sdc
+if {$stage ne "6_place"} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
