@@ -113,10 +113,15 @@ requirements.
      - An own trunk with unbalanced gated branches gave 84 ps of skew,
        and the stock tree 270 to 330 ps at a similar size.
      - medium
-     - Clock gates at equal depth at the trunk taps, ungated branches
-       behind an always-enabled gate, gates cloned per leaf cluster, and
-       a skew bound for the tree builder.
-     - Skew check on the clock tree database (not yet built).
+     - Planned: clock gates at equal depth at the trunk taps, ungated
+       branches behind an always-enabled gate, gates cloned per leaf
+       cluster, and a skew bound. Built instead: one tree over the whole
+       network with a skew bound of 35 ps, because separate gated roots
+       were left 273 ps apart and cloned gates stopped the equivalence
+       proof (run r04).
+     - Skew check ``scripts/check_skew.tcl`` on the clock tree database:
+       16.1 ps with placement parasitics (r04). Not yet run after
+       routing.
    * - R11
      - The plan gave 50 entries between read and write addresses, but S
        and P are 25 or 26 entries apart around the ring.

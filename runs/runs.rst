@@ -17,10 +17,11 @@ Run   Commit       Stage      WNS (ps)    TNS (ps)    Hold (ps)  Overflow  DRC  
 r01   ce8f724      placement  -90.7       -4,257      not run    n/a       n/a    22,529 [1]  127,290
 r02   ce8f724      synthesis  n/a         n/a         n/a        n/a       n/a    9,522 [1]   55,071 [2]
 r03   e127339      placement  +13.5       0           -8.4       n/a       n/a    26,394      126,509
+r04   53e1923      cts        +11.6       0           +7.6       n/a       n/a    n/a         129,055
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
 ``CHANNELS`` = 2.
 
 Records: ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
-``r03_placement_repair.rst``.
+``r03_placement_repair.rst``, ``r04_clock_trees.rst``.
