@@ -289,12 +289,12 @@ events of cycles ``c + 2`` to ``c + 129``.
 ``dm_det[h]`` is ``ga_hit`` of bank ``h``, one cycle after the event
 register. The bank latencies are requirements on the RTL.
 
-============  ================================  =======================
-Bank          Event register, from arrival ``c``  ``dm_det`` at the port
-============  ================================  =======================
-H0 to H5      ``c + 8``                         ``c + 9``
-H6            ``c + 9``                         ``c + 10``
-============  ================================  =======================
+============  ====================================  =======================
+Bank          Event register, from arrival ``c``    ``dm_det`` at the port
+============  ====================================  =======================
+H0 to H5      ``c + 8``                             ``c + 9``
+H6            ``c + 9``                             ``c + 10``
+============  ====================================  =======================
 
 6.5 Commit and mask
 -------------------
