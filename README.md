@@ -14,9 +14,10 @@ review table `doc/design_review.rst`.
 
 ![Placed block](runs/placed.png)
 
-The block is **not signed off**. It has been synthesized and placed at
-full size. Clock trees, routing and the whole sign-off run are still to
-come, and the open items stand in `signoff/pending`.
+The block is **not signed off**. It has been synthesized, placed and
+given its clock trees at full size. Scan stitching, routing and the
+whole sign-off run are still to come, and the open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -26,7 +27,8 @@ records are in `runs/`.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, func setup at SS, 5% OCV, after placement | 710 ps, WNS >= 0 | +13.5 ps | r03, e127339 |
-| Hold at FF, after placement (ideal clocks) | >= 0 | -8.4 ps at 57 lag memory inputs, pending | r03, e127339 |
+| Hold at FF, after the clock tree (placement parasitics) | >= 0 | +7.6 ps | r04, 53e1923 |
+| Setup at SS, after the clock tree (placement parasitics) | >= 0 | +11.6 ps | r04, 53e1923 |
 | Setup / hold uncertainty | 21 / 8 ps | in both mode constraints | e127339 |
 | Sustained output rate (`bench_out_gsps`) | >= 7.04 Gsps | 7.042 | bench `workload`, 367c17b |
 | Detection latency (`bench_detect_latency_cycles`) | <= 36 cycles | 22 | bench `workload`, 367c17b |
@@ -35,7 +37,7 @@ records are in `runs/`.
 | Planned size | 82,000 placed cells | 119,069 synthesized, 126,509 placed | r01, r03 |
 | SLVT share | <= 28% | 9.7% | r03, e127339 |
 | Both broadcasts single-cycle, no exception | slack >= 0 | +38.7 ps (`afe_q`, 428 ends), +68.7 ps (`commit_q`, 8,706 ends) | r03, e127339 |
-| Skew in the core domain | <= 60 ps | not measured, no clock tree yet | |
+| Skew in the core domain | <= 60 ps | 16.1 ps (placement parasitics, not routed) | r04, 53e1923 |
 | Static IR drop per rail | <= 3% | not measured by sign-off yet | |
 | Signal layers M1 to M7, supply M8 and M9 | | set in the flow, not yet routed | |
 
@@ -54,7 +56,8 @@ records are in `runs/`.
 | Early sign-off (SDC, constrained endpoints, exceptions, taps) | passing on the placed DEF |
 | Equivalence of the placed netlist with the RTL | proved (r03) |
 | Cell count against the planned 82,000 | open: 4 channels give 126,509 placed cells, 2 channels about 60,000 (r02), and 4 channels exceed the sign-off machine's capacity of about 110,000 synthesized cells |
-| Scan stitching, clock trees, routing, GDS, whole sign-off | not started |
+| Clock trees | built with placement parasitics (r04); the plan's gate structure is not followed, see the review table |
+| Scan stitching, routing, GDS, whole sign-off | not started |
 
 ## Building and testing
 
@@ -65,8 +68,9 @@ The test command is
 which `.ci/run` calls. It runs the model's self-checks, the sign-off
 command's lock, design, bench and mutant checks, the two own
 simulations, synthesis and placement at full size, the early sign-off
-on the placed block, the floorplan and broadcast checks and the
-equivalence proof of the placed netlist. `make place` builds the placed
+on the placed block, the floorplan, broadcast and slack checks, the
+equivalence proof of the placed netlist, and the clock tree stage with
+its skew and slack checks. `make place` builds the placed
 database alone, and `make signoff` runs the whole sign-off.
 
 The project needs the installed `signoff` command (the sign-off), the
