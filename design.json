@@ -73,6 +73,7 @@
       "+test=thresh_max",
       "+test=fullscale",
       "+test=lost",
+      "+test=offsets",
       "+test=thresh_zero",
       "+test=ring_access",
       "+test=core_reset",

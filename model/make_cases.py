@@ -20,9 +20,12 @@ SAMPLE_RATE          = 7.04e9
 CORE_CLOCK_GHZ       = 1.408
 AMPLITUDE            = 90
 FULL_SCALE_AMPLITUDE = 200
+HALF_AMPLITUDE       = 45
+LOW_AMPLITUDE        = 30
 QUAL                 = 3
 THRESHOLD_MAX        = 0x1FFF
 LATENCY_BOUND        = 36
+TIGHT_MARGIN         = 1.15
 
 # Cycles
 ARM_TICK           = 800
@@ -54,6 +57,8 @@ class PacketSpec:
     amplitude: float = AMPLITUDE
     inverted: bool = True
     gaps: tuple = ()
+    edge_select: bool = False
+    phase: float = None
 
 
 @dataclass
@@ -63,6 +68,7 @@ class Scenario:
     track: int
     seed: int
     thresholds: tuple = None
+    tight: bool = False
 
 
 @dataclass
@@ -91,9 +97,28 @@ def scenarios():
     fullscale = Scenario("fullscale", [
         PacketSpec(6, -2.6, amplitude=FULL_SCALE_AMPLITUDE),
         PacketSpec(1, 2.4, amplitude=FULL_SCALE_AMPLITUDE)], track=20, seed=14)
+
+    # The last two packets leave the sign inversion to a small part of
+    # the product: a peak value near the real axis, then a turn of
+    # nearly a quarter per period
     lost = Scenario("lost", [
-        PacketSpec(4, 1.8, inverted=False), PacketSpec(2, -1.3)], track=20, seed=15)
-    return [workload, gaps, thresh_max, fullscale, lost]
+        PacketSpec(4, 1.8, inverted=False), PacketSpec(2, -1.3),
+        PacketSpec(6, -0.7, inverted=False), PacketSpec(2, 1.15, phase=0.125),
+        PacketSpec(0, 3.3, amplitude=HALF_AMPLITUDE, phase=0.53)], track=20, seed=15)
+
+    # Weak packets turning by more or less than a quarter turn per
+    # period, thresholds just above the sidelobes, and one selection in
+    # the first cycle of an estimator block
+    offsets = Scenario("offsets", [
+        PacketSpec(6, -4.4, amplitude=LOW_AMPLITUDE),
+        PacketSpec(1, 3.1, amplitude=LOW_AMPLITUDE),
+        PacketSpec(5, 4.0, amplitude=LOW_AMPLITUDE),
+        PacketSpec(6, 3.2, amplitude=LOW_AMPLITUDE, edge_select=True),
+        PacketSpec(3, -3.3, amplitude=LOW_AMPLITUDE),
+        PacketSpec(4, -2.6, amplitude=LOW_AMPLITUDE),
+        PacketSpec(1, 3.3, amplitude=LOW_AMPLITUDE),
+        PacketSpec(1, -3.35, amplitude=LOW_AMPLITUDE)], track=8, seed=16, tight=True)
+    return [workload, gaps, thresh_max, fullscale, lost, offsets]
 
 
 # ====================================================================
@@ -123,6 +148,8 @@ def build_stimulus(scenario, shifts):
         cursor += shifts[index]
         first = model.LANES * cursor + int(rng.integers(0, model.LANES))
         phase = rng.uniform(0, 2 * math.pi)
+        if spec.phase is not None:
+            phase = 2 * math.pi * spec.phase
         block_ticks = [(first + block_samples * (b + 1) - 1) // model.LANES
                        for b in range(GOLAY_BLOCKS)]
 
@@ -217,15 +244,20 @@ def margins(views, packets):
     return rows
 
 
-def choose_thresholds(views, packets, defaults):
+def choose_thresholds(views, packets, defaults, tight=False):
     # The metric swings by a factor of two from block to block with the
     # carrier phase, so the threshold sits midway, on a log scale,
     # between the weakest own peak and the strongest metric elsewhere.
+    # A tight threshold sits just above the strongest metric elsewhere
+    # instead, so that sidelobes come within a few metric bits of it.
     # A hypothesis without a packet keeps the workload's threshold.
     thresholds = list(defaults)
     for h, (peak, sidelobe, early_gb, cross) in enumerate(margins(views, packets)):
-        if peak:
-            thresholds[h] = round(math.sqrt(peak * max(sidelobe, early_gb, cross)))
+        worst = max(sidelobe, early_gb, cross)
+        if peak and tight:
+            thresholds[h] = min(round(worst * TIGHT_MARGIN), peak - 1)
+        elif peak:
+            thresholds[h] = round(math.sqrt(peak * worst))
     return tuple(thresholds)
 
 
@@ -234,9 +266,10 @@ def choose_thresholds(views, packets, defaults):
 # ====================================================================
 
 class GuardError(Exception):
-    def __init__(self, packet, reason):
+    def __init__(self, packet, reason, step=SHIFT_STEP):
         super().__init__(f"packet {packet}: {reason}")
         self.packet = packet
+        self.step = step
 
 
 def packet_at(packets, tick):
@@ -261,8 +294,17 @@ def check_guards(result, packets):
     clear_edges = [arm + model.MASK_CYCLES for arm in result.arms]
     clear_edges += [tick for tick, *_ in result.decisions]
     for tick, *_ in result.selections:
-        if tick % model.BLOCK_CYCLES in (0, 1, 2):
-            raise GuardError(packet_at(packets, tick), f"selection at block edge, tick {tick}")
+        packet = packet_at(packets, tick)
+        phase = tick % model.BLOCK_CYCLES
+
+        # An edge packet is moved until its selection reads the sums in
+        # the first cycle of a block, the cycle in which they change
+        if packets[packet].spec.edge_select:
+            if phase != 0:
+                raise GuardError(packet, f"selection off the block edge, tick {tick}",
+                                 model.BLOCK_CYCLES - phase)
+        elif phase in (0, 1, 2):
+            raise GuardError(packet, f"selection at block edge, tick {tick}")
         block_start = tick - tick % model.BLOCK_CYCLES
         if any(block_start - 2 * model.BLOCK_CYCLES - 2 <= edge <= block_start + 1
                for edge in clear_edges):
@@ -380,14 +422,14 @@ def run_scenario(scenario, defaults):
         streams = model.front_end(valid, lanes)
         views = bank_views(streams)
         if scenario.thresholds is None:
-            scenario.thresholds = choose_thresholds(views, packets, defaults)
+            scenario.thresholds = choose_thresholds(views, packets, defaults, scenario.tight)
         config = model.Config(qual=QUAL, track=scenario.track, thresholds=scenario.thresholds)
         result = model.simulate(valid, lanes, config, {ARM_TICK - 1: "arm"}, cycles, streams)
         try:
             check_guards(result, packets)
         except GuardError as error:
-            print(f"  {scenario.name}: {error}, moved by {SHIFT_STEP} ticks")
-            shifts[error.packet] += SHIFT_STEP
+            print(f"  {scenario.name}: {error}, moved by {error.step} ticks")
+            shifts[error.packet] += error.step
             continue
         check_run(scenario, result, packets)
         full_scale = any(packet.spec.amplitude > 128 for packet in packets)

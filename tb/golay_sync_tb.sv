@@ -281,6 +281,9 @@ module golay_sync_tb;
             if (dm_valid !== 1'b0 || dm_desc_valid !== 1'b0 || dm_det !== 7'd0)
                 fail($sformatf("dm_valid %b, dm_desc_valid %b, dm_det %b during the core reset",
                                dm_valid, dm_desc_valid, dm_det));
+            if (dm_data !== 80'd0 || {dm_desc_mode, dm_desc_hyp, dm_desc_time, dm_desc_freq} !== 45'd0)
+                fail($sformatf("dm_data %020h, descriptor fields %0d %0d %0d %06h during the core reset",
+                               dm_data, dm_desc_mode, dm_desc_hyp, dm_desc_time, dm_desc_freq));
         end
 
         if (core_cycle >= core_quiet_from) begin
@@ -999,6 +1002,14 @@ module golay_sync_tb;
         end
     end
 
+    bit quiet_on = 1'b0;
+
+    always @(negedge core_clk) begin : quiet_monitor
+        if (quiet_on && (dm_det !== 7'd0 || dm_valid !== 1'b0 || dm_desc_valid !== 1'b0))
+            fail($sformatf("dm_det %b, dm_valid %b, dm_desc_valid %b from a zero input at threshold 1",
+                           dm_det, dm_valid, dm_desc_valid));
+    end
+
     task automatic zero_phase(input integer step, input integer bank, input integer out_min, input integer out_max,
                               input integer cycles);
         zero_first_h6  = -1;
@@ -1053,6 +1064,18 @@ module golay_sync_tb;
         reg_read(ADDR_STATUS, value);
         if (value[6:2] !== {2'd2, 3'd6})
             fail($sformatf("STATUS %04h, expected winner 6 in mode 2", value));
+
+        // Threshold 1: the delay lines hold zeros by now, so every
+        // metric is 0 and no bank may flag. A metric bit that is not
+        // zero for a zero input shows here.
+        command_ok(OP_STOP);
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), 16'd1);
+        command_ok(OP_ARM);
+        quiet_on = 1'b1;
+        wait_tick(tick() + 600);
+        quiet_on = 1'b0;
+        expect_state(2'd1);
     endtask
 
     // ================================================================
@@ -1266,6 +1289,35 @@ module golay_sync_tb;
         wait_ring_cycles(16);
         expect_state(2'd0);
         wait_tick(tick() + 300);
+
+        // A second ring reset with the core idle, and a STATUS read in
+        // the first cycle after the release. The node cannot have seen
+        // core_up through its synchronizer yet, so no reload is in
+        // flight and STATUS still reads its reset value.
+        @(negedge ring_clk);
+        ring_reset_assert();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        repeat (3) ring_put(1'b0, 16'd0);
+        @(negedge ring_clk);
+        ring_reset_release();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        ring_put(1'b0, 16'd0);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_READ, ADDR_STATUS));
+        if (ring_cycle != ring_base)
+            fail("bench timing: STATUS read is not in the first cycle after release");
+        ring_put(1'b1, 16'h0000);
+        ring_put(1'b0, 16'd0);
+        ring_wait_logged(ring_base + 2);
+        if (ring_got_word[(ring_base + 1) % RING_LOG] !== header(1'b1, 3'd0, ST_DONE, ADDR_STATUS) ||
+            ring_got_word[(ring_base + 2) % RING_LOG] !== 16'h0000)
+            fail($sformatf("STATUS read in the first cycle after release answered %04h %04h",
+                           ring_got_word[(ring_base + 1) % RING_LOG], ring_got_word[(ring_base + 2) % RING_LOG]));
+        wait_ready();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        read_all_config();
         core_idle = 1'b0;
     endtask
 
@@ -1713,7 +1765,7 @@ module golay_sync_tb;
         #0.002;
         $display("test %0s", test_name);
         if (test_name == "workload" || test_name == "gaps" || test_name == "thresh_max" ||
-            test_name == "fullscale" || test_name == "lost")
+            test_name == "fullscale" || test_name == "lost" || test_name == "offsets")
             run_case(test_name);
         else if (test_name == "thresh_zero")
             run_thresh_zero();
