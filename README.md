@@ -48,9 +48,9 @@ records are in `runs/`.
 | Specification, interface, integration notes, review table | written |
 | Reference model and its self-checks (R1 correlator test) | passing |
 | Full-size RTL at `CHANNELS` = 4, elaborates at 2 | done |
-| Top-level testbench, ten runs, on the RTL | passing (sign-off `bench`) |
+| Top-level testbench, eleven runs, on the RTL | passing (sign-off `bench`) |
 | Coverage, 90% lines and branches | passing (sign-off `coverage`) |
-| Mutants | open, see `signoff/pending` |
+| Mutants | 26 of 30 and 20 of 20 caught (sign-off `mutants`); the four survivors are explained in `runs/m01_mutants.rst` |
 | `CHANNELS` = 2 input-phase test, four-state reset test | passing |
 | Synthesis and placement on the designed floorplan | done |
 | Early sign-off (SDC, constrained endpoints, exceptions, taps) | passing on the placed DEF |
