@@ -38,4 +38,5 @@ CHECK_FLOORPLAN   = env DESIGN=$(FLOW_DIR)/6_place.odb laypnr -threads $(THREADS
 CHECK_BROADCASTS  = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_broadcasts.tcl
 REPORT_CORNERS    = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit flow/corners.tcl
 CHECK_SKEW        = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_skew.tcl
+WRITE_NETLIST     = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit flow/netlist.tcl
 CHECK_EQUIVALENCE = env SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) EQUIV_DIR=build/equiv tools/equivalence.sh
