@@ -12,7 +12,7 @@ STAMP_DIR      := build/stamps
 
 .PHONY: all synth layout place cts picture cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        ci signoff clean
+        scan-sim ci signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,7 +34,7 @@ $(STAMP_DIR)/synth.sum: FORCE
 	$(call content_stamp,$(RTL) tools/synthesize.tcl constraints/func.sdc)
 
 $(STAMP_DIR)/flow.sum: FORCE
-	$(call content_stamp,$(foreach stage,setup $(STAGES),flow/$(stage).tcl) constraints/func.sdc)
+	$(call content_stamp,$(foreach stage,setup $(STAGES) stitch,flow/$(stage).tcl) constraints/func.sdc)
 
 FORCE:
 
@@ -133,6 +133,10 @@ timing-check: $(FLOW_DIR)/6_place.odb
 equiv: $(FLOW_DIR)/6_place.odb
 	$(CHECK_EQUIVALENCE)
 
+scan-sim: $(FLOW_DIR)/6_place.odb
+	$(WRITE_NETLIST)
+	scripts/scan_shift_sim.sh $(FLOW_DIR)/6_place.v $(FLOW_DIR)/scan_chains.rpt
+
 # --------------------------------------------------------------------
 # Checks on the clock trees
 # --------------------------------------------------------------------
@@ -158,6 +162,7 @@ ci:
 	    floorplan    "$(MAKE) floorplan-check" \
 	    timing       "$(MAKE) timing-check" \
 	    equivalence  "$(MAKE) equiv" \
+	    scan_shift   "$(MAKE) scan-sim" \
 	    cts          "$(MAKE) cts" \
 	    skew         "$(MAKE) skew-check"
 
