@@ -18,10 +18,12 @@ r01   ce8f724      placement  -90.7       -4,257      not run    n/a       n/a  
 r02   ce8f724      synthesis  n/a         n/a         n/a        n/a       n/a    9,522 [1]   55,071 [2]
 r03   e127339      placement  +13.5       0           -8.4       n/a       n/a    26,394      126,509
 r04   53e1923      cts        +11.6       0           +7.6       n/a       n/a    n/a         129,055
+r05   65dceeb      cts        +11.5       0           +5.4       n/a       n/a    n/a         130,519
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
 ``CHANNELS`` = 2.
 
 Records: ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
-``r03_placement_repair.rst``, ``r04_clock_trees.rst``.
+``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, and the
+functional record ``m01_mutants.rst``.

@@ -14,8 +14,8 @@ review table `doc/design_review.rst`.
 
 ![Placed block](runs/placed.png)
 
-The block is **not signed off**. It has been synthesized, placed and
-given its clock trees at full size. Scan stitching, routing and the
+The block is **not signed off**. It has been synthesized, placed,
+scan-stitched and given its clock trees at full size. Routing and the
 whole sign-off run are still to come, and the open items stand in
 `signoff/pending`.
 
@@ -26,18 +26,18 @@ records are in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func setup at SS, 5% OCV, after placement | 710 ps, WNS >= 0 | +13.5 ps | r03, e127339 |
-| Hold at FF, after the clock tree (placement parasitics) | >= 0 | +7.6 ps | r04, 53e1923 |
-| Setup at SS, after the clock tree (placement parasitics) | >= 0 | +11.6 ps | r04, 53e1923 |
+| Core clock, func setup at SS, 5% OCV, after placement | 710 ps, WNS >= 0 | +16.0 ps | r05, 65dceeb |
+| Hold at FF, after the clock tree (placement parasitics) | >= 0 | +5.4 ps | r05, 65dceeb |
+| Setup at SS, after the clock tree (placement parasitics) | >= 0 | +11.5 ps | r05, 65dceeb |
 | Setup / hold uncertainty | 21 / 8 ps | in both mode constraints | e127339 |
 | Sustained output rate (`bench_out_gsps`) | >= 7.04 Gsps | 7.042 | bench `workload`, 367c17b |
 | Detection latency (`bench_detect_latency_cycles`) | <= 36 cycles | 22 | bench `workload`, 367c17b |
 | Starting utilization | 66% | 66.2% at the scan stage, 67.5% placed | r03, e127339 |
 | Aspect ratio | about 1.6:1 | 1.60 (core 250.3 x 156.3 um) | r03, e127339 |
-| Planned size | 82,000 placed cells | 119,069 synthesized, 126,509 placed | r01, r03 |
-| SLVT share | <= 28% | 9.7% | r03, e127339 |
-| Both broadcasts single-cycle, no exception | slack >= 0 | +38.7 ps (`afe_q`, 428 ends), +68.7 ps (`commit_q`, 8,706 ends) | r03, e127339 |
-| Skew in the core domain | <= 60 ps | 16.1 ps (placement parasitics, not routed) | r04, 53e1923 |
+| Planned size | 82,000 placed cells | 119,069 synthesized, 124,819 placed, 130,519 after the clock tree | r01, r05 |
+| SLVT share | <= 28% | 8.1% after the clock tree | r05, 65dceeb |
+| Both broadcasts single-cycle, no exception | slack >= 0 | +55.4 ps (`afe_q`, 428 ends), +107.0 ps (`commit_q`, 8,706 ends), placed | r05, 65dceeb |
+| Skew in the core domain | <= 60 ps | 14.7 ps (placement parasitics, not routed) | r05, 65dceeb |
 | Static IR drop per rail | <= 3% | not measured by sign-off yet | |
 | Signal layers M1 to M7, supply M8 and M9 | | set in the flow, not yet routed | |
 
@@ -57,7 +57,8 @@ records are in `runs/`.
 | Equivalence of the placed netlist with the RTL | proved (r03) |
 | Cell count against the planned 82,000 | open: 4 channels give 126,509 placed cells, 2 channels about 60,000 (r02), and 4 channels exceed the sign-off machine's capacity of about 110,000 synthesized cells |
 | Clock trees | built with placement parasitics (r04); the plan's gate structure is not followed, see the review table |
-| Scan stitching, routing, GDS, whole sign-off | not started |
+| Scan chains, 32 on core_clk and one on ring_clk, shift simulation through every chain | done (r05) |
+| Routing, GDS, whole sign-off | not started |
 
 ## Building and testing
 
@@ -69,8 +70,9 @@ which `.ci/run` calls. It runs the model's self-checks, the sign-off
 command's lock, design, bench and mutant checks, the two own
 simulations, synthesis and placement at full size, the early sign-off
 on the placed block, the floorplan, broadcast and slack checks, the
-equivalence proof of the placed netlist, and the clock tree stage with
-its skew and slack checks. `make place` builds the placed
+equivalence proof of the placed netlist, the shift simulation through
+every scan chain, and the clock tree stage with its skew and slack
+checks. `make place` builds the placed
 database alone, and `make signoff` runs the whole sign-off.
 
 The project needs the installed `signoff` command (the sign-off), the
