@@ -62,7 +62,7 @@ IDLE, SEARCH, SELECTED, TRACK = "IDLE", "SEARCH", "SELECTED", "TRACK"
 
 
 # ====================================================================
-# Arithmetic helpers
+# Arithmetic
 # ====================================================================
 
 def saturate(value, bits):

@@ -8,9 +8,8 @@ Ga/Gb Golay pairs of length 128, 256 and 512, estimates the carrier
 offset from eight 128x64 lag memories, decides between bonded and
 single-channel reception and sends the derotated winning stream to the
 demodulator. It is built flat on ASAP7 at 1.408 GHz (710 ps). The
-specification is `doc/plan.rst`, the port and register behaviour
-`doc/interface.rst`, the integration notes `doc/integration.rst` and the
-review table `doc/design_review.rst`.
+folder `doc/` holds the specification, the interface description of its
+ports and registers, the integration notes and the design review table.
 
 ![Placed block](runs/placed.png)
 
