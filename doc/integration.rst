@@ -179,8 +179,9 @@ runs along the north edges to ``ring_in`` of the second.
 10. Hand-off views
 ==================
 
-``make handoff`` builds the views below into ``build/handoff/``, and it
-is the target to use. All views come from the final routed database.
+The views below come from the final routed database. The block is not
+routed yet, so they are not built yet, and the make target that writes
+them into ``build/handoff/`` comes with routing.
 
 ==========================  ================================================================
 File                        Content

@@ -718,3 +718,41 @@ bank registers, 29 bank clock-gate enables, 8 lag memory write enables,
 784 estimator registers and one arbiter register). Both are timed as
 single-cycle paths with no exception.
 
+15. Floorplan
+=============
+
+The core is a rectangle of 1.6:1 sized for 66% starting utilization
+(section 14.2). Samples enter on the west edge, the demodulator is on the
+east edge, the ring is on the north edge, and scan, ``core_clk`` and
+``core_rst_n`` are on the south edge.
+
+The eight lag memories stand in one row flush with the south core edge,
+as four back-to-back pairs. In each pair the western macro is in R0 and
+the eastern one in MY, so both pin edges face open rows. From west to
+east the pairs serve H6 (both of its macros), H4 and H5, H0 and H1, and
+H2 and H3, so each sits below its own bank. A channel at least 16 um
+wide separates the west core edge from the first macro, because rows
+narrower than 14 um beside a macro get no tap cells, and the channels
+between pairs are at least 24 um wide. Soft blockages at the channel
+mouths keep the placer from filling them, since the macro inputs need
+hold buffers. Tap cells stand in every row.
+
+The power grid has M1 and M2 rails, M5 and M6 straps (the M5 straps
+cross the macros' M4 supply pins) and a mesh on M8 and M9, whose M9
+straps are the block's supply pins. Signals use M2 to M7.
+
+16. Clocking
+============
+
+``core_clk`` enters at the south edge. Its tree is one balanced tree
+over the whole network, ungated and gated branches alike, with a skew
+bound. The 34 clock gates of the RTL (bank delay lines and splitter taps)
+stay where the RTL places them. The macros' clock pins are taken off
+before the tree is built and hung on the register tree after it, one
+buffer per macro, so that each lag memory is clocked with the registers
+that write and read it. Skew across the core domain must stay at or
+below 60 ps.
+
+``ring_clk`` enters at the north edge and has a tree of its own. The
+two clocks are asynchronous, and every path between them is a
+synchronized or handshaken crossing (section 10.4).
