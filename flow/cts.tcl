@@ -222,6 +222,10 @@ report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -
 report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} >> $results/7_cts_paths.rpt
 
+# Every supply net in one piece, new cells included
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db  $results/7_cts.odb
 write_def $results/7_cts.def
 

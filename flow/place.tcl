@@ -91,6 +91,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} > $results/6_place_paths.rpt
 
+# Every supply net in one piece, new cells included
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db  $results/6_place.odb
 write_def $results/6_place.def
 
