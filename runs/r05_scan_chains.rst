@@ -57,6 +57,11 @@ of the netlist with one scan input rewired past a flop (chain 24, the
 pattern seen one shift early). The stitched netlist was proved equal to
 the RTL with ``scan_en`` held at 0.
 
+The placement and clock tree stages now end with a connectivity check of
+both supply nets. Both nets were in one piece in both stages, and the
+check stopped the stage (PSM-0069) on a copy of the database whose VDD
+straps on M8 had been removed.
+
 3. Not checked
 ==============
 

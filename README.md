@@ -71,7 +71,8 @@ simulations, synthesis and placement at full size, the early sign-off
 on the placed block, the floorplan, broadcast and slack checks, the
 equivalence proof of the placed netlist, the shift simulation through
 every scan chain, and the clock tree stage with its skew and slack
-checks. `make place` builds the placed
+checks. Both layout stages stop on a supply net that is not in one
+piece. `make place` builds the placed
 database alone, and `make signoff` runs the whole sign-off.
 
 The project needs the installed `signoff` command (the sign-off), the
