@@ -5,6 +5,10 @@
 
 include tools/tools.mk
 
+# The ASAP7 platform of OpenROAD-flow-scripts, read in place
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 SIGNOFF_CONFIG := signoff/golay_sync.toml
 RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
