@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ====================================================================
 # equivalence.sh
-# eqcheck of the placed netlist against the RTL
+# eqcheck of a layout netlist against the RTL
 # ====================================================================
 
 set -euo pipefail
@@ -12,6 +12,7 @@ flow_dir=${FLOW_DIR:-build/flow}
 work=${EQUIV_DIR:-build/equiv}
 threads=${THREADS:-8}
 budget=${EQUIV_BUDGET_S:-1800}
+stage=${STAGE:-6_place}
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # --------------------------------------------------------------------
@@ -25,15 +26,15 @@ mkdir -p "$work/in"
 work=$(cd "$work" && pwd -P)
 
 # --------------------------------------------------------------------
-# Netlist of the placed block, without scan outputs
+# Netlist of the stage, without scan outputs
 # --------------------------------------------------------------------
 
-env FLOW_RESULTS="$flow_dir" \
+env FLOW_RESULTS="$flow_dir" STAGE="$stage" \
     laypnr -threads "$threads" -no_splash -exit flow/netlist.tcl > "$work/netlist.log" 2>&1
 
 # The RTL ties scan_out low and the chains are stitched in the layout,
 # so the outputs are taken off both designs and compared nowhere.
-python3 - "$flow_dir/6_place.v" "$work/in/netlist.v" <<'PYTHON'
+python3 - "$flow_dir/$stage.v" "$work/in/netlist.v" <<'PYTHON'
 import re
 import sys
 

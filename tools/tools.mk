@@ -40,3 +40,10 @@ REPORT_CORNERS    = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_
 CHECK_SKEW        = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_skew.tcl
 WRITE_NETLIST     = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit flow/netlist.tcl
 CHECK_EQUIVALENCE = env SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) EQUIV_DIR=build/equiv tools/equivalence.sh
+
+# --------------------------------------------------------------------
+# Checks on the routed block
+# --------------------------------------------------------------------
+
+# $(call CHECK_UTILIZATION,start) or $(call CHECK_UTILIZATION,final)
+CHECK_UTILIZATION = env FLOW_RESULTS=$(FLOW_DIR) KIND=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/check_utilization.tcl
