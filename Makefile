@@ -14,12 +14,12 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place cts picture cases test-model bench function \
+.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed picture cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
         scan-sim ci signoff clean
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 # --------------------------------------------------------------------
 # Content stamps
@@ -83,12 +83,51 @@ layout place: $(FLOW_DIR)/6_place.odb
 # --------------------------------------------------------------------
 
 $(STAMP_DIR)/cts.sum: FORCE
-	$(call content_stamp,flow/cts.tcl constraints/func.sdc)
+	$(call content_stamp,flow/cts.tcl flow/scan_hold.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_place.odb $(STAMP_DIR)/cts.sum
 	$(call LAYOUT_STAGE,cts)
 
 cts: $(FLOW_DIR)/7_cts.odb
+
+# --------------------------------------------------------------------
+# Routing, repair on the routed block and the final views
+# --------------------------------------------------------------------
+
+ROUTED_VIEWS := flow/views.tcl flow/scan_hold.tcl constraints/func.sdc
+
+$(STAMP_DIR)/route.sum: FORCE
+	$(call content_stamp,flow/route.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/detail.sum: FORCE
+	$(call content_stamp,flow/detail.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/eco.sum: FORCE
+	$(call content_stamp,flow/eco.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/final.sum: FORCE
+	$(call content_stamp,flow/final.tcl scripts/merge_gds.sh $(ROUTED_VIEWS))
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb $(STAMP_DIR)/route.sum
+	$(call LAYOUT_STAGE,route)
+
+$(FLOW_DIR)/9_detail.odb: $(FLOW_DIR)/8_route.odb $(STAMP_DIR)/detail.sum
+	$(call LAYOUT_STAGE,detail)
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_detail.odb $(STAMP_DIR)/eco.sum
+	$(call LAYOUT_STAGE,eco)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_eco.odb $(STAMP_DIR)/final.sum
+	$(call LAYOUT_STAGE,final)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	env FLOW_RESULTS=$(FLOW_DIR) scripts/merge_gds.sh
+
+route: $(FLOW_DIR)/8_route.odb
+detail: $(FLOW_DIR)/9_detail.odb
+eco: $(FLOW_DIR)/10_eco.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
@@ -137,10 +176,6 @@ timing-check: $(FLOW_DIR)/6_place.odb
 equiv: $(FLOW_DIR)/6_place.odb
 	$(CHECK_EQUIVALENCE)
 
-scan-sim: $(FLOW_DIR)/6_place.odb
-	$(WRITE_NETLIST)
-	scripts/scan_shift_sim.sh $(FLOW_DIR)/6_place.v $(FLOW_DIR)/scan_chains.rpt
-
 # --------------------------------------------------------------------
 # Checks on the clock trees
 # --------------------------------------------------------------------
@@ -149,6 +184,28 @@ skew-check: $(FLOW_DIR)/7_cts.odb
 	$(CHECK_SKEW)
 	env STAGE=7_cts $(REPORT_CORNERS) | tee $(FLOW_DIR)/7_cts_corners.txt
 	python3 scripts/check_slack.py $(FLOW_DIR)/7_cts_corners.txt signoff/pending cts
+
+# --------------------------------------------------------------------
+# Checks on the routed block
+# --------------------------------------------------------------------
+
+route-check: $(FLOW_DIR)/final.odb
+	python3 scripts/check_drc.py $(FLOW_DIR)/10_eco_drc.rpt signoff/pending
+	env STAGE=final $(REPORT_CORNERS) | tee $(FLOW_DIR)/final_corners.txt
+	python3 scripts/check_slack.py $(FLOW_DIR)/final_corners.txt signoff/pending routed
+
+routed-targets: $(FLOW_DIR)/final.odb
+	env STAGE=final $(CHECK_SKEW)
+	env STAGE=final $(CHECK_BROADCASTS)
+	$(call CHECK_UTILIZATION,start)
+	$(call CHECK_UTILIZATION,final)
+
+equiv-routed: $(FLOW_DIR)/final.odb
+	env STAGE=final $(CHECK_EQUIVALENCE)
+
+# The netlist of the routed block, hold buffers on the chains included
+scan-sim: $(FLOW_DIR)/final.odb
+	scripts/scan_shift_sim.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.rpt
 
 # --------------------------------------------------------------------
 # Continuous integration
@@ -166,9 +223,13 @@ ci:
 	    floorplan    "$(MAKE) floorplan-check" \
 	    timing       "$(MAKE) timing-check" \
 	    equivalence  "$(MAKE) equiv" \
-	    scan_shift   "$(MAKE) scan-sim" \
 	    cts          "$(MAKE) cts" \
-	    skew         "$(MAKE) skew-check"
+	    skew         "$(MAKE) skew-check" \
+	    layout       "$(MAKE) gds" \
+	    routed       "$(MAKE) route-check" \
+	    targets      "$(MAKE) routed-targets" \
+	    equiv_routed "$(MAKE) equiv-routed" \
+	    scan_shift   "$(MAKE) scan-sim"
 
 # --------------------------------------------------------------------
 # Whole sign-off, outside CI

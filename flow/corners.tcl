@@ -37,7 +37,13 @@ if {$stage ne "6_place"} {
     set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed stage is timed on its extracted wires.
+if {[file exists $results/$stage.spef]} {
+    read_spef $results/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------
 # Reports

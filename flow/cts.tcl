@@ -155,6 +155,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Scan hops are the shift mode's hold paths, on the same tree. The
+# scan enable is freed so that they are timed and repaired here too;
+# the enable itself is timed in the shift mode at sign-off.
+source flow/scan_hold.tcl
+
 estimate_parasitics -placement
 
 report_cts -out_file $results/7_cts_tree.rpt

@@ -50,7 +50,12 @@ foreach load [$clock_net getITerms] {
     }
 }
 
-estimate_parasitics -placement
+# A routed stage is timed on its extracted wires.
+if {[file exists $results/$stage.spef]} {
+    read_spef $results/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set period [get_property [get_clocks core_clk] period]
 
