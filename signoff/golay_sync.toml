@@ -41,3 +41,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement and are off in functional mode"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The quad-mode window of the workload, where every bank, estimator
+# and the derotator run at once, gives the power for the drop.
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"

@@ -868,6 +868,8 @@ module golay_sync_tb;
     task automatic run_case(input string name);
         integer latency;
         real    gsps;
+        real    power_from_ns;
+        real    power_to_ns;
 
         play_case_start(name);
         watchdog_ns = longint'(meta_cycles) * core_period_ps / 1000 * 2 + 20000;
@@ -895,6 +897,14 @@ module golay_sync_tb;
             gsps = 5.0 * window_count / ((window_end - window_start + 1) * period_ns);
             $display("quad-mode window %0d to %0d: %0d output words", window_start, window_end, window_count);
             $display("FIGURE out_gsps %0.4f", gsps);
+
+            // The quad-mode window is the workload's power window.
+            if (name == "workload") begin
+                power_from_ns = tick0_ps / 1000.0 + window_start * period_ns;
+                power_to_ns   = tick0_ps / 1000.0 + (window_end + 1) * period_ns;
+                $display("FIGURE power_from_ns %0.3f", power_from_ns);
+                $display("FIGURE power_to_ns %0.3f", power_to_ns);
+            end
             if (valid_at(window_start) !== 1'b1 || valid_at(window_end) !== 1'b1 ||
                 valid_at(window_end + 1) !== 1'b0)
                 fail($sformatf("quad-mode run of the design from tick %0d to %0d, the model's from %0d to %0d",
