@@ -47,3 +47,4 @@ CHECK_EQUIVALENCE = env SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(TH
 
 # $(call CHECK_UTILIZATION,start) or $(call CHECK_UTILIZATION,final)
 CHECK_UTILIZATION = env FLOW_RESULTS=$(FLOW_DIR) KIND=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/check_utilization.tcl
+CHECK_SLVT        = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_slvt.tcl
