@@ -199,6 +199,7 @@ routed-targets: $(FLOW_DIR)/final.odb
 	env STAGE=final $(CHECK_BROADCASTS)
 	$(call CHECK_UTILIZATION,start)
 	$(call CHECK_UTILIZATION,final)
+	$(CHECK_SLVT)
 
 equiv-routed: $(FLOW_DIR)/final.odb
 	env STAGE=final $(CHECK_EQUIVALENCE)
