@@ -48,3 +48,12 @@ CHECK_EQUIVALENCE = env SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(TH
 # $(call CHECK_UTILIZATION,start) or $(call CHECK_UTILIZATION,final)
 CHECK_UTILIZATION = env FLOW_RESULTS=$(FLOW_DIR) KIND=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/check_utilization.tcl
 CHECK_SLVT        = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_slvt.tcl
+
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+# Views of one corner: $(call WRITE_HANDOFF,slow) runs flow/handoff.tcl
+# on the final database with that corner's libraries alone.
+WRITE_HANDOFF = env FLOW_RESULTS=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) \
+    laypnr -threads $(THREADS) -no_splash -log $(FLOW_DIR)/handoff_$(1).log -exit flow/handoff.tcl
