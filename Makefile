@@ -14,7 +14,7 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed picture cases test-model bench function \
+.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff picture cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
         scan-sim ci signoff clean
 .DELETE_ON_ERROR:
@@ -129,6 +129,48 @@ eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+HANDOFF_DIR   ?= build/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/golay_sync,.gds .lef .v .spef _func.sdc _shift.sdc _ss.lib _ff.lib)
+
+$(STAMP_DIR)/handoff.sum: FORCE
+	$(call content_stamp,flow/handoff.tcl constraints/func.sdc)
+
+# The slow session also writes the abstract and the constraints. Each
+# corner has a session of its own, so the fast model never sees the
+# slow libraries.
+$(HANDOFF_DIR)/golay_sync_ss.lib $(HANDOFF_DIR)/golay_sync.lef $(HANDOFF_DIR)/golay_sync_func.sdc &: \
+        $(FLOW_DIR)/final.odb $(STAMP_DIR)/handoff.sum
+	@mkdir -p $(HANDOFF_DIR)
+	$(call WRITE_HANDOFF,slow)
+
+$(HANDOFF_DIR)/golay_sync_ff.lib: $(FLOW_DIR)/final.odb $(STAMP_DIR)/handoff.sum
+	@mkdir -p $(HANDOFF_DIR)
+	$(call WRITE_HANDOFF,fast)
+
+$(HANDOFF_DIR)/golay_sync.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# The netlist and the parasitics are written by the final stage
+# together with its database.
+$(HANDOFF_DIR)/golay_sync.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/golay_sync.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.spef $@
+
+$(HANDOFF_DIR)/golay_sync_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
 
@@ -240,4 +282,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR) $(HANDOFF_DIR)_work

@@ -179,27 +179,53 @@ runs along the north edges to ``ring_in`` of the second.
 10. Hand-off views
 ==================
 
-The views below come from the final routed database. The block is not
-routed yet, so they are not built yet, and the make target that writes
-them into ``build/handoff/`` comes with routing.
+The views are built by ``make handoff`` from the final routed database
+and its extracted parasitics, and are written into ``build/handoff/``.
+Each timing model is written in a session of its own with only the
+libraries of its corner loaded, and the abstract and the constraints
+come from the SS session. The views are listed below.
 
-==========================  ================================================================
-File                        Content
-==========================  ================================================================
-``golay_sync.gds``          layout, with the lag memories as empty cells, since the kit has
-                            no layout for its register file
-``golay_sync.lef``          abstract with outline, pins, supply straps and obstructions
-``golay_sync_ss.lib``       timing model of the functional mode at SS, 0.63 V, 100 C
-``golay_sync_ff.lib``       timing model of the functional mode at FF
-``golay_sync.v``            routed netlist with scan chains and clock tree
-``golay_sync.spef``         extracted parasitics of the routed netlist
-``golay_sync_func.sdc``     constraints of the functional mode
-``golay_sync_shift.sdc``    constraints of the scan shift mode
-==========================  ================================================================
+========================  ==============================  ==============  ===================================
+File                      Content                         Corner          Left out
+========================  ==============================  ==============  ===================================
+``golay_sync.gds``        layout of the routed block      all             layout of the lag memories, which
+                                                                          are empty cells, since the kit has
+                                                                          no layout for its register file
+``golay_sync.lef``        abstract: outline of            all             routing inside the block, since
+                          254.664 x 160.650 um, signal                    every layer from M1 to M9 is
+                          pins on M4 and M5, ``VDD`` and                  obstructed over the whole outline
+                          ``VSS`` pins on the M9 straps
+``golay_sync_ss.lib``     timing model of the             SS, 0.63 V,     on-chip variation derates, input
+                          functional mode                 100 C           driving cells, scan shift mode
+``golay_sync_ff.lib``     timing model of the             FF, 0.77 V,     as for SS
+                          functional mode                 0 C
+``golay_sync.v``          routed netlist with scan        all             tap and filler cells
+                          chains and clock trees
+``golay_sync.spef``       extracted parasitics of the     both            none
+                          routed netlist
+``golay_sync_func.sdc``   constraints of the functional   both            none
+                          mode as the block was closed
+``golay_sync_shift.sdc``  constraints of the scan shift   both            none
+                          mode, as the block's own
+========================  ==============================  ==============  ===================================
 
-The timing models time all ports against the block's clock pins, with
-the block's clock tree inside the arcs. The lag memories have a
-typical timing view only, so paths through them are timed with a
-doubled derate of 10%, and the models are estimates on those paths. The
-netlist instantiates the kit's ``fakeregfile_128x64``, whose abstract
-and timing views are read from the PDK.
+The timing models time every port against the block's clock pins, with
+the block's clock tree inside the arcs. They carry no on-chip variation
+derate, so the chip applies its own derates to their arcs as it does to
+any cell. They contain no driving cell at the inputs either, so that
+the chip's own driver is not counted twice. ``scan_en`` has no arcs,
+because it is held at 0 in the functional mode.
+
+The constraints are written out with the clock trees propagated and
+with each port budget tied to the register nearest the mean clock
+arrival (``-reference_pin``), as the block was closed. Those
+registers are chosen from the SS clock arrivals. The constraints keep
+the ``BUFx4_ASAP7_75t_R`` input driver and the 10 fF output load of
+section 5. The constraints of the scan shift mode are the block's own
+file, with port budgets at the mean clock arrival.
+
+The lag memories have a typical timing view only, which both models
+use. Every figure that rests on a path through them is therefore an
+estimate, and the block itself times those paths with a doubled
+derate of 10%. The netlist instantiates the kit's ``fakeregfile_128x64``,
+whose abstract and timing views are read from the PDK.

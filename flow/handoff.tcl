@@ -20,8 +20,9 @@ file mkdir $handoff
 # Database and timing views of one corner
 # --------------------------------------------------------------------
 
-# One corner a session, because with both loaded the fast model takes
-# the slow clock-to-output and would hide hold misses at the top.
+# One corner a session, because with both corners loaded the fast
+# model takes some of its figures from the slow corner (the minimum
+# period of both clocks, for one), which can hide hold misses at the top.
 read_db $results/final.odb
 
 define_corners $corner
@@ -38,24 +39,24 @@ read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 # Constraints without the input drivers
 # --------------------------------------------------------------------
 
-# The model would count the driving cell of the clock ports into every
-# arc (about 25 ps), so the functional constraints are read from a copy
-# without set_driving_cell. The dropped lines go back in before the
-# constraints are written out.
+# The models are built from a copy of the functional constraints
+# without set_driving_cell, so that no arc carries the port's driver,
+# which the chip times with its own cells. The dropped lines go back in
+# before the constraints are written out.
 set scratch ${handoff}_work
 file mkdir $scratch
 
-set source [open constraints/func.sdc]
+set constraints [open constraints/func.sdc]
 set kept    {}
 set drivers {}
-foreach line [split [read $source] "\n"] {
+foreach line [split [read $constraints] "\n"] {
     if {[regexp {^\s*set_driving_cell\M} $line]} {
         lappend drivers $line
     } else {
         lappend kept $line
     }
 }
-close $source
+close $constraints
 
 if {![llength $drivers]} {
     error "constraints/func.sdc has no set_driving_cell line to take out"
@@ -84,7 +85,7 @@ write_timing_model -corner $corner -library_name golay_sync_$suffix -cell_name g
 # --------------------------------------------------------------------
 
 # Both come from the slow session only, so that two sessions never
-# write the same file. The constraints are those of setup sign-off.
+# write the same file.
 if {$corner eq "slow"} {
     foreach line $drivers {
         eval $line
