@@ -739,7 +739,18 @@ hold buffers. Tap cells stand in every row.
 
 The power grid has M1 and M2 rails, M5 and M6 straps (the M5 straps
 cross the macros' M4 supply pins) and a mesh on M8 and M9, whose M9
-straps are the block's supply pins. Signals use M2 to M7.
+straps are the block's supply pins. Signals use M2 to M7, and clock
+nets M4 to M7.
+
+Each lag memory pin is a 24 nm square on M4 at the macro edge, 24 nm
+from the macro's own M4 supply stripes, so a via placed on a pin breaks
+the spacing to a stripe. M5 is blocked in a strip of 0.25 um on both
+sides of every pin edge, so each pin is left by a straight M4 wire
+before its net climbs.
+
+Final utilization, with the clock trees and every repair buffer, must
+stay at or below 75%, the cap that each repair step is given. Filler
+cells of the neighbouring cells' flavor fill every row after routing.
 
 16. Clocking
 ============
@@ -756,3 +767,7 @@ below 60 ps.
 ``ring_clk`` enters at the north edge and has a tree of its own. The
 two clocks are asynchronous, and every path between them is a
 synchronized or handshaken crossing (section 10.4).
+
+Scan shift uses the same trees. Hold on the scan hops is repaired at
+both corners together with the functional paths, with ``scan_en``
+released from its functional case analysis for that repair.

@@ -52,3 +52,38 @@ reason = "scan chains are stitched after placement and are off in functional mod
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1_q"]
+reason = "asynchronous core reset pin, sampled by its own two-stage synchronizer for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1_q"]
+reason = "asynchronous ring reset pin, sampled by its own two-stage synchronizer for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_config.core_up", "u_ring_node.seen_down",
+          "u_ring_node.u_cfg_send.req", "u_core_config.u_cfg_receive.ack",
+          "u_core_config.u_stat_send.req", "u_ring_node.u_stat_receive.ack"]
+reason = "level signals of the core ready exchange and of the two four-phase handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.cfg_data"]
+to     = ["u_core_config.command_q", "u_core_config.qual_q", "u_core_config.thresh", "u_core_config.track"]
+reason = "configuration words held by the ring node while cfg_req is high; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_config.status_q"]
+to     = ["u_ring_node.core_status"]
+reason = "status held by the core while its request is high; the ring node loads it on the synchronized request"
