@@ -14,7 +14,7 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff picture cases test-model bench function \
+.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
         scan-sim ci signoff clean
 .DELETE_ON_ERROR:
@@ -173,6 +173,9 @@ handoff: $(HANDOFF_VIEWS)
 
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
+
+picture-routed: $(FLOW_DIR)/final.odb
+	PICTURE_DEF=final.def PICTURE_PNG=runs/routed.png $(DRAW_PICTURE)
 
 # --------------------------------------------------------------------
 # Model and cases

@@ -1,6 +1,6 @@
 # ====================================================================
 # picture.tcl
-# Layout picture of the placed block
+# Layout picture of a layout stage's DEF
 # ====================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -11,11 +11,15 @@ foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $results/6_place.def
+# The placed block by default; PICTURE_DEF and PICTURE_PNG pick another
+# stage, such as the routed final.def.
+set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "6_place.def"}]
+set png [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "runs/placed.png"}]
+read_def $results/$def
 
 # Cells, macros, pins and blockages, without the power grid that would
 # hide them. Below about 1,100 pixels across, the cells are not drawn.
 save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    runs/placed.png
+    $png

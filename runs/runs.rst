@@ -9,7 +9,8 @@ Runs
 
 Every run that decided something is listed below, with its record. WNS
 and TNS are func mode at SS with 5% OCV and 21 ps setup uncertainty;
-hold is at FF. Overflow and DRC count wait for routing.
+hold is at FF. Overflow is global routing's, and DRC is the detailed
+router's violation count.
 
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 Run   Commit       Stage      WNS (ps)    TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)  Cells
@@ -19,11 +20,13 @@ r02   ce8f724      synthesis  n/a         n/a         n/a        n/a       n/a  
 r03   e127339      placement  +13.5       0           -8.4       n/a       n/a    26,394      126,509
 r04   53e1923      cts        +11.6       0           +7.6       n/a       n/a    n/a         129,055
 r05   65dceeb      cts        +11.5       0           +5.4       n/a       n/a    n/a         130,519
+r06   baa80ef      routed     +9.5        0           +7.9       0         0      27,137      137,697 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
-``CHANNELS`` = 2.
+``CHANNELS`` = 2. [3] Instances with taps and macros, without fillers;
+r06 figures are on extracted wires.
 
 Records: ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
-``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, and the
+``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, ``r06_routing.rst``, and the
 functional record ``m01_mutants.rst``.
