@@ -21,11 +21,12 @@ SYNTHESIZE = gatesyn tools/synthesize.tcl $(SYNTH_DIR) $(THREADS)
 # One stage: $(call LAYOUT_STAGE,floorplan) runs flow/floorplan.tcl,
 # which reads the database of the stage before it from $(FLOW_DIR) and
 # writes its own .odb and .def there. The stages in order are
-# floorplan, macros, scan, pins, power, place and cts.
+# floorplan, macros, scan, pins, power, place, cts, route, detail, eco
+# and final.
 LAYOUT_STAGE = env FLOW_RESULTS=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/golay_sync.v \
     laypnr -threads $(THREADS) -no_splash -log $(FLOW_DIR)/$(1).log -exit flow/$(1).tcl
 
-# Layout picture of the placed DEF, runs/placed.png. OpenROAD draws it,
+# Layout picture of a stage's DEF (flow/picture.tcl). OpenROAD draws it,
 # since it cannot read the layout tool's database.
 DRAW_PICTURE = env QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) \
     openroad -no_splash -exit flow/picture.tcl
