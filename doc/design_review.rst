@@ -119,9 +119,13 @@ requirements.
        network with a skew bound of 35 ps, because separate gated roots
        were left 273 ps apart and cloned gates stopped the equivalence
        proof (run r04).
-     - Skew check ``scripts/check_skew.tcl`` on the clock tree database:
-       16.1 ps with placement parasitics (r04). Not yet run after
-       routing.
+       An always-enabled gate is also left out because the timing
+       engine of the layout flow passes no clock edge through a gate
+       whose enable is held at 1, so the registers behind it would go
+       untimed in every repair step.
+     - Skew check ``scripts/check_skew.tcl``: 16.1 ps with placement
+       parasitics (r04), 31.9 ps on the extracted routed database
+       (r06), against 60 ps. The planned gate structure stays open.
    * - R11
      - The plan gave 50 entries between read and write addresses, but S
        and P are 25 or 26 entries apart around the ring.

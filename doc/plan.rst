@@ -771,3 +771,12 @@ synchronized or handshaken crossing (section 10.4).
 Scan shift uses the same trees. Hold on the scan hops is repaired at
 both corners together with the functional paths, with ``scan_en``
 released from its functional case analysis for that repair.
+
+17. RTL freeze
+==============
+
+The RTL is frozen at commit 367c17b. The routed block and the whole
+sign-off run were built from it, and none of their reports called for
+a change to it. Every later change to ``rtl/`` names, in its commit, the
+report, review item or failing test that asks for it, and is followed
+by a new layout and a new sign-off run.
