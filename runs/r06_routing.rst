@@ -99,7 +99,26 @@ Skew after routing is the spread of the extracted clock arrivals over
 the 42,836 register clock pins, 171.9 to 203.8 ps, and is under the
 60 ps limit. The r05 figure was on placement parasitics.
 
-5. Not done in this run
+5. Checks seen to fail
+======================
+
+The project's checks that are new with routing were each run once on a
+bad input:
+
+* the router violation check on the report of the first detailed
+  route, with its 743 violations;
+* the utilization check with the placed database taken as the start
+  (67.18%, outside 66% +- 0.5 points);
+* the SLVT check on a copy of the final database with every buffer and
+  inverter swapped to its SLVT twin (32.1%, over 28%);
+* the four-state reset simulation on a copy of the RTL in which the
+  derotator's ``out_valid`` has no reset and holds its own value:
+  ``dm_valid`` is unknown from core edge 16 on, and the run fails.
+
+The skew, broadcast, floorplan, slack and equivalence checks were seen
+to fail in r03 and r04, and the shift simulation in r05.
+
+6. Not done in this run
 =======================
 
 The router and the project's scripts time the functional mode. Shift
