@@ -27,6 +27,16 @@ r06   baa80ef      routed     +9.5        0           +7.9       0         0    
 ``CHANNELS`` = 2. [3] Instances with taps and macros, without fillers;
 r06 figures are on extracted wires.
 
-Records: ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
+Whole sign-off runs of the routed block (sign-off command 1.6d), with
+setup slack at SS and hold slack at FF over both modes:
+
+====  ===========  ===============  ==========  =========  ===================
+Run   Commit       Layout           Setup (ps)  Hold (ps)  Verdict
+====  ===========  ===============  ==========  =========  ===================
+s01   b31fbc9      r06              +14.3       +7.95      FAIL (record only)
+s02   dced5f3      r06              +14.3       +7.95      PASS, recording
+====  ===========  ===============  ==========  =========  ===================
+
+Records: ``s01_signoff.rst``, ``s02_signoff.rst``, ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
 ``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, ``r06_routing.rst``, and the
 functional record ``m01_mutants.rst``.
