@@ -18,8 +18,10 @@ recording run s02 of the whole sign-off gave SIGNOFF PASS, in both
 modes (`func` and `shift`) at every corner, at commit dced5f3 (the
 layout of run r06). The first whole run (s01), on the same inputs,
 passed every check but `record`, for want of the figures row that s02
-then wrote to `runs/signoff.csv`. The items that stay open stand in
-the table below.
+then wrote to `runs/signoff.csv`. The plain run s03 (`make signoff`),
+at commit e001a94 with that row committed, gave SIGNOFF PASS with all
+29 checks, `record` included. The items that stay open stand in the
+table below.
 
 **RTL freeze.** The RTL is frozen at commit 367c17b, the RTL that every
 run from r03 on, the routed block and the whole sign-off used. No
@@ -75,7 +77,7 @@ testbench prints its bounds as `power_from_ns` and `power_to_ns`
 | Synthesis, placement, scan, clock trees, routing, fill, GDS | done at full size (r06) |
 | Equivalence of the placed and the routed netlist with the RTL | proved by the project's script (r03, r06) and by sign-off `equiv` (s01); sign-off `rtl` leaves 1,813 of 130,648 points to random simulation |
 | Scan chains, 32 on core_clk and one on ring_clk, shift simulation through every chain | done on the routed netlist |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS (s02, recording run); s01 failed only `record`, which had no figures row yet |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS (s02, recording run, and s03, plain run); s01 failed only `record`, which had no figures row yet |
 | Hand-off views (`make handoff`) | abstract, netlist, SDC of both modes, SPEF, GDS, SS and FF timing models, each corner in its own session |
 | Cell count against the planned 82,000 | open: 4 channels give 132,899 routed logic cells, 2 channels about 60,000 (r02); the choice of `CHANNELS` for the block is open |
 | Clock tree structure (review item R10) | open: one tree over the whole clock network with a skew bound, not the planned gates at equal depth, always-enabled gates and cloned gates; skew 31.9 ps meets the 60 ps that R10 is covered by (see the review table) |
