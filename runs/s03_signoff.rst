@@ -35,3 +35,14 @@ recorded value, for example::
 
 The notes are those of s01 (``s01_signoff.rst``, section 4), and the
 items left open there stay open.
+
+3. Second DRC draw
+==================
+
+``signoff run signoff/golay_sync.toml --only drc --seed 2`` ran the
+deck on another draw of 89 of the 442 windows of the same GDS, which
+the sign-off command offers for a review. It passed (3 of 3 items):
+0 judged violations, with 85,108 markers in the 13 rules that stock
+blocks break too. The record does not show which windows the two draws
+share, so together they cover between 89 and 178 of the 442 windows;
+the rest of the die has not been run through the deck.

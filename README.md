@@ -81,7 +81,7 @@ testbench prints its bounds as `power_from_ns` and `power_to_ns`
 | Hand-off views (`make handoff`) | abstract, netlist, SDC of both modes, SPEF, GDS, SS and FF timing models, each corner in its own session |
 | Cell count against the planned 82,000 | open: 4 channels give 132,899 routed logic cells, 2 channels about 60,000 (r02); the choice of `CHANNELS` for the block is open |
 | Clock tree structure (review item R10) | open: one tree over the whole clock network with a skew bound, not the planned gates at equal depth, always-enabled gates and cloned gates; skew 31.9 ps meets the 60 ps that R10 is covered by (see the review table) |
-| DRC deck | the sign-off command ran it on 89 of the die's 442 windows |
+| DRC deck | the sign-off command ran it on a draw of 89 of the die's 442 windows (s03), and on a second draw of 89 (seed 2), both clean; the rest of the die has not been run through the deck |
 
 ## Building and testing
 
@@ -99,7 +99,9 @@ placed and the routed netlists, and the shift simulation through every
 scan chain of the routed netlist. Both layout stages stop on a supply
 net that is not in one piece. `make` builds the routed GDS,
 `make handoff` the hand-off views, and `make signoff` runs the whole
-sign-off, which takes about two hours and is not part of CI.
+sign-off, which takes about 70 minutes at six cores and is not part of
+CI. CI itself took 27 minutes on a clean clone of commit 9ae0f15 with an
+empty home folder (16 of 16 checks passed).
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
