@@ -16,7 +16,7 @@ STAMP_DIR      := build/stamps
 
 .PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        scan-sim ci signoff clean
+        scan-sim ci signoff paths clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -169,7 +169,12 @@ $(HANDOFF_DIR)/golay_sync_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# The manifest names the commit that the views were made from.
 handoff: $(HANDOFF_VIEWS)
+	@{ echo "golay_sync hand-off views"; \
+	   echo "commit $$(git rev-parse HEAD 2> /dev/null || echo unknown)$$(git diff --quiet HEAD 2> /dev/null || echo ', with uncommitted changes')"; \
+	   date -u '+written %Y-%m-%d %H:%M UTC'; \
+	   cd $(HANDOFF_DIR) && md5sum $(notdir $(HANDOFF_VIEWS)); } > $(HANDOFF_DIR)/MANIFEST
 
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
@@ -281,8 +286,32 @@ ci:
 # Whole sign-off, outside CI
 # --------------------------------------------------------------------
 
+# A whole run needs about 25 GB at six jobs, so it runs alone.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT  := build/signoff/golay_sync
+
+# From a clean checkout this rebuilds the block through GDS, runs the
+# sign-off command and then the project's own scripts on the routed
+# block. Only SIGNOFF PASS counts: an open verdict fails the target.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	scripts/run_checks.sh \
+	    layout       "$(MAKE) gds" \
+	    signoff      "set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) | tee build/checks/signoff.out && grep '^SIGNOFF ' build/checks/signoff.out | tail -1 | grep -q '^SIGNOFF PASS'" \
+	    routed       "$(MAKE) route-check" \
+	    targets      "$(MAKE) routed-targets" \
+	    floorplan    "$(MAKE) floorplan-check" \
+	    reset_x      "tests/reset_x/run.sh" \
+	    scan_shift   "$(MAKE) scan-sim" \
+	    equiv_routed "$(MAKE) equiv-routed" \
+	    handoff      "$(MAKE) handoff" \
+	    views        "$(MAKE) views-check" \
+	    paths        "$(MAKE) paths"
+
+# Twenty worst setup paths at SS and hold paths at FF, on the sign-off
+# command's own extraction
+paths: $(FLOW_DIR)/final.odb
+	$(call REPORT_PATHS,slow,$(SIGNOFF_OUT)/parasitics/SS.spef) | tee $(FLOW_DIR)/paths_slow.txt
+	$(call REPORT_PATHS,fast,$(SIGNOFF_OUT)/parasitics/FF.spef) | tee $(FLOW_DIR)/paths_fast.txt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR) $(HANDOFF_DIR)_work
