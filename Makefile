@@ -16,7 +16,7 @@ STAMP_DIR      := build/stamps
 
 .PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        scan-sim ci signoff paths clean
+        scan-sim ci signoff paths units clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -305,7 +305,13 @@ signoff:
 	    equiv_routed "$(MAKE) equiv-routed" \
 	    handoff      "$(MAKE) handoff" \
 	    views        "$(MAKE) views-check" \
-	    paths        "$(MAKE) paths"
+	    paths        "$(MAKE) paths" \
+	    units        "$(MAKE) units"
+
+# Cells by unit at synthesis, placement and routing
+units: $(FLOW_DIR)/final.odb
+	python3 scripts/count_units.py $(FLOW_HOME)/platforms/asap7/lef \
+	    $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/6_place.def $(FLOW_DIR)/final.def | tee $(FLOW_DIR)/units.txt
 
 # Twenty worst setup paths at SS and hold paths at FF, on the sign-off
 # command's own extraction

@@ -36,6 +36,8 @@ Output                        up to 5 derotated samples per cycle, a
                               descriptor and 7 detection flags
 Detection latency             at most 36 cycles (section 12)
 Lag memories                  8 macros of 128 words of 64 bits
+Size                          119,061 synthesized and 132,899 routed logic
+                              cells, with the 8 macros (section 14.1)
 ============================  ==============================================
 
 2. Clocks, resets and time base
@@ -678,12 +680,60 @@ macros are used, and ``dm_det`` has three bits.
 14.1 Cells
 ----------
 
-The first synthesis at ``CHANNELS`` = 4 gave 119,069 cells, against the
-plan's estimate of 83,000. The count by unit is in the run records. The
-banks are 70,137 cells, of which 35,394 are registers, and 22,590
-inverters stand at register outputs because every scan-capable ASAP7
-flop has only an inverted output. At ``CHANNELS`` = 2 the block
-synthesizes to 55,071 cells.
+``CHANNELS`` is 4. The block that this specification describes is the
+four-channel one, with seven banks, eight lag memories, an output of
+7.04 Gsps and the 80-bit sample bus to the length-512 bank, and only
+that setting meets the output goal (section 13 gives the block at 2).
+
+The planned size of about 82,000 placed cells was an estimate made
+before synthesis, and it is replaced by the measured size below. The
+estimates came out low at both settings by a similar factor: about
+82,000 estimated against 124,819 placed at four channels (run r05,
+1.5 times), and about 40,000 estimated against 55,071 synthesized at
+two channels (run r02, 1.4 times). The estimate was therefore off, not
+the setting. The banks take most of the difference. Every scan-capable
+ASAP7 flop has only an inverted output, and registers keep their
+polarity for the equivalence proof, so 22,590 inverters stand at
+register outputs, and the cleared bank registers each need a gate in
+front of them. The whole sign-off runs at this size (run s03, 69
+minutes at six cores).
+
+The size by unit is given below for the synthesized netlist, the placed
+block (run r05, also the placement of r06) and the routed block (run
+r06). Cells without a name of the RTL (synthesized logic, repair and
+hold buffers) are counted with the unit of the first named cell that
+they drive, scan inputs included. The count is made by
+``scripts/count_units.py`` (``make units``) from the DEF of each stage.
+
+===================================  ===========  ========  ========
+Unit                                 Synthesized  Placed    Routed
+===================================  ===========  ========  ========
+Banks H0 to H3                       29,789       30,564    32,265
+Banks H4 and H5                      21,706       22,092    23,731
+Bank H6                              17,571       17,863    20,060
+Estimators H0 to H6                  15,040       15,506    15,556
+Mode arbiter                         9,601        10,052    10,141
+Derotator                            9,107        9,695     9,756
+Splitter                             8,345        8,731     8,920
+Lag memory logic                     5,998        6,165     6,781
+Ring node, core configuration        1,535        1,566     1,588
+Sample input, time base, resets      244          247       499
+Output port logic                    123          154       154
+Clock trees                          0            0         1,264
+Scan enable tree                     0            1,146     1,146
+Port buffers                         0            317       317
+Tie cells                            2            721       721
+Logic cells                          119,061      124,819   132,899
+Lag memory macros                    8            8         8
+Tap cells                            0            4,790     4,790
+===================================  ===========  ========  ========
+
+Layout adds 13,838 cells to the synthesized netlist. Among the cells
+that it names are 6,796 hold buffers, 4,567 timing repair buffers,
+1,180 slew repair buffers and 1,264 clock tree buffers, and some of
+them replace synthesized cells. At ``CHANNELS`` = 2 the block
+synthesizes to 55,071 cells (run r02), and its elaboration and
+two-channel test stay in the project.
 
 14.2 Outline
 ------------
