@@ -45,9 +45,11 @@ requirements.
      - Every register that a clear or reset reaches is clocked in every
        cycle. Delay lines are held, not cleared, and bank clock-gate
        enables are commit endpoints (specification 6.5).
-     - Four-state reset simulation (``tests/reset_x``) and the broadcast
-       check (``scripts/check_broadcasts.tcl``, r03). The gate-level bench
-       runs from random starts belong to the whole sign-off, not yet run.
+     - Four-state reset simulation (``tests/reset_x``), the broadcast
+       check (``scripts/check_broadcasts.tcl``, r03, and on the routed
+       block in r06), and the sign-off's ``gatesim``: all eleven bench
+       runs on the synthesized and the final netlist, each from three
+       random start states and from all ones (s03).
    * - R3
      - If pipelines advance only on valid words, a 15-cycle gap after a
        block's last sample moves the H0 flag from 22 to 37 cycles.
@@ -70,8 +72,12 @@ requirements.
      - The commit holds delay lines through their clock gates and clears
        only pipeline, metric and event registers. Estimator products use
        4-bit samples.
-     - Trial synthesis, counted by unit in run r01. The banks still came
-       to 70,137 cells and the block to 119,069, so the size stays open.
+     - Trial synthesis, counted by unit in run r01. The banks still
+       came to 70,137 cells and the block to 119,061, so the planned
+       82,000 cells is replaced by the measured size by unit in the
+       specification (14.1): 124,819 placed (r05) and 132,899 routed
+       (r06). ``CHANNELS`` stays 4, and the whole sign-off passes at
+       that size (s03).
    * - R6
      - A core reset alone leaves the core on defaults while the register
        file reads back programmed values, and ring writes made during it
@@ -99,7 +105,8 @@ requirements.
      - The goals are those of ``CHANNELS`` = 4, and are derived again
        before any sign-off at 2 (specification 13).
      - Synthesis at ``CHANNELS`` = 2 (run r02, 55,071 cells) and the
-       two-channel test ``tests/channels2``.
+       two-channel test ``tests/channels2``. The block is built and
+       signed off at 4 (s03), so the goals of 4 stand unchanged.
    * - R9
      - A 12 um channel between the west core edge and the westmost macro
        leaves rows of about 10 um without taps for about 280 hold
@@ -115,17 +122,24 @@ requirements.
      - medium
      - Planned: clock gates at equal depth at the trunk taps, ungated
        branches behind an always-enabled gate, gates cloned per leaf
-       cluster, and a skew bound. Built instead: one tree over the whole
-       network with a skew bound of 35 ps, because separate gated roots
-       were left 273 ps apart and cloned gates stopped the equivalence
-       proof (run r04).
-       An always-enabled gate is also left out because the timing
-       engine of the layout flow passes no clock edge through a gate
-       whose enable is held at 1, so the registers behind it would go
-       untimed in every repair step.
+       cluster, and a skew bound. Built: one tree over the whole
+       network, gated and ungated branches alike, with a skew bound of
+       35 ps. The 34 clock gates of the RTL stay single, where the RTL
+       places them, and the macros' clock pins hang on the register
+       tree (specification 16). Not built: the equal-depth trunk
+       gates, the always-enabled gates and the cloned gates. Separate
+       gated roots were left 273 ps apart, cloned gates stopped the
+       equivalence proof (run r04), and the layout flow's timer passes
+       no clock edge through a gate whose enable is held at 1, so the
+       registers behind an always-enabled gate would go untimed in
+       every repair step.
      - Skew check ``scripts/check_skew.tcl``: 16.1 ps with placement
        parasitics (r04), 31.9 ps on the extracted routed database
-       (r06), against 60 ps. The planned gate structure stays open.
+       (r06), against 60 ps. Sign-off ``clocks`` on the routed block
+       (s03): clock slew 33.7 ps at TT against 60 ps, and port-register
+       clock skew 8.7 ps at SS against 35.5 ps. The planned gate
+       structure was not built, and the routed skew, slew and port skew
+       above are what cover the finding.
    * - R11
      - The plan gave 50 entries between read and write addresses, but S
        and P are 25 or 26 entries apart around the ring.
