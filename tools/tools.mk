@@ -61,3 +61,7 @@ REPORT_PATHS      = env FLOW_RESULTS=$(FLOW_DIR) CORNER=$(1) PATH_SPEF=$(2) layp
 # on the final database with that corner's libraries alone.
 WRITE_HANDOFF = env FLOW_RESULTS=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) \
     laypnr -threads $(THREADS) -no_splash -log $(FLOW_DIR)/handoff_$(1).log -exit flow/handoff.tcl
+
+# Views at a two-instance top: $(call CHECK_VIEWS,slow,block) or $(call CHECK_VIEWS,slow,top)
+CHECK_VIEWS = env FLOW_RESULTS=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=build/views CORNER=$(1) VIEWS_LEVEL=$(2) \
+    laypnr -threads $(THREADS) -no_splash -log build/views/$(2)_$(1).log -exit scripts/check_views.tcl
