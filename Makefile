@@ -14,7 +14,7 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff picture picture-routed cases test-model bench function \
+.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff views-check picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
         scan-sim ci signoff paths units clean
 .DELETE_ON_ERROR:
@@ -176,6 +176,14 @@ handoff: $(HANDOFF_VIEWS)
 	   date -u '+written %Y-%m-%d %H:%M UTC'; \
 	   cd $(HANDOFF_DIR) && md5sum $(notdir $(HANDOFF_VIEWS)); } > $(HANDOFF_DIR)/MANIFEST
 
+# Each corner's block figures are written before its top reads them.
+views-check: $(addprefix $(HANDOFF_DIR)/golay_sync,.lef .v _ss.lib _ff.lib) $(FLOW_DIR)/final.odb
+	@mkdir -p build/views
+	$(call CHECK_VIEWS,slow,block)
+	$(call CHECK_VIEWS,slow,top)
+	$(call CHECK_VIEWS,fast,block)
+	$(call CHECK_VIEWS,fast,top)
+
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
 
@@ -280,7 +288,9 @@ ci:
 	    routed       "$(MAKE) route-check" \
 	    targets      "$(MAKE) routed-targets" \
 	    equiv_routed "$(MAKE) equiv-routed" \
-	    scan_shift   "$(MAKE) scan-sim"
+	    scan_shift   "$(MAKE) scan-sim" \
+	    handoff      "$(MAKE) handoff" \
+	    views        "$(MAKE) views-check"
 
 # --------------------------------------------------------------------
 # Whole sign-off, outside CI

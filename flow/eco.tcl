@@ -47,7 +47,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     extract_routed $results/10_eco.spef
     report_corners "eco: after repair"
 } else {
-    file copy -force $results/9_detail.odb $results/10_eco.odb
-    file copy -force $results/9_detail.def $results/10_eco.def
-    file copy -force $results/9_detail_drc.rpt $results/10_eco_drc.rpt
+    # A copy keeps its source's time, which make would read as older
+    # than the inputs of this stage.
+    foreach {source target} [list 9_detail.odb 10_eco.odb 9_detail.def 10_eco.def 9_detail_drc.rpt 10_eco_drc.rpt] {
+        file copy -force $results/$source $results/$target
+        file mtime $results/$target [clock seconds]
+    }
 }
