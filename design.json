@@ -78,7 +78,8 @@
       "+test=ring_access",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=arm_race"
+      "+test=arm_race",
+      "+test=status_hold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -47,7 +47,7 @@ requirements.
        enables are commit endpoints (specification 6.5).
      - Four-state reset simulation (``tests/reset_x``), the broadcast
        check (``scripts/check_broadcasts.tcl``, r03, and on the routed
-       block in r06), and the sign-off's ``gatesim``: all eleven bench
+       block in r06), and the sign-off's ``gatesim``: every bench
        runs on the synthesized and the final netlist, each from three
        random start states and from all ones (s03).
    * - R3

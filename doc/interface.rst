@@ -55,9 +55,9 @@ Port                 Dir  Width  Clock  Function
 ===================  ===  =====  =====  ==================================================
 
 Samples are two's complement. ``dm_data`` carries no meaning while
-``dm_valid`` is low, and ``ring_out_data`` none while ``ring_out_valid``
-is low. The chains are stitched after placement, so ``scan_out`` is low
-in RTL simulation.
+``dm_valid`` is low, except after a core reset (section 3.2), and
+``ring_out_data`` none while ``ring_out_valid`` is low. The chains are
+stitched after placement, so ``scan_out`` is low in RTL simulation.
 
 3. Resets
 =========
@@ -104,6 +104,12 @@ up to ``A``            ``afe_q`` takes words as usual      as usual
 cycle ``R``            the word driven now is taken at     low, and low after it until search
                        ``R+1`` as S word 1                 is armed (section 6)
 =====================  ==================================  =====================================
+
+``dm_data`` stays zero after the release up to and including the cycle
+with ``tick`` = 9. The winner is H0 after a reset, its stream is zero in
+cycle ``R``, and a stream word takes 9 cycles to reach ``dm_data``
+(section 5.1). From ``tick`` = 10 on, ``dm_data`` carries no meaning
+while ``dm_valid`` is low, even before the first output word.
 
 The arbiter is in IDLE with ``commit_q`` set from cycle ``A+1`` on, and
 stays there until armed.
@@ -392,9 +398,16 @@ The core sends its state, winner and mode over a second handshake,
 which it repeats as soon as the previous one is complete. ``STATUS[6:0]``
 therefore shows the core as it was at most 13 ring cycles before the
 read's data word arrived. ``STATUS[8:7]`` is the node's state and
-is current. For 13 ring cycles after ``STATUS[7]`` rises,
-``STATUS[6:0]`` can still show a value from before the reset, or 0
-after a ring reset.
+is current.
+
+After a core reset the core holds its status back for 48 core cycles
+from edge ``R``, so that the node sees the request from before the
+reset fall before the held value changes. The node needs two ring
+cycles to synchronize the next request and one to capture its value. A
+read whose data word arrives no later than 3 ring cycles after core
+edge ``R+48`` therefore shows the core as it was before the reset in
+``STATUS[6:0]``, or 0 after a ring reset. For 13 ring cycles after
+``STATUS[7]`` rises, ``STATUS[6:0]`` can still show such a value.
 
 8. Requests that meet
 =====================

@@ -51,8 +51,9 @@ Branches covered                      99.4%       90%
 Bench runs, all together              about 3 s   40 s
 ====================================  ==========  ===========
 
-The four survivors make no difference at the ports, which a full dump
-of the ports over all eleven runs confirmed for the first two:
+A full dump of the ports over all eleven runs showed no difference for
+the first two survivors. Run m02 later showed the first and the fourth
+at the ports with legal input:
 
 * ``core_config`` hold counter bit 5 stuck at 1 shortens the status
   hold after a core reset from 48 to 16 cycles. It changes only which of

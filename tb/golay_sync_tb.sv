@@ -286,6 +286,10 @@ module golay_sync_tb;
                                dm_data, dm_desc_mode, dm_desc_hyp, dm_desc_time, dm_desc_freq));
         end
 
+        // zeros through the derotator after the release
+        if (t >= 0 && t <= 9 && dm_data !== 80'd0)
+            fail($sformatf("dm_data %020h at tick %0d, zero up to tick 9 after the core reset", dm_data, t));
+
         if (core_cycle >= core_quiet_from) begin
             if ($isunknown({dm_valid, dm_desc_valid, dm_det}))
                 fail("unknown core control output after reset");
@@ -1485,6 +1489,86 @@ module golay_sync_tb;
     endtask
 
     // ================================================================
+    // Run: STATUS held over a core reset
+    // ================================================================
+
+    // With every threshold at 0 the core selects within a few hundred
+    // cycles of the arm, so STATUS carries a winner and mode besides the
+    // state. The core reset is long enough for the status handshake to
+    // come to rest, so the hold alone keeps the old value in the node.
+    task automatic run_status_hold();
+        reg [15:0] value;
+        reg [15:0] settled;
+        reg [15:0] head;
+        reg [15:0] head_out;
+        reg [15:0] data_out;
+        reg [3:0]  status;
+        integer    h;
+        integer    tries;
+        integer    head_cycle;
+        integer    data_cycle;
+        longint    limit_ps;
+        longint    data_ps;
+
+        watchdog_ns = 20000;
+        start_up();
+        wait_ready();
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), 16'd0);
+        reg_write_ok(ADDR_QUAL, 16'd0);
+        command_ok(OP_ARM);
+
+        // selection, then a settled STATUS
+        tries = 0;
+        value = 16'd0;
+        while (value[1:0] !== 2'd2 && tries < 40) begin
+            reg_read(ADDR_STATUS, value);
+            tries = tries + 1;
+        end
+        wait_ring_cycles(16);
+        expect_state(2'd2);
+        reg_read(ADDR_STATUS, settled);
+        if (settled[6:2] === 5'd0)
+            fail($sformatf("STATUS %04h after the selection shows no winner or mode", settled));
+
+        // core reset of 64 cycles
+        @(negedge core_clk);
+        core_reset_assert();
+        repeat (64) @(negedge core_clk);
+        core_reset_release();
+
+        // STATUS read with its data word at the last ring edge no later
+        // than 3 ring cycles after core edge R + 48
+        limit_ps = tick0_ps + 48 * longint'(core_period_ps) + 30000;
+        data_ps  = ((limit_ps - 5000) / 10000) * 10000;
+        @(negedge ring_clk);
+        while (ring_fall_ps() < data_ps - 20000)
+            @(negedge ring_clk);
+        if (ring_fall_ps() != data_ps - 20000)
+            fail("bench timing: STATUS read cannot reach the last edge of the hold");
+        head = header(1'b0, 3'd0, OP_READ, ADDR_STATUS);
+        ring_send(head, 16'h0000, 0, head_cycle, data_cycle);
+        ring_put(1'b0, 16'd0);
+        ring_response(head_cycle, data_cycle, head_out, data_out);
+        check_response(head, 16'h0000, head_out, data_out, status);
+        $display("status hold: data word %0d ps after core edge R + 48, STATUS %04h, before the reset %04h",
+                 data_ps + 5000 - tick0_ps - 48 * longint'(core_period_ps), data_out, settled);
+        if (status !== ST_DONE)
+            fail($sformatf("STATUS read after the core reset gave status %0d", status));
+        if (data_out[6:0] !== settled[6:0])
+            fail($sformatf("STATUS %04h within 3 ring cycles of core edge R + 48, the core before its reset gave %04h",
+                           data_out, settled));
+
+        // idle after the reset
+        wait_ready();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        reg_read(ADDR_STATUS, value);
+        if (value[6:0] !== 7'd0)
+            fail($sformatf("STATUS %04h after the core reset, expected no winner or mode", value));
+    endtask
+
+    // ================================================================
     // Run: arm in the cycle of a decision
     // ================================================================
 
@@ -1787,6 +1871,8 @@ module golay_sync_tb;
             run_ring_reset();
         else if (test_name == "arm_race")
             run_arm_race();
+        else if (test_name == "status_hold")
+            run_status_hold();
         else
             fail($sformatf("unknown test %0s", test_name));
 
