@@ -48,7 +48,7 @@ requirements.
      - Four-state reset simulation (``tests/reset_x``), the broadcast
        check (``scripts/check_broadcasts.tcl``, r03, and on the routed
        block in r06), and the sign-off's ``gatesim``: every bench
-       runs on the synthesized and the final netlist, each from three
+       run on the synthesized and the final netlist, each from three
        random start states and from all ones (s03).
    * - R3
      - If pipelines advance only on valid words, a 15-cycle gap after a
