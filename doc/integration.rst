@@ -26,8 +26,9 @@ preamble synchronizer specification".
 The views are built by ``make handoff`` from the final routed database
 and its extracted parasitics, into ``build/handoff/``. The file
 ``MANIFEST`` there names the commit that they were built from and the
-checksum of each view. The views are listed below with the step that
-writes each one.
+checksum of each view. The views of release 1.0 were built from commit
+04bd491 in the release run s05, on a clean clone. The views are listed
+below with the step that writes each one.
 
 ========================  ==============================  ==============  ==================================
 File                      Content                         Written by      Left out
@@ -134,7 +135,7 @@ block's pins must fit within these uncertainties.
 
 Each clock has one tree inside the block, built from its pin. The
 insertion delay from the pin to the mean arrival at the block's
-registers is given below (sign-off run s03, ``clocks`` check, with the
+registers is given below (sign-off run s05, ``clocks`` check, with the
 sign-off extraction). The chip's tree must balance its own registers
 that talk to the block's ports against these figures, at each corner.
 
@@ -234,8 +235,8 @@ of 21 ps. The AFE budget is the largest share, because the AFE block
 lies across a routing channel.
 
 The views are checked at a top of two instances, as the modem carries
-them (``make views-check``, run v01). The top reads only the technology
-LEF, the block's abstract and one corner's model, each corner in a
+them (``make views-check``, runs v01 and s05). The top reads only the
+technology LEF, the block's abstract and one corner's model, each corner in a
 session of its own, with the budgets above on its ports and the ring
 running from one instance into the other. The AFE, the demodulator and
 the ring neighbours are clocked there at the pin's arrival plus the
@@ -266,7 +267,7 @@ straps each, 1.6 um wide and 10.8 um apart, which top a mesh on M8 and
 M9 over the whole outline. The chip grid connects to every strap over
 its length. The specification limits the static IR drop to 3% of the
 supply on each rail, with each lag memory taken at 3 mW. The block's
-own drop, fed at its M9 straps, is given below (sign-off run s03, at
+own drop, fed at its M9 straps, is given below (sign-off run s05, at
 the power of section 9).
 
 ======  ===========  ===========  ====================================
@@ -287,7 +288,7 @@ western lag memory of H6, near the south-west corner.
 The power of one instance at TT, over the quad-mode window of the
 ``workload`` bench run (15,344 to 17,169 ns, all seven banks, the
 estimators and the derotator active), is given below (sign-off run
-s03).
+s05).
 
 ===========================  ===========
 Part                         Power

@@ -830,3 +830,12 @@ sign-off run were built from it, and none of their reports called for
 a change to it. Every later change to ``rtl/`` names, in its commit, the
 report, review item or failing test that asks for it, and is followed
 by a new layout and a new sign-off run.
+
+18. Release
+===========
+
+Release 1.0 is commit 04bd491. On a clean clone of it with an empty
+build folder, ``make signoff`` gave SIGNOFF PASS and every own script
+passed (run s05), and the sign-off's release run gave SIGNOFF PASS
+(run s06). The hand-off views of the release were built in the same
+clone.

@@ -37,14 +37,18 @@ s01   b31fbc9      r06              +14.3       +7.95      FAIL (record only)
 s02   dced5f3      r06              +14.3       +7.95      PASS, recording
 s03   e001a94      r06              +14.3       +7.95      PASS
 s04   04bd491      r06, rebuilt     +14.3       +7.95      PASS, clean clone
+s05   04bd491      r06, rebuilt     +14.3       +7.95      PASS, release clone
+s06   04bd491      r06, as s05      +14.3       +7.95      PASS, ``--release``
 ====  ===========  ===============  ==========  =========  ===================
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
-scripts all passed.
+scripts all passed. Runs s05 and s06 are release 1.0: ``make signoff``
+and then the sign-off with the release bars, in one clean clone beside
+the locked limits.
 
 Records: ``s01_signoff.rst``, ``s02_signoff.rst``, ``s03_signoff.rst``, ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
 ``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, ``r06_routing.rst``, and the
 functional records ``m01_mutants.rst`` and ``m02_mutants.rst``, the
-views record ``v01_views.rst`` and the clean-clone record
-``s04_clean_signoff.rst``.
+views record ``v01_views.rst``, the clean-clone record
+``s04_clean_signoff.rst`` and the release record ``s05_release.rst``.

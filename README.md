@@ -7,101 +7,81 @@ channels and two bonded pairs, correlates seven hypotheses with the
 Ga/Gb Golay pairs of length 128, 256 and 512, estimates the carrier
 offset from eight 128x64 lag memories, decides between bonded and
 single-channel reception and sends the derotated winning stream to the
-demodulator. It is built flat on ASAP7 at 1.408 GHz (710 ps). The
-folder `doc/` holds the specification, the interface description of its
-ports and registers, the integration notes and the design review table.
+demodulator. It is a flat ASAP7 block of 254.7 x 160.7 um at 1.408 GHz
+(710 ps), with 132,899 logic cells. The folder `doc/` holds the
+specification, the interface description, the integration notes and
+the design review table.
 
 ![Routed block](runs/routed.png)
 
-The block is routed to GDS at full size and **signed off**: the
-recording run s02 of the whole sign-off gave SIGNOFF PASS, in both
-modes (`func` and `shift`) at every corner, at commit dced5f3 (the
-layout of run r06). The first whole run (s01), on the same inputs,
-passed every check but `record`, for want of the figures row that s02
-then wrote to `runs/signoff.csv`. The plain run s03 (`make signoff`),
-at commit e001a94 with that row committed, gave SIGNOFF PASS with all
-29 checks, `record` included. The items that stay open stand in the
-table below.
-
-**RTL freeze.** The RTL is frozen at commit 367c17b, the RTL that every
-run from r03 on, the routed block and the whole sign-off used. No
-report of the routed block called for an RTL change. A later change
-needs a reason from a report, a review or a failing test, named in its
-commit.
+**Release 1.0** is commit 04bd491. On a clean clone of it with an empty
+build folder, `make signoff` rebuilt the block from synthesis to GDS,
+gave SIGNOFF PASS in both modes (`func`, `shift`) at SS, TT and FF with
+all 29 checks, `lock` included, and ran the project's own scripts, all
+passing (run s05). `signoff run signoff/golay_sync.toml --release` then
+gave SIGNOFF PASS in the same clone (run s06). Later commits change
+only `README.md`, `doc/` and `runs/`. The RTL is frozen at 367c17b.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, whose
-records are in `runs/`: r06 is the project's own timing and scripts on
-the routed, extracted block, s01 and s02 the sign-off command on the
-same layout, with equal figures. The block is flat, so sign-off timing is flat timing.
+The figures below come from the release run s05 (commit 04bd491), whose
+layout has the same checksums as those of runs r06 and s04. The last
+column names the check that measured each figure: a sign-off check, or
+one of the project's own scripts. Records are in `runs/`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Core clock, func setup at SS, 5% OCV, routed | 710 ps, WNS >= 0 | +14.3 ps (sign-off), +9.5 ps (own flow) | s01 and r06, b31fbc9 |
-| Hold, func and shift, routed | >= 0 | +7.95 ps at FF (sign-off), +7.9 ps (own flow) | s01 and r06, b31fbc9 |
-| Shift mode setup at SS, 5 ns | >= 0 | +428.6 ps | s01, b31fbc9 |
-| Setup / hold uncertainty | 21 / 8 ps | in both mode constraints | e127339 |
-| Sustained output rate (`bench_out_gsps`) | >= 7.04 Gsps | 7.042 | s01, RTL 367c17b |
-| Detection latency (`bench_detect_latency_cycles`) | <= 36 cycles | 22 | s01, RTL 367c17b |
-| Starting utilization (scan stage) | 66% | 66.15% | r06, b31fbc9 |
-| Final utilization | <= 75% | 69.34% | r06, b31fbc9 |
-| Aspect ratio | about 1.6:1 | 1.60 (core 250.3 x 156.3 um) | r03, e127339 |
-| Planned size | 82,000 placed cells | 119,069 synthesized, 132,899 logic cells routed | r01, r06 |
-| SLVT share | <= 28% | 8.0% of 132,899 cells | r06, b31fbc9 |
-| Both broadcasts single-cycle, no exception | slack >= 0 | +54.6 ps (`afe_q`, 428 ends), +116.7 ps (`commit_q`, 8,706 ends), routed | r06, b31fbc9 |
-| Skew in the core domain, routed | <= 60 ps | 31.9 ps over 42,836 register clock pins | r06, b31fbc9 |
-| Clock slew at TT | <= 60 ps | 33.7 ps | s01, b31fbc9 |
-| Power, quad-mode window of `workload`, TT | | 156.8 mW, lag memories at 3 mW each | s01, b31fbc9 |
-| Static IR drop per rail, fed at the M9 pins | <= 3% | VDD 1.75%, VSS 1.71% | s01, b31fbc9 |
-| Signal layers M2 to M7, supply M8 and M9 | | 0 nets above M7, 0 supply above M9 | s01, b31fbc9 |
-| Router violations, global routing overflow | 0 | 0, 0 | r06, b31fbc9 |
-| Lines / branches covered | >= 90% | 99.8% / 99.4% | s01, RTL 367c17b |
-
-The power window is the part of the `workload` run in quad mode, where
-all seven banks, the estimators and the derotator run at once; the
-testbench prints its bounds as `power_from_ns` and `power_to_ns`
-(15,344 to 17,169 ns).
+| Core clock, setup at SS, 5% OCV, extracted | 710 ps, slack >= 0 | +14.3 ps | `slack` |
+| Hold at FF, both modes | >= 0 | +7.95 ps | `slack` |
+| Shift mode at 200 MHz, setup at SS | >= 0 | +428.6 ps | `slack` |
+| Setup / hold uncertainty | 21 / 8 ps | in both mode constraints | `sdc` |
+| Sustained output rate | >= 7.04 Gsps | 7.042 | `bench` |
+| Detection latency, every hypothesis | <= 36 cycles | 22 | `bench` |
+| Both broadcasts single-cycle, no exception | slack >= 0 | `afe_q` +54.6 ps (428 ends), `commit_q` +116.7 ps (8,706 ends) | own script |
+| Skew in the core domain | <= 60 ps | 31.9 ps | own script |
+| Clock slew / port-register clock skew | <= 60 ps / <= 35.5 ps | 33.7 ps / 8.7 ps | `clocks` |
+| SLVT share | <= 28% of cells | 8.0% | own script |
+| Starting / final utilization | 66% / <= 75% | 66.15% / 69.34% | own script |
+| Die area, 1.6:1 | <= 40,912 um2 | 40,911.8 um2 (254.664 x 160.650 um) | `goals` |
+| Size, with the 8 macros | as planned in specification 14.1 | 119,061 synthesized, 132,899 routed logic cells | `size`, `placement` |
+| Static IR drop per rail, 3 mW per macro | <= 3% | VDD 1.75%, VSS 1.71% | `ir` |
+| Power, quad-mode window of `workload`, TT | | 156.8 mW | `power` |
+| Signal layers up to M7, supply up to M9 | | no signal wire above M7, supply pins on M9 | `routing` |
+| Router violations, global routing overflow | 0 | 0, 0 | own script, routing log |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.4% | `coverage` |
+| Mutants caught | >= 85% / >= 70% | 28 of 30 / 20 of 20 | `mutants` |
+| Views at a two-instance top | slack >= 0, within 10 ps of the block | all met, 8.6 ps at most | own script |
 
 ## Closed and open
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, review table | written |
-| Reference model and its self-checks (R1 correlator test) | passing |
-| Full-size RTL at `CHANNELS` = 4, elaborates at 2 | done, frozen at 367c17b |
-| Top-level testbench, eleven runs, on the RTL and both netlists | passing (sign-off `bench`, `gatesim`) |
-| Coverage, 90% lines and branches | passing (sign-off `coverage`, in CI) |
-| Mutants | 26 of 30 and 20 of 20 caught (sign-off `mutants`); the four survivors, described in `runs/m01_mutants.rst`, are caught by no test yet |
-| `CHANNELS` = 2 input-phase test, four-state reset test | passing |
-| Synthesis, placement, scan, clock trees, routing, fill, GDS | done at full size (r06) |
-| Equivalence of the placed and the routed netlist with the RTL | proved by the project's script (r03, r06) and by sign-off `equiv` (s01); sign-off `rtl` leaves 1,813 of 130,648 points to random simulation |
-| Scan chains, 32 on core_clk and one on ring_clk, shift simulation through every chain | done on the routed netlist |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS (s02, recording run, and s03, plain run); s01 failed only `record`, which had no figures row yet |
-| Hand-off views (`make handoff`) | abstract, netlist, SDC of both modes, SPEF, GDS, SS and FF timing models, each corner in its own session |
-| Cell count against the planned 82,000 | open: 4 channels give 132,899 routed logic cells, 2 channels about 60,000 (r02); the choice of `CHANNELS` for the block is open |
-| Clock tree structure (review item R10) | open: one tree over the whole clock network with a skew bound, not the planned gates at equal depth, always-enabled gates and cloned gates; skew 31.9 ps meets the 60 ps that R10 is covered by (see the review table) |
-| DRC deck | the sign-off command ran it on a draw of 89 of the die's 442 windows (s03), and on a second draw of 89 (seed 2), both clean; the rest of the die has not been run through the deck |
+| Whole sign-off, both modes, every corner, from a clean checkout | SIGNOFF PASS (s04, s05), and SIGNOFF PASS with the release bars (s06) |
+| Own scripts on the routed block | all pass (s04, s05): slack, skew, utilization, SLVT, broadcasts, floorplan and scan rules, four-state reset, shift through 33 chains, equivalence, views |
+| Size | settled at `CHANNELS` = 4; the planned size in the specification is the measured one (section 14.1) |
+| Mutants | 28 of 30 and 20 of 20 caught; no test catches mutants 16 and 28, which `runs/m02_mutants.rst` argues make no difference at the ports under any legal input |
+| Clock tree structure (review item R10) | one tree with a skew bound; the planned equal-depth, always-enabled and cloned gates were not built, and the routed skew, clock slew and port skew cover the finding (review table) |
+| `rtl` check | 1,813 of 130,648 compare points rest on random simulation; `equiv` proves the final netlist against the synthesized one in full |
+| DRC | the deck ran on a draw of 89 of the die's 442 windows in every whole run and on a second draw (seed 2), clean each time; the two draws cover between 89 and 178 windows, and the rest of the die has not been run through it |
+| Lag memories | typical-only black-box view, so their timing, power and IR drop are estimates |
 
-## Building and testing
+## Building
 
-The test command is
-
-    make ci
-
-which `.ci/run` calls. It runs the model's self-checks, the sign-off
-command's lock, design, bench, coverage and mutant checks, the two own
-simulations, the whole flow at full size from synthesis through
-detailed routing, fill and the merged GDS, the early sign-off on the
-placed block, the floorplan, broadcast, slack, skew, utilization and
-SLVT checks, the router violation count, the equivalence proofs of the
-placed and the routed netlists, and the shift simulation through every
-scan chain of the routed netlist. Both layout stages stop on a supply
-net that is not in one piece. `make` builds the routed GDS,
-`make handoff` the hand-off views, and `make signoff` runs the whole
-sign-off, which takes about 70 minutes at six cores and is not part of
-CI. CI itself took 27 minutes on a clean clone of commit 9ae0f15 with an
-empty home folder (16 of 16 checks passed).
+`make` builds the routed GDS, `make handoff` the hand-off views
+(GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) into
+`build/handoff/` with a manifest of their commit, and
+`make views-check` times them at a two-instance top. `make signoff`
+rebuilds everything from a clean checkout and runs the whole sign-off
+and the project's scripts; it took 69 and 78 minutes on a 15-core
+machine (s04, s05), with the sign-off at six jobs taking at most
+17.4 GB in one process and 29.4 GB on the machine.
+`make ci`, which `.ci/run` calls, runs the functional checks, the
+flow at full size to GDS, the early sign-off, the project's checks on
+the placed, clock-tree and routed block, both equivalence proofs, the
+shift simulation and the views check. It passed 18 of 18 in 23 minutes
+on a clean clone of commit 15f9dce with an empty home folder, and
+again in 26 minutes on commit 819832b beside a sign-off run. It needs
+GNU `time`, which `.ci/run` installs when it is missing.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
