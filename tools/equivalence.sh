@@ -13,6 +13,7 @@ work=${EQUIV_DIR:-build/equiv}
 threads=${THREADS:-8}
 budget=${EQUIV_BUDGET_S:-1800}
 stage=${STAGE:-6_place}
+rtl_dir=${RTL_DIR:-rtl}
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # --------------------------------------------------------------------
@@ -57,7 +58,7 @@ gatesyn ref --top golay_sync \
     --remove-port scan_out \
     --findings "$work/in/ref.findings" \
     -o "$work/in/ref.v" \
-    rtl/*.v > "$work/ref.log" 2>&1
+    "$rtl_dir"/*.v > "$work/ref.log" 2>&1
 
 # --------------------------------------------------------------------
 # Job

@@ -58,10 +58,25 @@ REPORT_PATHS      = env FLOW_RESULTS=$(FLOW_DIR) CORNER=$(1) PATH_SPEF=$(2) layp
 # --------------------------------------------------------------------
 
 # Views of one corner: $(call WRITE_HANDOFF,slow) runs flow/handoff.tcl
-# on the final database with that corner's libraries alone.
-WRITE_HANDOFF = env FLOW_RESULTS=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) \
-    laypnr -threads $(THREADS) -no_splash -log $(FLOW_DIR)/handoff_$(1).log -exit flow/handoff.tcl
+# on the final database in VIEWS_FLOW with that corner's libraries alone.
+WRITE_HANDOFF = env FLOW_RESULTS=$(VIEWS_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) \
+    laypnr -threads $(THREADS) -no_splash -log $(VIEWS_FLOW)/handoff_$(1).log -exit flow/handoff.tcl
 
 # Views at a two-instance top: $(call CHECK_VIEWS,slow,block) or $(call CHECK_VIEWS,slow,top)
-CHECK_VIEWS = env FLOW_RESULTS=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=build/views CORNER=$(1) VIEWS_LEVEL=$(2) \
+CHECK_VIEWS = env FLOW_RESULTS=$(VIEWS_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=build/views CORNER=$(1) VIEWS_LEVEL=$(2) \
     laypnr -threads $(THREADS) -no_splash -log build/views/$(2)_$(1).log -exit scripts/check_views.tcl
+
+# --------------------------------------------------------------------
+# ECO 1
+# --------------------------------------------------------------------
+
+# Synthesis of a patched copy of the sources, run in that copy with the
+# same script: $(call SYNTHESIZE_IN,COPY,OUT) with OUT relative to COPY
+SYNTHESIZE_IN = cd $(1) && gatesyn tools/synthesize.tcl $(2) $(THREADS)
+
+# One ECO stage on the ECO's own results: $(call ECO_STAGE,eco1_patch)
+ECO_STAGE = env FLOW_RESULTS=$(ECO1_DIR)/flow ECO_PATCH=$(ECO1_DIR)/patch.tcl \
+    laypnr -threads $(THREADS) -no_splash -log $(ECO1_DIR)/flow/$(1).log -exit flow/$(1).tcl
+
+# Floorplan and scan rules on another database: $(call CHECK_FLOORPLAN_OF,DB)
+CHECK_FLOORPLAN_OF = env DESIGN=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
