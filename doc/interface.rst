@@ -18,6 +18,10 @@ demodulator ports run on ``core_clk`` (710 ps), the ring ports on
 ``ring_clk`` (10 ns), and the two clocks are asynchronous. Figures are
 given for ``CHANNELS`` = 4 unless stated otherwise.
 
+This description is of release 1.1. Release 1.1 adds the read-only
+``PEAK`` register (sections 7.3 and 7.7) and changes nothing else at the
+ports. Each rule that is new in release 1.1 is marked so.
+
 2. Ports
 ========
 
@@ -332,7 +336,8 @@ write           ``QUAL``, ``TRACK``, ``THRESH_h``,   0       unchanged
                 core ready and no reload
 write           same, core not ready or reload in    1       unchanged
                 flight (nothing changes)
-write           ``ID``, ``STATUS`` or unknown        2       unchanged
+write           ``ID``, ``STATUS``, ``PEAK`` or      2       unchanged
+                unknown
 arm, stop       core ready and no reload             0       unchanged
 arm, stop       core not ready or reload in flight   1       unchanged
 op 4 to 15      any                                  2       unchanged
@@ -354,6 +359,10 @@ Address  Name          Access  Reset     Fields
 0x02     ``QUAL``      RW      0x0003    [2:0] periodic peaks to qualify, 0 acts as 1
 0x03     ``TRACK``     RW      0x0100    [15:0] track length in units of 16 core
                                          cycles, 0 for no re-arm
+0x04     ``PEAK``      RO      0x0000    [12:0] metric ``ma`` of the winner's peak
+                                         that made the last selection, [15:13]
+                                         winner of that selection (new in
+                                         release 1.1, section 7.7)
 0x10+h   ``THRESH_h``  RW      0x0200    [12:0] threshold of hypothesis ``h``, for
                                          ``h`` = 0 to 6
 =======  ============  ======  ========  ===============================================
@@ -397,7 +406,9 @@ when the handshake is at rest, and within 10 ring cycles otherwise.
 The core sends its state, winner and mode over a second handshake,
 which it repeats as soon as the previous one is complete. ``STATUS[6:0]``
 therefore shows the core as it was at most 13 ring cycles before the
-read's data word arrived. ``STATUS[8:7]`` is the node's state and
+read's data word arrived. In release 1.1 the same transfer also carries
+the peak metric of ``PEAK``, so every rule of this section holds for
+``PEAK`` as for ``STATUS[6:0]``. ``STATUS[8:7]`` is the node's state and
 is current.
 
 After a core reset the core holds its status back for 48 core cycles
@@ -408,6 +419,38 @@ read whose data word arrives no later than 3 ring cycles after core
 edge ``R+48`` therefore shows the core as it was before the reset in
 ``STATUS[6:0]``, or 0 after a ring reset. For 13 ring cycles after
 ``STATUS[7]`` rises, ``STATUS[6:0]`` can still show such a value.
+
+7.7 PEAK (new in release 1.1)
+-----------------------------
+
+Link adaptation estimates the preamble SNR from ``PEAK``. At a
+selection the arbiter registers, together with the winner and the mode,
+the metric ``ma`` that the winner's peak tracker holds in that cycle.
+This is the ``ga_metric`` of the winner's last accepted Ga peak, which
+is the peak that brought its run to the qualifying count, unless
+``QUAL`` was lowered during the search. The metric stays until the next selection or a core reset. An arm, a stop,
+a decision, a loss and the end of track leave it unchanged, as they
+leave the winner and the mode.
+
+The status transfer captures ``{metric, mode, winner, state}`` in one
+core cycle, at its start, and the node loads ``STATUS[6:0]`` and
+``PEAK`` at one ring edge. Between two transfers ``PEAK[15:13]``
+therefore equals ``STATUS[4:2]``. A selection made after a transfer has
+started reaches the node with the next transfer.
+
+``STATUS`` and ``PEAK`` are read by two packets, and a transfer can land
+between their data words. Software matches the pair by the winner:
+when ``PEAK[15:13]`` differs from ``STATUS[4:2]``, the two reads belong
+to different selections and both are read again. When they agree, both
+describe a selection of that hypothesis, and ``PEAK`` holds the newest
+such metric.
+
+A core reset clears the arbiter's metric with the winner and the mode,
+and after the 48-cycle hold of section 7.6 the first transfer brings
+``PEAK`` = 0x0000. Until then ``PEAK`` keeps the value from before the
+reset. A ring reset sets ``PEAK`` to 0x0000, and the first transfer
+after it brings the core's current value. At ``CHANNELS`` = 2 the
+register works in the same way, with winners 0 to 2.
 
 8. Requests that meet
 =====================
@@ -454,6 +497,27 @@ same end state.
    * - Arm during SEARCH or SELECTED
      - Search starts again, with the trackers cleared, the mask
        restarted and any output stopped.
+   * - Selection while a status transfer is in flight (new in release
+       1.1)
+     - The transfer carries the values captured at its start. The
+       selection's winner, mode and metric reach ``STATUS[6:0]`` and
+       ``PEAK`` together with the next transfer, at most 13 ring cycles
+       later.
+   * - Selection between a ``STATUS`` read and a ``PEAK`` read (new in
+       release 1.1)
+     - Each read returns the node's value when its data word arrives.
+       If a transfer with the new selection lands between them,
+       ``PEAK[15:13]`` shows the new winner and ``STATUS[4:2]`` the old
+       one, unless both selections chose the same hypothesis.
+   * - Write to ``PEAK`` (new in release 1.1)
+     - Status 2, as for ``ID`` and ``STATUS``. Nothing changes and the
+       data word passes unchanged.
+   * - ``PEAK`` read around a core reset or a ring reset (new in release
+       1.1)
+     - As ``STATUS[6:0]`` (sections 7.6 and 7.7). After a core reset it
+       keeps the value from before the reset until the first transfer
+       after the hold, which brings 0x0000. After a ring reset it reads
+       0x0000 until the first transfer.
    * - Ring request during a ring reset
      - Dropped, with no response (section 3.3).
    * - Ring request during a core reset
