@@ -14,9 +14,9 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff views-check picture picture-routed cases test-model bench function \
+.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff handoff-1.0 handoff-views views-check views-check-1.0 views-check-of picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        scan-sim ci signoff paths units clean
+        scan-sim ci signoff paths units eco1-src eco1-synth eco1 clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -133,7 +133,13 @@ gds: $(FLOW_DIR)/final.gds
 # Hand-off views
 # --------------------------------------------------------------------
 
+# The views of the newest release (1.1, the ECO 1 layout) are built by
+# 'make handoff' into build/handoff, and those of release 1.0 by
+# 'make handoff-1.0' into build/handoff-1.0. Both run the rules below
+# on the final database in VIEWS_FLOW.
 HANDOFF_DIR   ?= build/handoff
+VIEWS_FLOW    ?= $(FLOW_DIR)
+RELEASE       ?= 1.0
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/golay_sync,.gds .lef .v .spef _func.sdc _shift.sdc _ss.lib _ff.lib)
 
 $(STAMP_DIR)/handoff.sum: FORCE
@@ -143,41 +149,54 @@ $(STAMP_DIR)/handoff.sum: FORCE
 # corner has a session of its own, so the fast model never sees the
 # slow libraries.
 $(HANDOFF_DIR)/golay_sync_ss.lib $(HANDOFF_DIR)/golay_sync.lef $(HANDOFF_DIR)/golay_sync_func.sdc &: \
-        $(FLOW_DIR)/final.odb $(STAMP_DIR)/handoff.sum
+        $(VIEWS_FLOW)/final.odb $(STAMP_DIR)/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)
 	$(call WRITE_HANDOFF,slow)
 
-$(HANDOFF_DIR)/golay_sync_ff.lib: $(FLOW_DIR)/final.odb $(STAMP_DIR)/handoff.sum
+$(HANDOFF_DIR)/golay_sync_ff.lib: $(VIEWS_FLOW)/final.odb $(STAMP_DIR)/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)
 	$(call WRITE_HANDOFF,fast)
 
-$(HANDOFF_DIR)/golay_sync.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/golay_sync.gds: $(VIEWS_FLOW)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # The netlist and the parasitics are written by the final stage
 # together with its database.
-$(HANDOFF_DIR)/golay_sync.v: $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/golay_sync.v: $(VIEWS_FLOW)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(VIEWS_FLOW)/final.v $@
 
-$(HANDOFF_DIR)/golay_sync.spef: $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/golay_sync.spef: $(VIEWS_FLOW)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.spef $@
+	cp $(VIEWS_FLOW)/final.spef $@
 
 $(HANDOFF_DIR)/golay_sync_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The manifest names the commit that the views were made from.
-handoff: $(HANDOFF_VIEWS)
-	@{ echo "golay_sync hand-off views"; \
+# The manifest names the release and the commit that the views were
+# made from.
+handoff-views: $(HANDOFF_VIEWS)
+	@{ echo "golay_sync hand-off views, release $(RELEASE)"; \
 	   echo "commit $$(git rev-parse HEAD 2> /dev/null || echo unknown)$$(git diff --quiet HEAD 2> /dev/null || echo ', with uncommitted changes')"; \
 	   date -u '+written %Y-%m-%d %H:%M UTC'; \
 	   cd $(HANDOFF_DIR) && md5sum $(notdir $(HANDOFF_VIEWS)); } > $(HANDOFF_DIR)/MANIFEST
 
+handoff:
+	$(MAKE) handoff-views VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff RELEASE=1.1
+
+handoff-1.0:
+	$(MAKE) handoff-views VIEWS_FLOW=$(FLOW_DIR) HANDOFF_DIR=build/handoff-1.0 RELEASE=1.0
+
 # Each corner's block figures are written before its top reads them.
-views-check: $(addprefix $(HANDOFF_DIR)/golay_sync,.lef .v _ss.lib _ff.lib) $(FLOW_DIR)/final.odb
+views-check:
+	$(MAKE) views-check-of VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff
+
+views-check-1.0:
+	$(MAKE) views-check-of VIEWS_FLOW=$(FLOW_DIR) HANDOFF_DIR=build/handoff-1.0
+
+views-check-of: $(addprefix $(HANDOFF_DIR)/golay_sync,.lef .v _ss.lib _ff.lib) $(VIEWS_FLOW)/final.odb
 	@mkdir -p build/views
 	$(call CHECK_VIEWS,slow,block)
 	$(call CHECK_VIEWS,slow,top)
@@ -270,27 +289,36 @@ scan-sim: $(FLOW_DIR)/final.odb
 # Continuous integration
 # --------------------------------------------------------------------
 
-# Every check runs, and the last line counts them.
+# Every check runs, and the last line counts them. Release 1.0 is built
+# and checked first, then ECO 1 on its routed database, and the views
+# of release 1.1.
 ci:
 	scripts/run_checks.sh \
-	    model        "python3 model/test_model.py" \
-	    function     "$(MAKE) function" \
-	    channels2    "tests/channels2/run.sh" \
-	    reset_x      "tests/reset_x/run.sh" \
-	    place        "$(MAKE) place" \
-	    early        "$(MAKE) early" \
-	    floorplan    "$(MAKE) floorplan-check" \
-	    timing       "$(MAKE) timing-check" \
-	    equivalence  "$(MAKE) equiv" \
-	    cts          "$(MAKE) cts" \
-	    skew         "$(MAKE) skew-check" \
-	    layout       "$(MAKE) gds" \
-	    routed       "$(MAKE) route-check" \
-	    targets      "$(MAKE) routed-targets" \
-	    equiv_routed "$(MAKE) equiv-routed" \
-	    scan_shift   "$(MAKE) scan-sim" \
-	    handoff      "$(MAKE) handoff" \
-	    views        "$(MAKE) views-check"
+	    model          "python3 model/test_model.py" \
+	    function       "$(MAKE) function" \
+	    channels2      "tests/channels2/run.sh" \
+	    reset_x        "tests/reset_x/run.sh" \
+	    place          "$(MAKE) place" \
+	    early          "$(MAKE) early" \
+	    floorplan      "$(MAKE) floorplan-check" \
+	    timing         "$(MAKE) timing-check" \
+	    equivalence    "$(MAKE) equiv" \
+	    cts            "$(MAKE) cts" \
+	    skew           "$(MAKE) skew-check" \
+	    layout         "$(MAKE) gds" \
+	    routed         "$(MAKE) route-check" \
+	    targets        "$(MAKE) routed-targets" \
+	    equiv_routed   "$(MAKE) equiv-routed" \
+	    scan_shift     "$(MAKE) scan-sim" \
+	    eco1_bench     "$(MAKE) eco1-bench" \
+	    eco1_layout    "$(MAKE) eco1" \
+	    eco1_routed    "$(MAKE) eco1-routed" \
+	    eco1_targets   "$(MAKE) eco1-targets" \
+	    eco1_floorplan "$(MAKE) eco1-floorplan" \
+	    eco1_equiv     "$(MAKE) eco1-equiv" \
+	    eco1_scan      "$(MAKE) eco1-scan-sim" \
+	    handoff        "$(MAKE) handoff" \
+	    views          "$(MAKE) views-check"
 
 # --------------------------------------------------------------------
 # Whole sign-off, outside CI
@@ -300,23 +328,41 @@ ci:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT  := build/signoff/golay_sync
 
-# From a clean checkout this rebuilds the block through GDS, runs the
-# sign-off command and then the project's own scripts on the routed
-# block. Only SIGNOFF PASS counts: an open verdict fails the target.
+# From a clean checkout this rebuilds release 1.0 through GDS, runs the
+# sign-off command and the project's own scripts on it, then makes
+# ECO 1 on the routed 1.0 database and does the same for the ECO's own
+# configuration, and builds and checks the views of both releases.
+# Only SIGNOFF PASS counts: an open verdict fails the target. Give
+# SIGNOFF_ECO1_ARGS=--release for the release run of the ECO.
+SIGNOFF_ECO1_ARGS ?=
+SIGNOFF_PASSED = grep '^SIGNOFF ' $(1) | tail -1 | grep -q '^SIGNOFF PASS'
+
 signoff:
 	scripts/run_checks.sh \
-	    layout       "$(MAKE) gds" \
-	    signoff      "set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) | tee build/checks/signoff.out && grep '^SIGNOFF ' build/checks/signoff.out | tail -1 | grep -q '^SIGNOFF PASS'" \
-	    routed       "$(MAKE) route-check" \
-	    targets      "$(MAKE) routed-targets" \
-	    floorplan    "$(MAKE) floorplan-check" \
-	    reset_x      "tests/reset_x/run.sh" \
-	    scan_shift   "$(MAKE) scan-sim" \
-	    equiv_routed "$(MAKE) equiv-routed" \
-	    handoff      "$(MAKE) handoff" \
-	    views        "$(MAKE) views-check" \
-	    paths        "$(MAKE) paths" \
-	    units        "$(MAKE) units"
+	    layout         "$(MAKE) gds" \
+	    signoff        "set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) | tee build/checks/signoff.out && $(call SIGNOFF_PASSED,build/checks/signoff.out)" \
+	    routed         "$(MAKE) route-check" \
+	    targets        "$(MAKE) routed-targets" \
+	    floorplan      "$(MAKE) floorplan-check" \
+	    reset_x        "tests/reset_x/run.sh" \
+	    scan_shift     "$(MAKE) scan-sim" \
+	    equiv_routed   "$(MAKE) equiv-routed" \
+	    handoff_1.0    "$(MAKE) handoff-1.0" \
+	    views_1.0      "$(MAKE) views-check-1.0" \
+	    paths          "$(MAKE) paths" \
+	    units          "$(MAKE) units" \
+	    eco1_layout    "$(MAKE) eco1" \
+	    eco1_signoff   "set -o pipefail; signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO1_ARGS) | tee build/checks/eco1_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco1_signoff.out)" \
+	    eco1_routed    "$(MAKE) eco1-routed" \
+	    eco1_targets   "$(MAKE) eco1-targets" \
+	    eco1_floorplan "$(MAKE) eco1-floorplan" \
+	    eco1_reset_x   "$(MAKE) eco1-reset-x" \
+	    eco1_scan      "$(MAKE) eco1-scan-sim" \
+	    eco1_equiv     "$(MAKE) eco1-equiv" \
+	    handoff        "$(MAKE) handoff" \
+	    views          "$(MAKE) views-check" \
+	    eco1_paths     "$(MAKE) eco1-paths" \
+	    eco1_units     "$(MAKE) eco1-units"
 
 # Cells by unit at synthesis, placement and routing
 units: $(FLOW_DIR)/final.odb
@@ -328,6 +374,146 @@ units: $(FLOW_DIR)/final.odb
 paths: $(FLOW_DIR)/final.odb
 	$(call REPORT_PATHS,slow,$(SIGNOFF_OUT)/parasitics/SS.spef) | tee $(FLOW_DIR)/paths_slow.txt
 	$(call REPORT_PATHS,fast,$(SIGNOFF_OUT)/parasitics/FF.spef) | tee $(FLOW_DIR)/paths_fast.txt
+
+# ====================================================================
+# ECO 1 (release 1.1)
+# ====================================================================
+
+# Release 1.0 is built by the rules above and stays as it is. The ECO's
+# RTL, bench and model changes are patches in eco/, applied to a copy
+# of the sources in $(ECO1_SRC). The ECO stage then works on the routed
+# 1.0 database.
+ECO1_DIR      := build/eco1
+ECO1_SRC      := $(ECO1_DIR)/src
+ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_COPIED   := rtl tb model tests models constraints tools/synthesize.tcl
+
+$(STAMP_DIR)/eco1_src.sum: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f | sort))
+
+$(ECO1_SRC)/patched: $(STAMP_DIR)/eco1_src.sum
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tools
+	cp -r rtl tb model tests models constraints $(ECO1_SRC)/
+	cp tools/synthesize.tcl $(ECO1_SRC)/tools/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco1-src: $(ECO1_SRC)/patched
+
+# --------------------------------------------------------------------
+# ECO 1 synthesis and patch
+# --------------------------------------------------------------------
+
+ECO1_FLOW := $(ECO1_DIR)/flow
+
+$(ECO1_DIR)/synth/golay_sync.v: $(ECO1_SRC)/patched
+	$(call SYNTHESIZE_IN,$(ECO1_SRC),../synth) > $(ECO1_DIR)/synth.log 2>&1
+
+eco1-synth: $(ECO1_DIR)/synth/golay_sync.v
+
+# Changed and added registers with their fan-in cones, from the two
+# synthesized netlists
+$(ECO1_DIR)/patch.tcl: $(SYNTH_DIR)/golay_sync.v $(ECO1_DIR)/synth/golay_sync.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(FLOW_HOME)/platforms/asap7/lef \
+	    $(SYNTH_DIR)/golay_sync.v $(ECO1_DIR)/synth/golay_sync.v $@ | tee $(ECO1_DIR)/patch.txt
+
+# --------------------------------------------------------------------
+# ECO 1 start
+# --------------------------------------------------------------------
+
+# The release 1.0 layout is copied aside before the ECO stage, with its
+# checksum, so that no later build can overwrite the frozen start.
+$(ECO1_DIR)/start/golay_sync.def: $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO1_DIR)/start
+	cp $< $@
+	cd $(ECO1_DIR)/start && md5sum golay_sync.def > golay_sync.def.md5
+
+$(ECO1_FLOW)/0_start.odb: $(FLOW_DIR)/final.odb $(ECO1_DIR)/start/golay_sync.def
+	@mkdir -p $(ECO1_FLOW)
+	cp $< $@
+
+# --------------------------------------------------------------------
+# ECO 1 stages
+# --------------------------------------------------------------------
+
+$(STAMP_DIR)/eco1_patch.sum: FORCE
+	$(call content_stamp,flow/eco1_patch.tcl flow/eco1_routing.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/eco1_repair.sum: FORCE
+	$(call content_stamp,flow/eco1_repair.tcl flow/eco1_routing.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/eco1_final.sum: FORCE
+	$(call content_stamp,flow/eco1_final.tcl $(ROUTED_VIEWS))
+
+$(ECO1_FLOW)/2_route.odb: $(ECO1_FLOW)/0_start.odb $(ECO1_DIR)/patch.tcl $(STAMP_DIR)/eco1_patch.sum
+	$(call ECO_STAGE,eco1_patch)
+
+$(ECO1_FLOW)/3_repair.odb: $(ECO1_FLOW)/2_route.odb $(STAMP_DIR)/eco1_repair.sum
+	$(call ECO_STAGE,eco1_repair)
+
+$(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/3_repair.odb $(STAMP_DIR)/eco1_final.sum
+	$(call ECO_STAGE,eco1_final)
+
+$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb
+	env FLOW_RESULTS=$(ECO1_FLOW) scripts/merge_gds.sh
+
+eco1: $(ECO1_FLOW)/final.gds
+
+# --------------------------------------------------------------------
+# ECO 1 checks
+# --------------------------------------------------------------------
+
+# These read the ECO's results as they stand and build nothing, so run
+# 'make eco1' first. A missing file fails the check.
+ECO1_CHECKS := eco1-bench eco1-routed eco1-targets eco1-floorplan eco1-reset-x eco1-scan-sim eco1-equiv eco1-paths eco1-units
+ECO1_CONFIG := signoff/golay_sync_eco1.toml
+ECO1_SIGNOFF_OUT := build/signoff/golay_sync_eco1
+
+.PHONY: $(ECO1_CHECKS)
+$(ECO1_CHECKS): FLOW_DIR := $(ECO1_FLOW)
+$(ECO1_CHECKS): SYNTH_DIR := $(ECO1_DIR)/synth
+
+eco1-bench: $(ECO1_SRC)/patched
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench -j $(THREADS)
+
+eco1-routed:
+	python3 scripts/check_drc.py $(ECO1_FLOW)/2_route_drc.rpt signoff/pending
+	python3 scripts/check_drc.py $(ECO1_FLOW)/3_repair_drc.rpt signoff/pending
+	env STAGE=final $(REPORT_CORNERS) | tee $(ECO1_FLOW)/final_corners.txt
+	python3 scripts/check_slack.py $(ECO1_FLOW)/final_corners.txt signoff/pending routed
+
+# Utilization at the start is that of release 1.0, which the ECO keeps.
+eco1-targets:
+	env STAGE=final $(CHECK_SKEW)
+	env STAGE=final $(CHECK_BROADCASTS)
+	$(call CHECK_UTILIZATION,final)
+	$(CHECK_SLVT)
+
+# The placed utilization rule of the floorplan belongs to release 1.0,
+# whose placement the ECO keeps, so the routed ECO block is held to the
+# bound on final utilization instead.
+eco1-floorplan:
+	env UTILIZATION_MAX=75 $(call CHECK_FLOORPLAN_OF,$(ECO1_FLOW)/final.odb)
+
+eco1-reset-x:
+	env SOURCES="$(ECO1_SRC)/rtl/*.v" tests/reset_x/run.sh
+
+eco1-scan-sim:
+	env SCAN_SIM_DIR=$(ECO1_DIR)/scan_sim scripts/scan_shift_sim.sh $(ECO1_FLOW)/final.v $(ECO1_FLOW)/scan_chains.rpt
+
+eco1-equiv:
+	env STAGE=final RTL_DIR=$(ECO1_SRC)/rtl $(CHECK_EQUIVALENCE)
+
+eco1-paths:
+	$(call REPORT_PATHS,slow,$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef) | tee $(ECO1_FLOW)/paths_slow.txt
+	$(call REPORT_PATHS,fast,$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef) | tee $(ECO1_FLOW)/paths_fast.txt
+
+# Release 1.0 beside ECO 1, by unit
+eco1-units:
+	python3 scripts/count_units.py $(FLOW_HOME)/platforms/asap7/lef \
+	    build/flow/final.def $(ECO1_FLOW)/final.def | tee $(ECO1_FLOW)/units.txt
+
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR) $(HANDOFF_DIR)_work

@@ -82,6 +82,7 @@ set flops {}
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -94,9 +95,16 @@ foreach inst [$block getInsts] {
         incr unplaced
     }
 }
+# A routed database, such as an ECO's, is held to the bound on the
+# final utilization (UTILIZATION_MAX, in percent) instead.
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-rule [expr {abs($utilization - 0.66) <= 0.03}] \
-    [format "utilization: %.1f%% of the core, target 66%% within 3 points" [expr {100 * $utilization}]]
+if {[info exists ::env(UTILIZATION_MAX)]} {
+    rule [expr {100 * $utilization <= $::env(UTILIZATION_MAX)}] \
+        [format "utilization: %.1f%% of the core, at most %s%% on a routed database" [expr {100 * $utilization}] $::env(UTILIZATION_MAX)]
+} else {
+    rule [expr {abs($utilization - 0.66) <= 0.03}] \
+        [format "utilization: %.1f%% of the core, target 66%% within 3 points" [expr {100 * $utilization}]]
+}
 rule [expr {$unplaced == 0}] "placement: $unplaced instances unplaced"
 
 # --------------------------------------------------------------------
@@ -249,11 +257,14 @@ if {[file extension $design] ne ".def"} {
 # Signal wires and pins stay at M7 and below, and the supply mesh
 # reaches M8 and M9 with its pins on M9.
 set high_signals 0
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
         if {[[$shape getTechLayer] getRoutingLevel] > 7} {
             incr high_signals
