@@ -50,6 +50,9 @@ CHECK_EQUIVALENCE = env SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(TH
 CHECK_UTILIZATION = env FLOW_RESULTS=$(FLOW_DIR) KIND=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/check_utilization.tcl
 CHECK_SLVT        = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/check_slvt.tcl
 
+# Clock insertion delay of one corner: $(call REPORT_INSERTION,SS)
+REPORT_INSERTION  = env FLOW_RESULTS=$(FLOW_DIR) CORNER=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/report_insertion.tcl
+
 # Worst paths of one corner: $(call REPORT_PATHS,slow,SPEF)
 REPORT_PATHS      = env FLOW_RESULTS=$(FLOW_DIR) CORNER=$(1) PATH_SPEF=$(2) laypnr -threads $(THREADS) -no_splash -exit scripts/report_paths.tcl
 
