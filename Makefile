@@ -16,7 +16,7 @@ STAMP_DIR      := build/stamps
 
 .PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff handoff-1.0 handoff-views views-check views-check-1.0 views-check-of picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        scan-sim ci signoff paths units eco1-src eco1-synth eco1 clean
+        scan-sim ci signoff paths units insertion eco1-src eco1-synth eco1 clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -364,6 +364,14 @@ signoff:
 	    eco1_paths     "$(MAKE) eco1-paths" \
 	    eco1_units     "$(MAKE) eco1-units"
 
+# Clock insertion delay at each corner for the integration notes. It
+# reads the final database as it stands: give FLOW_DIR=build/eco1/flow
+# for release 1.1.
+insertion:
+	$(call REPORT_INSERTION,SS)
+	$(call REPORT_INSERTION,TT)
+	$(call REPORT_INSERTION,FF)
+
 # Cells by unit at synthesis, placement and routing
 units: $(FLOW_DIR)/final.odb
 	python3 scripts/count_units.py $(FLOW_HOME)/platforms/asap7/lef \
@@ -407,8 +415,13 @@ eco1-src: $(ECO1_SRC)/patched
 
 ECO1_FLOW := $(ECO1_DIR)/flow
 
-$(ECO1_DIR)/synth/golay_sync.v: $(ECO1_SRC)/patched
-	$(call SYNTHESIZE_IN,$(ECO1_SRC),../synth) > $(ECO1_DIR)/synth.log 2>&1
+# Synthesis is redone only when the patched RTL or its script changes,
+# not when a bench or model patch does.
+$(STAMP_DIR)/eco1_rtl.sum: $(ECO1_SRC)/patched FORCE
+	$(call content_stamp,$(sort $(wildcard $(ECO1_SRC)/rtl/*.v)) $(ECO1_SRC)/tools/synthesize.tcl $(ECO1_SRC)/constraints/func.sdc)
+
+$(ECO1_DIR)/synth/golay_sync.v: $(STAMP_DIR)/eco1_rtl.sum
+	($(call SYNTHESIZE_IN,$(ECO1_SRC),../synth)) > $(ECO1_DIR)/synth.log 2>&1
 
 eco1-synth: $(ECO1_DIR)/synth/golay_sync.v
 

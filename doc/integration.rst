@@ -133,18 +133,54 @@ with 5% on-chip variation derates, a setup uncertainty of 21 ps and a
 hold uncertainty of 8 ps. The jitter of the chip's clocks at the
 block's pins must fit within these uncertainties.
 
-Each clock has one tree inside the block, built from its pin. The
-insertion delay from the pin to the mean arrival at the block's
-registers is given below (sign-off run s05, ``clocks`` check, with the
-sign-off extraction). The chip's tree must balance its own registers
-that talk to the block's ports against these figures, at each corner.
+Each clock has one tree inside the block, built from its pin. Its
+insertion delay, as the chip sees it, is given below for an edge of
+40 ps at the pin, with no driving cell and no derate, on the block's
+extraction that is handed off with the views. Earliest and latest are
+the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+the timing models, taken over every register and lag memory clock pin.
+The mean is taken over the registers alone, of the midpoint between
+early and late arrival. The figures were measured on the release 1.1
+database with ``scripts/report_insertion.tcl``. There is no TT model, so
+the TT rows are measured only.
 
-=============  ===========  ===========  ===========  =========================
-Clock          SS           TT           FF           Spread at port registers
-=============  ===========  ===========  ===========  =========================
-``core_clk``   253.8 ps     191.1 ps     156.7 ps     8.7 ps at SS (275 regs)
-``ring_clk``   79.0 ps      57.4 ps      46.2 ps      1.1 ps at SS (143 regs)
-=============  ===========  ===========  ===========  =========================
+=============  ======  ==========  ==========  ==========
+Clock          Corner  Earliest    Latest      Mean
+=============  ======  ==========  ==========  ==========
+``core_clk``   SS      237.3 ps    272.5 ps    253.0 ps
+``core_clk``   TT      180.7 ps    206.5 ps    192.0 ps
+``core_clk``   FF      148.1 ps    169.5 ps    157.5 ps
+``ring_clk``   SS      66.8 ps     74.5 ps     70.9 ps
+``ring_clk``   TT      51.8 ps     57.6 ps     54.6 ps
+``ring_clk``   FF      42.7 ps     47.5 ps     44.9 ps
+=============  ======  ==========  ==========  ==========
+
+The chip's tree must clock its own registers that talk to the block's
+ports at the pin's arrival plus the mean, at each corner. A tool that
+balances to the midpoint of the models' two figures lands within 2 ps
+of it. The models of release 1.0 (run s05) carry earliest and latest
+figures within 0.6 ps of these, and the ``ring_clk`` mean of release
+1.1 is up to 0.8 ps later for its 13 added registers.
+
+The clock tree tables carry no derate, unlike the timing arcs of
+section 2. Earliest and latest differ by the spread of the arrivals and
+by the libraries' range of pin capacitance. The figures grow by 1 to
+3 ps for each 10 ps of slew at the pin between 20 and 80 ps, and the
+models hold the range from 0 to 320 ps. An edge of 40 ps is assumed,
+close to the slowest edge that the block's tree gives a register
+(35 ps at FF to 58 ps at SS).
+
+The sign-off's figure of release 1.0 (run s05, ``clocks`` check),
+253.8 ps for ``core_clk`` at SS, is the mean over all 42,836 registers
+with the ``BUFx4_ASAP7_75t_R`` driving cell of the constraints on the
+clock pin, the derates and the sign-off extraction. Measured on the
+release 1.0 database from an edge of 0 ps, the mean of 241.9 ps grows
+by 9.5 ps with the driving cell, 0.4 ps with the derates and 2.0 ps
+with the sign-off extraction, which gives 253.8 ps. The same steps take
+``ring_clk`` from 60.0 ps to the sign-off's 79.0 ps, the driving cell
+alone adding 20.4 ps. At SS the 275 port registers of ``core_clk`` lie
+within 8.7 ps of the sign-off mean, and the 143 of ``ring_clk`` within
+1.1 ps (run s05).
 
 5. Resets
 =========
@@ -208,7 +244,7 @@ the nodes behind it then take the next header as data.
 ==============
 
 Port budgets are counted from the mean arrival of the domain's clock at
-the block's port registers (section 4), not from the clock pin. All
+the block's registers (section 4), not from the clock pin. All
 inputs are driven by ``BUFx4_ASAP7_75t_R`` and all outputs carry 10 fF.
 The minimum delays are 0, so an input may change from that mean arrival
 on, and an output changes no earlier than it. The budgets are listed

@@ -558,10 +558,13 @@ Address  Name          Access  Reset      Function
 0x02     ``QUAL``      RW      3          [2:0] periodic peaks to qualify
 0x03     ``TRACK``     RW      0x0100     [15:0] track length, 16 cycles
                                           a unit, 0 for no re-arm
+0x04     ``PEAK``      RO      0          [12:0] metric of the winner's
+                                          peak at the last selection,
+                                          [15:13] its winner (release 1.1)
 0x10+h   ``THRESH_h``  RW      0x0200     [12:0] threshold of hypothesis h
 =======  ============  ======  =========  ==================================
 
-A ``QUAL`` of 0 acts as 1.
+A ``QUAL`` of 0 acts as 1. ``PEAK`` is new in release 1.1 (section 19).
 
 10.4 Configuration and status transfers
 ---------------------------------------
@@ -577,7 +580,8 @@ carried by the next one, and of several commands the last is carried.
 
 The core returns its state, winner and mode over a second handshake of
 the same kind, which it repeats whenever it is idle, so ``STATUS`` lags
-the core by a few ring cycles.
+the core by a few ring cycles. In release 1.1 the same word also carries
+the metric of ``PEAK``, 21 bits in all.
 
 10.5 Core ready
 ---------------
@@ -831,6 +835,13 @@ a change to it. Every later change to ``rtl/`` names, in its commit, the
 report, review item or failing test that asks for it, and is followed
 by a new layout and a new sign-off run.
 
+A change asked for as an ECO leaves ``rtl/``, the testbench, the
+constraints and the flow scripts of the frozen release as they are, so
+that ``make`` still rebuilds its database. The RTL, bench and model
+changes are patches in ``eco/`` that make applies to a copy, and the
+ECO is a scripted stage on the routed database of the release, with a
+sign-off configuration of its own (section 19).
+
 18. Release
 ===========
 
@@ -839,3 +850,89 @@ build folder, ``make signoff`` gave SIGNOFF PASS and every own script
 passed (run s05), and the sign-off's release run gave SIGNOFF PASS
 (run s06). The hand-off views of the release were built in the same
 clone.
+
+19. ECO 1 (release 1.1)
+=======================
+
+19.1 Change
+-----------
+
+Release 1.1 adds the read-only ring register ``PEAK`` (interface 7.7)
+as a functional ECO on the routed database of release 1.0. The RTL
+change, in ``eco/rtl.patch``, is small. The arbiter registers the
+metric of the winning key of its tournament in the cycle of the
+selection, beside the winner and the mode. The status transfer word
+grows from 8 to 21 bits, and the ring node loads the metric with
+``STATUS[6:0]`` and answers reads of 0x04. Registers changed or added
+by the patch are listed below, as the cone comparison found them in
+the two synthesized netlists.
+
+======================================  =====  ========================================
+Register                                Bits   Reason
+======================================  =====  ========================================
+``u_arbiter.peak``                      13     new, metric at the selection
+``u_core_config.status_q``              13     widened by the metric
+``u_ring_node.core_peak``               13     new, node copy of the metric
+``u_ring_node.ring_out_data``           16     changed, read data and address decode
+``u_arbiter.hyp[6]...u_tracker.metric`` 13     kept now, read by ``PEAK``
+bank H6 lane select ``ga_metric``       13     kept now, read by ``PEAK``
+bank H6 threshold ``ga_metric``         60     kept now, read by ``PEAK``
+======================================  =====  ========================================
+
+Hypothesis H6 is the only member of its class, so in release 1.0 its
+metric was never compared and synthesis removed its metric registers.
+``PEAK`` reads it after a quad selection, so the patched netlist keeps
+them, with the metric logic of bank H6 in their cones.
+
+19.2 Method
+-----------
+
+The ECO works on a copy of the 1.0 final database. Its start, the
+1.0 final DEF, is copied aside with its checksum before the ECO stage
+runs, and the sign-off's ``frozen`` check compares the result with it.
+
+1. The patched RTL is synthesized by the release's own script and
+   settings in a patched copy of the sources.
+2. ``scripts/eco_cones.py`` compares the two synthesized netlists by
+   register name. Flops that only the new netlist has are added. A flop
+   whose fan-in reaches an added flop through logic is changed, with
+   the other bits of its register. Their fan-in cones are taken whole
+   from the new netlist, down to flops, ports, macros and clock gates.
+   The routed result is proved equal to the new netlist afterwards.
+3. The ECO stage (``flow/eco1_patch.tcl``) copies the cones in, rewires
+   the changed flops and sweeps the cells that then drive nothing.
+   New cells start at the centre of their connections and are
+   legalized with every 1.0 cell locked. A cone input that taps a
+   buffered net moves to the nearest buffer of the same tree.
+4. Each new flop is a scan flop on the leaf net of the nearest 1.0
+   flop of the same clock root (port or clock gate), and goes into the
+   chain of its domain just ahead of the nearest flop, which is never
+   a synchronizer's second stage.
+5. Repair works on the new logic only: every 1.0 cell and every net
+   between 1.0 cells alone is held, so 1.0 paths keep their gates and
+   wires.
+6. Nets whose pins changed lose their wires and are routed again,
+   globally and in detail. Where the router stops on a pin without an
+   access point, the wires of the nets it names are removed too and it
+   runs again (``flow/eco1_routing.tcl``).
+7. After extraction, ``flow/eco1_repair.tcl`` repairs hold and setup on
+   the new paths and routes again. Fill, the final views and a trace
+   of every scan chain from port to port follow (``flow/eco1_final.tcl``).
+
+19.3 Margins and goals
+----------------------
+
+The 1.0 block has 9.5 ps of setup slack and 7.9 ps of hold slack on
+the flow's extraction, the hold slack on bare scan hops. The repair
+stage aims at 9 ps of setup, under 9.5 ps, so that only ECO paths are
+taken on, and at 5 ps of hold, counting only ends that miss it, so
+that 1.0 hops already above it get no padding. A first trial that
+padded every hop to 10 ps added 2,084 hold buffers.
+
+The goals of the ECO configuration come from the trial (run e01) and
+the reason for each. The patch itself adds 1,293 cells (1,168 cone
+cells and 125 flops), and repair adds buffers on the new paths and
+hops, so 1,600 added cells leave room for repair alone. The dead cones
+are fixed by the netlists (168 cells). No 1.0 cell may be resized or
+moved. About 2,400 nets change pins, and the router moves some
+neighbours, so up to 3,000 nets may be routed again.

@@ -30,12 +30,20 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# A routed clock is extracted. Before routing the clock wires are
-# priced on M5, as the tree builder saw them.
+# A routed clock is timed on its extracted wires: the stage's own SPEF
+# where the flow wrote one, else a new extraction. An extraction reaches
+# the timer only through a SPEF read back, and without it the clock
+# wires count as nothing. Before routing the clock wires are priced on
+# M5, as the tree builder saw them.
 set clock_net [[$block findBTerm core_clk] getNet]
-if {[$clock_net getWire] ne "NULL" && [$clock_net getWire] ne ""} {
-    set parasitics extracted
+if {[file exists $results/$stage.spef]} {
+    set parasitics "extracted, $results/$stage.spef"
+    read_spef $results/$stage.spef
+} elseif {[$clock_net getWire] ne "NULL" && [$clock_net getWire] ne ""} {
+    set parasitics "extracted, $results/${stage}_skew.spef"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/${stage}_skew.spef
+    read_spef $results/${stage}_skew.spef
 } else {
     set parasitics estimated
     set_wire_rc -clock -layer M5
