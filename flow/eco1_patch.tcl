@@ -51,6 +51,13 @@ proc touch {net} {
     }
 }
 
+# The database keeps the brackets of hierarchical names escaped, as the
+# netlist reader left them, and a name written without the escapes
+# stands apart from its neighbours in the DEF and the SPEF.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc new_net {name} {
     global block
     set net [$block findNet $name]
@@ -73,14 +80,14 @@ proc boundary_net {reference} {
             return [[$block findBTerm $name] getNet]
         }
         flop - macro - gate {
-            set inst [$block findInst $name]
+            set inst [$block findInst [db_name $name]]
             if {$inst eq "NULL"} {
                 error "eco1: $kind $name is not in the block"
             }
             set iterm [$inst findITerm $pin]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [new_net "${name}_$pin"]
+                set net [new_net [db_name "${name}_$pin"]]
                 $iterm connect $net
             }
             return $net
@@ -100,8 +107,8 @@ foreach item $eco_new_flops {
     if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_\w+)$} $master -> size flavor]} {
         error "eco1: $name is a $master, which has no scan twin"
     }
-    set flop [odb::dbInst_create $block [$db findMaster SDFH$size$flavor] $name]
-    [$flop findITerm QN] connect [new_net "${name}_QN"]
+    set flop [odb::dbInst_create $block [$db findMaster SDFH$size$flavor] [db_name $name]]
+    [$flop findITerm QN] connect [new_net [db_name "${name}_QN"]]
     lappend new_insts $flop
     lappend new_flops [list $flop $clock $data]
 }
@@ -136,7 +143,7 @@ foreach item $new_flops {
 set old_data_nets {}
 foreach item $eco_changed_flops {
     lassign $item name data
-    set flop [$block findInst $name]
+    set flop [$block findInst [db_name $name]]
     set iterm [$flop findITerm D]
     lappend old_data_nets [$iterm getNet]
     $iterm disconnect

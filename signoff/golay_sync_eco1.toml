@@ -105,9 +105,9 @@ start  = "build/eco1/start/golay_sync.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds the PEAK register on the routed 1.0 block, which keeps its ports, pins, outline, placement and clock tree; the exceptions are the 125 new flops as new sinks of the core and ring trees, and the 168 dead cells swept from the old cones"
 except = [
-    "g_hyp?6?.g_used.u_bank.u_lane_select.ga_metric*",
-    "g_hyp?6?.g_used.u_bank.u_threshold.ga_metric*",
-    "u_arbiter.hyp?6?.used.u_tracker.metric*",
+    "g_hyp[6].g_used.u_bank.u_lane_select.ga_metric*",
+    "g_hyp[6].g_used.u_bank.u_threshold.ga_metric*",
+    "u_arbiter.hyp[6].used.u_tracker.metric*",
     "u_arbiter.peak*",
     "u_core_config.status_q*",
     "u_ring_node.core_peak*",
