@@ -134,8 +134,8 @@ requirements.
        registers behind an always-enabled gate would go untimed in
        every repair step.
      - Skew check ``scripts/check_skew.tcl``: 16.1 ps with placement
-       parasitics (r04), 31.9 ps on the extracted routed database
-       (r06), against 60 ps. Sign-off ``clocks`` on the routed block
+       parasitics (r04), 18.5 ps on the extracted routed database
+       (r06 layout, script corrected as in E12), against 60 ps. Sign-off ``clocks`` on the routed block
        (s03): clock slew 33.7 ps at TT against 60 ps, and port-register
        clock skew 8.7 ps at SS against 35.5 ps. The planned gate
        structure was not built, and the routed skew, slew and port skew
@@ -177,3 +177,136 @@ requirements.
        (specification 4 and 13).
      - ``tests/channels2``, with the AFE words on even and on odd ticks
        and a decoy word before each.
+
+2. Findings on ECO 1
+====================
+
+The change request for ECO 1 (the ``PEAK`` register, release 1.1) was
+read by reviewers who had no part in it. E1 to E3 were raised on the
+request itself and are fixed in it. E4 to E10 come from a review of the
+change, in which the requirements, the interface description and the
+change were worked through case by case, with simulations of the
+status crossing under random resets. E11 and E12 come from the review
+of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A ``STATUS`` read shows selection 1 (H6, quad), a status transfer
+       lands, and the next ``PEAK`` read returns selection 2's metric
+       (H4). Both reads meet the staleness rule, yet the pair mixes two
+       selections, and the SNR estimate is about 6 dB off.
+     - high
+     - ``PEAK[15:13]`` carries its own selection's winner, and software
+       reads ``STATUS`` first and matches the pair by the winner
+       (interface 7.7).
+     - Bench pairs of ``STATUS`` and ``PEAK`` reads with a selection
+       between them, checked against the model's selections.
+   * - E2
+     - Goals on nets rerouted and cells moved, set from the count of
+       changed nets (about 100), fail because detailed routing also moves
+       neighbouring wires and clock trunks, and the trunk moves can eat
+       the 7.95 ps hold margin.
+     - high
+     - Goals from a trial ECO on a copy of the 1.0 database and the
+       reason for each figure. The router's fallback is scripted, hold
+       is repaired on the extracted result, and the skew of the trees
+       is timed again (specification 19).
+     - Run e01 and the ECO sign-off's ``frozen``, ``goals``, ``slack``
+       and ``clocks`` checks; the skew script on the ECO block.
+   * - E3
+     - ``[frozen]`` started from the layout tool's own database, which
+       the sign-off does not read, cannot run and so fails, and the 1.0
+       DEF could be overwritten by the ECO build.
+     - high
+     - Start from a copy of the 1.0 final DEF with its checksum, made
+       before the ECO stage.
+     - The ECO sign-off's ``frozen`` check.
+   * - E4
+     - The bench of release 1.0 ran on the patched RTL: a read of 0x04
+       expects status 2 and gets 0, and nothing reads ``PEAK``.
+     - high
+     - Bench patch in ``eco/``: 0x04 known and read-only, ``PEAK``
+       checked against the model, the cases of E1, E6 and E8.
+     - The ECO bench, all twelve runs (``make eco1-bench``).
+   * - E5
+     - The interface description never said what ``PEAK[12:0]`` holds in
+       terms a reader can compute, nor its width, so the workload's H6
+       metric could not be predicted from it, and 0x0000 after a reset
+       looked like an H0 selection with a metric of 0.
+     - medium
+     - ``ma`` defined with the hitting lane and the tracker's accepted
+       peak, widths of 10, 11 and 12 bits by bank length, and
+       ``STATUS[1:0]`` named to tell the reset value apart (interface
+       7.7).
+     - Bench checks of ``PEAK`` against the model's metric of each
+       selection.
+   * - E6
+     - After a core reset, a transfer in flight at the reset can still
+       land, so ``PEAK`` changes once more before the hold ends. The
+       description said it kept the value from before the reset
+       (457 of 1,412 random core resets in the review's simulation).
+     - low
+     - Interface 7.7 and section 8 say that it can still change once.
+     - Bench run ``core_reset`` and ``status_hold`` with a selection
+       before the reset.
+   * - E7
+     - Read ``PEAK`` (H3), a transfer with a new H3 selection lands, read
+       ``STATUS`` (H3): the winners agree, but ``PEAK`` holds the older
+       metric, against the matching rule.
+     - low
+     - The rule names the order, ``STATUS`` first, and what agreeing
+       winners mean in the other order (interface 7.7).
+     - Bench read pairs around repeated selections (``arm_race``).
+   * - E8
+     - A selection in the cycle in which a status transfer starts was
+       covered by neither 7.7 nor section 8.
+     - low
+     - Such a selection goes with the next transfer (interface 7.7 and
+       section 8).
+     - Review simulation of selections one cycle before, in and after a
+       transfer start.
+   * - E9
+     - New flops join the chain of the nearest flop without regard to
+       length, so six core chains grew to 1,341 to 1,371 flops and the
+       polarity at three ``scan_out`` ports changed, while the
+       integration notes still gave 1,338 or 1,339.
+     - low
+     - Integration notes (section 10) give the 1.1 lengths and point to
+       the chain report, and the shift simulation reads the lengths from
+       the chains traced after the ECO.
+     - Shift simulation of the ECO block through all 33 chains.
+   * - E10
+     - A register whose logic changes without reaching an added flop
+       (such as the header status of a read of 0x04 alone) would not be
+       marked changed by the cone comparison. Here it was carried only
+       because the same register also reads ``core_peak``.
+     - low
+     - None in the script, since resynthesis restructures logic far from
+       the change and a gate-level comparison would mark most of the
+       block. The routed ECO netlist is proved equal to the patched RTL.
+     - ``equiv`` of the ECO sign-off and ``make eco1-equiv``.
+   * - E11
+     - The integration notes gave the core tree's insertion delay as
+       253.8 ps at SS, the sign-off's mean arrival with the driving cell
+       of the constraints, while the chip drives the pin itself.
+     - medium
+     - The notes give the insertion delay from the models, with no
+       driving cell and no derate, and account for the 253.8 ps step by
+       step (integration notes, section 4).
+     - ``make insertion`` on both releases.
+   * - E12
+     - The skew script extracted the routed block in its own session and
+       never read the result back, so clock wires counted as nothing and
+       it reported 31.9 ps of skew at 171.9 to 203.8 ps.
+     - medium
+     - The script reads the stage's SPEF back, which gives 18.5 ps at
+       264.7 to 283.1 ps on both releases.
+     - Skew script on the routed block of each release.

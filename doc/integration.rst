@@ -23,12 +23,16 @@ preamble synchronizer specification".
 2. Hand-off views
 =================
 
-The views are built by ``make handoff`` from the final routed database
-and its extracted parasitics, into ``build/handoff/``. The file
-``MANIFEST`` there names the commit that they were built from and the
-checksum of each view. The views of release 1.0 were built from commit
-04bd491 in the release run s05, on a clean clone. The views are listed
-below with the step that writes each one.
+The views of the newest release, 1.1, are built by ``make handoff``
+from the final routed database of ECO 1 and its extracted parasitics,
+into ``build/handoff/``. Those of release 1.0 are built by
+``make handoff-1.0`` into ``build/handoff-1.0/``. The file ``MANIFEST``
+in each folder names the release, the commit that the views were built
+from and the checksum of each view. The views of release 1.0 were
+built from commit 04bd491 in the release run s05, on a clean clone.
+Release 1.1 keeps the pins, the outline and the abstract of 1.0, so its
+LEF is the same file. The views are listed below with the step that
+writes each one.
 
 ========================  ==============================  ==============  ==================================
 File                      Content                         Written by      Left out
@@ -240,6 +244,12 @@ idle from before its assertion until all nodes have left reset. A node
 that is reset alone can forward a header without its data word, and
 the nodes behind it then take the next header as data.
 
+Release 1.1 adds the read-only register ``PEAK`` at 0x04, which gives
+the metric of the winner's peak at the last selection for link
+adaptation. Its rules are in the interface description, section 7.7.
+Software reads ``STATUS`` first and then ``PEAK``, and reads both again
+when their winner fields differ. Nothing else at the ports changed.
+
 7. Port timing
 ==============
 
@@ -345,14 +355,20 @@ view and the 3 mW per macro of the limits give, and is an estimate.
 ========
 
 The block has full scan with clock gating, in 33 chains that are
-stitched by location after placement. The chains are listed below.
+stitched by location after placement. The chains of release 1.1 are
+listed below. ECO 1 put each of its 125 new flops into the chain of its
+domain ahead of the nearest flop, so six core chains grew by 2 to 33
+flops and the ring chain by 13. ``build/eco1/flow/scan_chains.rpt``
+gives each chain's length, and a chain of odd length returns the
+shifted bit inverted. In release 1.0 the core chains held 1,338 or
+1,339 flops and the ring chain 273.
 
 ============  ==================  ============  ===================================
 Chains        Ports               Clock         Contents
 ============  ==================  ============  ===================================
-0 to 31       ``scan_in[31:0]``,  ``core_clk``  registers on ``core_clk``, 1,338 or
-              ``scan_out[31:0]``                1,339 flops a chain
-32            ``scan_in[32]``,    ``ring_clk``  273 registers on ``ring_clk``
+0 to 31       ``scan_in[31:0]``,  ``core_clk``  registers on ``core_clk``, 1,338 to
+              ``scan_out[31:0]``                1,371 flops a chain, 42,948 in all
+32            ``scan_in[32]``,    ``ring_clk``  286 registers on ``ring_clk``
               ``scan_out[32]``
 ============  ==================  ============  ===================================
 

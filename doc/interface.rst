@@ -426,29 +426,41 @@ edge ``R+48`` therefore shows the core as it was before the reset in
 Link adaptation estimates the preamble SNR from ``PEAK``. At a
 selection the arbiter registers, together with the winner and the mode,
 the metric ``ma`` that the winner's peak tracker holds in that cycle.
-This is the ``ga_metric`` of the winner's last accepted Ga peak, which
-is the peak that brought its run to the qualifying count, unless
-``QUAL`` was lowered during the search. The metric stays until the next selection or a core reset. An arm, a stop,
+``ma`` is ``|Re a| + |Im a|`` of the Ga correlation ``a`` at the hitting
+lane, the lane of largest ``ma`` at or above ``THRESH_h`` and the lowest
+on a tie, and the tracker holds it from the winner's last accepted Ga
+peak (specification, sections 6.4 and 9.1). That is the peak that
+brought the winner's run to the qualifying count, unless ``QUAL`` was
+lowered during the search. With 3-bit input samples, ``ma`` of a
+length-128 bank (H0 to H3) fits in 10 bits, of a length-256 bank (H4,
+H5, and H2 at ``CHANNELS`` = 2) in 11 bits and of the length-512 bank
+(H6) in 12 bits, and the bits above are 0. The metric stays until the next selection or a core reset. An arm, a stop,
 a decision, a loss and the end of track leave it unchanged, as they
 leave the winner and the mode.
 
 The status transfer captures ``{metric, mode, winner, state}`` in one
 core cycle, at its start, and the node loads ``STATUS[6:0]`` and
 ``PEAK`` at one ring edge. Between two transfers ``PEAK[15:13]``
-therefore equals ``STATUS[4:2]``. A selection made after a transfer has
-started reaches the node with the next transfer.
+therefore equals ``STATUS[4:2]``. A selection made in the cycle in which
+a transfer starts, or later, reaches the node with the next transfer.
 
 ``STATUS`` and ``PEAK`` are read by two packets, and a transfer can land
-between their data words. Software matches the pair by the winner:
-when ``PEAK[15:13]`` differs from ``STATUS[4:2]``, the two reads belong
-to different selections and both are read again. When they agree, both
-describe a selection of that hypothesis, and ``PEAK`` holds the newest
-such metric.
+between their data words. Software reads ``STATUS`` first and matches
+the pair by the winner: when ``PEAK[15:13]`` differs from
+``STATUS[4:2]``, the two reads belong to different selections and both
+are read again. When they agree, both describe a selection of that
+hypothesis, and ``PEAK`` holds the metric of that selection or of a
+later one of the same hypothesis. Read in the other order, agreeing
+winners tell only that ``PEAK`` holds a metric of some selection of
+that hypothesis. ``STATUS[1:0]`` tells a reset value of 0x0000 apart
+from a selection of H0 with a metric of 0, since a selection leaves the
+state at SELECTED or later.
 
 A core reset clears the arbiter's metric with the winner and the mode,
 and after the 48-cycle hold of section 7.6 the first transfer brings
-``PEAK`` = 0x0000. Until then ``PEAK`` keeps the value from before the
-reset. A ring reset sets ``PEAK`` to 0x0000, and the first transfer
+``PEAK`` = 0x0000. Until then ``PEAK`` shows a value from before the
+reset, which can still change once, when a transfer that was in flight
+at the reset lands. A ring reset sets ``PEAK`` to 0x0000, and the first transfer
 after it brings the core's current value. At ``CHANNELS`` = 2 the
 register works in the same way, with winners 0 to 2.
 
@@ -497,8 +509,8 @@ same end state.
    * - Arm during SEARCH or SELECTED
      - Search starts again, with the trackers cleared, the mask
        restarted and any output stopped.
-   * - Selection while a status transfer is in flight (new in release
-       1.1)
+   * - Selection while a status transfer is in flight, or in the cycle
+       in which it starts (new in release 1.1)
      - The transfer carries the values captured at its start. The
        selection's winner, mode and metric reach ``STATUS[6:0]`` and
        ``PEAK`` together with the next transfer, at most 13 ring cycles
@@ -515,7 +527,8 @@ same end state.
    * - ``PEAK`` read around a core reset or a ring reset (new in release
        1.1)
      - As ``STATUS[6:0]`` (sections 7.6 and 7.7). After a core reset it
-       keeps the value from before the reset until the first transfer
+       shows a value from before the reset, which a transfer in flight
+       at the reset can still change once, until the first transfer
        after the hold, which brings 0x0000. After a ring reset it reads
        0x0000 until the first transfer.
    * - Ring request during a ring reset

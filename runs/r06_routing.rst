@@ -99,6 +99,12 @@ Skew after routing is the spread of the extracted clock arrivals over
 the 42,836 register clock pins, 171.9 to 203.8 ps, and is under the
 60 ps limit. The r05 figure was on placement parasitics.
 
+Correction, found later by the review of the integration notes: the
+skew script extracted the block in its own session and never read the
+extraction back, so the timer saw no clock wires and the 31.9 ps above
+is wrong. With the stage's SPEF read back (commit d8ba03c), the same
+layout gives 18.5 ps over the same pins, at 264.7 to 283.1 ps.
+
 5. Checks seen to fail
 ======================
 

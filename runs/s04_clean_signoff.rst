@@ -92,7 +92,7 @@ Routed slack, own extraction            setup +9.45 ps (SS), hold
                                         +7.91 ps (FF), 0 router
                                         violations
 Skew in the core domain                 31.9 ps over 42,836 register
-                                        clock pins, limit 60
+                                        clock pins, limit 60 [1]
 Utilization at start and end            66.15% and 69.34%
 SLVT share                              8.0% of 132,899 cells, limit 28%
 ``afe_q`` broadcast                     428 endpoints single-cycle,
@@ -107,6 +107,10 @@ Equivalence of the routed netlist       EQUIVALENT
 Views at a two-instance top             every group met, within 8.6 ps
                                         of the block (as run v01)
 ======================================  =================================
+
+[1] Wrong: the skew script never read its extraction back, so the
+timer saw no clock wires. With the fix (commit d8ba03c) the same layout
+gives 18.5 ps at 264.7 to 283.1 ps.
 
 5. Worst paths
 ==============
