@@ -310,7 +310,9 @@ ci:
 	    targets        "$(MAKE) routed-targets" \
 	    equiv_routed   "$(MAKE) equiv-routed" \
 	    scan_shift     "$(MAKE) scan-sim" \
+	    eco1_model     "$(MAKE) eco1-model" \
 	    eco1_bench     "$(MAKE) eco1-bench" \
+	    eco1_channels2 "$(MAKE) eco1-channels2" \
 	    eco1_layout    "$(MAKE) eco1" \
 	    eco1_routed    "$(MAKE) eco1-routed" \
 	    eco1_targets   "$(MAKE) eco1-targets" \
@@ -351,6 +353,7 @@ signoff:
 	    views_1.0      "$(MAKE) views-check-1.0" \
 	    paths          "$(MAKE) paths" \
 	    units          "$(MAKE) units" \
+	    eco1_channels2 "$(MAKE) eco1-channels2" \
 	    eco1_layout    "$(MAKE) eco1" \
 	    eco1_signoff   "set -o pipefail; signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO1_ARGS) | tee build/checks/eco1_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco1_signoff.out)" \
 	    eco1_routed    "$(MAKE) eco1-routed" \
@@ -479,7 +482,7 @@ eco1: $(ECO1_FLOW)/final.gds
 
 # These read the ECO's results as they stand and build nothing, so run
 # 'make eco1' first. A missing file fails the check.
-ECO1_CHECKS := eco1-bench eco1-routed eco1-targets eco1-floorplan eco1-reset-x eco1-scan-sim eco1-equiv eco1-paths eco1-units
+ECO1_CHECKS := eco1-bench eco1-model eco1-channels2 eco1-routed eco1-targets eco1-floorplan eco1-reset-x eco1-scan-sim eco1-equiv eco1-paths eco1-units
 ECO1_CONFIG := signoff/golay_sync_eco1.toml
 ECO1_SIGNOFF_OUT := build/signoff/golay_sync_eco1
 
@@ -489,6 +492,14 @@ $(ECO1_CHECKS): SYNTH_DIR := $(ECO1_DIR)/synth
 
 eco1-bench: $(ECO1_SRC)/patched
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench -j $(THREADS)
+
+# The patched model's self-test, and the two-channel test from the
+# patched copy, which it takes as its root
+eco1-model: $(ECO1_SRC)/patched
+	python3 $(ECO1_SRC)/model/test_model.py
+
+eco1-channels2: $(ECO1_SRC)/patched
+	$(ECO1_SRC)/tests/channels2/run.sh
 
 eco1-routed:
 	python3 scripts/check_drc.py $(ECO1_FLOW)/2_route_drc.rpt signoff/pending
