@@ -291,7 +291,10 @@ scan-sim: $(FLOW_DIR)/final.odb
 
 # Every check runs, and the last line counts them. Release 1.0 is built
 # and checked first, then ECO 1 on its routed database, and the views
-# of release 1.1.
+# of release 1.1. To keep near the 30-minute aim, the placed netlist's
+# equivalence and the shift simulation of release 1.0 run in
+# 'make signoff' alone: the routed 1.0 netlist is still proved here, and
+# the ECO's shift simulation runs through every chain of 1.0 as well.
 ci:
 	scripts/run_checks.sh \
 	    model          "python3 model/test_model.py" \
@@ -302,14 +305,12 @@ ci:
 	    early          "$(MAKE) early" \
 	    floorplan      "$(MAKE) floorplan-check" \
 	    timing         "$(MAKE) timing-check" \
-	    equivalence    "$(MAKE) equiv" \
 	    cts            "$(MAKE) cts" \
 	    skew           "$(MAKE) skew-check" \
 	    layout         "$(MAKE) gds" \
 	    routed         "$(MAKE) route-check" \
 	    targets        "$(MAKE) routed-targets" \
 	    equiv_routed   "$(MAKE) equiv-routed" \
-	    scan_shift     "$(MAKE) scan-sim" \
 	    eco1_model     "$(MAKE) eco1-model" \
 	    eco1_bench     "$(MAKE) eco1-bench" \
 	    eco1_channels2 "$(MAKE) eco1-channels2" \
@@ -349,6 +350,7 @@ signoff:
 	    reset_x        "tests/reset_x/run.sh" \
 	    scan_shift     "$(MAKE) scan-sim" \
 	    equiv_routed   "$(MAKE) equiv-routed" \
+	    equivalence    "$(MAKE) equiv" \
 	    handoff_1.0    "$(MAKE) handoff-1.0" \
 	    views_1.0      "$(MAKE) views-check-1.0" \
 	    paths          "$(MAKE) paths" \
