@@ -16,3 +16,20 @@ golay_sync,setup_slack_ns,0.014278
 golay_sync,synth_cells,119061
 golay_sync,timed_endpoints,173736
 golay_sync,wire_length_um,540752
+golay_sync_eco1,bench_detect_latency_cycles,22
+golay_sync_eco1,bench_out_gsps,7.0423
+golay_sync_eco1,bench_power_from_ns,15344.2
+golay_sync_eco1,bench_power_to_ns,17168.9
+golay_sync_eco1,cell_area_um2,24894
+golay_sync_eco1,core_area_um2,39136.3
+golay_sync_eco1,die_area_um2,40911.8
+golay_sync_eco1,excepted_endpoints,560
+golay_sync_eco1,exceptions,14
+golay_sync_eco1,hold_slack_ns,0.00551
+golay_sync_eco1,max_delays_ns,0.71
+golay_sync_eco1,period_ns,0.71
+golay_sync_eco1,power_mw,157.044
+golay_sync_eco1,setup_slack_ns,0.014278
+golay_sync_eco1,synth_cells,119162
+golay_sync_eco1,timed_endpoints,174234
+golay_sync_eco1,wire_length_um,554071
