@@ -21,6 +21,7 @@ r03   e127339      placement  +13.5       0           -8.4       n/a       n/a  
 r04   53e1923      cts        +11.6       0           +7.6       n/a       n/a    n/a         129,055
 r05   65dceeb      cts        +11.5       0           +5.4       n/a       n/a    n/a         130,519
 r06   baa80ef      routed     +9.5        0           +7.9       0         0      27,137      137,697 [3]
+e01   de1087f      ECO 1      +7.5        0           +6.8       0         0      27,282      139,008 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
@@ -39,16 +40,26 @@ s03   e001a94      r06              +14.3       +7.95      PASS
 s04   04bd491      r06, rebuilt     +14.3       +7.95      PASS, clean clone
 s05   04bd491      r06, rebuilt     +14.3       +7.95      PASS, release clone
 s06   04bd491      r06, as s05      +14.3       +7.95      PASS, ``--release``
+s07   24e8252      e01, round 3     +14.3       -4.5       FAIL [4]
+s08   de1087f      e01              +14.3       +5.5       PASS, partial [5]
 ====  ===========  ===============  ==========  =========  ===================
+
+[4] ECO configuration, with the 1.0 bench and names that the
+extraction could not match. [5] ECO configuration, ``--only`` runs of
+frozen, function, parasitics, slack, power and IR.
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
 scripts all passed. Runs s05 and s06 are release 1.0: ``make signoff``
 and then the sign-off with the release bars, in one clean clone beside
-the locked limits.
+the locked limits. Run e01 is the trial of ECO 1 on a copy of the r06
+database, and runs s07 and s08 are sign-off runs of the ECO's own
+configuration.
 
 Records: ``s01_signoff.rst``, ``s02_signoff.rst``, ``s03_signoff.rst``, ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
 ``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, ``r06_routing.rst``, and the
 functional records ``m01_mutants.rst`` and ``m02_mutants.rst``, the
 views record ``v01_views.rst``, the clean-clone record
-``s04_clean_signoff.rst`` and the release record ``s05_release.rst``.
+``s04_clean_signoff.rst``, the release record ``s05_release.rst``, the
+ECO trial ``e01_eco1_trial.rst`` and the ECO sign-off records
+``s07_eco1_trial_signoff.rst`` and ``s08_eco1_checks.rst``.
