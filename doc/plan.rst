@@ -851,6 +851,13 @@ passed (run s05), and the sign-off's release run gave SIGNOFF PASS
 (run s06). The hand-off views of the release were built in the same
 clone.
 
+Release 1.1 is commit 2e0c1bd, release 1.0 with ECO 1 (section 19). On
+a clean clone of it with an empty build folder, ``make signoff`` rebuilt
+both, gave SIGNOFF PASS for the block and for the ECO's configuration,
+the second with the release bars, and every own script passed on both
+(run s09). The hand-off views of release 1.1 were built and
+checked at a two-instance top in the same clone.
+
 19. ECO 1 (release 1.1)
 =======================
 
@@ -936,3 +943,28 @@ hops, so 1,600 added cells leave room for repair alone. The dead cones
 are fixed by the netlists (168 cells). No 1.0 cell may be resized or
 moved. About 2,400 nets change pins, and the router moves some
 neighbours, so up to 3,000 nets may be routed again.
+
+19.4 Results
+------------
+
+The ECO block of release 1.1 is compared with release 1.0 below, from
+the release run s09.
+
+==================================  ==============  ==============
+Figure                              1.0             1.1
+==================================  ==============  ==============
+Setup, func, SS                     +14.3 ps        +14.3 ps
+Hold, both modes, FF                +7.95 ps        +5.5 ps
+Clock slew, TT                      33.7 ps         40.8 ps
+Routed logic cells                  132,899         134,210
+Cells added / removed               n/a             1,479 / 168
+Cells resized / moved               n/a             0 / 0
+Nets routed again                   n/a             2,575
+Power, TT, workload window          156.8 mW        157.0 mW
+==================================  ==============  ==============
+
+Hold lost 2.45 ps on a scan hop into a new flop of bank H6, and the
+clock slew rose at a new flop of bank H6, whose leaf took several of
+the new flops, since each new flop joins the leaf of its nearest 1.0
+flop without regard to load. A later ECO should choose the least-loaded
+of the nearest leaves.

@@ -81,7 +81,7 @@ Hold WNS, FF, flow extraction       +7.9 ps       +6.8 ps
 Logic cells                         132,899       134,210
 Hold buffers                        6,796         6,840
 Flops on chains                     43,109        43,234
-Skew, core_clk, all registers       18.5 ps       18.5 ps
+Skew, core_clk, all registers       18.5 ps       18.1 ps
 Final utilization                   69.34%        69.71%
 SLVT share                          8.0%          8.2%
 1.0 cells moved or resized          n/a           0
@@ -106,7 +106,9 @@ resized or moved, and 3,000 nets routed again.
 ===================
 
 Nothing in this trial ran the sign-off, which is in the records of runs
-s07 and later. The changed set rests on reachability from added flops
+s07 to s09. On the sign-off's own extraction (run s09) the ECO block
+has +14.3 ps of setup at SS, as release 1.0, and +5.5 ps of hold at FF,
+2.45 ps less than 1.0, on a scan hop into a new flop of bank H6. The changed set rests on reachability from added flops
 and on whole registers, and a register whose logic changed without
 reaching an added flop would be found only by the equivalence proof of
 the routed netlist against the patched RTL, which passed.

@@ -42,11 +42,15 @@ s05   04bd491      r06, rebuilt     +14.3       +7.95      PASS, release clone
 s06   04bd491      r06, as s05      +14.3       +7.95      PASS, ``--release``
 s07   24e8252      e01, round 3     +14.3       -4.5       FAIL [4]
 s08   de1087f      e01              +14.3       +5.5       PASS, partial [5]
+s09   2e0c1bd      r06 and e01,     +14.3 /     +7.95 /    PASS both, release
+                   rebuilt          +14.3       +5.5       1.1 [6]
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
 extraction could not match. [5] ECO configuration, ``--only`` runs of
-frozen, function, parasitics, slack, power and IR.
+frozen, function, parasitics, slack, power and IR. [6] ``make signoff``
+on a clean clone of release 1.1 beside the locked limits: release 1.0
+and then ECO 1, the ECO's sign-off with the release bars.
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
@@ -54,7 +58,7 @@ scripts all passed. Runs s05 and s06 are release 1.0: ``make signoff``
 and then the sign-off with the release bars, in one clean clone beside
 the locked limits. Run e01 is the trial of ECO 1 on a copy of the r06
 database, and runs s07 and s08 are sign-off runs of the ECO's own
-configuration.
+configuration. Run s09 is release 1.1.
 
 Records: ``s01_signoff.rst``, ``s02_signoff.rst``, ``s03_signoff.rst``, ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
 ``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, ``r06_routing.rst``, and the
@@ -62,4 +66,5 @@ functional records ``m01_mutants.rst`` and ``m02_mutants.rst``, the
 views record ``v01_views.rst``, the clean-clone record
 ``s04_clean_signoff.rst``, the release record ``s05_release.rst``, the
 ECO trial ``e01_eco1_trial.rst`` and the ECO sign-off records
-``s07_eco1_trial_signoff.rst`` and ``s08_eco1_checks.rst``.
+``s07_eco1_trial_signoff.rst`` and ``s08_eco1_checks.rst``, and the
+release 1.1 record ``s09_release.rst``.
