@@ -70,7 +70,7 @@ CHECK_VIEWS = env FLOW_RESULTS=$(VIEWS_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DI
     laypnr -threads $(THREADS) -no_splash -log build/views/$(2)_$(1).log -exit scripts/check_views.tcl
 
 # --------------------------------------------------------------------
-# ECO 1
+# ECOs
 # --------------------------------------------------------------------
 
 # Synthesis of a patched copy of the sources, run in that copy with the
@@ -80,6 +80,10 @@ SYNTHESIZE_IN = cd $(1) && gatesyn tools/synthesize.tcl $(2) $(THREADS)
 # One ECO stage on the ECO's own results: $(call ECO_STAGE,eco1_patch)
 ECO_STAGE = env FLOW_RESULTS=$(ECO1_DIR)/flow ECO_PATCH=$(ECO1_DIR)/patch.tcl \
     laypnr -threads $(THREADS) -no_splash -log $(ECO1_DIR)/flow/$(1).log -exit flow/$(1).tcl
+
+# One stage of ECO 2 on its own results: $(call ECO2_STAGE,eco2_spares)
+ECO2_STAGE = env FLOW_RESULTS=$(ECO2_DIR)/flow \
+    laypnr -threads $(THREADS) -no_splash -log $(ECO2_DIR)/flow/$(1).log -exit flow/$(1).tcl
 
 # Floorplan and scan rules on another database: $(call CHECK_FLOORPLAN_OF,DB)
 CHECK_FLOORPLAN_OF = env DESIGN=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
