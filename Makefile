@@ -14,9 +14,9 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff handoff-1.0 handoff-views views-check views-check-1.0 views-check-of picture picture-routed cases test-model bench function \
+.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff handoff-1.1 handoff-1.0 handoff-views views-check views-check-1.1 views-check-1.0 views-check-of picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        scan-sim ci signoff paths units insertion eco1-src eco1-synth eco1 clean
+        scan-sim ci signoff paths units insertion eco1-src eco1-synth eco1 eco2 picture-release clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -133,10 +133,10 @@ gds: $(FLOW_DIR)/final.gds
 # Hand-off views
 # --------------------------------------------------------------------
 
-# The views of the newest release (1.1, the ECO 1 layout) are built by
-# 'make handoff' into build/handoff, and those of release 1.0 by
-# 'make handoff-1.0' into build/handoff-1.0. Both run the rules below
-# on the final database in VIEWS_FLOW.
+# The views of the newest release (1.2, the ECO 2 layout) are built by
+# 'make handoff' into build/handoff, and those of releases 1.1 and 1.0
+# by 'make handoff-1.1' and 'make handoff-1.0'. Each runs the rules
+# below on the final database in VIEWS_FLOW.
 HANDOFF_DIR   ?= build/handoff
 VIEWS_FLOW    ?= $(FLOW_DIR)
 RELEASE       ?= 1.0
@@ -184,14 +184,20 @@ handoff-views: $(HANDOFF_VIEWS)
 	   cd $(HANDOFF_DIR) && md5sum $(notdir $(HANDOFF_VIEWS)); } > $(HANDOFF_DIR)/MANIFEST
 
 handoff:
-	$(MAKE) handoff-views VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff RELEASE=1.1
+	$(MAKE) handoff-views VIEWS_FLOW=$(ECO2_FLOW) HANDOFF_DIR=build/handoff RELEASE=1.2
+
+handoff-1.1:
+	$(MAKE) handoff-views VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff-1.1 RELEASE=1.1
 
 handoff-1.0:
 	$(MAKE) handoff-views VIEWS_FLOW=$(FLOW_DIR) HANDOFF_DIR=build/handoff-1.0 RELEASE=1.0
 
 # Each corner's block figures are written before its top reads them.
 views-check:
-	$(MAKE) views-check-of VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff
+	$(MAKE) views-check-of VIEWS_FLOW=$(ECO2_FLOW) HANDOFF_DIR=build/handoff
+
+views-check-1.1:
+	$(MAKE) views-check-of VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff-1.1
 
 views-check-1.0:
 	$(MAKE) views-check-of VIEWS_FLOW=$(FLOW_DIR) HANDOFF_DIR=build/handoff-1.0
@@ -207,7 +213,7 @@ picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
 
 picture-routed: $(FLOW_DIR)/final.odb
-	PICTURE_DEF=final.def PICTURE_PNG=runs/routed.png $(DRAW_PICTURE)
+	PICTURE_DEF=final.def PICTURE_PNG=$(FLOW_DIR)/routed.png $(DRAW_PICTURE)
 
 # --------------------------------------------------------------------
 # Model and cases
@@ -290,11 +296,15 @@ scan-sim: $(FLOW_DIR)/final.odb
 # --------------------------------------------------------------------
 
 # Every check runs, and the last line counts them. Release 1.0 is built
-# and checked first, then ECO 1 on its routed database, and the views
-# of release 1.1. To keep near the 30-minute aim, the placed netlist's
-# equivalence and the shift simulation of release 1.0 run in
-# 'make signoff' alone: the routed 1.0 netlist is still proved here, and
-# the ECO's shift simulation runs through every chain of 1.0 as well.
+# and checked first, then ECO 1 on its routed database and ECO 2 on the
+# routed ECO 1 database. ECO 2 has the design, sources and bench of
+# ECO 1, so its bench run would repeat that of ECO 1 exactly: CI runs
+# the ECO 1 bench once and only lock and design for ECO 2. To keep near
+# the 30-minute aim, these run in 'make signoff' alone: the placed
+# netlist's equivalence, the shift simulations of releases 1.0 and 1.1,
+# and the views of every release with their check. The routed netlists
+# of all three are still proved here, and the ECO 2 shift simulation
+# runs through every chain, spare flops included.
 ci:
 	scripts/run_checks.sh \
 	    model          "python3 model/test_model.py" \
@@ -319,9 +329,14 @@ ci:
 	    eco1_targets   "$(MAKE) eco1-targets" \
 	    eco1_floorplan "$(MAKE) eco1-floorplan" \
 	    eco1_equiv     "$(MAKE) eco1-equiv" \
-	    eco1_scan      "$(MAKE) eco1-scan-sim" \
-	    handoff        "$(MAKE) handoff" \
-	    views          "$(MAKE) views-check"
+	    eco2_design    "$(MAKE) eco2-design" \
+	    eco2_layout    "$(MAKE) eco2" \
+	    eco2_routed    "$(MAKE) eco2-routed" \
+	    eco2_targets   "$(MAKE) eco2-targets" \
+	    eco2_floorplan "$(MAKE) eco2-floorplan" \
+	    eco2_reach     "$(MAKE) eco2-reach" \
+	    eco2_equiv     "$(MAKE) eco2-equiv" \
+	    eco2_scan      "$(MAKE) eco2-scan-sim"
 
 # --------------------------------------------------------------------
 # Whole sign-off, outside CI
@@ -333,11 +348,13 @@ SIGNOFF_OUT  := build/signoff/golay_sync
 
 # From a clean checkout this rebuilds release 1.0 through GDS, runs the
 # sign-off command and the project's own scripts on it, then makes
-# ECO 1 on the routed 1.0 database and does the same for the ECO's own
-# configuration, and builds and checks the views of both releases.
-# Only SIGNOFF PASS counts: an open verdict fails the target. Give
-# SIGNOFF_ECO1_ARGS=--release for the release run of the ECO.
+# ECO 1 on the routed 1.0 database and ECO 2 on the routed ECO 1
+# database and does the same for each ECO's own configuration, and
+# builds and checks the views of all three releases. Only SIGNOFF PASS
+# counts: an open verdict fails the target. Give SIGNOFF_ECO1_ARGS and
+# SIGNOFF_ECO2_ARGS as --release for the release bars.
 SIGNOFF_ECO1_ARGS ?=
+SIGNOFF_ECO2_ARGS ?=
 SIGNOFF_PASSED = grep '^SIGNOFF ' $(1) | tail -1 | grep -q '^SIGNOFF PASS'
 
 signoff:
@@ -364,10 +381,23 @@ signoff:
 	    eco1_reset_x   "$(MAKE) eco1-reset-x" \
 	    eco1_scan      "$(MAKE) eco1-scan-sim" \
 	    eco1_equiv     "$(MAKE) eco1-equiv" \
+	    handoff_1.1    "$(MAKE) handoff-1.1" \
+	    views_1.1      "$(MAKE) views-check-1.1" \
+	    eco1_paths     "$(MAKE) eco1-paths" \
+	    eco1_units     "$(MAKE) eco1-units" \
+	    eco2_layout    "$(MAKE) eco2" \
+	    eco2_signoff   "set -o pipefail; signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO2_ARGS) | tee build/checks/eco2_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco2_signoff.out)" \
+	    eco2_routed    "$(MAKE) eco2-routed" \
+	    eco2_targets   "$(MAKE) eco2-targets" \
+	    eco2_floorplan "$(MAKE) eco2-floorplan" \
+	    eco2_reach     "$(MAKE) eco2-reach" \
+	    eco2_reset_x   "$(MAKE) eco2-reset-x" \
+	    eco2_scan      "$(MAKE) eco2-scan-sim" \
+	    eco2_equiv     "$(MAKE) eco2-equiv" \
 	    handoff        "$(MAKE) handoff" \
 	    views          "$(MAKE) views-check" \
-	    eco1_paths     "$(MAKE) eco1-paths" \
-	    eco1_units     "$(MAKE) eco1-units"
+	    eco2_paths     "$(MAKE) eco2-paths" \
+	    eco2_units     "$(MAKE) eco2-units"
 
 # Clock insertion delay at each corner for the integration notes. It
 # reads the final database as it stands: give FLOW_DIR=build/eco1/flow
@@ -539,6 +569,116 @@ eco1-paths:
 eco1-units:
 	python3 scripts/count_units.py $(FLOW_HOME)/platforms/asap7/lef \
 	    build/flow/final.def $(ECO1_FLOW)/final.def | tee $(ECO1_FLOW)/units.txt
+
+# ====================================================================
+# ECO 2 (release 1.2)
+# ====================================================================
+
+# Spare cell clusters on the routed release 1.1 database. The function
+# is that of release 1.1, so there are no patches, and the sign-off
+# compares the ECO 1 netlist with the new layout.
+ECO2_DIR  := build/eco2
+ECO2_FLOW := $(ECO2_DIR)/flow
+
+# The release 1.1 layout is copied aside with its checksum before the
+# ECO stage, as for ECO 1.
+$(ECO2_DIR)/start/golay_sync.def: $(ECO1_FLOW)/final.def
+	@mkdir -p $(ECO2_DIR)/start
+	cp $< $@
+	cd $(ECO2_DIR)/start && md5sum golay_sync.def > golay_sync.def.md5
+
+$(ECO2_FLOW)/0_start.odb: $(ECO1_FLOW)/final.odb $(ECO2_DIR)/start/golay_sync.def
+	@mkdir -p $(ECO2_FLOW)
+	cp $< $@
+
+$(STAMP_DIR)/eco2_spares.sum: FORCE
+	$(call content_stamp,flow/eco2_spares.tcl flow/eco1_routing.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/eco2_repair.sum: FORCE
+	$(call content_stamp,flow/eco2_repair.tcl flow/eco1_routing.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/eco2_final.sum: FORCE
+	$(call content_stamp,flow/eco2_final.tcl $(ROUTED_VIEWS))
+
+$(ECO2_FLOW)/2_route.odb: $(ECO2_FLOW)/0_start.odb $(STAMP_DIR)/eco2_spares.sum
+	$(call ECO2_STAGE,eco2_spares)
+
+$(ECO2_FLOW)/3_repair.odb: $(ECO2_FLOW)/2_route.odb $(STAMP_DIR)/eco2_repair.sum
+	$(call ECO2_STAGE,eco2_repair)
+
+$(ECO2_FLOW)/final.odb: $(ECO2_FLOW)/3_repair.odb $(STAMP_DIR)/eco2_final.sum
+	$(call ECO2_STAGE,eco2_final)
+
+$(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.odb
+	env FLOW_RESULTS=$(ECO2_FLOW) scripts/merge_gds.sh
+
+eco2: $(ECO2_FLOW)/final.gds
+
+
+# The newest release drawn die only, with its spare cells marked: 256
+# colours for the ECO 2 record and a small copy for the README
+picture-release: FLOW_DIR := $(ECO2_FLOW)
+picture-release: $(ECO2_FLOW)/final.odb
+	env PICTURE_DEF=final.def PICTURE_PNG=$(ECO2_DIR)/die.png PICTURE_DIE=1 $(DRAW_PICTURE)
+	python3 scripts/mark_spares.py $(ECO2_FLOW)/final.def $(ECO2_DIR)/die.png $(ECO2_DIR)/spares.png
+	convert $(ECO2_DIR)/spares.png -colors 256 -strip runs/e02_spares.png
+	convert $(ECO2_DIR)/spares.png -resize 640x -colors 128 -strip runs/release.png
+
+# --------------------------------------------------------------------
+# ECO 2 checks
+# --------------------------------------------------------------------
+
+# As for ECO 1, these read the ECO's results as they stand, so run
+# 'make eco2' first. The RTL and bench are those of ECO 1.
+ECO2_CHECKS := eco2-design eco2-routed eco2-targets eco2-floorplan eco2-reach eco2-reset-x eco2-scan-sim eco2-equiv eco2-paths eco2-units
+ECO2_CONFIG := signoff/golay_sync_eco2.toml
+ECO2_SIGNOFF_OUT := build/signoff/golay_sync_eco2
+
+.PHONY: $(ECO2_CHECKS)
+$(ECO2_CHECKS): FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_CHECKS): SYNTH_DIR := $(ECO1_DIR)/synth
+
+# The design and its patched sources are those of ECO 1, whose bench
+# run covers them.
+eco2-design: $(ECO1_SRC)/patched
+	signoff run $(ECO2_CONFIG) --only lock,design --out build/signoff/eco2_design -j $(THREADS)
+
+eco2-routed:
+	python3 scripts/check_drc.py $(ECO2_FLOW)/2_route_drc.rpt signoff/pending
+	python3 scripts/check_drc.py $(ECO2_FLOW)/3_repair_drc.rpt signoff/pending
+	env STAGE=final $(REPORT_CORNERS) | tee $(ECO2_FLOW)/final_corners.txt
+	python3 scripts/check_slack.py $(ECO2_FLOW)/final_corners.txt signoff/pending routed
+
+eco2-targets:
+	env STAGE=final $(CHECK_SKEW)
+	env STAGE=final $(CHECK_BROADCASTS)
+	$(call CHECK_UTILIZATION,final)
+	$(CHECK_SLVT)
+
+eco2-floorplan:
+	env UTILIZATION_MAX=75 $(call CHECK_FLOORPLAN_OF,$(ECO2_FLOW)/final.odb)
+
+# Every register within reach of a complete spare cluster
+eco2-reach:
+	python3 scripts/check_spare_reach.py $(FLOW_HOME)/platforms/asap7/lef $(ECO2_FLOW)/final.def | tee $(ECO2_FLOW)/spare_reach.txt
+
+eco2-reset-x:
+	env SOURCES="$(ECO1_SRC)/rtl/*.v" tests/reset_x/run.sh
+
+eco2-scan-sim:
+	env SCAN_SIM_DIR=$(ECO2_DIR)/scan_sim scripts/scan_shift_sim.sh $(ECO2_FLOW)/final.v $(ECO2_FLOW)/scan_chains.rpt
+
+eco2-equiv:
+	env STAGE=final RTL_DIR=$(ECO1_SRC)/rtl $(CHECK_EQUIVALENCE)
+
+eco2-paths:
+	$(call REPORT_PATHS,slow,$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef) | tee $(ECO2_FLOW)/paths_slow.txt
+	$(call REPORT_PATHS,fast,$(ECO2_SIGNOFF_OUT)/parasitics/FF.spef) | tee $(ECO2_FLOW)/paths_fast.txt
+
+# Release 1.1 beside ECO 2, by unit, with the spares as a unit
+eco2-units:
+	python3 scripts/count_units.py $(FLOW_HOME)/platforms/asap7/lef \
+	    $(ECO1_FLOW)/final.def $(ECO2_FLOW)/final.def | tee $(ECO2_FLOW)/units.txt
 
 
 clean:
