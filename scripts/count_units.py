@@ -11,7 +11,8 @@ RTL, so their unit is read from the name. A cell without such a name
 (synthesized logic, repair and hold buffers) belongs to the unit of the
 first named cell that it drives, found through its fanout with scan
 inputs and clock pins left out. Clock tree buffers, port buffers, taps,
-ties and fillers are counted on rows of their own.
+ties, fillers and the spare cells of an ECO are counted on rows of
+their own.
 
 Usage: count_units.py LEF_DIR DEF [DEF ...]"""
 
@@ -113,6 +114,8 @@ def named_unit(name):
 
 
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "Spare cells"
     if master.startswith("TAPCELL") or name.startswith("PHY_EDGE_ROW"):
         return "Tap cells"
     if master.startswith("FILLER") or master.startswith("DECAP"):
