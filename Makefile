@@ -16,7 +16,7 @@ STAMP_DIR      := build/stamps
 
 .PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff handoff-1.1 handoff-1.0 handoff-views views-check views-check-1.1 views-check-1.0 views-check-of picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        scan-sim ci signoff paths units insertion eco1-src eco1-synth eco1 eco2 picture-release clean
+        scan-sim ci signoff paths units insertion eco1-src eco1-synth eco1 eco2 picture-release control-mix clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -674,6 +674,12 @@ eco2-equiv:
 eco2-paths:
 	$(call REPORT_PATHS,slow,$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef) | tee $(ECO2_FLOW)/paths_slow.txt
 	$(call REPORT_PATHS,fast,$(ECO2_SIGNOFF_OUT)/parasitics/FF.spef) | tee $(ECO2_FLOW)/paths_fast.txt
+
+# Cell mix of the control units of release 1.1, which sets the content
+# of a spare cluster
+control-mix:
+	env MIX_UNITS="Mode arbiter,Core configuration,Ring node" python3 scripts/count_units.py \
+	    $(FLOW_HOME)/platforms/asap7/lef $(ECO1_FLOW)/final.def | tee $(ECO1_FLOW)/control_mix.txt
 
 # Release 1.1 beside ECO 2, by unit, with the spares as a unit
 eco2-units:

@@ -14,6 +14,9 @@ inputs and clock pins left out. Clock tree buffers, port buffers, taps,
 ties, fillers and the spare cells of an ECO are counted on rows of
 their own.
 
+With MIX_UNITS set to a comma-separated list of units, it gives the
+cells of those units in the last DEF by function and flavour instead.
+
 Usage: count_units.py LEF_DIR DEF [DEF ...]"""
 
 import collections
@@ -129,7 +132,8 @@ def kind_of(name, master):
     return None
 
 
-def count(path, outputs):
+def units_of(path, outputs):
+    """Components and the unit of each."""
     components, nets = read_def(path)
     if not components or not nets:
         raise SystemExit(f"{path}: no components or no nets read")
@@ -178,10 +182,38 @@ def count(path, outputs):
             if unit[name] == "Output port logic" and os.environ.get("SHOW_UNRESOLVED"):
                 print("unresolved", name, components[name], file=sys.stderr)
 
+    return components, unit
+
+
+def count(path, outputs):
+    _, unit = units_of(path, outputs)
     totals = collections.Counter()
     for name, label in unit.items():
         totals[GROUPS.get(label, label)] += 1
     return totals
+
+
+def mix(path, outputs, labels):
+    """Cells of the given units by function and by threshold flavour."""
+    components, unit = units_of(path, outputs)
+    functions = collections.Counter()
+    flavours = collections.Counter()
+    for name, label in unit.items():
+        if label not in labels:
+            continue
+        master = components[name]
+        found = re.match(r"^([A-Z0-9]+?)(x\d+p\d+|xp\d+|x\d+)f?_ASAP7_75t_(\w+)$", master)
+        if not found:
+            raise SystemExit(f"{path}: master {master} of {name} not read")
+        functions[found.group(1)] += 1
+        flavours[found.group(3)] += 1
+    total = sum(functions.values())
+    if not total:
+        raise SystemExit(f"{path}: no cell in {', '.join(labels)}")
+    print(f"Cells of {', '.join(labels)} in {os.path.basename(path)}: {total:,d}")
+    for function, number in functions.most_common():
+        print(f"{function:12s}{number:8,d}{100.0 * number / total:8.1f}%")
+    print("Flavours: " + ", ".join(f"{flavour} {number:,d}" for flavour, number in flavours.most_common()))
 
 
 def kinds_of(path):
@@ -203,6 +235,9 @@ def main():
     outputs = output_pins(sys.argv[1])
     if not outputs:
         raise SystemExit(f"no LEF pin directions read from {sys.argv[1]}")
+    if os.environ.get("MIX_UNITS"):
+        mix(sys.argv[-1], outputs, os.environ["MIX_UNITS"].split(","))
+        return
     columns = [count(path, outputs) for path in sys.argv[2:]]
     labels = sorted(set().union(*columns), key=lambda label: -columns[-1].get(label, 0))
 
