@@ -968,3 +968,208 @@ clock slew rose at a new flop of bank H6, whose leaf took several of
 the new flops, since each new flop joins the leaf of its nearest 1.0
 flop without regard to load. A later ECO should choose the least-loaded
 of the nearest leaves.
+
+20. Spare cells (release 1.2)
+=============================
+
+20.1 Purpose
+------------
+
+Release 1.2 adds spare gates and flops over the whole core of the
+routed release 1.1 block, tied off, so that a functional fix found
+after the base layers are made can be made in metal alone. The
+function and the ports are those of release 1.1. The spares are added
+as a second ECO on the routed 1.1 database (``flow/eco2_*.tcl``), with
+the sign-off configuration ``golay_sync_eco2``.
+
+20.2 Grid, count and reach
+--------------------------
+
+Spare cells stand in clusters. A register must lie within 30 um
+(Manhattan) of the centre of a complete cluster, so that a fix can
+reach every cell type that it needs with short wires. The core of
+250.3 by 156.3 um (section 14.2) is divided into squares of about
+25 um, and a cluster stands at the centre of each square.
+
+=========================  ======================================  ===========
+Item                       Derivation                              Value
+=========================  ======================================  ===========
+Columns                    250.3 um / 25 um, rounded               10
+Rows                       156.3 um / 25 um, rounded               6
+Pitch, x by y              250.3 / 10 and 156.3 / 6                25.0 x 26.1 um
+Grid clusters              10 x 6                                  60
+Reach before placement     half a pitch in x plus half in y        25.5 um
+Allowance                  30 um less 25.5 um                      4.5 um
+=========================  ======================================  ===========
+
+The farthest point of a square from its cluster is the square's corner,
+which lies 25.5 um from the clusters of the four squares that meet
+there. Points nearer a core edge are nearer their cluster, because the
+grid is centred on the core. The allowance of 4.5 um covers the
+cluster's legalization and the moves beside the macros.
+
+A grid point under a macro, or within 2 um of one, moves sideways to
+the nearer point 3 um outside the macro's edge. In the macro row this
+moves three points (r0c3, r0c5 and r0c7) by 1.1 to 3.0 um. In the
+trial, skipping these points instead left registers beside the macros
+32.7 um from the nearest cluster. A point in a channel narrower than
+10 um would be skipped. The channels of this floorplan are 18 um and
+34.3 um wide (section 14.2), so none is skipped.
+
+Control fixes most often land in the mode arbiter, the core
+configuration and the ring node, so each of these gets one more
+cluster at the centre of its registers. That gives 63 clusters and
+1,260 spare cells, 0.94% of the 134,210 logic cells of release 1.1.
+With them, the final utilization is 70.06%, under the 75% bound of
+section 15 (trial e02).
+
+20.3 Cluster content
+--------------------
+
+The content of a cluster is taken from the cell mix of the design's own
+control logic. The cell count (``make control-mix``) assigns 12,703
+cells of release 1.1 to the arbiter, the core configuration and the
+ring node. Inverters are 23.3% of them, scan flops 13.5%, AO32 12.8%,
+AND2 12.1%, OR2 3.5%, buffers 3.2%, OAI22 3.2%, AO21 2.8%, XOR2 and
+XNOR2 2.6%, OA21 1.5%, NAND2 1.1% and NOR2 1.0%. Full adders and
+majority gates (3.5%) serve the arbiter's arithmetic, and a metal fix
+of arithmetic would not be made from spares, so they are left out.
+The 18 gates and flops of a cluster follow these shares, with NAND2
+and NOR2 added as the universal two-input gates. The buffers are
+BUFx2, the cell that hold repair uses in this block. Each cluster
+holds the cells below.
+
+=========  ===================  =====  ==========================================
+Kind       Cell                 Count  Use
+=========  ===================  =====  ==========================================
+``tielo``  ``TIELOx1``          2      ties for the cluster's inputs
+``inv``    ``INVx1``            4      inversions, polarity of a fix
+``buf``    ``BUFx2``            2      drive, or delay on a hold path
+``nand2``  ``NAND2x1``          1      any function, with the inverters
+``nor2``   ``NOR2x1``           1      any function, with the inverters
+``and2``   ``AND2x2``           2      gating terms
+``or2``    ``OR2x2``            1      set and merge terms
+``xor2``   ``XOR2x1``           1      compare and parity
+``ao21``   ``AO21x1``           1      hold mux with an enable
+``ao32``   ``AO32x1``           1      select of two terms
+``oai22``  ``OAI22x1``          1      inverted select
+``oa21``   ``OA21x2``           1      gated set
+``flop``   ``SDFHx1``           2      new state bit
+=========  ===================  =====  ==========================================
+
+Every spare is LVT. Fixes land on 710 ps paths, and a metal-only fix
+can't change a cell's threshold, so the spares take the faster of the
+two flavours that the control logic mostly uses (R 6,819, L 3,780,
+SL 2,104 cells). In the worked case below the RVT OR2 left 14.4 ps of
+setup slack and the LVT one 37.1 ps. The SLVT share is unchanged.
+
+Each spare is named ``spare_<cluster>_<kind>_<index>``, where the
+cluster is ``r<row>c<column>`` for a grid cluster, counted from the
+south-west corner, or ``arbiter``, ``config`` or ``ring``. A later ECO
+and the sign-off's ``[frozen]`` exceptions find them by that prefix.
+
+20.4 Tie-offs
+-------------
+
+Every spare input goes to one of the two tie cells of its cluster,
+taken in turn, so each tie cell drives 17 or 18 inputs within the
+cluster. Every output is left open. The gates and ties carry
+``dont_touch``, so that no repair or buffer removal sizes, moves or
+sweeps them. A fix first clears the attribute of the spares that it
+takes.
+
+20.5 Spare flops
+----------------
+
+The two spare flops of a cluster are clocked, since a flop with a tied
+clock would be an unconstrained endpoint and a metal-only fix can't add
+a clock buffer. Each is put on an ungated leaf of its domain, so that
+it can serve any register, and an enable is built from its cluster's
+AO21. The ring cluster's flops run on ``ring_clk`` and the others on
+``core_clk``. Of the ungated leaves whose driver lies within 20 um of
+the flop, the one with the fewest sinks is taken (40 um if none is
+found, then any), so that no leaf collects the spares around it. This
+replaces the nearest-leaf rule of ECO 1 (section 19.4). In the trial
+the chosen leaves had 13 to 31 sinks before, 77 leaves took spares,
+and none took more than four.
+
+The spare flops are on the scan chains with D tied low, so that every
+flop stays on a chain and a spare that a fix takes is already tested.
+SE comes from the enable net of the nearest flop of its domain. The
+flops join the chains in segments, so that few 1.1 flops have their
+scan input rewired. The grid clusters are taken in blocks of two by
+two squares, each block in a loop round its centre so that the segment
+ends near where it starts, and the arbiter and configuration clusters
+join the nearest block. Each segment goes in just ahead of the 1.1 flop
+of its domain nearest its two ends, never a synchronizer's second
+stage, and takes over that flop's scan input and enable nets. There
+are 16 segments (15 blocks and the ring cluster), so 16 flops of 1.1
+have a new scan input. The stage lists them in
+``build/eco2/flow/1_spares_rewired.txt`` for the ``[frozen]``
+exceptions.
+
+20.6 Method
+-----------
+
+The ECO works on a copy of the 1.1 final database. Its start, the 1.1
+final DEF, is copied aside with its checksum before the stage runs.
+
+1. ``flow/eco2_spares.tcl`` removes the fillers, creates the clusters
+   at their points and legalizes them with every 1.1 cell locked, ties
+   the inputs, puts the flops on their leaves and segments, and routes
+   the nets whose pins changed incrementally, with the pin-access
+   fallback of ECO 1.
+2. ``flow/eco2_repair.tcl`` extracts the wires and repairs hold on the
+   new scan hops to 5 ps, counting only ends that miss it, with every
+   1.1 cell and every net between 1.1 cells held. The spares add no
+   functional path, so setup is not repaired.
+3. ``flow/eco2_final.tcl`` fills the rows, times the trees again,
+   traces every chain from port to port and writes the final views.
+
+20.7 Worked fix
+---------------
+
+A plausible control fix is one more term on the arm decode of the core
+configuration: an arm command that arrives before any configuration
+has been loaded is ignored (``cmd_arm`` = ``taken_q`` and the command
+is ARM and ``cfg_loaded``). In the 1.1 netlist the OR3 ``_155479_`` of
+the decode gives the inverse of ``cmd_arm`` to three gate inputs. The
+fix takes the OR2 of the ``config`` cluster, feeds it the OR3's output
+and the QN of ``cfg_loaded``, and moves the three loads to its output.
+The OR3 is left open. ``scripts/spare_fix_case.tcl`` makes the edit on
+a copy of the 1.2 database in memory and times it (trial e02).
+
+==============================  ==================
+Item                            Value
+==============================  ==================
+Cluster                         ``config``
+Spare to the OR3                16.1 um
+Spare to ``cfg_loaded``         16.6 um
+Spare to its three loads        16.5 to 16.6 um
+Setup at SS before the fix      +117.5 ps
+Setup at SS after the fix       +37.1 ps
+Hold at FF after the fix        +95.5 ps
+==============================  ==================
+
+The slack after the fix is the extracted slack before it plus the
+change that placement estimates give. Setup loses 80 ps, because the
+loaded flag now starts the arm decode's long path into the arbiter's
+trackers, with the OR2 driving about 33 um of new wire, and it closes
+with 37 ps. Hold only gains. The case was not timed with a cluster at
+the full reach of 30 um, which would add wire on both sides of the
+OR2, and it was timed on placement estimates only, with no routing of
+the edit.
+
+20.8 Goals
+----------
+
+The goals of the ECO 2 configuration come from the trial (run e02) and
+the reason for each. The plan fixes the spares at 1,260 cells, and hold
+repair may add at most one buffer on each of the 142 new scan hops (126
+spare flops and 16 rewired flops of 1.1), so at most 1,402 cells are
+added. The trial added 1,279, with 19 hold buffers. Spares take the
+place of fillers only, which are not logic cells, so no cell is
+removed, and every 1.1 cell is locked, so none is resized or moved. The
+stage routes the 432 nets whose pins changed, and hold repair and the
+router's moves of neighbours add others, 582 nets in all in the trial,
+so up to 700 nets may be routed again.

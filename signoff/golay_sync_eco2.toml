@@ -123,14 +123,19 @@ except = [
 # ECO goals
 # ------------------------------------------------------------------
 
+# The plan fixes the spares at 1,260 cells (63 clusters of 20). Hold
+# repair may add one buffer on each of the 142 new scan hops (126 spare
+# flops and 16 rewired 1.1 flops). The trial added 19.
 [[goal]]
 figure = "cells_added"
-max    = 1400
+max    = 1402
 
+# Spares replace fillers only, and fillers are not logic cells.
 [[goal]]
 figure = "cells_removed"
 max    = 0
 
+# Every 1.1 cell is locked through the stage.
 [[goal]]
 figure = "cells_resized"
 max    = 0
@@ -139,6 +144,10 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The stage routes the 432 nets whose pins changed (ties, spare
+# clocks, scan and enable nets). Hold repair and the router's moves of
+# neighbours add the rest, 150 nets in the trial. The bound keeps about
+# the margin of ECO 1 on the trial's 582.
 [[goal]]
 figure = "nets_rerouted"
-max    = 1000
+max    = 700
