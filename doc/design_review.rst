@@ -310,3 +310,69 @@ of release 1.0.
      - The script reads the stage's SPEF back, which gives 18.5 ps at
        264.7 to 283.1 ps on both releases.
      - Skew script on the routed block of each release.
+
+3. Findings on ECO 2
+====================
+
+The change request for ECO 2 (spare cells, release 1.2) was read by
+reviewers who had no part in it. F1 to F4 were raised on the request
+itself and are fixed in it. H1 comes from the review of release 1.1.
+G1 onwards come from a review of the change, in which the requirements,
+the spare plan (specification, section 20) and the change were worked
+through case by case on the trial database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Stitching a spare flop into a chain rewires the scan input of the
+       1.1 flop after it. ``frozen`` keeps ``logic``, which compares a
+       scan flop's whole data function with its scan input, so every
+       insertion point fails, and a ``spare_*`` exception does not match
+       the 1.1 flop's name. One insertion a cluster would give 60 to 150
+       of them.
+     - high
+     - The spare flops go in as 16 segments, so 16 flops of 1.1 are
+       rewired. The ECO stage lists them in a file, and the
+       configuration names each one with the reason.
+     - ``frozen`` of the ECO 2 sign-off.
+   * - F2
+     - Exceptions for tie cells, spare gates and hop buffers match
+       nothing that ``frozen`` reports (registers, outputs and tree
+       sinks), and an exception that matches no change fails the check.
+     - medium
+     - The exceptions are ``spare_*`` (the spare flops as new registers
+       and sinks) and the 16 rewired flops. The ``cells_added`` goal
+       bounds the rest.
+     - ``frozen`` and ``goals`` of the ECO 2 sign-off.
+   * - F3
+     - The ECO 1 steps that ECO 2 repeats took about 9 minutes in s09,
+       which puts CI near 38 minutes, and a bench run for ECO 2 would
+       repeat the ECO 1 bench exactly.
+     - medium
+     - CI runs ``--only lock,design`` for ECO 2 and the ECO 1 bench once.
+       The shift simulations of 1.0 and 1.1 and the views of every
+       release with their check moved to ``make signoff``.
+     - The CI time in the ECO 2 record.
+   * - F4
+     - On a square grid of 25 um pitch a register at the centre of a
+       square is 25 um from each cluster before legalization, and more
+       near the edges of a grid that is not centred, so a reach of 25 um
+       fails on its own grid.
+     - medium
+     - A reach of 30 um at a pitch of 25.0 by 26.1 um, with the grid
+       centred on the core. Pitch, count and reach are derived in the
+       specification (section 20.2).
+     - ``make eco2-reach``.
+   * - H1
+     - The README's picture was 1.9 MB, where a small one is asked for.
+     - low
+     - The README shows a 176 KB picture of release 1.2 with the
+       clusters marked. The full-size pictures of 1.0 left ``runs/``.
+     - ``make picture-release``.
