@@ -22,6 +22,7 @@ r04   53e1923      cts        +11.6       0           +7.6       n/a       n/a  
 r05   65dceeb      cts        +11.5       0           +5.4       n/a       n/a    n/a         130,519
 r06   baa80ef      routed     +9.5        0           +7.9       0         0      27,137      137,697 [3]
 e01   de1087f      ECO 1      +7.5        0           +6.8       0         0      27,282      139,008 [3]
+e02   5dd73d7      ECO 2      +7.4        0           +6.1       0         0      27,421      140,287 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
@@ -44,6 +45,7 @@ s07   24e8252      e01, round 3     +14.3       -4.5       FAIL [4]
 s08   de1087f      e01              +14.3       +5.5       PASS, partial [5]
 s09   2e0c1bd      r06 and e01,     +14.3 /     +7.95 /    PASS both, release
                    rebuilt          +14.3       +5.5       1.1 [6]
+s10   5dd73d7      e02              +13.3       +4.6       PASS, recording
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -67,4 +69,5 @@ views record ``v01_views.rst``, the clean-clone record
 ``s04_clean_signoff.rst``, the release record ``s05_release.rst``, the
 ECO trial ``e01_eco1_trial.rst`` and the ECO sign-off records
 ``s07_eco1_trial_signoff.rst`` and ``s08_eco1_checks.rst``, and the
-release 1.1 record ``s09_release.rst``.
+release 1.1 record ``s09_release.rst``, the ECO 2 trial
+``e02_spares.rst`` and its whole sign-off ``s10_eco2_signoff.rst``.
