@@ -109,7 +109,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 | Item | State |
 |---|---|
 | Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | open: not run yet. The ECO 2 configuration alone gave SIGNOFF PASS in a whole recording run (s10), and CI's ECO 2 steps pass (reach, routed slack, utilization, SLVT, broadcasts, floorplan and scan rules, equivalence, shift through 33 chains) |
-| Spare plan review by a reviewer outside the change | running; its findings are not yet in the review table, which holds F1 to F4 and H1 |
+| Review of the ECO 2 change by a reviewer outside it (worked fix, a second fix, spare flop hold, cluster beside a macro, tie fanout, leaf loading) | open: started but not finished, so no finding of it is in the review table, which holds F1 to F4 and H1 |
 | Whole sign-off of both levels, both modes, every corner, from a clean checkout | SIGNOFF PASS for `golay_sync` and `golay_sync_eco1`, the ECO with the release bars (s09); release 1.0 also s04, s05, s06 |
 | ECO frozen layout | `frozen` passes: ports, pins, pin order, outline, placement and clock tree of 1.0 kept, with the 125 new flops listed as new sinks and the 168 dead cells as removed |
 | Own scripts on both routed blocks | all pass (s09): slack, skew, utilization, SLVT, broadcasts, floorplan and scan rules, four-state reset, shift through 33 chains, equivalence, views, worst paths, cells by unit |
