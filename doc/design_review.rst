@@ -376,3 +376,46 @@ through case by case on the trial database.
      - The README shows a 176 KB picture of release 1.2 with the
        clusters marked. The full-size pictures of 1.0 left ``runs/``.
      - ``make picture-release``.
+   * - G1
+     - Each scan segment's first spare flop loads the output net of the
+       1.1 flop ahead of its insertion point, adding 11 to 14 um of wire
+       to a functional net. On the flow's extraction setup at SS fell on
+       paths from those flops, for example ``sum_pending_q`` 103.7 to
+       67.7 ps and derotator ``sample_q[12]`` 21.6 to 11.3 ps.
+     - medium
+     - Open. Drive each segment from a hop buffer beside that flop, or
+       choose insertion flops with at least 100 ps of slack.
+     - A before-and-after timing of every 1.1 net the stage touched,
+       failing on a loss over 3 ps (not yet in the project).
+   * - G2
+     - Up to four spare flops a leaf moved the clock of 1,871 flops of
+       1.1 by up to +4.3 ps at SS and +2.6 ps at FF. The sign-off's
+       worst setup path (14.3 to 13.3 ps) and worst hold path (5.5 to
+       4.6 ps) both lie on leaves with three spares.
+     - medium
+     - Open. At most one spare flop a leaf, leaves with tight 1.1 paths
+       skipped, or a leaf buffer of their own for each block of
+       clusters, which this ECO may still add.
+     - A comparison of every 1.1 sink's clock arrival, failing on a move
+       over 1 ps (not yet in the project); run s10 for the slacks.
+   * - G3
+     - The ``arbiter`` cluster, at the centre of the 1,280 arbiter
+       registers, is the nearest cluster of none of them (median 57.4
+       um away), and ``config`` is the nearest of 18 of its 149
+       registers and stands 7.9 um from ``ring``.
+     - medium
+     - Open. Place each unit's cluster at the densest group of its
+       control registers, and at least 10 um from any other cluster.
+     - The spare reach check reporting by unit (not yet in the
+       project).
+   * - G4
+     - A one-term fix on ``winner[0]`` of the arbiter, routed with the
+       nearest AND2 at 15.7 um, takes setup at SS from +12.0 to -27.9
+       ps. The worked fix lies where slack is 117 ps or more, so it is
+       no evidence for the arbiter, where fixes are expected.
+     - medium
+     - Open. Add a routed arbiter case to the specification, state the
+       cost of a one-gate spare fix (about 40 ps at 12 to 20 um) and
+       list the registers that spares can't serve.
+     - Routed arbiter cases on ``winner[0]``, ``commit_q`` (+40.9 ps)
+       and ``state[0]`` (+63.1 ps), kept outside the project so far.

@@ -59,8 +59,9 @@ The worst setup path is now the derotator's, from
 ``u_derotator.rotate[2].u_lane.cosine_q[4]`` to ``scaled_im_q[5]``, at
 +13.3 ps, 1.0 ps under the 1.1 worst. The worst hold is a scan hop from
 bank H4 into bank H6's threshold stage at +4.6 ps, 0.9 ps under 1.1.
-Neither path has a spare on it, and their change was not traced cell by
-cell. The worst hold at TT is a hop between the two spare flops of
+Neither path has a spare on it, but both lie on clock leaves that took
+three spare flops, whose load moved their clock by a few picoseconds
+(review table, G2). The worst hold at TT is a hop between the two spare flops of
 cluster r4c8 (+12.1 ps). Power rose by 0.34 mW, from the spare flops'
 clock pins and the added wire, since the spares do not switch.
 

@@ -94,9 +94,9 @@ Closed and open.
 Against 1.1, release 1.2 lost 1.0 ps of setup, on the derotator's
 path from `cosine_q[4]` to `scaled_im_q[5]` of lane 2, and 0.9 ps of
 hold, on a scan hop from bank H4 into bank H6's threshold stage (run
-s10). Neither path has a spare on it. The cause has not been traced
-cell by cell; the ECO routed 582 nets again and put spare flops on 77
-leaves, and either can move these paths by a picosecond. The "not run" entries of 1.2 are own scripts that run in
+s10). Neither path has a spare on it, but both lie on clock leaves
+that took three spare flops, which moved their clock by a few
+picoseconds (review table, G2). The "not run" entries of 1.2 are own scripts that run in
 `make signoff`, whose clean-clone run for 1.2 is still to be made.
 
 Hold at FF lost 2.45 ps against 1.0, on a scan hop from bank H4 into the
@@ -109,7 +109,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 | Item | State |
 |---|---|
 | Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | open: not run yet. The ECO 2 configuration alone gave SIGNOFF PASS in a whole recording run (s10), and CI's ECO 2 steps pass (reach, routed slack, utilization, SLVT, broadcasts, floorplan and scan rules, equivalence, shift through 33 chains) |
-| Review of the ECO 2 change by a reviewer outside it (worked fix, a second fix, spare flop hold, cluster beside a macro, tie fanout, leaf loading) | open: started but not finished, so no finding of it is in the review table, which holds F1 to F4 and H1 |
+| Review of the ECO 2 change by a reviewer outside it | done: worked fix (+44.0 ps routed), a ring-node sticky bit, spare hop hold, clusters beside macros, tie fanout and leaf loading showed no fault; four medium findings G1 to G4 (spare segments load 1.1 nets, spare flops move 1.1 clocks, unit clusters misplaced, an arbiter fix fails setup by 27.9 ps) are open in the review table |
 | Whole sign-off of both levels, both modes, every corner, from a clean checkout | SIGNOFF PASS for `golay_sync` and `golay_sync_eco1`, the ECO with the release bars (s09); release 1.0 also s04, s05, s06 |
 | ECO frozen layout | `frozen` passes: ports, pins, pin order, outline, placement and clock tree of 1.0 kept, with the 125 new flops listed as new sinks and the 168 dead cells as removed |
 | Own scripts on both routed blocks | all pass (s09): slack, skew, utilization, SLVT, broadcasts, floorplan and scan rules, four-state reset, shift through 33 chains, equivalence, views, worst paths, cells by unit |
