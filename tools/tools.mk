@@ -53,6 +53,15 @@ CHECK_SLVT        = env FLOW_RESULTS=$(FLOW_DIR) laypnr -threads $(THREADS) -no_
 # Clock insertion delay of one corner: $(call REPORT_INSERTION,SS)
 REPORT_INSERTION  = env FLOW_RESULTS=$(FLOW_DIR) CORNER=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/report_insertion.tcl
 
+# Clock arrival and slacks of every register of a routed database at one
+# corner: $(call REPORT_ENDPOINTS,RESULTS,slow,OUT)
+REPORT_ENDPOINTS  = env FLOW_RESULTS=$(1) CORNER=$(2) ENDPOINTS_OUT=$(3) laypnr -threads $(THREADS) -no_splash -exit scripts/report_endpoints.tcl
+
+# Routed one-term fixes on the arbiter's control registers with the
+# spares of a copy of the ECO 2 database in memory
+SPARE_ARBITER_CASE = env FLOW_RESULTS=$(ECO2_DIR)/flow CASE_DIR=$(ECO2_DIR)/case \
+    laypnr -threads $(THREADS) -no_splash -log $(ECO2_DIR)/case.log -exit scripts/spare_arbiter_case.tcl
+
 # Worst paths of one corner: $(call REPORT_PATHS,slow,SPEF)
 REPORT_PATHS      = env FLOW_RESULTS=$(FLOW_DIR) CORNER=$(1) PATH_SPEF=$(2) laypnr -threads $(THREADS) -no_splash -exit scripts/report_paths.tcl
 
