@@ -3,6 +3,10 @@
 # Build, test and sign-off targets of golay_sync
 # ====================================================================
 
+# A recipe that pipes a check into tee fails with the check.
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 include tools/tools.mk
 
 # The ASAP7 platform of OpenROAD-flow-scripts, read in place
@@ -334,6 +338,7 @@ ci:
 	    eco2_routed    "$(MAKE) eco2-routed" \
 	    eco2_targets   "$(MAKE) eco2-targets" \
 	    eco2_floorplan "$(MAKE) eco2-floorplan" \
+	    eco2_endpoints "$(MAKE) eco2-endpoints" \
 	    eco2_reach     "$(MAKE) eco2-reach" \
 	    eco2_equiv     "$(MAKE) eco2-equiv" \
 	    eco2_scan      "$(MAKE) eco2-scan-sim"
@@ -390,6 +395,7 @@ signoff:
 	    eco2_routed    "$(MAKE) eco2-routed" \
 	    eco2_targets   "$(MAKE) eco2-targets" \
 	    eco2_floorplan "$(MAKE) eco2-floorplan" \
+	    eco2_endpoints "$(MAKE) eco2-endpoints" \
 	    eco2_reach     "$(MAKE) eco2-reach" \
 	    eco2_reset_x   "$(MAKE) eco2-reset-x" \
 	    eco2_scan      "$(MAKE) eco2-scan-sim" \
@@ -587,9 +593,12 @@ $(ECO2_DIR)/start/golay_sync.def: $(ECO1_FLOW)/final.def
 	cp $< $@
 	cd $(ECO2_DIR)/start && md5sum golay_sync.def > golay_sync.def.md5
 
+# The 1.1 extraction comes along, since the stage chooses leaves and
+# insertion points by the 1.1 slacks.
 $(ECO2_FLOW)/0_start.odb: $(ECO1_FLOW)/final.odb $(ECO2_DIR)/start/golay_sync.def
 	@mkdir -p $(ECO2_FLOW)
 	cp $< $@
+	cp $(ECO1_FLOW)/final.spef $(ECO2_FLOW)/0_start.spef
 
 $(STAMP_DIR)/eco2_spares.sum: FORCE
 	$(call content_stamp,flow/eco2_spares.tcl flow/eco1_routing.tcl $(ROUTED_VIEWS))
@@ -630,7 +639,7 @@ picture-release: $(ECO2_FLOW)/final.odb
 
 # As for ECO 1, these read the ECO's results as they stand, so run
 # 'make eco2' first. The RTL and bench are those of ECO 1.
-ECO2_CHECKS := eco2-design eco2-routed eco2-targets eco2-floorplan eco2-reach eco2-reset-x eco2-scan-sim eco2-equiv eco2-paths eco2-units
+ECO2_CHECKS := eco2-design eco2-routed eco2-targets eco2-floorplan eco2-endpoints eco2-reach eco2-reset-x eco2-scan-sim eco2-equiv eco2-paths eco2-units
 ECO2_CONFIG := signoff/golay_sync_eco2.toml
 ECO2_SIGNOFF_OUT := build/signoff/golay_sync_eco2
 
@@ -657,6 +666,27 @@ eco2-targets:
 
 eco2-floorplan:
 	env UTILIZATION_MAX=75 $(call CHECK_FLOORPLAN_OF,$(ECO2_FLOW)/final.odb)
+
+# The tight paths of release 1.1 keep their slack: every 1.1 register
+# with under 30 ps of setup at SS, or under 10 ps of hold at FF, on the
+# flow's extraction loses at most 2 ps, and the worst slack of the 1.1
+# registers at most 2 ps (specification, section 20.5)
+eco2-endpoints:
+	$(call REPORT_ENDPOINTS,$(ECO1_FLOW),slow,$(ECO2_DIR)/endpoints_1.1_slow.txt)
+	$(call REPORT_ENDPOINTS,$(ECO1_FLOW),fast,$(ECO2_DIR)/endpoints_1.1_fast.txt)
+	$(call REPORT_ENDPOINTS,$(ECO2_FLOW),slow,$(ECO2_DIR)/endpoints_1.2_slow.txt)
+	$(call REPORT_ENDPOINTS,$(ECO2_FLOW),fast,$(ECO2_DIR)/endpoints_1.2_fast.txt)
+	python3 scripts/compare_endpoints.py $(ECO2_DIR)/endpoints_1.1_slow.txt $(ECO2_DIR)/endpoints_1.2_slow.txt 30 2 \
+	    | tee $(ECO2_FLOW)/endpoints_slow.txt
+	python3 scripts/compare_endpoints.py $(ECO2_DIR)/endpoints_1.1_fast.txt $(ECO2_DIR)/endpoints_1.2_fast.txt 10 2 \
+	    | tee $(ECO2_FLOW)/endpoints_fast.txt
+
+# Routed one-term fixes on three control registers of the arbiter with
+# the 1.2 spares (specification, section 20.7); a case study, not a check
+spare-arbiter-case: $(ECO2_FLOW)/final.odb
+	@mkdir -p $(ECO2_DIR)/case
+	$(SPARE_ARBITER_CASE)
+	grep '^case:' $(ECO2_DIR)/case.log
 
 # Every register within reach of a complete spare cluster
 eco2-reach:

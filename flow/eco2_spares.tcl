@@ -19,6 +19,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
+# The 1.1 extraction times the start, so that leaves and insertion
+# points are chosen where the 1.1 paths have margin.
+read_spef $results/0_start.spef
+
+# Slack of a pin, worst over both corners, in ps; Inf where no path is
+# timed through it
+proc slack_of {pin kind} {
+    set slack [get_property $pin slack_$kind]
+    if {![string is double -strict $slack] || $slack > 1e20} {
+        return Inf
+    }
+    return $slack
+}
+
+proc pin_slack {inst pin kind} {
+    return [slack_of [get_pins "$inst/$pin"] $kind]
+}
+
 set start_insts {}
 set start_places {}
 foreach inst [$block getInsts] {
@@ -167,29 +185,120 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Control fixes most often land in the arbiter, the core configuration
-# and the ring node, so each gets one more cluster at the centre of its
-# registers. The ring node's spare flops run on the ring clock.
+# and the ring node, so each gets one more cluster among its control
+# registers. Those are the registers of words of at most eight bits
+# (flags, states, modes, winners and short counts); the wider words are
+# data. The three units' control registers share one region beside the
+# macro row's north, so the clusters are placed together: each at the
+# centre of a group of its own unit's control registers within 12 um,
+# at least 10 um from every other cluster so that each adds reach of its
+# own, and the three groups as large as can be in sum. The candidates
+# are each unit's 40 largest groups that are clear of the grid clusters
+# and the macros; the first in that order wins a tie.
+set group_radius [expr {12 * $dbu}]
+set cluster_gap  [expr {10 * $dbu}]
+set control_bits 8
+set group_candidates 40
+
+proc register_word {name} {
+    set word [string map {\\ {}} $name]
+    regsub {\$_.*$} $word {} word
+    regsub {\[[0-9]+\]$} $word {} word
+    return $word
+}
+
+proc apart {x y ox oy} {
+    global cluster_gap
+    return [expr {abs($ox - $x) + abs($oy - $y) >= $cluster_gap}]
+}
+
+set unit_groups {}
 foreach {name prefix clock} {
     arbiter u_arbiter.     core_clk
     config  u_core_config. core_clk
     ring    u_ring_node.   ring_clk
 } {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set words {}
+    set registers {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         if {[string first $prefix [$inst getName]] != 0} continue
-        lassign [centre $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+        set word [register_word [$inst getName]]
+        dict incr words $word
+        lappend registers [list $word {*}[centre $inst]]
     }
-    if {!$count} {
-        error "eco2: no register of $prefix found"
+    set points {}
+    foreach register $registers {
+        lassign $register word x y
+        if {[dict get $words $word] <= $control_bits} {
+            lappend points [list $x $y]
+        }
     }
-    lappend clusters [list $name [expr {$sum_x / $count}] [expr {$sum_y / $count}] $clock {} {}]
-    puts "eco2: cluster $name at ([um [expr {$sum_x / $count}]], [um [expr {$sum_y / $count}]]), centre of $count registers"
+    if {![llength $points]} {
+        error "eco2: no control register of $prefix found"
+    }
+    set groups {}
+    foreach point $points {
+        lassign $point x y
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach other $points {
+            lassign $other ox oy
+            if {abs($ox - $x) + abs($oy - $y) <= $group_radius} {
+                incr sum_x $ox
+                incr sum_y $oy
+                incr count
+            }
+        }
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+        if {[under_macro $centre_x $centre_y] ne ""} continue
+        set clear 1
+        foreach cluster $clusters {
+            if {![apart $centre_x $centre_y [lindex $cluster 1] [lindex $cluster 2]]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend groups [list $count $centre_x $centre_y]
+        }
+    }
+    set groups [lrange [lsort -integer -decreasing -index 0 [lsort -unique $groups]] 0 [expr {$group_candidates - 1}]]
+    if {![llength $groups]} {
+        error "eco2: no group of $prefix clear of the grid clusters"
+    }
+    dict set unit_groups $name [list $clock [llength $points] $groups]
+}
+
+set best {}
+set best_sum -1
+lassign [dict get $unit_groups arbiter] - - arbiter_groups
+lassign [dict get $unit_groups config]  - - config_groups
+lassign [dict get $unit_groups ring]    - - ring_groups
+foreach a $arbiter_groups {
+    lassign $a ac ax ay
+    foreach c $config_groups {
+        lassign $c cc cx cy
+        if {![apart $ax $ay $cx $cy]} continue
+        foreach r $ring_groups {
+            lassign $r rc rx ry
+            if {$ac + $cc + $rc <= $best_sum} continue
+            if {![apart $ax $ay $rx $ry] || ![apart $cx $cy $rx $ry]} continue
+            set best [list $a $c $r]
+            set best_sum [expr {$ac + $cc + $rc}]
+        }
+    }
+}
+if {$best eq ""} {
+    error "eco2: no placement of the unit clusters [um $cluster_gap] um apart"
+}
+foreach name {arbiter config ring} group $best {
+    lassign [dict get $unit_groups $name] clock registers
+    lassign $group count x y
+    lappend clusters [list $name $x $y $clock {} {}]
+    puts "eco2: cluster $name at ([um $x], [um $y]), centre of $count of its $registers control registers within [um $group_radius] um"
 }
 
 # --------------------------------------------------------------------
@@ -324,10 +433,21 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------
 
 # A spare flop must be free to serve any register, so it is clocked from
-# an ungated leaf of its domain: the one with the fewest sinks among
-# those driven within the search radius, the nearest one on a tie. The
-# nearest-leaf rule of ECO 1 put several flops on one leaf and raised
-# the worst clock slew.
+# an ungated leaf of its domain. A spare adds its clock pin and wire to
+# the leaf, which moves the clock of every 1.1 sink on it by up to about
+# 4 ps at SS and 2.5 ps at FF, so each leaf takes at most one spare, and
+# only a leaf whose sinks keep margin on the 1.1 extraction: paths
+# launched from them have at least 30 ps of setup and paths into them,
+# scan hops included, at least 10 ps of hold, since a later clock costs
+# the first and the second. The 1.1 block's worst paths (7.5 ps of
+# setup and 6.8 ps of hold on the flow's extraction) then keep their
+# clock. Of the leaves that qualify and whose driver lies within 20 um
+# of the flop, the one with the fewest sinks is taken, the nearest one
+# on a tie, and 40 um if none is found. The nearest-leaf rule of ECO 1
+# put several flops on one leaf and raised the worst clock slew.
+set leaf_setup_min 30
+set leaf_hold_min  10
+
 set leaf_sinks {}
 set leaf_points {}
 foreach flop $start_flops {
@@ -345,19 +465,49 @@ foreach flop $start_flops {
 }
 puts "eco2: [dict size $leaf_sinks] ungated leaves"
 
+# Worst setup slack of the paths launched from a leaf's sinks and worst
+# hold slack of the paths into them, on the 1.1 extraction. Every sink
+# counts, the memories too, and every data pin, scan inputs included,
+# since the flow's functional constraints time the scan hops.
+proc leaf_margin {name} {
+    global leaf_margins
+    if {[dict exists $leaf_margins $name]} {
+        return [dict get $leaf_margins $name]
+    }
+    set setup Inf
+    set hold  Inf
+    foreach sink [[[ord::get_db_block] findNet $name] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set clock_pin [[$sink getMTerm] getName]
+        foreach pin [get_pins -of_objects [get_cells [[$sink getInst] getName]]] {
+            if {[get_property $pin lib_pin_name] eq $clock_pin} continue
+            switch [get_property $pin direction] {
+                output { set setup [expr {min($setup, [slack_of $pin max])}] }
+                input  { set hold  [expr {min($hold,  [slack_of $pin min])}] }
+            }
+        }
+    }
+    dict set leaf_margins $name [list $setup $hold]
+    return [list $setup $hold]
+}
+set leaf_margins {}
+set leaf_spares {}
+
 set leaf_radius [expr {20 * $dbu}]
-set leaf_report {}
 foreach item $spare_flops {
     lassign $item flop cluster clock
     lassign [centre $flop] x y
     set best ""
-    foreach radius [list $leaf_radius [expr {2 * $leaf_radius}] Inf] {
+    foreach radius [list $leaf_radius [expr {2 * $leaf_radius}]] {
         set best_key {}
         dict for {name point} $leaf_points {
             lassign $point port leaf_x leaf_y
             if {$port ne $clock} continue
+            if {[dict exists $leaf_spares $name]} continue
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance > $radius} continue
+            lassign [leaf_margin $name] setup hold
+            if {$setup < $leaf_setup_min || $hold < $leaf_hold_min} continue
             set key [list [dict get $leaf_sinks $name] $distance]
             if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
                 ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
@@ -368,14 +518,17 @@ foreach item $spare_flops {
         if {$best ne ""} break
     }
     if {$best eq ""} {
-        error "eco2: no ungated leaf of $clock for [$flop getName]"
+        error "eco2: no ungated leaf of $clock with margin and without a spare for [$flop getName]"
     }
     set net [$block findNet $best]
     [$flop findITerm CLK] connect $net
-    dict incr leaf_sinks $best
+    dict set leaf_spares $best [$flop getName]
     dict set touched_nets $best 1
-    puts "eco2: [$flop getName] on $best, [lindex $best_key 0] sinks before, [um [lindex $best_key 1]] um from its driver"
+    lassign [leaf_margin $best] setup hold
+    puts [format "eco2: %s on %s, %d sinks, %s um from its driver, sinks' setup %.1f ps, hold %.1f ps" \
+        [$flop getName] $best [lindex $best_key 0] [um [lindex $best_key 1]] $setup $hold]
 }
+puts "eco2: [dict size $leaf_spares] leaves take one spare flop each"
 
 # --------------------------------------------------------------------
 # Scan segments
@@ -385,9 +538,8 @@ foreach item $spare_flops {
 # have their scan input rewired. Grid clusters are taken in blocks of
 # two by two, each block in a loop round its centre so that the segment
 # ends near where it starts. The arbiter and configuration clusters join
-# the nearest block. A segment goes in just ahead of the 1.1 flop of its
-# domain nearest its two ends, whose scan input and enable nets it takes
-# over. A synchronizer's second stage is never chosen.
+# the nearest block. A segment goes in just ahead of a 1.1 flop of its
+# domain, below, whose scan input net it takes over.
 set blocks {}
 foreach cluster $clusters {
     lassign $cluster name x y clock row column
@@ -435,6 +587,7 @@ dict for {key members} $blocks {
     lappend segments [lmap item [lsort -real -index 0 $ordered] {lindex $item 1}]
 }
 
+# Enable nets come from the nearest flop of the domain.
 set chain_flops {}
 foreach flop $start_flops {
     if {[regexp {\.stage2_q} [$flop getName]]} continue
@@ -455,21 +608,75 @@ proc nearest {items x y} {
     return $best
 }
 
+# A segment goes in just ahead of a 1.1 flop, and the wire to its first
+# spare hangs on that flop's scan input net. Where the net carries scan
+# alone (its driver is a hold buffer of a scan hop and its only loads
+# are scan inputs), the wire loads no functional path, so such flops are
+# the insertion points. A net that a flop also uses is taken only if its
+# driver has 100 ps of setup slack, and such a point counts 60 um longer
+# than it is. A synchronizer's stages are never chosen.
+set insertion_penalty [expr {60 * $dbu}]
+set insertion_slack 100
+set insertion_points {}
+foreach flop $start_flops {
+    if {[regexp {\.stage[12]_q} [$flop getName]]} continue
+    set net [[$flop findITerm SI] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set scan_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            set scan_only 0
+        }
+    }
+    if {!$scan_only && [pin_slack [[$driver getInst] getName] [[$driver getMTerm] getName] max] < $insertion_slack} continue
+    dict lappend insertion_points [clock_domain [[$flop findITerm CLK] getNet]] \
+        [list [expr {!$scan_only}] $flop {*}[centre [$driver getInst]] {*}[centre $flop]]
+}
+foreach domain [dict keys $insertion_points] {
+    set counts {0 0}
+    foreach point [dict get $insertion_points $domain] {
+        lset counts [lindex $point 0] [expr {[lindex $counts [lindex $point 0]] + 1}]
+    }
+    puts "eco2: $domain insertion points: [lindex $counts 0] on scan-only nets, [lindex $counts 1] on shared nets with slack"
+}
+
+# The path of a segment is the wire from the insertion point's driver
+# to its first spare flop plus the wire from its last spare flop to the
+# insertion flop. A loop may start at any of its clusters, so every
+# start is tried.
 set rewired {}
 foreach segment $segments {
+    set clock [lindex $segment 0 3]
+    set count [llength $segment]
+    set best {}
+    foreach point [dict get $insertion_points $clock] {
+        lassign $point shared flop driver_x driver_y flop_x flop_y
+        if {[lsearch -exact $rewired [string map {\\ {}} [$flop getName]]] >= 0} continue
+        for {set start 0} {$start < $count} {incr start} {
+            set first [$block findInst spare_[lindex $segment $start 0]_flop_0]
+            set last  [$block findInst spare_[lindex $segment [expr {($start + $count - 1) % $count}] 0]_flop_1]
+            lassign [centre $first] first_x first_y
+            lassign [centre $last] last_x last_y
+            set length [expr {abs($driver_x - $first_x) + abs($driver_y - $first_y) + abs($last_x - $flop_x) + abs($last_y - $flop_y)}]
+            set cost [expr {$shared ? $length + $insertion_penalty : $length}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $flop $start $shared $length]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco2: no insertion point for the segment of [lindex $segment 0 0]"
+    }
+    lassign $best cost next start shared length
+    set ordered [concat [lrange $segment $start end] [lrange $segment 0 [expr {$start - 1}]]]
     set flops {}
-    foreach cluster $segment {
+    foreach cluster $ordered {
         set name [lindex $cluster 0]
         foreach index {0 1} {
             lappend flops [$block findInst spare_${name}_flop_$index]
         }
-    }
-    set clock [lindex $segment 0 3]
-    lassign [centre [lindex $flops 0]] first_x first_y
-    lassign [centre [lindex $flops end]] last_x last_y
-    set next [nearest [dict get $chain_flops $clock] [expr {($first_x + $last_x) / 2}] [expr {($first_y + $last_y) / 2}]]
-    if {[lsearch -exact $rewired [string map {\\ {}} [$next getName]]] >= 0} {
-        error "eco2: two segments ahead of [$next getName]"
     }
 
     set scan_in [[$next findITerm SI] getNet]
@@ -488,7 +695,8 @@ foreach segment $segments {
     }
     [$next findITerm SI] connect $scan_in
     lappend rewired [string map {\\ {}} [$next getName]]
-    puts "eco2: segment of [llength $flops] flops ahead of [$next getName]"
+    puts [format "eco2: segment of %d flops ahead of %s, %s net, %s um of scan wire" [llength $flops] [$next getName] \
+        [expr {$shared ? "shared" : "scan-only"}] [um $length]]
 }
 puts "eco2: [llength $segments] segments, [llength $rewired] flops of 1.1 with a new scan input"
 

@@ -101,22 +101,22 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "l
 reason = "ECO 2 adds tied-off spare cells on the routed 1.1 block, which keeps its ports, pins, outline, placement, clock tree and logic; the exceptions are the spare flops, which are new registers and new sinks of the trees, and the 1.1 flops whose scan input now comes from a spare segment"
 except = [
     "spare_*",
-    "u_ring_node.qual_q[0]$_DFFE_PP_",
-    "g_hyp[6].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[28].stored_q[2]$_DFF_P_",
-    "g_hyp[4].g_used.u_lag.data_d3[53]$_SDFF_PP0_",
-    "u_arbiter.est_re_q[128]$_SDFFE_PP0P_",
-    "g_hyp[2].g_used.u_lag.lag_q[3]$_SDFF_PP0_",
-    "u_derotator.rotate[0].u_lane.sample_q[11]$_SDFF_PP0_",
-    "g_hyp[6].g_used.u_bank.stage[9].u_stage.u_delay_line.tap[218].stored_q[5]$_DFF_P_",
-    "g_hyp[6].g_used.u_bank.stage[9].u_stage.u_delay_line.tap[50].stored_q[7]$_DFF_P_",
-    "g_hyp[0].g_used.u_bank.stage[4].u_stage.pipeline.a_q[5]$_SDFF_PP0_",
-    "g_hyp[1].g_used.u_bank.stage[6].u_stage.u_delay_line.tap[17].stored_q[0]$_DFF_P_",
-    "g_hyp[1].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[16].stored_q[10]$_DFF_P_",
-    "g_hyp[6].g_used.u_bank.stage[8].u_stage.u_delay_line.tap[124].stored_q[12]$_DFF_P_",
-    "g_hyp[4].g_used.u_bank.stage[5].u_stage.u_delay_line.tap[14].stored_q[0]$_DFF_P_",
-    "g_hyp[4].g_used.u_bank.stage[8].u_stage.u_delay_line.tap[71].stored_q[9]$_DFF_P_",
-    "g_hyp[5].g_used.u_bank.u_metric.ga_value[88]$_SDFF_PP0_",
-    "g_hyp[3].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[22].stored_q[7]$_DFF_P_",
+    "u_ring_node.thresh_q[55]$_DFFE_PP_",
+    "g_hyp[6].g_used.u_bank.stage[2].u_stage.u_delay_line.tap[1].stored_q[2]$_DFF_P_",
+    "g_hyp[4].g_used.u_estimator.acc_b1_re[4]$_SDFF_PP0_",
+    "u_arbiter.pair_im_q[42]$_SDFFE_PP0P_",
+    "g_hyp[2].g_used.u_lag.data_d3[19]$_SDFF_PP0_",
+    "u_derotator.rotate[1].u_lane.sine_q[4]$_SDFF_PP0_",
+    "g_hyp[6].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[37].stored_q[7]$_DFF_P_",
+    "g_hyp[4].g_used.u_bank.u_quantizer.out_word[15]$_SDFF_PP0_",
+    "g_hyp[0].g_used.u_lag.data_d3[6]$_SDFF_PP0_",
+    "g_hyp[1].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[0].stored_q[8]$_DFF_P_",
+    "g_hyp[3].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[7].stored_q[15]$_DFF_P_",
+    "g_hyp[6].g_used.u_bank.stage[8].u_stage.u_delay_line.tap[111].stored_q[17]$_DFF_P_",
+    "g_hyp[4].g_used.u_bank.stage[6].u_stage.pipeline.b_q[41]$_SDFF_PP0_",
+    "g_hyp[5].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[52].stored_q[12]$_DFF_P_",
+    "g_hyp[5].g_used.u_bank.stage[2].u_stage.pipeline.a_q[40]$_SDFF_PP0_",
+    "g_hyp[3].g_used.u_bank.stage[7].u_stage.pipeline.b_q[42]$_SDFF_PP0_",
 ]
 
 # ------------------------------------------------------------------
@@ -125,7 +125,7 @@ except = [
 
 # The plan fixes the spares at 1,260 cells (63 clusters of 20). Hold
 # repair may add one buffer on each of the 142 new scan hops (126 spare
-# flops and 16 rewired 1.1 flops). The trial added 19.
+# flops and 16 rewired 1.1 flops). The trial added 30.
 [[goal]]
 figure = "cells_added"
 max    = 1402
@@ -144,10 +144,10 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The stage routes the 432 nets whose pins changed (ties, spare
+# The stage routes the 480 nets whose pins changed (ties, spare
 # clocks, scan and enable nets). Hold repair and the router's moves of
-# neighbours add the rest, 150 nets in the trial. The bound keeps about
-# the margin of ECO 1 on the trial's 582.
+# neighbours add the rest, 168 nets in the trial. The bound keeps a
+# fifth over the trial's 648, the margin that ECO 1 kept.
 [[goal]]
 figure = "nets_rerouted"
-max    = 700
+max    = 780
