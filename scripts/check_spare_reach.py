@@ -40,6 +40,17 @@ ORIENTATIONS = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
 ROTATED = {"E", "W", "FE", "FW"}
 
 
+# Units that get a cluster of their own, and their name prefixes
+CONTROL_UNITS = (("arbiter", "u_arbiter."), ("config", "u_core_config."), ("ring", "u_ring_node."))
+CONTROL_BITS = 8
+
+
+def register_word(name):
+    """Register name without its bit index and cell suffix."""
+    word = re.sub(r"\$_.*$", "", name.replace("\\", ""))
+    return re.sub(r"\[\d+\]$", "", word)
+
+
 class ReadError(Exception):
     pass
 
@@ -266,6 +277,37 @@ def main():
             beyond = sum(distance > reach for distance in distances)
             failures.append(f"FAIL spare_reach: largest distance {worst[0]:.1f} um is above the reach "
                             f"of {reach:.1f} um ({beyond:,d} registers beyond)")
+
+    # The control units' own clusters, reported and not judged: the
+    # control registers of each unit (words of at most eight bits) by
+    # distance to their own cluster and by the cluster nearest them
+    if registers and complete:
+        words = collections.Counter(register_word(name) for name, _, _ in registers)
+        print()
+        print("  Control registers by unit (not judged)")
+        print(f"  {'  unit':28s}{'count':>8s}{'median to own':>16s}{'own in reach':>14s}{'own nearest':>13s}")
+        for unit, prefix in CONTROL_UNITS:
+            if unit not in centres:
+                failures.append(f"FAIL spare_reach: no {unit} cluster")
+                continue
+            ux, uy = centres[unit]
+            own = []
+            nearest_own = 0
+            within = 0
+            for name, x, y in registers:
+                if not name.startswith(prefix) or words[register_word(name)] > CONTROL_BITS:
+                    continue
+                distance = abs(x - ux) + abs(y - uy)
+                own.append(distance)
+                nearest = min((abs(x - cx) + abs(y - cy), cluster) for cluster, cx, cy in points)[1]
+                nearest_own += nearest == unit
+                within += distance <= reach
+            if not own:
+                failures.append(f"FAIL spare_reach: no control register of {unit}")
+                continue
+            own.sort()
+            median = own[len(own) // 2]
+            print(f"  {'  ' + unit:28s}{len(own):>8d}{median:>13.1f} um{within:>14d}{nearest_own:>13d}")
 
     if not registers:
         failures.append("FAIL spare_reach: no registers found")
