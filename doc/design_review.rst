@@ -383,39 +383,54 @@ through case by case on the trial database.
        paths from those flops, for example ``sum_pending_q`` 103.7 to
        67.7 ps and derotator ``sample_q[12]`` 21.6 to 11.3 ps.
      - medium
-     - Open. Drive each segment from a hop buffer beside that flop, or
-       choose insertion flops with at least 100 ps of slack.
-     - A before-and-after timing of every 1.1 net the stage touched,
-       failing on a loss over 3 ps (not yet in the project).
+     - Closed. A segment goes in ahead of a 1.1 flop whose scan input
+       net carries scan alone (behind a scan hop's hold buffer), so its
+       wire loads no functional path; a shared net is taken only where
+       its driver has 100 ps of slack (specification, section 20.5). In
+       trial e03 15 segments use scan-only nets and the ring segment a
+       shared net with over 100 ps.
+     - ``make eco2-endpoints``: no 1.1 register under 30 ps of setup
+       loses more than 2 ps (largest loss 1.95 ps, e03); on the e02
+       database it fails with a loss of 10.3 ps.
    * - G2
      - Up to four spare flops a leaf moved the clock of 1,871 flops of
        1.1 by up to +4.3 ps at SS and +2.6 ps at FF. The sign-off's
        worst setup path (14.3 to 13.3 ps) and worst hold path (5.5 to
        4.6 ps) both lie on leaves with three spares.
      - medium
-     - Open. At most one spare flop a leaf, leaves with tight 1.1 paths
-       skipped, or a leaf buffer of their own for each block of
-       clusters, which this ECO may still add.
-     - A comparison of every 1.1 sink's clock arrival, failing on a move
-       over 1 ps (not yet in the project); run s10 for the slacks.
+     - Closed. One spare flop a leaf, and only on a leaf whose sinks
+       launch paths with 30 ps of setup and take paths, scan hops
+       included, with 10 ps of hold (section 20.5). A spare still moves
+       its own leaf by up to 3.8 ps at SS, so clock arrivals are listed
+       and not barred; the slacks are the bar.
+     - ``make eco2-endpoints``: the worst 1.1 slack at SS stays 7.46
+       ps and at FF goes from 6.75 to 6.81 ps (e03); sign-off slacks in
+       run s11.
    * - G3
      - The ``arbiter`` cluster, at the centre of the 1,280 arbiter
        registers, is the nearest cluster of none of them (median 57.4
        um away), and ``config`` is the nearest of 18 of its 149
        registers and stands 7.9 um from ``ring``.
      - medium
-     - Open. Place each unit's cluster at the densest group of its
-       control registers, and at least 10 um from any other cluster.
-     - The spare reach check reporting by unit (not yet in the
-       project).
+     - Closed. Each unit cluster stands at a group of its unit's
+       control registers (words of at most eight bits), at least 10 um
+       from every other cluster, with the three groups as large as can
+       be (section 20.2). The arbiter cluster's median distance to its
+       60 control registers fell from 48.2 to 11.8 um.
+     - ``make eco2-reach``, which now lists each unit's control
+       registers by distance to their own cluster (e03: nearest for 34
+       of 60, 7 of 22 and 23 of 36).
    * - G4
      - A one-term fix on ``winner[0]`` of the arbiter, routed with the
        nearest AND2 at 15.7 um, takes setup at SS from +12.0 to -27.9
        ps. The worked fix lies where slack is 117 ps or more, so it is
        no evidence for the arbiter, where fixes are expected.
      - medium
-     - Open. Add a routed arbiter case to the specification, state the
-       cost of a one-gate spare fix (about 40 ps at 12 to 20 um) and
-       list the registers that spares can't serve.
-     - Routed arbiter cases on ``winner[0]``, ``commit_q`` (+40.9 ps)
-       and ``state[0]`` (+63.1 ps), kept outside the project so far.
+     - Closed as a limit of the plan, stated. The specification (section
+       20.7) carries three routed arbiter cases: ``winner[0]`` still
+       fails with the arbiter cluster 5.4 um away (+12.1 to -17.9 ps),
+       ``commit_q`` (+38.8 ps) and ``state[0]`` (+76.1 ps) close. It
+       states the cost of a one-gate fix at a register (27 to 34 ps
+       routed) and lists the five control registers with under 35 ps,
+       all in the winner select, that a spare gate can't serve there.
+     - ``make spare-arbiter-case`` (e03).

@@ -1018,10 +1018,29 @@ trial, skipping these points instead left registers beside the macros
 
 Control fixes most often land in the mode arbiter, the core
 configuration and the ring node, so each of these gets one more
-cluster at the centre of its registers. That gives 63 clusters and
-1,260 spare cells, 0.94% of the 134,210 logic cells of release 1.1.
-With them, the final utilization is 70.06%, under the 75% bound of
-section 15 (trial e02).
+cluster among its control registers: the registers of words of at most
+eight bits (flags, states, modes, winners and short counts), 60 in the
+arbiter, 22 in the configuration and 36 in the ring node; the wider
+words are data, which a metal fix would not change. The three units'
+control registers share one region north of the macro row, around
+(170, 118) um, so the three clusters are placed together: each at the
+centre of a group of its own unit's control registers within 12 um,
+at least 10 um from every other cluster so that each adds reach of its
+own, with the sum of the three groups as large as can be. The
+candidates are each unit's 40 largest groups clear of the grid
+clusters and the macros. In trial e03 the arbiter cluster stands at
+(171.6, 110.2) um with 31 of its control registers within 12 um, the
+configuration cluster at (178.7, 122.2) with 8, and the ring cluster
+at (169.7, 125.5) with 29. The first plan put each at the centre of all
+its unit's registers, where the arbiter cluster was the nearest cluster
+of none of its control registers (median distance 48.2 um, trial e02);
+now it is the nearest of 34 of 60 (median 11.8 um), the configuration
+cluster of 7 of 22 and the ring cluster of 23 of 36 (``make
+eco2-reach``).
+
+That gives 63 clusters and 1,260 spare cells, 0.94% of the 134,210
+logic cells of release 1.1. With them, the final utilization is under
+the 75% bound of section 15 (70.07% in trial e02).
 
 20.3 Cluster content
 --------------------
@@ -1086,12 +1105,24 @@ clock would be an unconstrained endpoint and a metal-only fix can't add
 a clock buffer. Each is put on an ungated leaf of its domain, so that
 it can serve any register, and an enable is built from its cluster's
 AO21. The ring cluster's flops run on ``ring_clk`` and the others on
-``core_clk``. Of the ungated leaves whose driver lies within 20 um of
-the flop, the one with the fewest sinks is taken (40 um if none is
-found, then any), so that no leaf collects the spares around it. This
-replaces the nearest-leaf rule of ECO 1 (section 19.4). In the trial
-the chosen leaves had 13 to 31 sinks before, 77 leaves took spares,
-and none took more than four.
+``core_clk``.
+
+A spare flop adds its clock pin and wire to its leaf, which moves the
+clock of every 1.1 sink on that leaf: by up to 3.8 ps at SS and 2.3 ps
+at FF with one spare on a leaf, and 4.3 ps with up to four (trials e02
+and e03). So each leaf takes at most one spare flop, and only a leaf
+whose sinks keep margin on the 1.1 extraction: the paths launched from
+them have at least 30 ps of setup, and the paths into them, scan hops
+included, at least 10 ps of hold, since a later clock costs the first
+and the second. Memories on the leaf count as sinks. The worst paths of
+the block (7.5 ps of setup and 6.8 ps of hold on the flow's extraction)
+then keep their clock. Of the leaves that qualify and whose driver lies
+within 20 um of the flop, the one with the fewest sinks is taken, the
+nearest on a tie, and 40 um if none is found; the stage stops if none
+is found then. This replaces the nearest-leaf rule of ECO 1 (section
+19.4), which put several flops on one leaf and raised the worst clock
+slew. In trial e03, 126 leaves of the 515 ungated ones take one spare
+each, the farthest 35.7 um from its flop.
 
 The spare flops are on the scan chains with D tied low, so that every
 flop stays on a chain and a spare that a fix takes is already tested.
@@ -1100,13 +1131,36 @@ flops join the chains in segments, so that few 1.1 flops have their
 scan input rewired. The grid clusters are taken in blocks of two by
 two squares, each block in a loop round its centre so that the segment
 ends near where it starts, and the arbiter and configuration clusters
-join the nearest block. Each segment goes in just ahead of the 1.1 flop
-of its domain nearest its two ends, never a synchronizer's second
-stage, and takes over that flop's scan input and enable nets. There
-are 16 segments (15 blocks and the ring cluster), so 16 flops of 1.1
-have a new scan input. The stage lists them in
-``build/eco2/flow/1_spares_rewired.txt`` for the ``[frozen]``
+join the nearest block. There are 16 segments (15 blocks and the ring
+cluster), so 16 flops of 1.1 have a new scan input. The stage lists
+them in ``build/eco2/flow/1_spares_rewired.txt`` for the ``[frozen]``
 exceptions.
+
+A segment goes in just ahead of a 1.1 flop and takes over its scan
+input net, so the wire to the segment's first spare hangs on that net.
+Where the net carries scan alone (it is driven by a hold buffer of a
+scan hop and its only loads are scan inputs; 4,907 of the core_clk
+flops have one), that wire loads no functional path. Those flops are
+the insertion points. A net that a flop also uses is taken only if its
+driver has 100 ps of setup slack, and counts 60 um longer than it is.
+A synchronizer's stages are never taken. Of the points of its domain,
+the segment takes the one with the shortest wire from the net's driver
+to the first spare plus from the last spare to the insertion flop,
+with the loop started at whichever of its clusters gives that. In
+trial e03 the 15 core_clk segments go in on scan-only nets with 12.1
+to 28.0 um of scan wire, and the ring segment on a shared net whose
+driver has over 100 ps of slack, with 3.6 um. The first plan took the
+nearest flop, and its segments loaded functional nets with 11 to 14 um
+of wire, which cost up to 10.3 ps of setup on 1.1 paths (trial e02).
+
+Both rules are checked on the routed result (``make eco2-endpoints``):
+every 1.1 register with under 30 ps of setup at SS, or under 10 ps of
+hold at FF, on the flow's extraction may lose at most 2 ps of that
+slack, and the worst slack of the 1.1 registers may fall by at most
+2 ps. The 2 ps allow for the router's moves of neighbouring wires,
+which touch paths that the stage does not. The clock arrival of every
+1.1 register is compared as well, and its largest moves are listed
+without a bar.
 
 20.6 Method
 -----------
@@ -1137,39 +1191,72 @@ the decode gives the inverse of ``cmd_arm`` to three gate inputs. The
 fix takes the OR2 of the ``config`` cluster, feeds it the OR3's output
 and the QN of ``cfg_loaded``, and moves the three loads to its output.
 The OR3 is left open. ``scripts/spare_fix_case.tcl`` makes the edit on
-a copy of the 1.2 database in memory and times it (trial e02).
+a copy of the 1.2 database in memory and times it (trial e03; the
+figures of the first plan, trial e02, are in brackets).
 
 ==============================  ==================
 Item                            Value
 ==============================  ==================
 Cluster                         ``config``
-Spare to the OR3                16.1 um
-Spare to ``cfg_loaded``         16.6 um
-Spare to its three loads        16.5 to 16.6 um
-Setup at SS before the fix      +117.5 ps
-Setup at SS after the fix       +37.1 ps
-Hold at FF after the fix        +95.5 ps
+Spare to the OR3                9.7 um (16.1)
+Spare to ``cfg_loaded``         11.9 um (16.6)
+Spare to its three loads        9.8 to 10.3 um (16.5 to 16.6)
+Setup at SS before the fix      +115.9 ps (+117.5)
+Setup at SS after the fix       +46.8 ps (+37.1)
+Hold at FF after the fix        +90.8 ps (+95.5)
 ==============================  ==================
 
 The slack after the fix is the extracted slack before it plus the
-change that placement estimates give. Setup loses 80 ps, because the
+change that placement estimates give. Setup loses 69 ps, because the
 loaded flag now starts the arm decode's long path into the arbiter's
-trackers, with the OR2 driving about 33 um of new wire, and it closes
-with 37 ps. Hold only gains. The case was not timed with a cluster at
+trackers, with the OR2 driving about 20 um of new wire, and it closes
+with 47 ps. Hold only gains. The case was not timed with a cluster at
 the full reach of 30 um, which would add wire on both sides of the
 OR2, and it was timed on placement estimates only, with no routing of
-the edit.
+the edit; the arbiter cases below are routed.
+
+The arbiter, where fixes are most expected, has tighter paths, so it
+is worked as well, routed. ``make spare-arbiter-case`` gates the D
+input of three of its control registers at once, each with the QN of
+the nearest other control register, through the nearest spare AND2,
+on a copy of the 1.2 database in memory. It routes the edit
+incrementally, extracts it and compares the worst slack into each D
+pin with that of 1.2 on its own extraction (trial e03).
+
+=====================  ===============  ===========  ============  =============
+Register               Spare            Wire to the  Setup at SS   Hold
+                                        register     before, after before, after
+=====================  ===============  ===========  ============  =============
+``winner[0]``          ``arbiter`` AND2 5.4 um       +12.1, -17.9  +88.1, +49.7
+``commit_q``           ``r3c5`` AND2    13.0 um      +73.1, +38.8  +76.1, +58.6
+``state[0]``           ``arbiter`` AND2 3.3 um       +103.1, +76.1 +79.9, +36.8
+=====================  ===============  ===========  ============  =============
+
+A one-gate fix at a register's D input costs 27 to 34 ps of setup
+routed, with the spare 3 to 13 um away, and a wire back to the D
+driver of up to 49 um in the case of ``commit_q``. Hold only gains
+margin that it doesn't need. So a spare gate can be put in front of a
+register whose D pin has at least about 35 ps of setup slack. Of the
+118 control registers of the three units, five have less on 1.2
+(``make eco2-endpoints``, slow corner): ``winner[0]`` (12.1 ps),
+``winner[1]`` (23.5 ps), ``winner_hot_q[0]`` (23.6 ps),
+``winner_hot_q[2]`` (28.2 ps) and ``winner_hot_q[1]`` (29.0 ps), all
+in the arbiter's winner select. Spares can't serve a fix there as one
+more gate at the register: such a fix has to take its term further up
+the cone, where the paths have slack, or wait for a base-layer
+change.
 
 20.8 Goals
 ----------
 
-The goals of the ECO 2 configuration come from the trial (run e02) and
+The goals of the ECO 2 configuration come from the trial (run e03) and
 the reason for each. The plan fixes the spares at 1,260 cells, and hold
 repair may add at most one buffer on each of the 142 new scan hops (126
 spare flops and 16 rewired flops of 1.1), so at most 1,402 cells are
-added. The trial added 1,279, with 19 hold buffers. Spares take the
+added. The trial added 1,290, with 30 hold buffers. Spares take the
 place of fillers only, which are not logic cells, so no cell is
 removed, and every 1.1 cell is locked, so none is resized or moved. The
-stage routes the 432 nets whose pins changed, and hold repair and the
-router's moves of neighbours add others, 582 nets in all in the trial,
-so up to 700 nets may be routed again.
+stage routes the 480 nets whose pins changed, and hold repair and the
+router's moves of neighbours add others, 648 nets in all in the trial,
+so up to 780 nets may be routed again, a fifth over the trial as for
+ECO 1.
