@@ -630,7 +630,7 @@ picture-release: FLOW_DIR := $(ECO2_FLOW)
 picture-release: $(ECO2_FLOW)/final.odb
 	env PICTURE_DEF=final.def PICTURE_PNG=$(ECO2_DIR)/die.png PICTURE_DIE=1 $(DRAW_PICTURE)
 	python3 scripts/mark_spares.py $(ECO2_FLOW)/final.def $(ECO2_DIR)/die.png $(ECO2_DIR)/spares.png
-	convert $(ECO2_DIR)/spares.png -colors 256 -strip runs/e02_spares.png
+	convert $(ECO2_DIR)/spares.png -colors 256 -strip runs/e03_spares.png
 	convert $(ECO2_DIR)/spares.png -resize 640x -colors 128 -strip runs/release.png
 
 # --------------------------------------------------------------------
