@@ -37,16 +37,16 @@ golay_sync_eco2,bench_detect_latency_cycles,22
 golay_sync_eco2,bench_out_gsps,7.0423
 golay_sync_eco2,bench_power_from_ns,15344.2
 golay_sync_eco2,bench_power_to_ns,17168.9
-golay_sync_eco2,cell_area_um2,25034.1
+golay_sync_eco2,cell_area_um2,25035.1
 golay_sync_eco2,core_area_um2,39136.3
 golay_sync_eco2,die_area_um2,40911.8
 golay_sync_eco2,excepted_endpoints,560
 golay_sync_eco2,exceptions,14
-golay_sync_eco2,hold_slack_ns,0.004622
+golay_sync_eco2,hold_slack_ns,0.004358
 golay_sync_eco2,max_delays_ns,0.71
 golay_sync_eco2,period_ns,0.71
-golay_sync_eco2,power_mw,157.382
-golay_sync_eco2,setup_slack_ns,0.013273
+golay_sync_eco2,power_mw,157.416
+golay_sync_eco2,setup_slack_ns,0.01426
 golay_sync_eco2,synth_cells,119162
 golay_sync_eco2,timed_endpoints,174486
-golay_sync_eco2,wire_length_um,557905
+golay_sync_eco2,wire_length_um,558328
