@@ -23,6 +23,7 @@ r05   65dceeb      cts        +11.5       0           +5.4       n/a       n/a  
 r06   baa80ef      routed     +9.5        0           +7.9       0         0      27,137      137,697 [3]
 e01   de1087f      ECO 1      +7.5        0           +6.8       0         0      27,282      139,008 [3]
 e02   5dd73d7      ECO 2      +7.4        0           +6.1       0         0      27,421      140,287 [3]
+e03   bc54cd8      ECO 2      +7.5        0           +5.3       0         0      27,422      140,298 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
@@ -46,6 +47,7 @@ s08   de1087f      e01              +14.3       +5.5       PASS, partial [5]
 s09   2e0c1bd      r06 and e01,     +14.3 /     +7.95 /    PASS both, release
                    rebuilt          +14.3       +5.5       1.1 [6]
 s10   5dd73d7      e02              +13.3       +4.6       PASS, recording
+s11   6eeb0b0      e03              +14.3       +4.4       PASS, recording
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -70,4 +72,6 @@ views record ``v01_views.rst``, the clean-clone record
 ECO trial ``e01_eco1_trial.rst`` and the ECO sign-off records
 ``s07_eco1_trial_signoff.rst`` and ``s08_eco1_checks.rst``, and the
 release 1.1 record ``s09_release.rst``, the ECO 2 trial
-``e02_spares.rst`` and its whole sign-off ``s10_eco2_signoff.rst``.
+``e02_spares.rst`` and its whole sign-off ``s10_eco2_signoff.rst``,
+and the ECO 2 trial revised for the review of the change
+``e03_spares.rst`` and its whole sign-off ``s11_eco2_signoff.rst``.
