@@ -8,7 +8,7 @@ Ga/Gb Golay pairs of length 128, 256 and 512, estimates the carrier
 offset from eight 128x64 lag memories, decides between bonded and
 single-channel reception and sends the derotated winning stream to the
 demodulator. It is a flat ASAP7 block of 254.7 x 160.7 um at 1.408 GHz
-(710 ps), with 135,489 logic cells in release 1.2, 1,260 of them
+(710 ps), with 135,500 logic cells in release 1.2, 1,260 of them
 spare cells. The folder `doc/` holds the
 specification, the interface description, the integration notes and
 the design review table.
@@ -19,16 +19,20 @@ the design review table.
 
 **Release 1.2** (ECO 2) adds 63 clusters of tied-off spare cells, 1,260
 cells in all with two scan flops each, on a 25 um grid over the routed
-1.1 block and beside the arbiter, the core configuration and the ring
-node, so that a later functional fix can be made in metal alone
-(specification, section 20). Function, ports and every 1.1 cell are
-unchanged. The ECO stage (`flow/eco2_*.tcl`) added 1,279 cells (19 of
-them hold buffers), removed, moved or resized none, and routed 582 nets
-again (run e02). Its configuration `golay_sync_eco2`, with the
-`[frozen]` table and goals judged, gave SIGNOFF PASS in a whole run at
-commit 5dd73d7 (run s10). The release run, `make signoff` of all three
-levels on a clean clone, has not been made yet, so release 1.2 is not
-yet tagged. See Closed and open.
+1.1 block and among the control registers of the arbiter, the core
+configuration and the ring node, so that a later functional fix can be
+made in metal alone (specification, section 20). Function, ports and
+every 1.1 cell are unchanged. The ECO stage (`flow/eco2_*.tcl`) added
+1,290 cells (30 of them hold buffers), removed, moved or resized none,
+and routed 648 nets again (run e03). It puts at most one spare flop on a
+clock leaf, only where the leaf's 1.1 paths keep margin, and hangs the
+spare scan segments on scan-only nets, so no tight 1.1 path loses more
+than 2 ps (review table, G1 to G3). Its configuration
+`golay_sync_eco2`, with the `[frozen]` table and goals judged, gave
+SIGNOFF PASS in a whole run at commit 6eeb0b0 (run s11). The release
+run, `make signoff` of all three levels on a clean clone of that
+commit, has not finished yet, so release 1.2 is not yet tagged. See
+Closed and open.
 
 **Release 1.1** is commit 2e0c1bd. It adds the read-only ring register
 `PEAK` (0x04), the metric of the winner's peak at the last selection,
@@ -52,32 +56,32 @@ its views.
 
 The 1.0 figures come from the release run s05 (commit 04bd491), the
 1.1 figures from run s09 (commit 2e0c1bd), and the 1.2 figures from
-the whole sign-off run s10 and trial e02 (commit 5dd73d7). The last column names
+the whole sign-off run s11 and trial e03 (commit 6eeb0b0). The last column names
 the check that measured each figure: a sign-off check, or one of the
 project's own scripts. Records are in `runs/`.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 | Measured by |
 |---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, extracted | 710 ps, slack >= 0 | +14.3 ps | +14.3 ps | +13.3 ps | `slack` |
-| Hold at FF, both modes | >= 0 | +7.95 ps | +5.5 ps | +4.6 ps | `slack` |
-| Shift mode at 200 MHz, setup at SS | >= 0 | +428.6 ps | +424.5 ps | +424.4 ps | `slack` |
+| Core clock, setup at SS, 5% OCV, extracted | 710 ps, slack >= 0 | +14.3 ps | +14.3 ps | +14.3 ps | `slack` |
+| Hold at FF, both modes | >= 0 | +7.95 ps | +5.5 ps | +4.4 ps [3] | `slack` |
+| Shift mode at 200 MHz, setup at SS | >= 0 | +428.6 ps | +424.5 ps | +424.2 ps | `slack` |
 | Setup / hold uncertainty | 21 / 8 ps | in both mode constraints | same | same | `sdc` |
 | Sustained output rate | >= 7.04 Gsps | 7.042 | 7.042 | 7.042 | `bench` |
 | Detection latency, every hypothesis | <= 36 cycles | 22 | 22 | 22 | `bench` |
-| Both broadcasts single-cycle, no exception | slack >= 0 | `afe_q` +54.6 ps, `commit_q` +116.7 ps | `afe_q` +54.6 ps, `commit_q` +116.4 ps | `commit_q` +116.8 ps | own script |
-| Skew in the core domain | <= 60 ps | 18.5 ps [1] | 18.1 ps | not run | own script |
-| Clock slew / port-register clock skew | <= 60 ps / <= 35.5 ps | 33.7 ps / 8.7 ps | 40.8 ps [2] / 8.6 ps | 40.8 ps / 10.0 ps (SS) | `clocks` |
+| Both broadcasts single-cycle, no exception | slack >= 0 | `afe_q` +54.6 ps, `commit_q` +116.7 ps | `afe_q` +54.6 ps, `commit_q` +116.4 ps | `afe_q` +54.6 ps, `commit_q` +117.1 ps | own script |
+| Skew in the core domain | <= 60 ps | 18.5 ps [1] | 18.1 ps | 18.5 ps | own script |
+| Clock slew / port-register clock skew | <= 60 ps / <= 35.5 ps | 33.7 ps / 8.7 ps | 40.8 ps [2] / 8.6 ps | 40.8 ps / 8.4 ps (SS) | `clocks` |
 | SLVT share | <= 28% of cells | 8.0% | 8.2% | 8.1% | own script |
 | Starting / final utilization | 66% / <= 75% | 66.15% / 69.34% | 66.15% / 69.71% | 66.15% / 70.07% | own script |
 | Die area, 1.6:1 | <= 40,912 um2 | 40,911.8 um2 | 40,911.8 um2 | 40,911.8 um2 | `goals` |
-| Size, with the 8 macros | as planned in specification 14.1 | 119,061 synthesized, 132,899 routed logic cells | 119,162 synthesized, 134,210 routed logic cells | 119,162 synthesized, 135,489 routed logic cells | `size`, `placement` |
+| Size, with the 8 macros | as planned in specification 14.1 | 119,061 synthesized, 132,899 routed logic cells | 119,162 synthesized, 134,210 routed logic cells | 119,162 synthesized, 135,500 routed logic cells | `size`, `placement` |
 | Static IR drop per rail, 3 mW per macro | <= 3% | VDD 1.75%, VSS 1.71% | VDD 1.75%, VSS 1.71% | VDD 1.75%, VSS 1.71% | `ir` |
 | Power, quad-mode window of `workload`, TT | | 156.8 mW | 157.0 mW | 157.4 mW | `power` |
 | Signal layers up to M7, supply up to M9 | | no signal wire above M7, supply pins on M9 | same | same | `routing` |
 | Router violations, global routing overflow | 0 | 0, 0 | 0, 0 | 0, 0 | own script, routing log |
 | Coverage, lines / branches | >= 90% | 99.8% / 99.4% | 99.8% / 99.5% | 99.8% / 99.5% | `coverage` |
 | Mutants caught | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | `mutants` |
-| ECO: cells added / removed / resized / moved, nets rerouted | <= 1,600 / 168 / 0 / 0, <= 3,000 | | 1,479 / 168 / 0 / 0, 2,575 | 1,279 / 0 / 0 / 0, 582 (goals 1,402 / 0 / 0 / 0, 700) | `frozen`, `goals` |
+| ECO: cells added / removed / resized / moved, nets rerouted | <= 1,600 / 168 / 0 / 0, <= 3,000 | | 1,479 / 168 / 0 / 0, 2,575 | 1,290 / 0 / 0 / 0, 648 (goals 1,402 / 0 / 0 / 0, 780) | `frozen`, `goals` |
 | Views at a two-instance top | slack >= 0, within 10 ps of the block | all met, 8.6 ps at most | all met, 8.6 ps at most | not run | own script |
 
 [1] Corrected. The skew script reported 31.9 ps for release 1.0 because
@@ -91,13 +95,18 @@ leaf of the nearest 1.0 flop, so the new flops of bank H6, placed close
 together, loaded a few leaves. It is within the limit, and listed under
 Closed and open.
 
-Against 1.1, release 1.2 lost 1.0 ps of setup, on the derotator's
-path from `cosine_q[4]` to `scaled_im_q[5]` of lane 2, and 0.9 ps of
-hold, on a scan hop from bank H4 into bank H6's threshold stage (run
-s10). Neither path has a spare on it, but both lie on clock leaves
-that took three spare flops, which moved their clock by a few
-picoseconds (review table, G2). The "not run" entries of 1.2 are own scripts that run in
-`make signoff`, whose clean-clone run for 1.2 is still to be made.
+[3] On a new path of the ECO, the scan hop between the spare flops of
+clusters r0c5 and r1c5, which the ECO's hold repair took to its 5 ps
+margin on the flow's extraction. The worst hold of the 1.1 registers
+is unchanged (6.75 ps before, 6.81 ps after on the flow's extraction,
+run e03), and the worst setup path is that of 1.1 (run s11).
+
+A first plan of ECO 2 (runs e02 and s10) lost 1.0 ps of setup and
+0.9 ps of hold on 1.1 paths whose clock leaves had taken up to three
+spare flops; the review of the change found it (G2), and the revised
+stage above replaced it. The "not run" entry of 1.2 is an own script
+that runs in `make signoff`, whose clean-clone run for 1.2 has not
+finished.
 
 Hold at FF lost 2.45 ps against 1.0, on a scan hop from bank H4 into the
 new flop `ga_metric[23]` of bank H6, which hold repair brought to its
@@ -108,8 +117,9 @@ path is still the 1.0 path of the splitter's half-band stage.
 
 | Item | State |
 |---|---|
-| Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | open: not run yet. The ECO 2 configuration alone gave SIGNOFF PASS in a whole recording run (s10), and CI's ECO 2 steps pass (reach, routed slack, utilization, SLVT, broadcasts, floorplan and scan rules, equivalence, shift through 33 chains) |
-| Review of the ECO 2 change by a reviewer outside it | done: worked fix (+44.0 ps routed), a ring-node sticky bit, spare hop hold, clusters beside macros, tie fanout and leaf loading showed no fault; four medium findings G1 to G4 (spare segments load 1.1 nets, spare flops move 1.1 clocks, unit clusters misplaced, an arbiter fix fails setup by 27.9 ps) are open in the review table |
+| Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | open: not finished. The revised ECO 2 configuration alone gave SIGNOFF PASS in a whole recording run (s11), and its own checks pass in a CI run on a clean clone of 98affdc (register timing against 1.1, reach, routed slack, utilization, SLVT, broadcasts, floorplan and scan rules, equivalence, shift through 33 chains) |
+| Review of the ECO 2 change by a reviewer outside it | done: worked fix (+44.0 ps routed), a ring-node sticky bit, spare hop hold, clusters beside macros, tie fanout and leaf loading showed no fault; the four medium findings G1 to G4 are closed in the review table by the revised stage (e03), a register timing check against 1.1 (`make eco2-endpoints`), reach by unit and routed arbiter cases. The review was of the first plan; the revised stage has not been reviewed by a second reader |
+| Spare fixes at the arbiter's winner select | a spare gate at a register costs 27 to 34 ps of setup routed, so the five control registers with less slack at D (`winner[0]`, `winner[1]`, `winner_hot_q[0..2]`) can't take one there; a fix must take its term further up the cone (specification, section 20.7) |
 | Whole sign-off of both levels, both modes, every corner, from a clean checkout | SIGNOFF PASS for `golay_sync` and `golay_sync_eco1`, the ECO with the release bars (s09); release 1.0 also s04, s05, s06 |
 | ECO frozen layout | `frozen` passes: ports, pins, pin order, outline, placement and clock tree of 1.0 kept, with the 125 new flops listed as new sinks and the 168 dead cells as removed |
 | Own scripts on both routed blocks | all pass (s09): slack, skew, utilization, SLVT, broadcasts, floorplan and scan rules, four-state reset, shift through 33 chains, equivalence, views, worst paths, cells by unit |
@@ -118,7 +128,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 | `rtl` check | part of the compare points rest on random simulation, as in 1.0; `equiv` proves the final netlist against the synthesized one in full |
 | DRC | the deck runs on a draw of 89 of the die's 442 windows in every whole run, `--release` included; the rest of the die has not been run through it |
 | Lag memories | typical-only black-box view, so their timing, power and IR drop are estimates |
-| ECO clock leaves | ECO 1's new flops went on the leaf of the nearest 1.0 flop with no load balance, which raised the worst clock slew from 33.7 to 40.8 ps (limit 60). ECO 2 puts each spare flop on the least-loaded ungated leaf within 20 um, and the worst slew stayed at 40.8 ps (s10) |
+| ECO clock leaves | ECO 1's new flops went on the leaf of the nearest 1.0 flop with no load balance, which raised the worst clock slew from 33.7 to 40.8 ps (limit 60). ECO 2 puts at most one spare flop on an ungated leaf, and the worst slew stayed at 40.8 ps (s11). A spare still moves its own leaf's clock by up to 3.8 ps at SS; only leaves whose 1.1 paths keep 30 ps of setup and 10 ps of hold take one |
 | ECO changed-register search | finds registers that reach an added flop, and whole registers; a change that reaches none would be found only by the equivalence proof, which passed (review table, E10) |
 
 ## Building
@@ -140,16 +150,19 @@ sign-off took 22.4 minutes and at most 21.1 GB in one process (s10).
 `make ci`, which `.ci/run` calls, runs the functional checks of 1.0 and
 1.1, the 1.0 flow at full size to GDS with the early sign-off and the
 checks on the placed, clock-tree and routed block, both ECO flows with
-their checks, the routed equivalence proofs of all three, the spare
-reach check, the ECO 2 shift simulation, and `--only lock,design` of the
-ECO 2 configuration. ECO 2 names the same design and patched sources as
-ECO 1, so the ECO 1 bench serves both in CI, and `make signoff` runs
-both whole. The placed netlist's equivalence, the 1.0 and 1.1 shift
-simulations and the views of every release with their check run in
-`make signoff` alone. CI passed 30 of 30 in 12.1 minutes on a clean
-clone of commit a40e512 with an empty home folder (run e02). It needs
-GNU `time` and `patch`, which `.ci/run` installs when they are
-missing.
+their checks, the routed equivalence proofs of all three, the register
+timing check of 1.2 against 1.1, the spare reach check, the ECO 2 shift
+simulation, and `--only lock,design` of the ECO 2 configuration. ECO 2
+names the same design and patched sources as ECO 1, so the ECO 1 bench
+serves both in CI, and `make signoff` runs both whole. The placed
+netlist's equivalence, the 1.0 and 1.1 shift simulations and the views
+of every release with their check run in `make signoff` alone. CI
+passed 31 of 31 in 38.2 minutes on a clean clone of commit 98affdc with
+an empty home folder, beside the first hour of the 1.2 release run
+(record e03 and s11 cover its code; alone, the 30 steps before it took
+12.1 minutes). It needs GNU `time` and `patch`, which `.ci/run` installs
+when they are missing. Recipes run in bash with `pipefail`, so a check
+piped into `tee` fails the step.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
