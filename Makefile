@@ -668,9 +668,10 @@ eco2-floorplan:
 	env UTILIZATION_MAX=75 $(call CHECK_FLOORPLAN_OF,$(ECO2_FLOW)/final.odb)
 
 # The tight paths of release 1.1 keep their slack: every 1.1 register
-# with under 30 ps of setup at SS, or under 10 ps of hold at FF, on the
-# flow's extraction loses at most 2 ps, and the worst slack of the 1.1
-# registers at most 2 ps (specification, section 20.5)
+# or port with under 30 ps of setup at SS, or under 10 ps of hold at FF,
+# on the flow's extraction loses at most 2 ps, and the worst slack into
+# data pins, into scan inputs and out of registers, spares included,
+# falls at most 2 ps (specification, section 20.5)
 eco2-endpoints:
 	$(call REPORT_ENDPOINTS,$(ECO1_FLOW),slow,$(ECO2_DIR)/endpoints_1.1_slow.txt)
 	$(call REPORT_ENDPOINTS,$(ECO1_FLOW),fast,$(ECO2_DIR)/endpoints_1.1_fast.txt)

@@ -6,16 +6,18 @@
 """Compares two endpoint reports of scripts/report_endpoints.tcl at one
 corner: the release before an ECO and the ECO's result.
 
-Every register of the earlier release whose worst slack into its data
-pins or out of its output was under TIGHT ps before the ECO is a tight
-register, and it may lose at most LOSS_MAX ps of that slack. The worst
-slack over all registers of the earlier release may fall by at most
-LOSS_MAX ps too. The check fails on either, on a register of the
-earlier release that is missing after or no longer timed, and on a
+Each report has a line per register (clock arrival, and the worst slack
+into its data pin, into its scan input and out of its output) and a
+line per port (its worst slack). Every register or port of the earlier
+release with a slack under TIGHT ps before the ECO is tight in that
+slack, and may lose at most LOSS_MAX ps of it. The worst slack of each
+kind over every line of the later report, new registers and their scan
+hops included, may fall at most LOSS_MAX ps below the worst of the
+earlier report. The check fails on either, on a register or port of
+the earlier release that is missing after or no longer timed, and on a
 line that it can't read. The clock arrival at every register of the
 earlier release is compared and its largest moves are listed, without
-a bar. Registers that only the later report has (new flops) are
-counted and not judged.
+a bar.
 
     compare_endpoints.py BEFORE AFTER TIGHT LOSS_MAX
 """
@@ -36,8 +38,8 @@ def read_report(path):
                     corner = line.split()[2].rstrip(',')
                 continue
             fields = line.split()
-            if len(fields) != 4:
-                raise ValueError(f'{path}:{number}: expected 4 fields, got {len(fields)}')
+            if len(fields) != 5:
+                raise ValueError(f'{path}:{number}: expected 5 fields, got {len(fields)}')
             values = [None if field == 'none' else float(field) for field in fields[1:]]
             if fields[0] in registers:
                 raise ValueError(f'{path}:{number}: {fields[0]} given twice')
@@ -68,7 +70,7 @@ def main(argv):
     failed = False
     missing = [name for name in before if name not in after]
     new = [name for name in after if name not in before]
-    print(f'corner {corner}: {len(before)} registers before, {len(after)} after, '
+    print(f'corner {corner}: {len(before)} registers and ports before, {len(after)} after, '
           f'{len(new)} new, {len(missing)} missing')
     for name in missing[:10]:
         print(f'  missing after: {name}')
@@ -84,7 +86,7 @@ def main(argv):
         print(f'clock arrival (not judged): largest move {moves[0][0]:+.2f} ps at {moves[0][1]}; '
               f'{over} registers move more than 1 ps')
 
-    for index, kind in ((1, 'data'), (2, 'output')):
+    for index, kind in ((1, 'data'), (2, 'scan'), (3, 'output')):
         pairs = []
         untimed = []
         for name, values in before.items():
@@ -94,18 +96,20 @@ def main(argv):
                 untimed.append(name)
                 continue
             pairs.append((name, values[index], after[name][index]))
-        if not pairs:
-            print(f'{kind} slack: no timed register')
+        timed_before = [values[index] for values in before.values() if values[index] is not None]
+        timed_after = [(values[index], name) for name, values in after.items() if values[index] is not None]
+        if not timed_before or not timed_after:
+            print(f'{kind} slack: no timed register or port')
             failed = True
             continue
-        worst_before = min(old for _, old, _ in pairs)
-        worst_after = min(now for _, _, now in pairs)
+        worst_before = min(timed_before)
+        worst_after, worst_name = min(timed_after)
         tight_pairs = [pair for pair in pairs if pair[1] < tight]
         losses = sorted(((old - now, name, old, now) for name, old, now in tight_pairs), reverse=True)
         large = [item for item in losses if item[0] > loss_max]
         largest = f'{losses[0][0]:+.2f} ps at {losses[0][1]}' if losses else 'none'
-        print(f'{kind} slack: worst {worst_before:.2f} ps before, {worst_after:.2f} ps after; '
-              f'{len(tight_pairs)} registers under {tight:g} ps before, largest loss {largest}, '
+        print(f'{kind} slack: worst {worst_before:.2f} ps before, {worst_after:.2f} ps after at {worst_name}; '
+              f'{len(tight_pairs)} under {tight:g} ps before, largest loss {largest}, '
               f'{len(large)} lose more than {loss_max:g} ps')
         for loss, name, old, now in large[:10]:
             print(f'  -{loss:.2f} ps  {name}  {old:.2f} -> {now:.2f}')
@@ -116,8 +120,8 @@ def main(argv):
             failed = True
         failed = failed or bool(large) or bool(untimed)
 
-    print(f'{"FAIL" if failed else "PASS"}: tight registers of the earlier release '
-          f'(under {tight:g} ps) against a loss of {loss_max:g} ps at the {corner} corner')
+    print(f'{"FAIL" if failed else "PASS"}: tight registers and ports of the earlier release '
+          f'(under {tight:g} ps) and the worst slacks against a loss of {loss_max:g} ps at the {corner} corner')
     return 1 if failed else 0
 
 

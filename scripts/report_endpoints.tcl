@@ -4,11 +4,13 @@
 # ====================================================================
 
 # One line per register: its name, the clock arrival at its clock pin,
-# the worst slack of the paths into its data pin and the worst slack of
-# the paths launched from its output, in ps. The slow corner gives the
-# latest arrival and setup, the fast corner the earliest arrival and
-# hold. A slack with no path through the pin is written as "none".
-# scripts/compare_endpoints.py compares two such reports.
+# and the worst slack of the paths into its data pin, into its scan
+# input and out of its output, in ps. Then one line per port, named
+# port:NAME, with the worst slack of the paths through it in the data
+# column. The slow corner gives the latest arrival and setup, the fast
+# corner the earliest arrival and hold. A slack with no path through
+# the pin is written as "none". scripts/compare_endpoints.py compares
+# two such reports.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results  [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
@@ -51,7 +53,7 @@ proc figure {value} {
 set block [ord::get_db_block]
 set file [open $output w]
 puts $file "# corner $corner, [$block getName] from $results/final.odb, parasitics $spef"
-puts $file "# register arrival_ps data_slack_ps output_slack_ps"
+puts $file "# register arrival_ps data_slack_ps scan_slack_ps output_slack_ps"
 set count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -59,10 +61,33 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set arrival [figure [get_property [get_pins $name/CLK] $edge]]
     set data    [figure [get_property [get_pins $name/D] slack_$check]]
+    set scan    none
+    if {[$inst findITerm SI] ne "NULL"} {
+        set scan [figure [get_property [get_pins $name/SI] slack_$check]]
+    }
     set output_pin [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]
     set launch  [figure [get_property [get_pins $name/$output_pin] slack_$check]]
-    puts $file "[string map {\\ {}} $name] $arrival $data $launch"
+    puts $file "[string map {\\ {}} $name] $arrival $data $scan $launch"
     incr count
 }
+
+# Clock ports are left out, since the worst path of the block runs
+# through them.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set slack [figure [get_property [get_ports $name] slack_$check]]
+    puts $file "port:[string map {\\ {}} $name] none $slack none none"
+    incr ports
+}
 close $file
-puts "report_endpoints: $count registers at the $corner corner written to $output"
+puts "report_endpoints: $count registers and $ports ports at the $corner corner written to $output"
