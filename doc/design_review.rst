@@ -319,7 +319,9 @@ reviewers who had no part in it. F1 to F4 were raised on the request
 itself and are fixed in it. H1 comes from the review of release 1.1.
 G1 onwards come from a review of the change, in which the requirements,
 the spare plan (specification, section 20) and the change were worked
-through case by case on the trial database.
+through case by case on the trial database. J1 onwards come from a second
+review, of the revised change, by another reviewer, on the e03
+database.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +436,77 @@ through case by case on the trial database.
        routed) and lists the five control registers with under 35 ps,
        all in the winner select, that a spare gate can't serve there.
      - ``make spare-arbiter-case`` (e03).
+   * - J1
+     - The register timing check judged only the data pins and outputs
+       of 1.1 registers, so it passed while six spare-to-spare scan
+       hops stood under the 1.1 worst hold at sign-off (4.36 to 4.94
+       ps against 5.56 ps), and it never saw a port (``scan_in[30]``
+       20.4 to 8.7 ps of hold).
+     - medium
+     - Closed. The check now judges scan inputs and ports, and bounds
+       the worst slack of each kind over the whole block, spares
+       included, at 2 ps under 1.1 (commit 82428b9). On e03 it passes
+       with the worst hold at FF 6.75 to 5.34 ps.
+     - ``make eco2-endpoints``; it fails on a 1.2 report with one spare
+       hop at 3.0 ps. The release run of 1.2 ran the earlier version.
+   * - J2
+     - Hold repair takes the new hops to 5 ps, under the 6.75 ps of the
+       1.1 worst, so a spare hop sets the block's hold (+4.4 ps at
+       sign-off against +5.5 ps for 1.1). The worst hop joins spares on
+       leaves of different branches, 26 ps apart.
+     - low
+     - Open, accepted for 1.2: the loss is 1.1 ps, within the 2 ps of
+       the plan (section 20.5). A repair margin of 8 ps on the new hops
+       (about 13 more buffers, not run) is left to a later ECO.
+     - Run s11 and ``make eco2-endpoints``.
+   * - J3
+     - Eighteen of the arbiter's 60 control registers lie 43 to 178 um
+       from its cluster, eleven in a second group with ``run_q``. A new
+       state bit clearing ``run_q`` failed at -78.2 ps with all spares
+       from the arbiter cluster and broke 3.3 ns of total slack with all
+       from the cluster beside ``run_q``; it closed at +37.9 ps with the
+       flop at its inputs and the gate at ``run_q``.
+     - medium
+     - Closed in the specification (sections 20.2, 20.5 and 20.7): the
+       second group is described, and the rule for choosing the spares
+       of a multi-cell fix is stated. The arbiter case script does not
+       yet report the block's worst slack, nor carry this fourth case.
+     - Routed cases of the review, kept outside the project.
+   * - J4
+     - The 10 um spacing of the unit clusters is tested at the intended
+       points; after legalization ``ring`` stands 8.0 um from ``r4c6``.
+     - low
+     - Open, stated in section 20.2. A later change of the stage
+       should test the spacing on the legalized centres.
+     - None yet.
+   * - J5
+     - The rule "control register = word of at most eight bits" leaves
+       out ``loss_count_q``, ``track_left_q`` and the trackers'
+       ``since`` counters, and takes in 12 synchronizer stages.
+     - low
+     - Open, stated in section 20.2. The left-out counters lie 4.6 to
+       27.7 um from the arbiter cluster, so the placement barely
+       changes; a named list of control registers would replace the
+       rule.
+     - ``make eco2-reach`` by unit.
+   * - J6
+     - One AO21 can't make a spare flop with an enable: it can set the
+       bit but never clear it, and the flop has QN only.
+     - low
+     - Closed in the specification (sections 20.3 and 20.5), with the
+       gate budget of a loadable state bit.
+     - Review case with a flop, an AO32 and two inverters (+37.9 ps).
+   * - J7
+     - Section 20.7 said that hold only gains in a one-gate fix, while
+       its arbiter cases lose 17.5 to 43.1 ps of hold.
+     - low
+     - Closed: the text gives the hold loss and the margin left (at
+       least 36.8 ps).
+     - ``make spare-arbiter-case``.
+   * - J8
+     - Three of the 15 core_clk segment heads hang on inverters, not
+       hold buffers, one of them fed from ``scan_in[30]``, whose hold
+       fell by 11.7 ps.
+     - low
+     - Closed: the text says so, and the check of J1 now judges ports.
+     - ``make eco2-endpoints``.

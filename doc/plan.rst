@@ -1021,9 +1021,9 @@ configuration and the ring node, so each of these gets one more
 cluster among its control registers: the registers of words of at most
 eight bits (flags, states, modes, winners and short counts), 60 in the
 arbiter, 22 in the configuration and 36 in the ring node; the wider
-words are data, which a metal fix would not change. The three units'
-control registers share one region north of the macro row, around
-(170, 118) um, so the three clusters are placed together: each at the
+words are data, which a metal fix would not change. Most of the three
+units' control registers share one region north of the macro row,
+around (170, 118) um, so the three clusters are placed together: each at the
 centre of a group of its own unit's control registers within 12 um,
 at least 10 um from every other cluster so that each adds reach of its
 own, with the sum of the three groups as large as can be. The
@@ -1037,6 +1037,18 @@ of none of its control registers (median distance 48.2 um, trial e02);
 now it is the nearest of 34 of 60 (median 11.8 um), the configuration
 cluster of 7 of 22 and the ring cluster of 23 of 36 (``make
 eco2-reach``).
+
+The region does not hold every control register. Eighteen of the
+arbiter's 60 lie 43 to 178 um from its cluster, eleven of them in a
+second group at x = 207 to 214 um, y = 12 to 59 um (``run_q``,
+``mode``, ``desc_mode``, ``desc_hyp``, ``desc_valid``,
+``cordic_start_q`` and ``log2n_q``), where the grid clusters serve
+them. The word rule also leaves out the arbiter's wider control
+counters (``loss_count_q``, ``track_left_q`` and the trackers' ``since``
+counters, 4.6 to 27.7 um from the arbiter cluster) and takes in 12
+synchronizer stages. The 10 um spacing holds at the intended points;
+after legalization the ``ring`` cluster stands 8.0 um from ``r4c6``
+(review table, J3 to J5).
 
 That gives 63 clusters and 1,260 spare cells, 0.94% of the 134,210
 logic cells of release 1.1. With them, the final utilization is under
@@ -1069,7 +1081,7 @@ Kind       Cell                 Count  Use
 ``and2``   ``AND2x2``           2      gating terms
 ``or2``    ``OR2x2``            1      set and merge terms
 ``xor2``   ``XOR2x1``           1      compare and parity
-``ao21``   ``AO21x1``           1      hold mux with an enable
+``ao21``   ``AO21x1``           1      set term, part of a hold mux
 ``ao32``   ``AO32x1``           1      select of two terms
 ``oai22``  ``OAI22x1``          1      inverted select
 ``oa21``   ``OA21x2``           1      gated set
@@ -1103,9 +1115,17 @@ takes.
 The two spare flops of a cluster are clocked, since a flop with a tied
 clock would be an unconstrained endpoint and a metal-only fix can't add
 a clock buffer. Each is put on an ungated leaf of its domain, so that
-it can serve any register, and an enable is built from its cluster's
-AO21. The ring cluster's flops run on ``ring_clk`` and the others on
-``core_clk``.
+it can serve any register. The ring cluster's flops run on
+``ring_clk`` and the others on ``core_clk``.
+
+A new state bit with a load enable needs D = d·en + q·!en, and the
+flop gives QN only. It takes the AO32 and two inverters, or the AO21,
+an AND2 and an inverter, and a synchronous clear one gate more, since
+the flop has no reset. One AO21 alone can set the bit but never clear
+it. A cluster therefore makes one loadable state bit from its own
+cells, and its second takes gates from a neighbouring cluster. The
+flop should come from the cluster nearest its inputs and each gate
+from the cluster nearest the register that it drives (section 20.7).
 
 A spare flop adds its clock pin and wire to its leaf, which moves the
 clock of every 1.1 sink on that leaf: by up to 3.8 ps at SS and 2.3 ps
@@ -1138,9 +1158,9 @@ exceptions.
 
 A segment goes in just ahead of a 1.1 flop and takes over its scan
 input net, so the wire to the segment's first spare hangs on that net.
-Where the net carries scan alone (it is driven by a hold buffer of a
-scan hop and its only loads are scan inputs; 4,907 of the core_clk
-flops have one), that wire loads no functional path. Those flops are
+Where the net carries scan alone (it is driven by a hold buffer or an
+inverter of a scan hop and its only loads are scan inputs; 4,907 of
+the core_clk flops have one), that wire loads no functional path. Those flops are
 the insertion points. A net that a flop also uses is taken only if its
 driver has 100 ps of setup slack, and counts 60 um longer than it is.
 A synchronizer's stages are never taken. Of the points of its domain,
@@ -1149,18 +1169,31 @@ to the first spare plus from the last spare to the insertion flop,
 with the loop started at whichever of its clusters gives that. In
 trial e03 the 15 core_clk segments go in on scan-only nets with 12.1
 to 28.0 um of scan wire, and the ring segment on a shared net whose
-driver has over 100 ps of slack, with 3.6 um. The first plan took the
+driver has over 100 ps of slack, with 3.6 um. Twelve of the 15
+core_clk heads hang on hold buffers and three on inverters, one of
+which is fed from the port ``scan_in[30]``, whose hold fell from 20.1
+to 8.2 ps on the flow's extraction. The first plan took the
 nearest flop, and its segments loaded functional nets with 11 to 14 um
 of wire, which cost up to 10.3 ps of setup on 1.1 paths (trial e02).
 
-Both rules are checked on the routed result (``make eco2-endpoints``):
-every 1.1 register with under 30 ps of setup at SS, or under 10 ps of
-hold at FF, on the flow's extraction may lose at most 2 ps of that
-slack, and the worst slack of the 1.1 registers may fall by at most
-2 ps. The 2 ps allow for the router's moves of neighbouring wires,
-which touch paths that the stage does not. The clock arrival of every
-1.1 register is compared as well, and its largest moves are listed
-without a bar.
+Both rules are checked on the routed result (``make eco2-endpoints``).
+Every 1.1 register or port with under 30 ps of setup at SS, or under
+10 ps of hold at FF, on the flow's extraction may lose at most 2 ps of
+that slack, into its data pin, into its scan input or out of its
+output. The worst slack of each of those kinds over the whole block,
+the spares' own scan hops included, may fall by at most 2 ps. The 2 ps
+allow for the router's moves of neighbouring wires, which touch paths
+that the stage does not. The clock arrival of every 1.1 register is
+compared as well, and its largest moves are listed without a bar.
+
+Hold repair takes the new hops to 5 ps on the flow's extraction, which
+is under the 6.75 ps of the 1.1 block's worst hold. The worst hold of
+1.2 is therefore a spare hop, 5.34 ps on the flow's extraction and
+4.4 ps at sign-off (run s11), 1.4 and 1.1 ps under 1.1, within the
+2 ps. The worst of these hops joins two spares on leaves of different
+branches. A repair margin of 8 ps on the new hops, about 13 more
+buffers by the hop slacks, would take it back; it was not run, and is
+left to a later ECO (review table, J2).
 
 20.6 Method
 -----------
@@ -1234,8 +1267,9 @@ Register               Spare            Wire to the  Setup at SS   Hold
 
 A one-gate fix at a register's D input costs 27 to 34 ps of setup
 routed, with the spare 3 to 13 um away, and a wire back to the D
-driver of up to 49 um in the case of ``commit_q``. Hold only gains
-margin that it doesn't need. So a spare gate can be put in front of a
+driver of up to 49 um in the case of ``commit_q``. Hold falls by 17.5
+to 43.1 ps, because the new term comes from a nearby register, and
+keeps at least 36.8 ps. So a spare gate can be put in front of a
 register whose D pin has at least about 35 ps of setup slack. Of the
 118 control registers of the three units, five have less on 1.2
 (``make eco2-endpoints``, slow corner): ``winner[0]`` (12.1 ps),
@@ -1245,6 +1279,20 @@ in the arbiter's winner select. Spares can't serve a fix there as one
 more gate at the register: such a fix has to take its term further up
 the cone, where the paths have slack, or wait for a base-layer
 change.
+
+A fix of several cells has to choose its spares by where their nets
+run. In a case of the review of the change (a new state bit that
+clears ``run_q``, in the arbiter's second group, from a flop, an AO32,
+two inverters and an AND2), all spares from the arbiter cluster left
+``run_q`` at -78.2 ps, and all from the grid cluster beside ``run_q``
+drove 130 um of new wire from ``track_on_q`` and broke 3.3 ns of
+total slack. With the flop and its gates at the arbiter cluster, near
+their inputs, and the AND2 from the grid cluster 14 um from ``run_q``,
+it closed at +37.9 ps with the block's worst slack unchanged (review
+table, J3). So a new flop takes the cluster nearest its inputs, each
+gate the cluster nearest the register that it drives, and a term's net
+takes a long wire only where its driver has the slack for it. A fix
+is to be judged on the whole block and not only at its own register.
 
 20.8 Goals
 ----------
