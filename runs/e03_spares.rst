@@ -133,6 +133,14 @@ The register comparison (``make eco2-endpoints``) reported::
     output slack: worst 6.75 ps before, 6.81 ps after; 24 registers under 10 ps before, largest loss +0.05 ps at g_hyp[2].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[62].stored_q[14]$_DFF_P_, 0 lose more than 2 ps
     PASS: tight registers of the earlier release (under 10 ps) against a loss of 2 ps at the fast corner
 
+The check was later extended to scan inputs, ports and the worst
+slack over the whole block, spares included (commit 82428b9, review
+table, J1). On this database it passes, with the worst hold at FF
+6.75 ps before and 5.34 ps after, on the hop into
+``spare_r1c5_flop_0``, and ``scan_in[30]`` at 20.06 ps before and 8.18
+ps after. It fails on a copy of the 1.2 fast report with that hop set
+to 3.0 ps ("worst scan slack falls by 3.75 ps").
+
 The two largest losses are on registers whose leaves took no spare:
 ``y_q[23]`` is clocked 1.4 ps later, and ``ga_metric[21]`` loses on
 its data path. Both come from the router's moves of neighbouring

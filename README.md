@@ -118,7 +118,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 | Item | State |
 |---|---|
 | Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | open: not finished. The revised ECO 2 configuration alone gave SIGNOFF PASS in a whole recording run (s11), and its own checks pass in a CI run on a clean clone of 98affdc (register timing against 1.1, reach, routed slack, utilization, SLVT, broadcasts, floorplan and scan rules, equivalence, shift through 33 chains) |
-| Review of the ECO 2 change by a reviewer outside it | done: worked fix (+44.0 ps routed), a ring-node sticky bit, spare hop hold, clusters beside macros, tie fanout and leaf loading showed no fault; the four medium findings G1 to G4 are closed in the review table by the revised stage (e03), a register timing check against 1.1 (`make eco2-endpoints`), reach by unit and routed arbiter cases. The review was of the first plan; the revised stage has not been reviewed by a second reader |
+| Review of the ECO 2 change by a reviewer outside it | done: worked fix (+44.0 ps routed), a ring-node sticky bit, spare hop hold, clusters beside macros, tie fanout and leaf loading showed no fault; the four medium findings G1 to G4 are closed in the review table by the revised stage (e03), a register timing check against 1.1 (`make eco2-endpoints`), reach by unit and routed arbiter cases. A second review, of the revised stage, found no high fault and raised J1 to J8: the register timing check now also judges scan inputs, ports and the spares' own hops (J1), the specification gives the gate budget of a spare state bit and the choice of spares for a multi-cell fix (J3, J6), and three low items stay open (J2 spare hops repaired to 5 ps, J4 unit cluster spacing 8.0 um after legalization, J5 the control-register rule) |
 | Spare fixes at the arbiter's winner select | a spare gate at a register costs 27 to 34 ps of setup routed, so the five control registers with less slack at D (`winner[0]`, `winner[1]`, `winner_hot_q[0..2]`) can't take one there; a fix must take its term further up the cone (specification, section 20.7) |
 | Whole sign-off of both levels, both modes, every corner, from a clean checkout | SIGNOFF PASS for `golay_sync` and `golay_sync_eco1`, the ECO with the release bars (s09); release 1.0 also s04, s05, s06 |
 | ECO frozen layout | `frozen` passes: ports, pins, pin order, outline, placement and clock tree of 1.0 kept, with the 125 new flops listed as new sinks and the 168 dead cells as removed |
