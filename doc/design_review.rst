@@ -469,8 +469,9 @@ database.
      - medium
      - Closed in the specification (sections 20.2, 20.5 and 20.7): the
        second group is described, and the rule for choosing the spares
-       of a multi-cell fix is stated. The arbiter case script does not
-       yet report the block's worst slack, nor carry this fourth case.
+       of a multi-cell fix is stated. The arbiter case script now
+       reports the block's slack (after its three edits -17.9 ps at
+       ``winner[0]`` alone); it does not carry this fourth case.
      - Routed cases of the review, kept outside the project.
    * - J4
      - The 10 um spacing of the unit clusters is tested at the intended

@@ -1265,6 +1265,9 @@ Register               Spare            Wire to the  Setup at SS   Hold
 ``state[0]``           ``arbiter`` AND2 3.3 um       +103.1, +76.1 +79.9, +36.8
 =====================  ===============  ===========  ============  =============
 
+After the three edits the block's worst setup at SS is -17.9 ps, at
+``winner[0]`` alone (total -17.9 ps), and its hold is unchanged.
+
 A one-gate fix at a register's D input costs 27 to 34 ps of setup
 routed, with the spare 3 to 13 um away, and a wire back to the D
 driver of up to 49 um in the case of ``commit_q``. Hold falls by 17.5

@@ -10,8 +10,8 @@
 # block. The edit changes connections only, so it is metal-only. The
 # three cases are made together on a copy of the 1.2 database in
 # memory, routed incrementally and extracted, and the worst slack
-# through each register's D pin is compared with that of 1.2 on its
-# own extraction. The database is not written back.
+# through each register's D pin, and the block's, is compared with
+# that of 1.2 on its own extraction. The database is not written back.
 
 set previous_stage final
 source flow/views.tcl
@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------
 
 read_spef $results/final.spef
+report_corners "case: block before the edits"
 set cases {}
 foreach name $targets {
     set target [find_register $name]
@@ -155,6 +156,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 route_in_detail $out/route_drc.rpt
 extract_routed $out/case.spef
+report_corners "case: block after the edits"
 
 # --------------------------------------------------------------------
 # Slack after the edits
