@@ -48,13 +48,18 @@ s09   2e0c1bd      r06 and e01,     +14.3 /     +7.95 /    PASS both, release
                    rebuilt          +14.3       +5.5       1.1 [6]
 s10   5dd73d7      e02              +13.3       +4.6       PASS, recording
 s11   6eeb0b0      e03              +14.3       +4.4       PASS, recording
+s12   6eeb0b0      r06, e01 and     +14.3 /     +7.95 /    PASS all three,
+                   e03, rebuilt     +14.3 /     +5.5 /     release 1.2 [7]
+                                    +14.3       +4.4
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
 extraction could not match. [5] ECO configuration, ``--only`` runs of
 frozen, function, parasitics, slack, power and IR. [6] ``make signoff``
 on a clean clone of release 1.1 beside the locked limits: release 1.0
-and then ECO 1, the ECO's sign-off with the release bars.
+and then ECO 1, the ECO's sign-off with the release bars. [7] ``make
+signoff`` on a clean clone of release 1.2 beside the locked limits:
+1.0, ECO 1 and ECO 2, the ECO 2 sign-off with the release bars.
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
@@ -74,4 +79,5 @@ ECO trial ``e01_eco1_trial.rst`` and the ECO sign-off records
 release 1.1 record ``s09_release.rst``, the ECO 2 trial
 ``e02_spares.rst`` and its whole sign-off ``s10_eco2_signoff.rst``,
 and the ECO 2 trial revised for the review of the change
-``e03_spares.rst`` and its whole sign-off ``s11_eco2_signoff.rst``.
+``e03_spares.rst`` and its whole sign-off ``s11_eco2_signoff.rst``,
+and the release 1.2 record ``s12_release.rst``.

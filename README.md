@@ -29,10 +29,16 @@ clock leaf, only where the leaf's 1.1 paths keep margin, and hangs the
 spare scan segments on scan-only nets, so no tight 1.1 path loses more
 than 2 ps (review table, G1 to G3). Its configuration
 `golay_sync_eco2`, with the `[frozen]` table and goals judged, gave
-SIGNOFF PASS in a whole run at commit 6eeb0b0 (run s11). The release
-run, `make signoff` of all three levels on a clean clone of that
-commit, has not finished yet, so release 1.2 is not yet tagged. See
-Closed and open.
+SIGNOFF PASS in a whole run (run s11). Release 1.2 is commit 6eeb0b0,
+tagged `release-1.2`. On a clean clone of it with an empty build
+folder, beside the locked limits, `make signoff` rebuilt releases 1.0
+and 1.1 with the checksums of s09 and ECO 2 with those of e03, gave
+SIGNOFF PASS for `golay_sync`, `golay_sync_eco1` and `golay_sync_eco2`,
+the last with the release bars, and ran the project's own scripts on
+all three, spare reach, register timing against 1.1 and the 1.2 views
+check included, 40 of 40 passing in 4 hours 17 minutes (run s12).
+Against 1.1 the power rose by 0.42 mW, from the spare flops' clocks,
+their hold buffers and the added wire.
 
 **Release 1.1** is commit 2e0c1bd. It adds the read-only ring register
 `PEAK` (0x04), the metric of the winner's peak at the last selection,
@@ -56,7 +62,8 @@ its views.
 
 The 1.0 figures come from the release run s05 (commit 04bd491), the
 1.1 figures from run s09 (commit 2e0c1bd), and the 1.2 figures from
-the whole sign-off run s11 and trial e03 (commit 6eeb0b0). The last column names
+the release run s12, the whole sign-off run s11 and trial e03 (commit
+6eeb0b0). The last column names
 the check that measured each figure: a sign-off check, or one of the
 project's own scripts. Records are in `runs/`.
 
@@ -82,7 +89,7 @@ project's own scripts. Records are in `runs/`.
 | Coverage, lines / branches | >= 90% | 99.8% / 99.4% | 99.8% / 99.5% | 99.8% / 99.5% | `coverage` |
 | Mutants caught | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | `mutants` |
 | ECO: cells added / removed / resized / moved, nets rerouted | <= 1,600 / 168 / 0 / 0, <= 3,000 | | 1,479 / 168 / 0 / 0, 2,575 | 1,290 / 0 / 0 / 0, 648 (goals 1,402 / 0 / 0 / 0, 780) | `frozen`, `goals` |
-| Views at a two-instance top | slack >= 0, within 10 ps of the block | all met, 8.6 ps at most | all met, 8.6 ps at most | not run | own script |
+| Views at a two-instance top | slack >= 0, within 10 ps of the block | all met, 8.6 ps at most | all met, 8.6 ps at most | all met, 9.1 ps at most | own script |
 
 [1] Corrected. The skew script reported 31.9 ps for release 1.0 because
 it never read its own extraction back, so the timer saw no clock wires
@@ -104,9 +111,8 @@ run e03), and the worst setup path is that of 1.1 (run s11).
 A first plan of ECO 2 (runs e02 and s10) lost 1.0 ps of setup and
 0.9 ps of hold on 1.1 paths whose clock leaves had taken up to three
 spare flops; the review of the change found it (G2), and the revised
-stage above replaced it. The "not run" entry of 1.2 is an own script
-that runs in `make signoff`, whose clean-clone run for 1.2 has not
-finished.
+stage above replaced it. The release run s12 repeated every 1.2
+figure of the table.
 
 Hold at FF lost 2.45 ps against 1.0, on a scan hop from bank H4 into the
 new flop `ga_metric[23]` of bank H6, which hold repair brought to its
@@ -117,7 +123,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 
 | Item | State |
 |---|---|
-| Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | open: not finished. The revised ECO 2 configuration alone gave SIGNOFF PASS in a whole recording run (s11), and its own checks pass in a CI run on a clean clone of 98affdc (register timing against 1.1, reach, routed slack, utilization, SLVT, broadcasts, floorplan and scan rules, equivalence, shift through 33 chains) |
+| Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | done: SIGNOFF PASS for all three, own scripts 40 of 40, views within 9.1 ps (s12, commit 6eeb0b0). That run's register timing check is the version before the second review; the extended one passes on the same database (e03) |
 | Review of the ECO 2 change by a reviewer outside it | done: worked fix (+44.0 ps routed), a ring-node sticky bit, spare hop hold, clusters beside macros, tie fanout and leaf loading showed no fault; the four medium findings G1 to G4 are closed in the review table by the revised stage (e03), a register timing check against 1.1 (`make eco2-endpoints`), reach by unit and routed arbiter cases. A second review, of the revised stage, found no high fault and raised J1 to J8: the register timing check now also judges scan inputs, ports and the spares' own hops (J1), the specification gives the gate budget of a spare state bit and the choice of spares for a multi-cell fix (J3, J6), and three low items stay open (J2 spare hops repaired to 5 ps, J4 unit cluster spacing 8.0 um after legalization, J5 the control-register rule) |
 | Spare fixes at the arbiter's winner select | a spare gate at a register costs 27 to 34 ps of setup routed, so the five control registers with less slack at D (`winner[0]`, `winner[1]`, `winner_hot_q[0..2]`) can't take one there; a fix must take its term further up the cone (specification, section 20.7) |
 | Whole sign-off of both levels, both modes, every corner, from a clean checkout | SIGNOFF PASS for `golay_sync` and `golay_sync_eco1`, the ECO with the release bars (s09); release 1.0 also s04, s05, s06 |
@@ -143,9 +149,9 @@ a manifest of their release and commit, `make handoff-1.1` and
 `make signoff` rebuilds all three levels from a clean checkout, runs
 the whole sign-off of each and the project's scripts on each; give
 `SIGNOFF_ECO1_ARGS=--release` and `SIGNOFF_ECO2_ARGS=--release` for the
-release bars on the ECOs. For two levels it took 161.7 minutes on the
-earlier 15-core machine (s09). On the present machine the whole ECO 2
-sign-off took 22.4 minutes and at most 21.1 GB in one process (s10).
+release bars on the ECOs. For all three levels it took 4 hours 17
+minutes on the present 15-core machine, with at most 20.6 GB in one
+process and 32.4 GB in use on the machine (s12).
 
 `make ci`, which `.ci/run` calls, runs the functional checks of 1.0 and
 1.1, the 1.0 flow at full size to GDS with the early sign-off and the
