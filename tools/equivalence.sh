@@ -35,7 +35,11 @@ env FLOW_RESULTS="$flow_dir" STAGE="$stage" \
 
 # The RTL ties scan_out low and the chains are stitched in the layout,
 # so the outputs are taken off both designs and compared nowhere.
-python3 - "$flow_dir/$stage.v" "$work/in/netlist.v" <<'PYTHON'
+# EQUIV_RENAME (pairs SPARE=REGISTER) gives a taken spare flop the name
+# of the register that it holds, in this copy only, because the checker
+# pairs a register with no partner of its own name by behaviour alone
+# and gave no answer on the two flops of ECO 3.
+python3 - "$flow_dir/$stage.v" "$work/in/netlist.v" "${EQUIV_RENAME:-}" <<'PYTHON'
 import re
 import sys
 
@@ -45,6 +49,11 @@ text, declaration = re.subn(r"\n\s*output \[\d+:0\] scan_out;", "", text, count=
 text, drivers = re.subn(r"\.(\w+)\(scan_out\[\d+\]\)", r".\1()", text)
 if header != 1 or declaration != 1 or drivers == 0:
     sys.exit("scan_out not found where expected in the netlist")
+for pair in sys.argv[3].split():
+    spare, register = pair.split("=", 1)
+    text, found = re.subn(rf"(\n\s*\w+ ){re.escape(spare)} \(", lambda match: f"{match.group(1)}\\{register}  (", text)
+    if found != 1:
+        sys.exit(f"{spare} found {found} times in the netlist, not once")
 open(sys.argv[2], "w").write(text)
 PYTHON
 

@@ -96,3 +96,7 @@ ECO2_STAGE = env FLOW_RESULTS=$(ECO2_DIR)/flow \
 
 # Floorplan and scan rules on another database: $(call CHECK_FLOORPLAN_OF,DB)
 CHECK_FLOORPLAN_OF = env DESIGN=$(1) laypnr -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+
+# One stage of ECO 3 on its own results: $(call ECO3_STAGE,eco3_map)
+ECO3_STAGE = env FLOW_RESULTS=$(ECO3_DIR)/flow \
+    laypnr -threads $(THREADS) -no_splash -log $(ECO3_DIR)/flow/$(1).log -exit flow/$(1).tcl
