@@ -92,6 +92,16 @@ Register outputs therefore hold their reset values in cycles ``A+1`` to
 ``R``. An input sampled at edge ``A`` or earlier is processed as usual,
 and cycle ``R`` is the first cycle in which a port accepts a transfer.
 
+At power-on the ring node's registers are unknown until the ring reset
+reaches its edge ``A+1``, and the core's configuration receiver samples
+the node's request from its own edge ``R``. The core reset must
+therefore end only after the ring reset has reached ``A+1`` with both
+clocks running, or the core can take a transfer of unknown content
+before the reload of section 7.5 replaces it. Both resets asserted
+together at power-on and held for three ring cycles meet this. Later
+resets of either domain alone need no order, because the other domain's
+registers are known by then.
+
 3.2 Core reset at the core ports
 --------------------------------
 
@@ -273,7 +283,7 @@ Code  State       ``commit_q``  Output        Left by
 ====  ==========  ============  ============  =============================================
 0     IDLE        set           none          arm
 1     SEARCH      clear         none          selection, stop, arm
-2     SELECTED    clear         from          decision, loss (1,024 cycles without a peak
+2     SELECTED    clear         from          decision, loss (2,048 cycles without a peak
                                 ``run_q``     of the winner), stop, arm
 3     TRACK       set           running       end of track, stop, arm
 ====  ==========  ============  ============  =============================================
@@ -287,6 +297,19 @@ and sets ``commit_q`` from ``c + 1``, and clears ``run_q``. A decision
 in cycle ``c`` gives TRACK and sets ``commit_q`` from ``c + 1``. The
 core acts on a ring command one cycle after it takes the transfer that
 carries it (section 7.5).
+
+A loss in cycle ``c`` gives SEARCH from ``c + 1`` and clears ``run_q``
+and the peak trackers, but does not set ``mask_q``. The loss counter is
+cleared in the cycle after a selection or an accepted peak of the
+winner and counts every cycle in SELECTED. The loss is the cycle in
+which it reads 2,047, unless the winner has an accepted peak or a
+decision in that cycle, which keep it, or an arm or stop arrives, which
+wins. So a winner whose last accepted peak was in cycle ``p`` is lost in
+cycle ``p + 2,048``, and one with no accepted peak after its selection in
+cycle ``s`` in cycle ``s + 2,048``. A Golay period is 102.4 core cycles
+for every bank, so the winner is kept through 20 periods without a
+peak. Release 1.3 doubled the count, which was 1,024 cycles (loss at
+1,023) in releases 1.0 to 1.2.
 
 7. Register ring
 ================
@@ -331,6 +354,8 @@ and stop ignore the address and are taken when the header arrives.
 Request         Condition                            Status  Data word out
 ==============  ===================================  ======  ===========================
 read            known address                        0       register value
+                                                             (``STATUS`` read clears
+                                                             ``STATUS[9]``)
 read            unknown address                      2       0
 write           ``QUAL``, ``TRACK``, ``THRESH_h``,   0       unchanged
                 core ready and no reload
@@ -355,7 +380,9 @@ Address  Name          Access  Reset     Fields
 0x00     ``ID``        RO      0x60A5    [15:0] block identifier
 0x01     ``STATUS``    RO      0x0000    [1:0] state (section 6), [4:2] winner and
                                          [6:5] mode of the last selection, [7] core
-                                         ready, [8] reload in flight
+                                         ready, [8] reload in flight, [9] refused
+                                         since the last ``STATUS`` read (new in
+                                         release 1.3, section 7.4)
 0x02     ``QUAL``      RW      0x0003    [2:0] periodic peaks to qualify, 0 acts as 1
 0x03     ``TRACK``     RW      0x0100    [15:0] track length in units of 16 core
                                          cycles, 0 for no re-arm
@@ -379,6 +406,21 @@ the core's ready flag ``core_up`` low, which any core reset causes,
 however short, and rises when it sees the flag high again.
 ``STATUS[8]`` rises with it and falls when the node sees the acknowledge of the reload that
 follows. Reads are answered at all times outside a ring reset.
+
+``STATUS[9]`` (new in release 1.3) is set at the edge that samples the
+header of a request that the node refuses, that is, a request answered
+with status 1: a configuration write, an arm or a stop while the core is
+not ready or a reload is in flight. A bad request (status 2) does not
+set it, nor does a request that another node executes. The data word of
+a ``STATUS`` read returns the bit and clears it at the same edge, so the
+read returns 1 if any request was refused since the previous ``STATUS``
+read, and the next read returns 0 unless another refusal came between
+them. A read of any other register leaves it unchanged. A ring master
+that sends a burst of writes can so check all of them with one read. A
+ring reset clears the bit. A core reset leaves it unchanged, and the
+refusals that follow it while the core is not ready set it. Like
+``STATUS[8:7]`` it is node state and current, so section 7.6 does not
+apply to it.
 
 7.5 Configuration transfers
 ---------------------------
@@ -501,7 +543,15 @@ same end state.
      - The command wins. A stop in the cycle of an end of track gives
        IDLE, an arm gives one arm.
    * - Loss in the cycle of an accepted peak or a decision of the winner
-     - The peak or the decision wins, and the winner is kept.
+     - The peak or the decision wins, and the winner is kept. The loss
+       cycle is the one in which the loss counter reads 2,047 (section 6).
+   * - Refusal and ``STATUS`` read (new in release 1.3)
+     - They can't meet in one node cycle: a refusal is decided at a
+       header and a read returns its value at its data word, and the two
+       words of a packet follow one another. A refusal whose header
+       arrives before the data word of a ``STATUS`` read is returned by
+       that read as ``STATUS[9]`` = 1 and cleared by it. A refusal after
+       that data word sets the bit again for the next read.
    * - Arm during TRACK
      - SEARCH from the next cycle, ``commit_q`` and ``run_q`` clear,
        the rest of the track length is dropped, the output stops
@@ -574,7 +624,8 @@ The effect of each reset on the other domain is given below.
        finished after it.
      - The register file is kept. ``STATUS[7]`` falls, and writes and
        commands are refused until the node has reloaded the core copy,
-       then accepted.
+       then accepted. ``STATUS[9]`` keeps its value, and each refusal
+       while the core is not ready sets it.
    * - Ring alone
      - The core runs on with its copy, and its outputs go on, until the
        reload arrives within 5 ring cycles of the release edge ``R``.
@@ -583,7 +634,8 @@ The effect of each reset on the other domain is given below.
      - The register file returns to its defaults and packets in
        progress are dropped. ``STATUS[8:7]`` reads 0 until the node sees
        the core, and writes and commands are refused until the reload
-       is acknowledged.
+       is acknowledged. ``STATUS[9]`` is cleared, and the refusals after
+       the release set it again.
    * - Both
      - As for a core reset, with the defaults loaded and a stop.
      - As for a ring reset.

@@ -462,9 +462,13 @@ The descriptor gives ``mode``, ``hyp`` = winner, ``freq`` = ``F`` and
 the index in the output stream of the first sample of the channel
 estimation field.
 
-If the winner has no accepted peak and no decision for 1,024 cycles in
+If the winner has no accepted peak and no decision for 2,048 cycles in
 SELECTED, the arbiter returns to SEARCH, clears ``run_q`` and the
-trackers, and does not set ``mask_q``.
+trackers, and does not set ``mask_q``. A Golay period is 102.4 core
+cycles for every bank (512 samples at five a cycle for H6, 128 at a
+quarter of that rate for H0 to H3), so a winner is kept through 20
+periods without an accepted peak, as the modem asks. Releases 1.0 to
+1.2 dropped it after 1,024 cycles, ten periods (section 21).
 
 An arm command in the cycle of a decision wins, and no descriptor is
 sent. A Gb hit in the cycle of the inversion does not decide. An
@@ -493,7 +497,7 @@ arm (command or end of track)         SEARCH from ``c + 1``, ``commit_q`` and
 end of track                          the cycle ``c = c_d + 16 * track``, for a
                                       decision in ``c_d``
 stop command                          IDLE and ``commit_q`` from ``c + 1``
-loss in SELECTED                      the cycle 1,024 cycles after the last
+loss in SELECTED                      the cycle 2,048 cycles after the last
                                       accepted peak of the winner, or after the
                                       selection; SEARCH from ``c + 1``
 ====================================  ==========================================
@@ -505,7 +509,11 @@ registers, so an accepted peak in cycle ``c`` raises ``run_h`` from
 from the estimators' sums of that cycle. The loss counter is cleared in
 the cycle after a selection or an accepted peak of the winner, counts
 every cycle in SELECTED, and the loss is the cycle in which it reads
-1,023.
+2,047. It is 11 bits wide: ``loss_count_q`` holds the low ten bits and
+``loss_half_q`` the top bit, which is set as the low bits pass 1,023
+and cleared with them. In SELECTED the count never passes 2,047, because
+in that cycle the winner either keeps a peak, which clears the count,
+or leaves the state, so the top bit has no carry out.
 
 10. Ring node
 =============
@@ -540,7 +548,11 @@ out as the register's value for a read, and unchanged otherwise.
 A read is always executed, and a read of an unknown address gives 0
 with status 2. A write to a configuration register, an arm and a stop
 are refused (status 1, nothing changes) while the core is not ready or a
-reload is in flight (section 10.5). A write to a read-only or unknown
+reload is in flight (section 10.5). Each refusal sets ``refused_q``,
+which ``STATUS[9]`` shows (release 1.3). The data word of a ``STATUS``
+read returns it and clears it at the same edge, and a ring reset clears
+it. A refusal is decided at a header and a read returns its value at a
+data word, so the set and the clear never fall in one cycle. A write to a read-only or unknown
 address gives status 2. Op codes 4 to 15 give status 2.
 
 10.3 Registers
@@ -554,7 +566,9 @@ Address  Name          Access  Reset      Function
 0x00     ``ID``        RO      0x60A5     block identifier
 0x01     ``STATUS``    RO      0          [1:0] state, [4:2] winner,
                                           [6:5] mode, [7] core ready,
-                                          [8] reload in flight
+                                          [8] reload in flight,
+                                          [9] refused since the last
+                                          ``STATUS`` read (release 1.3)
 0x02     ``QUAL``      RW      3          [2:0] periodic peaks to qualify
 0x03     ``TRACK``     RW      0x0100     [15:0] track length, 16 cycles
                                           a unit, 0 for no re-arm
@@ -599,12 +613,13 @@ core refuses an arm until its copy has been loaded since its reset.
 
 A core reset alone clears the core's copy, the arbiter and the data
 path. The node refuses core-bound writes and commands until ``core_up``
-has risen and the reload has completed, then accepts them. A transfer
+has risen and the reload has completed, then accepts them. ``refused_q``
+is node state, so a core reset leaves it, and those refusals set it. A transfer
 cut by the core reset is finished after it, because the request is a
 level. The core is idle until armed.
 
-A ring reset alone returns the register file to its defaults, drops any
-packet in progress, and after its release reloads the defaults into the
+A ring reset alone returns the register file to its defaults, clears
+``refused_q``, drops any packet in progress, and after its release reloads the defaults into the
 core with a stop command, so the core is idle until armed. After the
 release, the first word that arrives is taken as a header.
 
