@@ -18,9 +18,9 @@ RTL            := $(sort $(wildcard rtl/*.v))
 STAGES         := floorplan macros scan pins power place
 STAMP_DIR      := build/stamps
 
-.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff handoff-1.1 handoff-1.0 handoff-views views-check views-check-1.1 views-check-1.0 views-check-of picture picture-routed cases test-model bench function \
+.PHONY: all synth layout place cts route detail eco final gds route-check routed-targets equiv-routed handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-views views-check views-check-1.2 views-check-1.1 views-check-1.0 views-check-of picture picture-routed cases test-model bench function \
         channels2 reset-x early floorplan-check equiv timing-check skew-check \
-        scan-sim ci signoff paths units insertion eco1-src eco1-synth eco1 eco2 picture-release control-mix clean
+        scan-sim ci signoff signoff-newest paths units insertion eco1-src eco1-synth eco1 eco2 eco3-src eco3-synth eco3 picture-release control-mix clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -137,10 +137,10 @@ gds: $(FLOW_DIR)/final.gds
 # Hand-off views
 # --------------------------------------------------------------------
 
-# The views of the newest release (1.2, the ECO 2 layout) are built by
-# 'make handoff' into build/handoff, and those of releases 1.1 and 1.0
-# by 'make handoff-1.1' and 'make handoff-1.0'. Each runs the rules
-# below on the final database in VIEWS_FLOW.
+# The views of the newest release (1.3, the ECO 3 layout) are built by
+# 'make handoff' into build/handoff, and those of releases 1.2, 1.1 and
+# 1.0 by 'make handoff-1.2', 'make handoff-1.1' and 'make handoff-1.0'.
+# Each runs the rules below on the final database in VIEWS_FLOW.
 HANDOFF_DIR   ?= build/handoff
 VIEWS_FLOW    ?= $(FLOW_DIR)
 RELEASE       ?= 1.0
@@ -188,7 +188,10 @@ handoff-views: $(HANDOFF_VIEWS)
 	   cd $(HANDOFF_DIR) && md5sum $(notdir $(HANDOFF_VIEWS)); } > $(HANDOFF_DIR)/MANIFEST
 
 handoff:
-	$(MAKE) handoff-views VIEWS_FLOW=$(ECO2_FLOW) HANDOFF_DIR=build/handoff RELEASE=1.2
+	$(MAKE) handoff-views VIEWS_FLOW=$(ECO3_FLOW) HANDOFF_DIR=build/handoff RELEASE=1.3
+
+handoff-1.2:
+	$(MAKE) handoff-views VIEWS_FLOW=$(ECO2_FLOW) HANDOFF_DIR=build/handoff-1.2 RELEASE=1.2
 
 handoff-1.1:
 	$(MAKE) handoff-views VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff-1.1 RELEASE=1.1
@@ -198,7 +201,10 @@ handoff-1.0:
 
 # Each corner's block figures are written before its top reads them.
 views-check:
-	$(MAKE) views-check-of VIEWS_FLOW=$(ECO2_FLOW) HANDOFF_DIR=build/handoff
+	$(MAKE) views-check-of VIEWS_FLOW=$(ECO3_FLOW) HANDOFF_DIR=build/handoff
+
+views-check-1.2:
+	$(MAKE) views-check-of VIEWS_FLOW=$(ECO2_FLOW) HANDOFF_DIR=build/handoff-1.2
 
 views-check-1.1:
 	$(MAKE) views-check-of VIEWS_FLOW=$(ECO1_FLOW) HANDOFF_DIR=build/handoff-1.1
@@ -353,13 +359,16 @@ SIGNOFF_OUT  := build/signoff/golay_sync
 
 # From a clean checkout this rebuilds release 1.0 through GDS, runs the
 # sign-off command and the project's own scripts on it, then makes
-# ECO 1 on the routed 1.0 database and ECO 2 on the routed ECO 1
-# database and does the same for each ECO's own configuration, and
-# builds and checks the views of all three releases. Only SIGNOFF PASS
-# counts: an open verdict fails the target. Give SIGNOFF_ECO1_ARGS and
-# SIGNOFF_ECO2_ARGS as --release for the release bars.
+# ECO 1 on the routed 1.0 database, ECO 2 on the routed ECO 1 database
+# and ECO 3 on the routed ECO 2 database, and does the same for each
+# ECO's own configuration. It checks that 1.0 to 1.2 come out with the
+# checksums of their release runs, and builds and checks the views of
+# all four releases. Only SIGNOFF PASS counts: an open verdict fails
+# the target. Give SIGNOFF_ECO1_ARGS, SIGNOFF_ECO2_ARGS and
+# SIGNOFF_ECO3_ARGS as --release for the release bars.
 SIGNOFF_ECO1_ARGS ?=
 SIGNOFF_ECO2_ARGS ?=
+SIGNOFF_ECO3_ARGS ?=
 SIGNOFF_PASSED = grep '^SIGNOFF ' $(1) | tail -1 | grep -q '^SIGNOFF PASS'
 
 signoff:
@@ -400,10 +409,54 @@ signoff:
 	    eco2_reset_x   "$(MAKE) eco2-reset-x" \
 	    eco2_scan      "$(MAKE) eco2-scan-sim" \
 	    eco2_equiv     "$(MAKE) eco2-equiv" \
+	    handoff_1.2    "$(MAKE) handoff-1.2" \
+	    views_1.2      "$(MAKE) views-check-1.2" \
+	    eco2_paths     "$(MAKE) eco2-paths" \
+	    eco2_units     "$(MAKE) eco2-units" \
+	    released       "md5sum -c signoff/released.md5" \
+	    eco3_channels2 "$(MAKE) eco3-channels2" \
+	    eco3_layout    "$(MAKE) eco3" \
+	    eco3_signoff   "set -o pipefail; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO3_ARGS) | tee build/checks/eco3_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco3_signoff.out)" \
+	    eco3_routed    "$(MAKE) eco3-routed" \
+	    eco3_targets   "$(MAKE) eco3-targets" \
+	    eco3_floorplan "$(MAKE) eco3-floorplan" \
+	    eco3_endpoints "$(MAKE) eco3-endpoints" \
+	    eco3_reach     "$(MAKE) eco3-reach" \
+	    eco3_masks     "$(MAKE) eco3-masks" \
+	    eco3_reset_x   "$(MAKE) eco3-reset-x" \
+	    eco3_reset_x_netlist "$(MAKE) eco3-reset-x-netlist" \
+	    eco3_scan      "$(MAKE) eco3-scan-sim" \
+	    eco3_equiv     "$(MAKE) eco3-equiv" \
+	    eco3_wrong     "$(MAKE) eco3-wrong" \
 	    handoff        "$(MAKE) handoff" \
 	    views          "$(MAKE) views-check" \
-	    eco2_paths     "$(MAKE) eco2-paths" \
-	    eco2_units     "$(MAKE) eco2-units"
+	    eco3_paths     "$(MAKE) eco3-paths" \
+	    eco3_units     "$(MAKE) eco3-units"
+
+# Between releases: the newest level alone through its whole sign-off
+# and own scripts, and the three released levels checked by checksum.
+# This is not a release run, since it gives no verdict for 1.0 to 1.2
+# and a checksum does not cover their merged GDS.
+signoff-newest:
+	scripts/run_checks.sh \
+	    layout         "$(MAKE) eco2" \
+	    released       "md5sum -c signoff/released.md5" \
+	    eco3_layout    "$(MAKE) eco3" \
+	    eco3_signoff   "set -o pipefail; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO3_ARGS) | tee build/checks/eco3_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco3_signoff.out)" \
+	    eco3_routed    "$(MAKE) eco3-routed" \
+	    eco3_targets   "$(MAKE) eco3-targets" \
+	    eco3_floorplan "$(MAKE) eco3-floorplan" \
+	    eco3_endpoints "$(MAKE) eco3-endpoints" \
+	    eco3_reach     "$(MAKE) eco3-reach" \
+	    eco3_masks     "$(MAKE) eco3-masks" \
+	    eco3_reset_x   "$(MAKE) eco3-reset-x" \
+	    eco3_reset_x_netlist "$(MAKE) eco3-reset-x-netlist" \
+	    eco3_scan      "$(MAKE) eco3-scan-sim" \
+	    eco3_equiv     "$(MAKE) eco3-equiv" \
+	    handoff        "$(MAKE) handoff" \
+	    views          "$(MAKE) views-check" \
+	    eco3_paths     "$(MAKE) eco3-paths" \
+	    eco3_units     "$(MAKE) eco3-units"
 
 # Clock insertion delay at each corner for the integration notes. It
 # reads the final database as it stands: give FLOW_DIR=build/eco1/flow
@@ -639,7 +692,7 @@ picture-release: $(ECO2_FLOW)/final.odb
 
 # As for ECO 1, these read the ECO's results as they stand, so run
 # 'make eco2' first. The RTL and bench are those of ECO 1.
-ECO2_CHECKS := eco2-design eco2-routed eco2-targets eco2-floorplan eco2-endpoints eco2-reach eco2-reset-x eco2-scan-sim eco2-equiv eco2-paths eco2-units
+ECO2_CHECKS := eco2-design eco2-routed eco2-targets eco2-floorplan eco2-endpoints eco2-reach eco2-reset-x eco2-reset-x-netlist eco2-scan-sim eco2-equiv eco2-paths eco2-units
 ECO2_CONFIG := signoff/golay_sync_eco2.toml
 ECO2_SIGNOFF_OUT := build/signoff/golay_sync_eco2
 
@@ -720,3 +773,192 @@ eco2-units:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR) $(HANDOFF_DIR)_work
+
+# ====================================================================
+# ECO 3 (release 1.3)
+# ====================================================================
+
+# A metal-only fix on the 1.2 spares: the loss timeout of the arbiter
+# and the refusal flag of the ring node. The sources are those of ECO 1
+# with the patches in eco/eco3 on top, and the bench cases are made
+# again by the patched model, which changes the lost packet's timing.
+ECO3_DIR      := build/eco3
+ECO3_SRC      := $(ECO3_DIR)/src
+ECO3_FLOW     := $(ECO3_DIR)/flow
+ECO3_PATCHES  := $(sort $(wildcard eco/eco3/*.patch))
+
+$(STAMP_DIR)/eco3_src.sum: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(ECO3_PATCHES) $(shell find $(ECO1_COPIED) -type f | sort))
+
+$(ECO3_SRC)/patched: $(STAMP_DIR)/eco3_src.sum
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)/tools
+	cp -r rtl tb model tests models constraints $(ECO3_SRC)/
+	cp tools/synthesize.tcl $(ECO3_SRC)/tools/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES); do patch -p1 -s -d $(ECO3_SRC) < $$patch || exit 1; done
+	python3 $(ECO3_SRC)/model/make_cases.py > $(ECO3_DIR)/cases.log
+	touch $@
+
+eco3-src: $(ECO3_SRC)/patched
+
+# The patched RTL with the synthesis settings of release 1.1. Its netlist
+# is what the sign-off proves the spare-built logic against.
+$(STAMP_DIR)/eco3_rtl.sum: $(ECO3_SRC)/patched FORCE
+	$(call content_stamp,$(sort $(wildcard $(ECO3_SRC)/rtl/*.v)) $(ECO3_SRC)/tools/synthesize.tcl $(ECO3_SRC)/constraints/func.sdc)
+
+$(ECO3_DIR)/synth/golay_sync.v: $(STAMP_DIR)/eco3_rtl.sum
+	($(call SYNTHESIZE_IN,$(ECO3_SRC),../synth)) > $(ECO3_DIR)/synth.log 2>&1
+
+eco3-synth: $(ECO3_DIR)/synth/golay_sync.v
+
+# --------------------------------------------------------------------
+# ECO 3 start and stages
+# --------------------------------------------------------------------
+
+# The release 1.2 layout is copied aside with its checksum first, as
+# for the earlier ECOs.
+$(ECO3_DIR)/start/golay_sync.def: $(ECO2_FLOW)/final.def
+	@mkdir -p $(ECO3_DIR)/start
+	cp $< $@
+	cd $(ECO3_DIR)/start && md5sum golay_sync.def > golay_sync.def.md5
+
+$(ECO3_FLOW)/0_start.odb: $(ECO2_FLOW)/final.odb $(ECO3_DIR)/start/golay_sync.def
+	@mkdir -p $(ECO3_FLOW)
+	cp $< $@
+
+$(STAMP_DIR)/eco3_map.sum: FORCE
+	$(call content_stamp,flow/eco3_map.tcl $(ROUTED_VIEWS))
+
+$(STAMP_DIR)/eco3_route.sum: FORCE
+	$(call content_stamp,flow/eco3_route.tcl flow/eco3_splice.tcl scripts/splice_def.py)
+
+$(STAMP_DIR)/eco3_final.sum: FORCE
+	$(call content_stamp,flow/eco3_final.tcl $(ROUTED_VIEWS))
+
+$(ECO3_FLOW)/1_map.odb: $(ECO3_FLOW)/0_start.odb $(STAMP_DIR)/eco3_map.sum
+	$(call ECO3_STAGE,eco3_map)
+
+# Scratch route from the patched DEF, then the changed nets' wiring
+# spliced into it, and the database read back from the result
+$(ECO3_FLOW)/2_route.odb: $(ECO3_FLOW)/1_map.odb $(STAMP_DIR)/eco3_route.sum
+	$(call ECO3_STAGE,eco3_route)
+	python3 scripts/splice_def.py $(ECO3_FLOW)/1_map.def $(ECO3_FLOW)/2_scratch.def \
+	    $(ECO3_FLOW)/1_map_nets.txt $(ECO3_FLOW)/2_route.def
+	$(call ECO3_STAGE,eco3_splice)
+
+$(ECO3_FLOW)/final.odb: $(ECO3_FLOW)/2_route.odb $(STAMP_DIR)/eco3_final.sum
+	$(call ECO3_STAGE,eco3_final)
+
+$(ECO3_FLOW)/final.gds: $(ECO3_FLOW)/final.odb
+	env FLOW_RESULTS=$(ECO3_FLOW) scripts/merge_gds.sh
+
+eco3: $(ECO3_FLOW)/final.gds
+
+# --------------------------------------------------------------------
+# ECO 3 checks
+# --------------------------------------------------------------------
+
+# As for the earlier ECOs, these read the ECO's results as they stand,
+# so run 'make eco3' first.
+ECO3_CHECKS := eco3-channels2 eco3-bench eco3-model eco3-design eco3-routed eco3-targets eco3-floorplan eco3-endpoints eco3-reach eco3-masks eco3-masks-fail eco3-reset-x eco3-reset-x-netlist eco3-scan-sim eco3-equiv eco3-paths eco3-units eco3-wrong
+ECO3_CONFIG := signoff/golay_sync_eco3.toml
+ECO3_SIGNOFF_OUT := build/signoff/golay_sync_eco3
+
+.PHONY: $(ECO3_CHECKS)
+$(ECO3_CHECKS): FLOW_DIR := $(ECO3_FLOW)
+$(ECO3_CHECKS): SYNTH_DIR := $(ECO3_DIR)/synth
+
+eco3-bench: $(ECO3_SRC)/patched
+	signoff run $(ECO3_CONFIG) --only lock,design,bench --out build/signoff/eco3_bench -j $(THREADS)
+
+eco3-design: $(ECO3_SRC)/patched
+	signoff run $(ECO3_CONFIG) --only lock,design --out build/signoff/eco3_design -j $(THREADS)
+
+eco3-model: $(ECO3_SRC)/patched
+	python3 $(ECO3_SRC)/model/test_model.py
+
+# The fix routes no net through the router's own checks beyond the
+# scratch session, whose report must be empty.
+eco3-routed:
+	python3 scripts/check_drc.py $(ECO3_FLOW)/2_scratch_drc.rpt signoff/pending
+	env STAGE=final $(REPORT_CORNERS) | tee $(ECO3_FLOW)/final_corners.txt
+	python3 scripts/check_slack.py $(ECO3_FLOW)/final_corners.txt signoff/pending routed
+
+eco3-targets:
+	env STAGE=final $(CHECK_SKEW)
+	env STAGE=final $(CHECK_BROADCASTS)
+	$(call CHECK_UTILIZATION,final)
+	$(CHECK_SLVT)
+
+eco3-floorplan:
+	env UTILIZATION_MAX=75 $(call CHECK_FLOORPLAN_OF,$(ECO3_FLOW)/final.odb)
+
+eco3-reset-x:
+	env SOURCES="$(ECO3_SRC)/rtl/*.v" tests/reset_x/run.sh
+
+eco3-scan-sim:
+	env SCAN_SIM_DIR=$(ECO3_DIR)/scan_sim scripts/scan_shift_sim.sh $(ECO3_FLOW)/final.v $(ECO3_FLOW)/scan_chains.rpt
+
+# The taken spare flops keep their spare names in the layout, and the
+# check pairs them with the registers that they hold by name.
+ECO3_HELD_REGISTERS := spare_arbiter_flop_0=u_arbiter.loss_half_q$$_DFFE_PP_ spare_ring_flop_0=u_ring_node.refused_q$$_DFFE_PP_
+
+eco3-equiv:
+	env STAGE=final RTL_DIR=$(ECO3_SRC)/rtl EQUIV_RENAME='$(ECO3_HELD_REGISTERS)' $(CHECK_EQUIVALENCE)
+
+eco3-paths:
+	$(call REPORT_PATHS,slow,$(ECO3_SIGNOFF_OUT)/parasitics/SS.spef) | tee $(ECO3_FLOW)/paths_slow.txt
+	$(call REPORT_PATHS,fast,$(ECO3_SIGNOFF_OUT)/parasitics/FF.spef) | tee $(ECO3_FLOW)/paths_fast.txt
+
+eco3-units:
+	python3 scripts/count_units.py $(FLOW_HOME)/platforms/asap7/lef \
+	    $(ECO2_FLOW)/final.def $(ECO3_FLOW)/final.def | tee $(ECO3_FLOW)/units.txt
+
+# Registers of 1.2 keep their slack under the fix as under ECO 2
+# (specification, section 20.5), and the fix's own registers are listed:
+# the two taken flops and the registers that their new terms reach
+# first.
+ECO3_FIX_REGISTERS := spare_arbiter_flop_0,spare_ring_flop_0,u_arbiter.state[0]$$_SDFFE_PP0P_,u_arbiter.state[1]$$_SDFFE_PP0P_,u_arbiter.run_q$$_SDFFE_PP0P_,u_ring_node.ring_out_data[9]$$_DFFE_PP_
+
+eco3-endpoints:
+	$(call REPORT_ENDPOINTS,$(ECO2_FLOW),slow,$(ECO3_DIR)/endpoints_1.2_slow.txt)
+	$(call REPORT_ENDPOINTS,$(ECO2_FLOW),fast,$(ECO3_DIR)/endpoints_1.2_fast.txt)
+	$(call REPORT_ENDPOINTS,$(ECO3_FLOW),slow,$(ECO3_DIR)/endpoints_1.3_slow.txt)
+	$(call REPORT_ENDPOINTS,$(ECO3_FLOW),fast,$(ECO3_DIR)/endpoints_1.3_fast.txt)
+	python3 scripts/compare_endpoints.py $(ECO3_DIR)/endpoints_1.2_slow.txt $(ECO3_DIR)/endpoints_1.3_slow.txt 30 2 \
+	    '$(ECO3_FIX_REGISTERS)' | tee $(ECO3_FLOW)/endpoints_slow.txt
+	python3 scripts/compare_endpoints.py $(ECO3_DIR)/endpoints_1.2_fast.txt $(ECO3_DIR)/endpoints_1.3_fast.txt 10 2 \
+	    '$(ECO3_FIX_REGISTERS)' | tee $(ECO3_FLOW)/endpoints_fast.txt
+
+# The clusters that the fix used and the reach after it, reported
+# without a bar, since spares are there to be taken
+eco3-reach:
+	python3 scripts/check_spare_reach.py $(FLOW_HOME)/platforms/asap7/lef $(ECO3_FLOW)/final.def --no-bar \
+	    | tee $(ECO3_FLOW)/spare_reach.txt
+
+# Mask list of the metal-only fix against release 1.2. It fails when a
+# cell, a layer below M1 or a supply layer changed.
+eco3-masks: $(ECO2_FLOW)/final.gds $(ECO3_FLOW)/final.gds
+	python3 scripts/compare_masks.py $(ECO2_FLOW)/final.gds $(ECO3_FLOW)/final.gds $(ECO3_FLOW)/masks.txt
+
+# The same comparison of 1.1 with 1.2, where ECO 2 added cells, must
+# fail on the cells.
+eco3-masks-fail: $(ECO1_FLOW)/final.gds $(ECO2_FLOW)/final.gds
+	@mkdir -p $(ECO3_DIR)
+	python3 scripts/compare_masks.py $(ECO1_FLOW)/final.gds $(ECO2_FLOW)/final.gds > $(ECO3_DIR)/masks_1.1_1.2.txt; \
+	    status=$$?; tail -3 $(ECO3_DIR)/masks_1.1_1.2.txt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL compare_masks: .* cell instances added' $(ECO3_DIR)/masks_1.1_1.2.txt; then \
+	        echo "PASS eco3-masks-fail: the 1.1 and 1.2 pair fails on its added cells"; \
+	    else \
+	        echo "FAIL eco3-masks-fail: the 1.1 and 1.2 pair was not refused for its cells (exit $$status)"; exit 1; fi
+
+eco3-channels2: $(ECO3_SRC)/patched
+	$(ECO3_SRC)/tests/channels2/run.sh
+
+# The four-state reset run on the routed netlist with the cell models,
+# since the taken spare flops have no reset pin and exist only there
+eco3-reset-x-netlist:
+	env RESET_X_NETLIST_DIR=$(ECO3_DIR)/reset_x_netlist tests/reset_x/run_netlist.sh $(ECO3_FLOW)/final.v
+
+eco2-reset-x-netlist:
+	env RESET_X_NETLIST_DIR=$(ECO2_DIR)/reset_x_netlist tests/reset_x/run_netlist.sh $(ECO2_FLOW)/final.v

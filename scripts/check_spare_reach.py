@@ -6,7 +6,10 @@
 
 """Fails when a register of the DEF lies farther than the reach
 (Manhattan, um) from the centre of a complete spare cluster, when a
-cluster is incomplete, or when the DEF or the LEFs cannot be read."""
+cluster is incomplete, or when the DEF or the LEFs cannot be read. A
+spare counts only while it is free: a gate whose output drives no net,
+a flop whose D input is on a tie cell. With --no-bar the reach and the
+clusters that fixes have used are reported and not judged."""
 
 import argparse
 import collections
@@ -99,6 +102,64 @@ def parse_component(words):
     return name, master, None
 
 
+def read_connections(def_path):
+    """Pins of every net of the DEF, from its NETS section."""
+    nets = {}
+    inside = False
+    statement = []
+    with open(def_path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[0] == "NETS":
+                    inside = True
+                continue
+            if words[0] == "END" and words[1:2] == ["NETS"]:
+                return nets
+            if words[0] == "-":
+                statement = words
+            else:
+                statement.extend(words)
+            if statement and statement[-1].endswith(";") or "+" in words:
+                if statement and statement[0] == "-" and statement[1] not in nets:
+                    pins = []
+                    cut = statement.index("+") if "+" in statement else len(statement)
+                    body = statement[2:cut]
+                    for index, word in enumerate(body):
+                        if word == "(" and index + 3 < len(body) + 1 and index + 2 < len(body):
+                            pins.append((body[index + 1].replace("\\", ""), body[index + 2]))
+                    nets[statement[1]] = pins
+                if statement and statement[-1].endswith(";"):
+                    statement = []
+    raise ReadError(f"{def_path}: no NETS section or no END NETS")
+
+
+def used_spares(def_path):
+    """Spares that a fix has taken: a gate output on a net, a flop D
+    input off the tie cells."""
+    pins_of = collections.defaultdict(dict)
+    tie_nets = set()
+    for net, pins in read_connections(def_path).items():
+        for name, pin in pins:
+            if name.startswith("spare_"):
+                pins_of[name][pin] = net
+                if "_tielo_" in name:
+                    tie_nets.add(net)
+    used = set()
+    for name, pins in pins_of.items():
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) == "tielo":
+            continue
+        if match.group(2) == "flop":
+            if pins.get("D") not in tie_nets:
+                used.add(name)
+        elif "Y" in pins:
+            used.add(name)
+    return used
+
+
 def read_components(def_path):
     """Yields every component of the DEF with its DEF units per um."""
     units = None
@@ -153,7 +214,7 @@ def centre(name, master, placement, units, sizes):
     return x / units + width / 2, y / units + height / 2
 
 
-def collect(def_path, sizes):
+def collect(def_path, sizes, used):
     registers = []
     members = collections.defaultdict(list)
     kinds = collections.defaultdict(collections.Counter)
@@ -174,6 +235,8 @@ def collect(def_path, sizes):
             if kind not in SPARE_KINDS:
                 raise ReadError(f"spare {name} has the unknown kind {kind}")
             members[cluster].append(centre(name, master, placement, units, sizes))
+            if name in used:
+                continue
             kinds[cluster][kind] += 1
             masters[kind][master] += 1
         elif master.startswith(REGISTER_MASTERS):
@@ -200,12 +263,14 @@ def main():
     parser.add_argument("lef_dir")
     parser.add_argument("def_path")
     parser.add_argument("--reach", type=float, default=30.0, help="reach in um (default 30)")
+    parser.add_argument("--no-bar", action="store_true", help="report without judging reach or completeness")
     arguments = parser.parse_args()
     reach = arguments.reach
 
     try:
         sizes = read_sizes(arguments.lef_dir)
-        registers, members, kinds, masters = collect(arguments.def_path, sizes)
+        used = used_spares(arguments.def_path)
+        registers, members, kinds, masters = collect(arguments.def_path, sizes, used)
     except (ReadError, OSError, ValueError, IndexError) as error:
         print(f"FAIL spare_reach: {error}")
         return 1
@@ -233,6 +298,10 @@ def main():
     print(f"  {'Clusters found':28s}{len(members):>8d}")
     print(f"  {'Clusters complete':28s}{len(complete):>8d}")
     print(f"  {'Clusters incomplete':28s}{len(missing):>8d}")
+    print(f"  {'Spares in use':28s}{len(used):>8d}")
+    for cluster in sorted({SPARE_NAME.match(name).group(1) for name in used}, key=cluster_order):
+        taken = sorted(name for name in used if SPARE_NAME.match(name).group(1) == cluster)
+        print(f"    {cluster:26s}{len(taken):>8d}  {' '.join(name[len('spare_' + cluster) + 1:] for name in taken)}")
 
     # Spare cells
     if masters:
@@ -244,7 +313,7 @@ def main():
                               for master, number in sorted(found.items()))
             print(f"  {kind:28s}{sum(found.values()):>8d}  {names}")
         total = sum(sum(found.values()) for found in masters.values())
-        print(f"  {'Total spares':28s}{total:>8d}")
+        print(f"  {'Free spares':28s}{total:>8d}")
 
         widest = max(spreads, key=spreads.get)
         print()
@@ -252,7 +321,11 @@ def main():
 
     for cluster in sorted(missing, key=cluster_order):
         lacks = ", ".join(f"{kind} {number}" for kind, number in missing[cluster].items())
-        failures.append(f"FAIL spare_reach: cluster {cluster} is incomplete, it lacks {lacks}")
+        line = f"cluster {cluster} is incomplete, it lacks {lacks}"
+        if arguments.no_bar:
+            print(f"  {line} (not judged)")
+        else:
+            failures.append(f"FAIL spare_reach: {line}")
 
     # Nearest complete cluster of every register
     if registers and complete:
@@ -275,8 +348,12 @@ def main():
         print(f"  {'  mean':28s}{mean:>8.1f} um")
         if worst[0] > reach:
             beyond = sum(distance > reach for distance in distances)
-            failures.append(f"FAIL spare_reach: largest distance {worst[0]:.1f} um is above the reach "
-                            f"of {reach:.1f} um ({beyond:,d} registers beyond)")
+            line = (f"largest distance {worst[0]:.1f} um is above the reach "
+                    f"of {reach:.1f} um ({beyond:,d} registers beyond)")
+            if arguments.no_bar:
+                print(f"  {line} (not judged)")
+            else:
+                failures.append(f"FAIL spare_reach: {line}")
 
     # The control units' own clusters, reported and not judged: the
     # control registers of each unit (words of at most eight bits) by
@@ -321,6 +398,10 @@ def main():
         print(line)
     if failures:
         return 1
+    if arguments.no_bar:
+        print(f"PASS spare_reach: reported without a bar, {len(used)} spares in use, "
+              f"{len(complete)} complete clusters, largest distance {worst[0]:.1f} um")
+        return 0
     print(f"PASS spare_reach: {len(registers):,d} registers within {reach:.1f} um of "
           f"{len(complete)} complete clusters, largest {worst[0]:.1f} um")
     return 0

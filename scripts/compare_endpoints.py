@@ -17,9 +17,10 @@ earlier report. The check fails on either, on a register or port of
 the earlier release that is missing after or no longer timed, and on a
 line that it can't read. The clock arrival at every register of the
 earlier release is compared and its largest moves are listed, without
-a bar.
+a bar. Registers named in LIST (comma separated, optional) are listed
+with their slacks before and after, also without a bar.
 
-    compare_endpoints.py BEFORE AFTER TIGHT LOSS_MAX
+    compare_endpoints.py BEFORE AFTER TIGHT LOSS_MAX [LIST]
 """
 
 import sys
@@ -52,9 +53,10 @@ def read_report(path):
 
 
 def main(argv):
-    if len(argv) != 5:
+    if len(argv) not in (5, 6):
         print(__doc__)
         return 2
+    listed = [name for name in argv[5].split(',') if name] if len(argv) == 6 else []
     try:
         tight = float(argv[3])
         loss_max = float(argv[4])
@@ -119,6 +121,19 @@ def main(argv):
             print(f'  worst {kind} slack falls by {worst_before - worst_after:.2f} ps')
             failed = True
         failed = failed or bool(large) or bool(untimed)
+
+    def shown(values, index):
+        return 'none' if values is None or values[index] is None else f'{values[index]:.2f}'
+
+    for name in listed:
+        if name not in after:
+            print(f'listed register {name} is not in the later report')
+            failed = True
+            continue
+        old = before.get(name)
+        new = after[name]
+        print(f'listed {name}: data {shown(old, 1)} -> {shown(new, 1)}, scan {shown(old, 2)} -> {shown(new, 2)}, '
+              f'output {shown(old, 3)} -> {shown(new, 3)} ps')
 
     print(f'{"FAIL" if failed else "PASS"}: tight registers and ports of the earlier release '
           f'(under {tight:g} ps) and the worst slacks against a loss of {loss_max:g} ps at the {corner} corner')

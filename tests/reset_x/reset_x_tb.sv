@@ -50,9 +50,14 @@ module reset_x_tb;
     wire [15:0] ring_out_data;
     wire [32:0] scan_out;
 
+    // The routed netlist is flat and has no parameters.
+`ifdef GATE_LEVEL
+    golay_sync dut (
+`else
     golay_sync #(
         .CHANNELS (4)
     ) dut (
+`endif
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .afe_valid      (afe_valid),
@@ -80,8 +85,15 @@ module reset_x_tb;
     // Clocks
     // ================================================================
 
+    // On the netlist the core clock starts only after the ring registers
+    // hold their reset values. Before that the ring's handshake requests
+    // are unknown, and the gates carry them into the core, where the
+    // RTL's if statements take them as low.
     initial begin
         core_clk = 1'b0;
+`ifdef GATE_LEVEL
+        repeat (3) @(posedge ring_clk);
+`endif
         forever begin
             #0.355 core_clk = 1'b1;
             #0.355 core_clk = 1'b0;
@@ -310,6 +322,20 @@ module reset_x_tb;
         end
     end
 
+`ifdef GATE_LEVEL
+    // Spare flops, listed by the run script from the netlist
+    spare_flops spares ();
+
+    task automatic check_spares();
+        integer count;
+        integer unknown;
+        spares.check(count, unknown);
+        $display("%0d spare flops checked after reset, %0d unknown", count, unknown);
+        if (unknown != 0)
+            fail($sformatf("%0d spare flops unknown after reset", unknown));
+    endtask
+`endif
+
     // ================================================================
     // Sequence
     // ================================================================
@@ -332,6 +358,9 @@ module reset_x_tb;
         repeat (6) @(negedge ring_clk);
         ring_rst_n = 1'b1;
         repeat (3) @(negedge ring_clk);
+`ifdef GATE_LEVEL
+        check_spares();
+`endif
 
         // Only H6 can qualify, and the track ends within the run.
         wait_core_ready();
