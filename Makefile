@@ -860,7 +860,7 @@ eco3: $(ECO3_FLOW)/final.gds
 
 # As for the earlier ECOs, these read the ECO's results as they stand,
 # so run 'make eco3' first.
-ECO3_CHECKS := eco3-channels2 eco3-bench eco3-model eco3-design eco3-routed eco3-targets eco3-floorplan eco3-endpoints eco3-reach eco3-masks eco3-masks-fail eco3-reset-x eco3-reset-x-netlist eco3-scan-sim eco3-equiv eco3-paths eco3-units eco3-wrong
+ECO3_CHECKS := eco3-cones eco3-channels2 eco3-bench eco3-model eco3-design eco3-routed eco3-targets eco3-floorplan eco3-endpoints eco3-reach eco3-masks eco3-masks-fail eco3-reset-x eco3-reset-x-netlist eco3-scan-sim eco3-equiv eco3-paths eco3-units eco3-wrong
 ECO3_CONFIG := signoff/golay_sync_eco3.toml
 ECO3_SIGNOFF_OUT := build/signoff/golay_sync_eco3
 
@@ -962,3 +962,13 @@ eco3-reset-x-netlist:
 
 eco2-reset-x-netlist:
 	env RESET_X_NETLIST_DIR=$(ECO2_DIR)/reset_x_netlist tests/reset_x/run_netlist.sh $(ECO2_FLOW)/final.v
+
+# The cone search of ECO 1 on the 1.1 and 1.3 netlists only confirms
+# that each change adds exactly one register; the map itself is stated
+# at the 1.2 nets (flow/eco3_map.tcl).
+eco3-cones: $(ECO1_DIR)/synth/golay_sync.v $(ECO3_DIR)/synth/golay_sync.v
+	python3 scripts/eco_cones.py $(FLOW_HOME)/platforms/asap7/lef $(ECO1_DIR)/synth/golay_sync.v \
+	    $(ECO3_DIR)/synth/golay_sync.v $(ECO3_DIR)/cones.tcl > $(ECO3_DIR)/cones.txt
+	head -4 $(ECO3_DIR)/cones.txt
+	test "$$(grep '^  added ' $(ECO3_DIR)/cones.txt | awk '{print $$2}' | tr '\n' ' ')" = \
+	    'u_arbiter.loss_half_q$$_DFFE_PP_ u_ring_node.refused_q$$_DFFE_PP_ '

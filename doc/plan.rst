@@ -1067,7 +1067,7 @@ after legalization the ``ring`` cluster stands 8.0 um from ``r4c6``
 
 That gives 63 clusters and 1,260 spare cells, 0.94% of the 134,210
 logic cells of release 1.1. With them, the final utilization is under
-the 75% bound of section 15 (70.07% in trial e02).
+the 75% bound of section 15 (70.07% at the release run of 1.2, run s12).
 
 20.3 Cluster content
 --------------------
@@ -1326,3 +1326,183 @@ stage routes the 480 nets whose pins changed, and hold repair and the
 router's moves of neighbours add others, 648 nets in all in the trial,
 so up to 780 nets may be routed again, a fifth over the trial as for
 ECO 1.
+
+21. Metal fix (release 1.3)
+===========================
+
+21.1 Change
+-----------
+
+Release 1.3 makes two changes to the function with the spares of
+release 1.2 and metal alone: the arbiter loses a winner after 2,048
+cycles without an accepted peak, where it took 1,024 (sections 9.4 and
+9.5), and the ring node keeps ``refused_q``, shown as ``STATUS[9]``
+(sections 10.2 to 10.6). Each adds one register. The fix is made on the
+routed 1.2 database with the sign-off configuration
+``golay_sync_eco3``: no cell is added, removed, moved or resized, the
+fillers stay, and only metal and via layers change.
+
+21.2 Method
+-----------
+
+The RTL, bench and model changes are patches on those of ECO 1, and the
+patched RTL is synthesized with the script of 1.1. That netlist is the
+reference of the sign-off's ``equiv`` check. The cone search of ECO 1
+on the 1.1 and 1.3 netlists finds two added registers (``make
+eco3-cones``) and 534 changed ones, since the loss term reaches the
+trackers, the estimators' abort and the state, and bit 9 of the read
+data reaches every bit of the ring output. No spare map can copy those
+cones, so each change is stated at the nets of the 1.2 netlist: one
+spare flop for the new register and a few gates that redrive the nets
+whose function changes.
+
+1. The 1.2 final DEF is copied aside with its checksum.
+2. ``flow/eco3_map.tcl`` finds each 1.2 net of the map by name and
+   checks it by the cell that drives it and a register within four
+   gates behind it, takes the spares named below off their tie cells,
+   connects them and moves the loads. A spare gate must carry
+   ``dont_touch`` and a spare flop a tied D, or the stage stops. Each
+   net whose pins changed loses its wire, and a net with wiring above
+   M4 stops the stage, because routing it again would change those
+   masks.
+3. ``flow/eco3_route.tcl`` reads the patched DEF in a scratch session,
+   makes every other net special with its wires and vias as special
+   shapes, and routes the changed nets on M2 to M4. A router violation
+   stops the stage. ``scripts/splice_def.py`` copies their wiring and
+   the router's new vias into the patched DEF, and
+   ``flow/eco3_splice.tcl`` reads it back and gives the spares that are
+   still free their ``dont_touch`` again.
+4. ``flow/eco3_final.tcl`` checks the placement, the supply and the
+   routing, traces the 33 chains and writes the final views with the
+   paths of the fix.
+
+No hold or setup repair runs: both changes close by the choice of
+spares (section 21.5).
+
+21.3 Loss timeout
+-----------------
+
+The loss counter of 1.2 is ten bits wide and counts in SELECTED. Two
+copies of the loss term use its compare: the term of release 1.0, an
+OR4 whose inputs are ``count != 1023``, the state, the winner's peak
+and the commands, and the term that ECO 1 copied into the trackers'
+clear, whose compare is a separate OR5. The new top bit gates both. Its
+flop is loaded as the ten low bits are, from the counter's own step
+term (SELECTED and no clear) and hold term (not SELECTED and no clear),
+so it clears with them on a selection, a winner peak or a reset:
+
+``loss_half_q <= reset_n & (step & (loss_half_q | count == 1023) | hold & loss_half_q)``
+
+Its QN then joins the OR4 at its last input, which has 166 ps of setup
+slack in 1.2 against 44 ps at the compare input, and joins ECO 1's
+compare through an AO21. The 1.2 nets of the change are listed below.
+
+=================  ================  ==========================================
+Role               1.2 net           Use in the fix
+=================  ================  ==========================================
+``count_step``     ``_128100_``      read: count in SELECTED
+``count_hold``     ``_128101_``      read: hold outside SELECTED
+``count_not_last`` ``_096935_``      read: low bits not at 1,023
+``core_running``   ``net9555``       read: core reset released
+``loss_term``      ``_055214_``      redriven at ``_196331_/D`` through OR2
+``copy_not_last``  ``eco1_n236_Y``   redriven at ``eco1_c238/A`` through AO21
+=================  ================  ==========================================
+
+The spares below make the change, all in the ``arbiter`` cluster. It
+is the cluster nearest the flop's inputs (the counter and its step and
+hold gates, 1 to 5 um away) and nearest the two gates that it drives,
+as section 20.7 asks.
+
+==========================  ==========================================
+Spare                       Function
+==========================  ==========================================
+``spare_arbiter_flop_0``    ``loss_half_q``
+``spare_arbiter_nand2_0``   bit or count at 1,023 (QN, ``count_not_last``)
+``spare_arbiter_inv_0``     bit, from QN
+``spare_arbiter_and2_0``    bit and core running
+``spare_arbiter_ao32_0``    D: step term or hold term
+``spare_arbiter_or2_0``     loss term of 1.0 gated by the bit
+``spare_arbiter_ao21_0``    compare of ECO 1 gated by the bit
+==========================  ==========================================
+
+21.4 Refusal flag
+-----------------
+
+``refused_q`` is set when the reply status of an executed header is 1,
+cleared when the data word of a read hit meets the ``STATUS`` address,
+and cleared by the ring reset. The node's data term for bit 9 of its
+output register then takes the flag in that cycle:
+
+``refused_q <= refusal | ring_running & refused_q & !status_read``
+
+The ``ring`` cluster stands 18 to 20 um below the node's header and
+output logic, and the nets of that logic that run near it (the read
+data term, the ring reset) are long and routed up to M7. Taking them
+would change M5 to M7, so the gates come from the grid cluster
+``r5c6``, 5 to 8 um from the header logic and the output register's
+data term, and read only nets that run on M4 or below. The flop has to
+be on ``ring_clk``, so it is the ring cluster's ``spare_ring_flop_0``,
+whose D is on the cluster's tie net that runs on M4. The clear reads a
+valid word from the D net of ``ring_out_valid`` (valid out of reset),
+since the node's own data-word term runs on M5.
+
+=================  ================  ==========================================
+Role               1.2 net           Use in the fix
+=================  ================  ==========================================
+``status_address`` ``eco1_n901_Y``   read: ``addr_q`` is ``STATUS``
+``data_next_n``    ``_043022_``      read: QN of ``data_next``
+``read_hit_n``     ``_043023_``      read: QN of ``read_hit``
+``word_running``   ``_081962_``      read: valid word out of reset
+``refusal_status`` ``eco1_n1129_Y``  read: status 1 at an executed header
+``header_execute`` ``eco1_n1009_Y``  read: executed header out of reset
+``ring_running``   ``eco1_n843_Y``   read: ring reset released
+``data_term``      ``eco1_n1166_Y``  redriven at ``eco1_c1167/C`` through AO21
+=================  ================  ==========================================
+
+==========================  ==========================================
+Spare                       Function
+==========================  ==========================================
+``spare_ring_flop_0``       ``refused_q``
+``spare_r5c6_inv_1``        flag, from QN
+``spare_r5c6_nor2_0``       read hit and data word expected
+``spare_r5c6_and2_0``       read data word out of reset
+``spare_r5c6_and2_1``       ``STATUS`` read
+``spare_r5c6_inv_3``        no ``STATUS`` read
+``spare_r5c6_ao32_0``       D: refusal or kept flag
+``spare_r5c6_ao21_0``       data term of bit 9 with the flag
+==========================  ==========================================
+
+21.5 Wires and slack
+--------------------
+
+The new nets are 0.3 to 5.6 um long in the arbiter and 0.9 to 27.0 um
+at the ring node, where the flop's D and QN nets cross the 20 um to
+``r5c6`` (``build/eco3/flow/fix_nets.rpt``). The paths of the fix on the
+flow's extraction of trial e04 are listed below. The core-clock paths
+keep at least 91.6 ps of setup and 26.4 ps of hold, so none is near the
+block's worst (+7.3 ps setup, +5.3 ps hold on the same extraction), and
+no hold repair was needed. Every ring path has over 5 ns of setup.
+
+================================================  ===========  ==========
+Path                                              Setup, SS    Hold, FF
+================================================  ===========  ==========
+into ``loss_half_q`` (``spare_arbiter_flop_0``)   +105.1 ps    +47.9 ps
+``loss_half_q`` to the trackers                   +164.7 ps    +87.8 ps
+through the OR2 (loss term of 1.0)                +124.5 ps    +87.8 ps
+through the AO21 (compare of ECO 1)               +91.6 ps     +90.4 ps
+``loss_half_q`` scan hop                          n/a          +26.4 ps
+into ``refused_q`` (``spare_ring_flop_0``)        +5,549.8 ps  +40.0 ps
+``refused_q`` to ``ring_out_data[9]``             +9,673.2 ps  +94.9 ps
+================================================  ===========  ==========
+
+21.6 Masks and goals
+--------------------
+
+The fix changes M1 to M4 and V1 to V3 (``make eco3-masks``), 9.6 um2
+of XOR area in all, and leaves V4 to M9 as they are, which the
+``[frozen]`` table holds. The stage routes again only the nets whose
+pins changed, 34 in trial e04: 13 new nets, the QN nets of the two
+taken flops, 5 tie nets and 14 nets of 1.2 that the fix reads or
+redrives. Every other net keeps its wiring, so the goal of
+``nets_rerouted`` is the trial's 34, and those of cells added, removed,
+resized and moved are 0.

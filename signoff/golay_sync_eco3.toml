@@ -127,10 +127,10 @@ figure = "cells_moved"
 max    = 0
 
 # The stage routes again only the nets whose pins changed, with every
-# other wire held as fixed metal, so the trial's 28 nets are the whole
-# figure: 10 new nets of the taken spares, the 2 QN nets of the taken
-# flops, the 4 tie nets of the two clusters, and the 12 nets of 1.2
-# that the fix reads or whose loads it moves.
+# other wire held as fixed metal, so the trial's 34 nets are the whole
+# figure: 13 new nets of the taken spares, the 2 QN nets of the taken
+# flops, 5 tie nets of three clusters, and 14 nets of 1.2 that the fix
+# reads or whose loads it moves.
 [[goal]]
 figure = "nets_rerouted"
-max    = 28
+max    = 34
