@@ -1235,7 +1235,7 @@ A plausible control fix is one more term on the arm decode of the core
 configuration: an arm command that arrives before any configuration
 has been loaded is ignored (``cmd_arm`` = ``taken_q`` and the command
 is ARM and ``cfg_loaded``). The arbiter already gates its arm with
-``cfg_loaded`` (``arm = cfg_loaded && ...``, section 9.2), so this edit
+``cfg_loaded`` (``arm = cfg_loaded && ...``, section 10.5), so this edit
 does not change the function. It is kept as timing evidence of a
 one-gate fix only. The routed fixes of release 1.3, which do change
 the function, are in section 21. In the 1.1 netlist the OR3 ``_155479_`` of
