@@ -306,8 +306,9 @@ scan-sim: $(FLOW_DIR)/final.odb
 # --------------------------------------------------------------------
 
 # Every check runs, and the last line counts them. Release 1.0 is built
-# and checked first, then ECO 1 on its routed database and ECO 2 on the
-# routed ECO 1 database. ECO 2 has the design, sources and bench of
+# and checked first, then ECO 1 on its routed database, ECO 2 on the
+# routed ECO 1 database and ECO 3 on the routed ECO 2 database. ECO 3
+# changes the function, so its bench runs beside that of ECO 1. ECO 2 has the design, sources and bench of
 # ECO 1, so its bench run would repeat that of ECO 1 exactly: CI runs
 # the ECO 1 bench once and only lock and design for ECO 2. To keep near
 # the 30-minute aim, these run in 'make signoff' alone: the placed
@@ -347,7 +348,20 @@ ci:
 	    eco2_endpoints "$(MAKE) eco2-endpoints" \
 	    eco2_reach     "$(MAKE) eco2-reach" \
 	    eco2_equiv     "$(MAKE) eco2-equiv" \
-	    eco2_scan      "$(MAKE) eco2-scan-sim"
+	    eco2_scan      "$(MAKE) eco2-scan-sim" \
+	    eco3_model     "$(MAKE) eco3-model" \
+	    eco3_bench     "$(MAKE) eco3-bench" \
+	    eco3_channels2 "$(MAKE) eco3-channels2" \
+	    eco3_layout    "$(MAKE) eco3" \
+	    eco3_cones     "$(MAKE) eco3-cones" \
+	    eco3_routed    "$(MAKE) eco3-routed" \
+	    eco3_endpoints "$(MAKE) eco3-endpoints" \
+	    eco3_masks     "$(MAKE) eco3-masks" \
+	    eco3_masks_fail "$(MAKE) eco3-masks-fail" \
+	    eco3_reach     "$(MAKE) eco3-reach" \
+	    eco3_equiv     "$(MAKE) eco3-equiv" \
+	    eco3_reset_x_netlist "$(MAKE) eco3-reset-x-netlist" \
+	    eco3_scan      "$(MAKE) eco3-scan-sim"
 
 # --------------------------------------------------------------------
 # Whole sign-off, outside CI

@@ -15,7 +15,11 @@ read_def $results/2_route.def
 
 set block [ord::get_db_block]
 
-# A DEF carries no dont_touch, so the spares that the fix did not take
+# A DEF carries no routing layer range, which later ECOs and the
+# floorplan check read from the database.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Nor does it carry dont_touch, so the spares that the fix did not take
 # get it back for the next ECO.
 set taken {}
 set list [open $results/1_map_spares.txt]
