@@ -891,10 +891,9 @@ eco3-design: $(ECO3_SRC)/patched
 eco3-model: $(ECO3_SRC)/patched
 	python3 $(ECO3_SRC)/model/test_model.py
 
-# The fix routes no net through the router's own checks beyond the
-# scratch session, whose report must be empty.
+# The router's violations on the routed nets, from the scratch session
 eco3-routed:
-	python3 scripts/check_drc.py $(ECO3_FLOW)/2_scratch_drc.rpt signoff/pending
+	python3 scripts/check_drc.py $(ECO3_FLOW)/2_route_drc.rpt signoff/pending
 	env STAGE=final $(REPORT_CORNERS) | tee $(ECO3_FLOW)/final_corners.txt
 	python3 scripts/check_slack.py $(ECO3_FLOW)/final_corners.txt signoff/pending routed
 
@@ -908,7 +907,7 @@ eco3-floorplan:
 	env UTILIZATION_MAX=75 $(call CHECK_FLOORPLAN_OF,$(ECO3_FLOW)/final.odb)
 
 eco3-reset-x:
-	env SOURCES="$(ECO3_SRC)/rtl/*.v" tests/reset_x/run.sh
+	env SOURCES="$(ECO3_SRC)/rtl/*.v" REGISTERS=tests/reset_x/registers_eco3.sv tests/reset_x/run.sh
 
 eco3-scan-sim:
 	env SCAN_SIM_DIR=$(ECO3_DIR)/scan_sim scripts/scan_shift_sim.sh $(ECO3_FLOW)/final.v $(ECO3_FLOW)/scan_chains.rpt
@@ -931,18 +930,18 @@ eco3-units:
 # Registers of 1.2 keep their slack under the fix as under ECO 2
 # (specification, section 20.5), and the fix's own registers are listed:
 # the two taken flops and the registers that their new terms reach
-# first.
+# first, with the worst slack through every net that the fix routed.
 ECO3_FIX_REGISTERS := spare_arbiter_flop_0,spare_ring_flop_0,u_arbiter.state[0]$$_SDFFE_PP0P_,u_arbiter.state[1]$$_SDFFE_PP0P_,u_arbiter.run_q$$_SDFFE_PP0P_,u_ring_node.ring_out_data[9]$$_DFFE_PP_
 
 eco3-endpoints:
-	$(call REPORT_ENDPOINTS,$(ECO2_FLOW),slow,$(ECO3_DIR)/endpoints_1.2_slow.txt)
-	$(call REPORT_ENDPOINTS,$(ECO2_FLOW),fast,$(ECO3_DIR)/endpoints_1.2_fast.txt)
-	$(call REPORT_ENDPOINTS,$(ECO3_FLOW),slow,$(ECO3_DIR)/endpoints_1.3_slow.txt)
-	$(call REPORT_ENDPOINTS,$(ECO3_FLOW),fast,$(ECO3_DIR)/endpoints_1.3_fast.txt)
+	NETS_LIST=$(ECO3_FLOW)/1_map_nets.txt $(call REPORT_ENDPOINTS,$(ECO2_FLOW),slow,$(ECO3_DIR)/endpoints_1.2_slow.txt)
+	NETS_LIST=$(ECO3_FLOW)/1_map_nets.txt $(call REPORT_ENDPOINTS,$(ECO2_FLOW),fast,$(ECO3_DIR)/endpoints_1.2_fast.txt)
+	NETS_LIST=$(ECO3_FLOW)/1_map_nets.txt $(call REPORT_ENDPOINTS,$(ECO3_FLOW),slow,$(ECO3_DIR)/endpoints_1.3_slow.txt)
+	NETS_LIST=$(ECO3_FLOW)/1_map_nets.txt $(call REPORT_ENDPOINTS,$(ECO3_FLOW),fast,$(ECO3_DIR)/endpoints_1.3_fast.txt)
 	python3 scripts/compare_endpoints.py $(ECO3_DIR)/endpoints_1.2_slow.txt $(ECO3_DIR)/endpoints_1.3_slow.txt 30 2 \
-	    '$(ECO3_FIX_REGISTERS)' | tee $(ECO3_FLOW)/endpoints_slow.txt
+	    '$(ECO3_FIX_REGISTERS)',"$$(sed 's/^/net:/' $(ECO3_FLOW)/1_map_nets.txt | paste -sd,)" | tee $(ECO3_FLOW)/endpoints_slow.txt
 	python3 scripts/compare_endpoints.py $(ECO3_DIR)/endpoints_1.2_fast.txt $(ECO3_DIR)/endpoints_1.3_fast.txt 10 2 \
-	    '$(ECO3_FIX_REGISTERS)' | tee $(ECO3_FLOW)/endpoints_fast.txt
+	    '$(ECO3_FIX_REGISTERS)',"$$(sed 's/^/net:/' $(ECO3_FLOW)/1_map_nets.txt | paste -sd,)" | tee $(ECO3_FLOW)/endpoints_fast.txt
 
 # The clusters that the fix used and the reach after it, reported
 # without a bar, since spares are there to be taken
@@ -986,3 +985,8 @@ eco3-cones: $(ECO1_DIR)/synth/golay_sync.v $(ECO3_DIR)/synth/golay_sync.v
 	head -4 $(ECO3_DIR)/cones.txt
 	test "$$(grep '^  added ' $(ECO3_DIR)/cones.txt | awk '{print $$2}' | tr '\n' ' ')" = \
 	    'u_arbiter.loss_half_q$$_DFFE_PP_ u_ring_node.refused_q$$_DFFE_PP_ '
+
+# Wrong copies of the 1.3 RTL, one for each new check, and the 1.1
+# bench on the 1.3 RTL: each must fail. About five minutes a copy.
+eco3-wrong: $(ECO3_SRC)/patched $(ECO1_SRC)/patched
+	env SIGNOFF_JOBS=$(THREADS) tests/eco3_wrong/run.sh

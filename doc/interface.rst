@@ -18,9 +18,12 @@ demodulator ports run on ``core_clk`` (710 ps), the ring ports on
 ``ring_clk`` (10 ns), and the two clocks are asynchronous. Figures are
 given for ``CHANNELS`` = 4 unless stated otherwise.
 
-This description is of release 1.1. Release 1.1 adds the read-only
-``PEAK`` register (sections 7.3 and 7.7) and changes nothing else at the
-ports. Each rule that is new in release 1.1 is marked so.
+This description is of release 1.3. Release 1.1 added the read-only
+``PEAK`` register (sections 7.3 and 7.7). Release 1.2 changed nothing at
+the ports. Release 1.3 keeps a winner for 2,048 cycles without a peak,
+where earlier releases kept it for 1,024 (section 6), and adds
+``STATUS[9]``, refused since the last read (section 7.4). Each rule that
+is new in release 1.1 or 1.3 is marked so.
 
 2. Ports
 ========

@@ -1397,9 +1397,11 @@ so it clears with them on a selection, a winner peak or a reset:
 
 ``loss_half_q <= reset_n & (step & (loss_half_q | count == 1023) | hold & loss_half_q)``
 
-Its QN then joins the OR4 at its last input, which has 166 ps of setup
-slack in 1.2 against 44 ps at the compare input, and joins ECO 1's
-compare through an AO21. The 1.2 nets of the change are listed below.
+Its QN then joins the OR4 at its input from the decoded stop command,
+which has 166 ps of setup slack in 1.2 against 44 ps at the compare
+input. The OR4's inputs are all ORed into the inverse of the loss, so
+any of them can take the bit. It joins ECO 1's compare through an
+AO21. The 1.2 nets of the change are listed below.
 
 =================  ================  ==========================================
 Role               1.2 net           Use in the fix
@@ -1408,7 +1410,7 @@ Role               1.2 net           Use in the fix
 ``count_hold``     ``_128101_``      read: hold outside SELECTED
 ``count_not_last`` ``_096935_``      read: low bits not at 1,023
 ``core_running``   ``net9555``       read: core reset released
-``loss_term``      ``_055214_``      redriven at ``_196331_/D`` through OR2
+``stop_command``   ``_055214_``      redriven at ``_196331_/D`` through OR2
 ``copy_not_last``  ``eco1_n236_Y``   redriven at ``eco1_c238/A`` through AO21
 =================  ================  ==========================================
 

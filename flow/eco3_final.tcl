@@ -132,6 +132,78 @@ foreach pin {spare_arbiter_or2_0/Y spare_arbiter_ao21_0/Y spare_r5c6_ao21_0/Y} {
     }
 }
 
+# --------------------------------------------------------------------
+# Spacing to the clock trunks
+# --------------------------------------------------------------------
+
+# The router of the scratch session saw the non-default spacing of the
+# clock wires only through their widened shapes, so it is measured
+# here: no wire or via of a routed net may come closer to a wire of a
+# net with a non-default rule than that rule's spacing.
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lappend boxes [concat [[$via getBottomLayer] getName] $box]
+            lappend boxes [concat [[$via getTopLayer] getName] $box]
+        } else {
+            lappend boxes [concat [[$shape getTechLayer] getName] $box]
+        }
+    }
+    return $boxes
+}
+
+set tech [ord::get_db_tech]
+set routed {}
+set list [open $results/1_map_nets.txt]
+foreach name [split [string trim [read $list]] \n] {
+    foreach box [wire_boxes [$block findNet $name]] {
+        dict lappend routed [lindex $box 0] [lrange $box 1 end]
+    }
+}
+close $list
+
+set close_calls 0
+set checked 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net isSpecial]} continue
+    foreach box [wire_boxes $net] {
+        lassign $box layer_name x1 y1 x2 y2
+        if {![dict exists $routed $layer_name]} continue
+        set layer [$tech findLayer $layer_name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        set spacing [$layer_rule getSpacing]
+        incr checked
+        foreach other [dict get $routed $layer_name] {
+            lassign $other a1 b1 a2 b2
+            set gap_x [expr {max($a1 - $x2, $x1 - $a2, 0)}]
+            set gap_y [expr {max($b1 - $y2, $y1 - $b2, 0)}]
+            if {$gap_x > 0 && $gap_y > 0} continue
+            if {max($gap_x, $gap_y) < $spacing} {
+                incr close_calls
+                puts [format "eco3: %s on %s %.0f nm from a routed wire, %d nm required" \
+                    [$net getName] $layer_name [expr {max($gap_x, $gap_y) * 1000.0 / [$block getDbUnitsPerMicron]}] \
+                    [expr {$spacing * 1000 / [$block getDbUnitsPerMicron]}]]
+            }
+        }
+    }
+}
+puts "eco3: $checked clock wire shapes on the fix's layers checked, $close_calls closer than their rule"
+
 # Wire length and pins of every net that the fix routed
 set report [open $results/fix_nets.rpt w]
 puts $report "# net  pins  wire_um"
@@ -147,4 +219,7 @@ close $report
 
 if {[llength $unrouted]} {
     error "unrouted nets: [lrange $unrouted 0 9]"
+}
+if {$close_calls} {
+    error "eco3: $close_calls routed wires closer to a clock wire than its rule"
 }

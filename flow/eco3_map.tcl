@@ -19,7 +19,7 @@ set known_nets {
     count_hold       _128101_     AND3x1_ASAP7_75t_R   {u_arbiter.state[1]$_SDFFE_PP0P_}
     count_not_last   _096935_     OR4x1_ASAP7_75t_SL   {u_arbiter.loss_count_q[9]$_SDFFE_PP0P_}
     core_running     net9555      BUFx4_ASAP7_75t_R    {}
-    loss_term        _055214_     INVx1_ASAP7_75t_R    {}
+    stop_command     _055214_     INVx1_ASAP7_75t_R    {u_core_config.command_q[1]$_SDFFE_PP0P_}
     copy_not_last    eco1_n236_Y  OR5x1_ASAP7_75t_R    {u_arbiter.loss_count_q[9]$_SDFFE_PP0P_}
     status_address   eco1_n901_Y  AND3x1_ASAP7_75t_R   {u_ring_node.addr_q[1]$_DFFE_PP_}
     data_next_n      _043022_     SDFHx1_ASAP7_75t_R   {u_ring_node.data_next$_DFFE_PP_}
@@ -81,8 +81,9 @@ foreach {role name master source} $known_nets {
 # (count_step & (bit | count at 1,023) | count_hold & bit), where
 # count_step and count_hold are the counter's own terms for counting in
 # SELECTED and for holding elsewhere, both false at a clear. Its QN then
-# gates both copies of the loss term, the 1.0 one at the last input of
-# its OR4 and ECO 1's at its compare, so the loss needs the bit set.
+# gates both copies of the loss term: the 1.0 one through the stop
+# command input of its OR4, whose inputs are all ORed, and ECO 1's at
+# its compare, so the loss needs the bit set.
 #
 # Refusal flag (ring_clk flop of the ring cluster, gates of r5c6 beside
 # the node's header and output logic). D = ring_running & flag &
@@ -108,7 +109,7 @@ set spare_inputs {
     spare_arbiter_ao32_0   B1  count_hold
     spare_arbiter_ao32_0   B2  eco3_loss_half_kept
     spare_arbiter_flop_0   D   eco3_loss_half_next
-    spare_arbiter_or2_0    A   loss_term
+    spare_arbiter_or2_0    A   stop_command
     spare_arbiter_or2_0    B   flop:spare_arbiter_flop_0
     spare_arbiter_ao21_0   A1  copy_not_last
     spare_arbiter_ao21_0   A2  copy_not_last

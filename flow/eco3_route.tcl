@@ -34,6 +34,21 @@ foreach name [split [string trim [read $list]] \n] {
 }
 close $list
 
+# A special shape keeps only the default spacing, so the wires of a net
+# with a non-default rule (the clock trunks) are widened by the rule's
+# extra spacing on each side, to keep the fix's wires that far away.
+proc extra_spacing {net layer} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 0
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        return 0
+    }
+    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held 0
@@ -54,8 +69,11 @@ foreach net [$block getNets] {
                 odb::dbSBox_create $special $via \
                     [expr {[$shape xMin] - [$outline xMin]}] [expr {[$shape yMin] - [$outline yMin]}] NONE
             } else {
-                odb::dbSBox_create $special [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                set layer [$shape getTechLayer]
+                set extra [extra_spacing $net $layer]
+                odb::dbSBox_create $special $layer \
+                    [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+                    [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
             }
             incr boxes
         }
@@ -92,8 +110,37 @@ if {[llength $unrouted]} {
     error "eco3: unrouted nets after the scratch route: $unrouted"
 }
 
-if {[file size $results/2_scratch_drc.rpt] > 0} {
-    error "eco3: the router left violations in $results/2_scratch_drc.rpt"
+# The widened clock shapes meet other held shapes and pins, which the
+# router reports too, though neither is written back. A violation counts
+# when one of its sources is a routed net, or when it names no held net.
+set report [open $results/2_scratch_drc.rpt]
+set counted [open $results/2_route_drc.rpt w]
+set violations 0
+set held_only 0
+foreach entry [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end] {
+    set sources [regexp -all -inline {net:\S+} $entry]
+    set ours 0
+    set theirs 0
+    foreach source $sources {
+        if {[dict exists $changed [string range $source 4 end]]} {
+            set ours 1
+        } else {
+            set theirs 1
+        }
+    }
+    if {$ours || !$theirs} {
+        incr violations
+        puts -nonewline $counted "violation type:$entry"
+        puts "eco3: violation [string trim [lindex [split $entry \n] 0]]: $sources"
+    } else {
+        incr held_only
+    }
+}
+close $report
+close $counted
+puts "eco3: $violations router violations on the routed nets, $held_only between held shapes alone"
+if {$violations} {
+    error "eco3: the router left $violations violations on the routed nets"
 }
 
 write_def $results/2_scratch.def

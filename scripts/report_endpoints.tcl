@@ -89,5 +89,22 @@ foreach bterm [$block getBTerms] {
     puts $file "port:[string map {\\ {}} $name] none $slack none none"
     incr ports
 }
+# Nets named in NETS_LIST, one a line, named net:NAME with the worst
+# slack through their driver in the data column. A net that this
+# database lacks is left out.
+set nets 0
+if {[info exists ::env(NETS_LIST)] && $::env(NETS_LIST) ne ""} {
+    set list [open $::env(NETS_LIST)]
+    foreach name [split [string trim [read $list]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        puts $file "net:$name none [figure [get_property $pin slack_$check]] none none"
+        incr nets
+    }
+    close $list
+}
 close $file
-puts "report_endpoints: $count registers and $ports ports at the $corner corner written to $output"
+puts "report_endpoints: $count registers, $ports ports and $nets nets at the $corner corner written to $output"

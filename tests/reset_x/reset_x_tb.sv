@@ -334,6 +334,18 @@ module reset_x_tb;
         if (unknown != 0)
             fail($sformatf("%0d spare flops unknown after reset", unknown));
     endtask
+`else
+    // Internal registers that no port shows, from the run script
+    known_registers registers ();
+
+    task automatic check_registers();
+        integer count;
+        integer unknown;
+        registers.check(count, unknown);
+        $display("%0d internal registers checked after reset, %0d unknown", count, unknown);
+        if (unknown != 0)
+            fail($sformatf("%0d internal registers unknown after reset", unknown));
+    endtask
 `endif
 
     // ================================================================
@@ -360,6 +372,8 @@ module reset_x_tb;
         repeat (3) @(negedge ring_clk);
 `ifdef GATE_LEVEL
         check_spares();
+`else
+        check_registers();
 `endif
 
         // Only H6 can qualify, and the track ends within the run.

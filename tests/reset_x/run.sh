@@ -10,11 +10,14 @@ cd "$(dirname "$0")/../.."
 BUILD=build/reset_x
 mkdir -p "$BUILD"
 
-# SOURCES may name another copy of the RTL, for a run on a patched unit.
+# SOURCES may name another copy of the RTL, for a run on a patched unit,
+# and REGISTERS the file of internal registers that it must have known
+# after reset.
 SOURCES=${SOURCES:-rtl/*.v}
+REGISTERS=${REGISTERS:-tests/reset_x/registers_none.sv}
 
 tools/simulate_four_state.sh "$BUILD/reset_x.log" reset_x_tb \
-    tests/reset_x/reset_x_tb.sv $SOURCES \
+    tests/reset_x/reset_x_tb.sv "$REGISTERS" $SOURCES \
     models/fakeregfile_128x64.v tests/models/icg_cell.v
 status=$?
 
