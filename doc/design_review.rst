@@ -511,3 +511,161 @@ database.
      - low
      - Closed: the text says so, and the check of J1 now judges ports.
      - ``make eco2-endpoints``.
+
+4. Findings on ECO 3
+====================
+
+The change request for ECO 3 (loss timeout and refusal flag, release
+1.3) was read before any work, and K1 to K5 were raised on the request
+itself and are fixed in it. L1 to L5 come from a review of the change,
+in which the requirements, the interface and specification changes and
+the change (RTL patch, spare map, routing scripts, netlists of 1.2 and
+1.3) were worked through case by case on trial e04. L6 onwards were
+found while the change was made, by its own checks and by the bench
+work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A ``make signoff`` that signs off only the new level and checks
+       the others by checksum gives no verdict for three of the four
+       levels, and a DEF checksum does not cover the merged GDS that the
+       decks judge.
+     - high
+     - ``make signoff`` signs off all four levels with the own scripts
+       on each and also checks the 1.0 to 1.2 checksums; the shorter
+       target is ``make signoff-newest`` and is never the release run.
+     - The release 1.3 run.
+   * - K2
+     - ECO 1's cone search marks every register that the new loss bit
+       reaches (534 in ``make eco3-cones``), so no spare map of "the
+       cells that differ" can be written.
+     - high
+     - Each change is stated at the 1.2 nets (specification, sections
+       21.3 and 21.4), and the cone search only confirms one added
+       register per change.
+     - ``equiv`` and ``rtl`` of ``golay_sync_eco3``; ``make
+       eco3-cones``.
+   * - K3
+     - A four-state reset run on the RTL can't see the taken spare
+       flops, which have no reset pin and exist only in the routed
+       netlist.
+     - medium
+     - The four-state run is made on the 1.3 final netlist with the cell
+       models, and checks every spare flop known after reset.
+     - ``make eco3-reset-x-netlist``.
+   * - K4
+     - A selection in the first cycle after a core reset can't happen,
+       since the arbiter waits in IDLE for an arm and an arm waits for
+       the reload.
+     - medium
+     - Reset in mid-count, reload, arm at the earliest cycle, and the
+       next loss exactly 2,048 cycles after its selection; the
+       first-cycle access is a ``STATUS`` read.
+     - ``core_reset`` and ``lost`` bench runs.
+   * - K5
+     - The bench already has the twelve runs that the sign-off allows,
+       so a new run fails ``design``.
+     - medium
+     - The new checks go into the existing runs.
+     - ``design`` and ``bench`` of ``golay_sync_eco3``.
+   * - L1
+     - Four rerouted nets ran 24 nm beside the core clock trunk
+       ``clknet_3_5__f_core_clk`` on M4, where its non-default rule asks
+       48 nm (trunk capacitance +6% on the flow's extraction), because
+       the scratch session made the clock wires plain special shapes.
+     - medium
+     - The scratch session widens the held wires of every net with a
+       non-default rule by the rule's extra spacing, and the final stage
+       measures the spacing and fails under it (12 close calls on e04,
+       0 on e05).
+     - Final stage of ``make eco3``.
+   * - L2
+     - A wrong copy whose selection does not clear ``loss_half_q``
+       passed all 12 bench runs: in every directed selection the
+       selecting peak is the winner's own, whose accepted peak clears
+       the count anyway. Selecting H4, waiting 1,800 cycles, stopping and
+       selecting H6 shows a loss after 1,024 cycles on that copy.
+     - medium
+     - The case is added to the ``lost`` run, and the copy to the wrong
+       copies.
+     - ``lost`` bench run; ``make eco3-wrong``.
+   * - L3
+     - The slack of the unchanged 1.2 paths through the rerouted nets
+       was not reported (the loss compare into the OR4 goes from +43.8
+       to +32.1 ps), nor the scan hops of the taken flops, and the
+       table of section 21.5 did not match the final stage's report.
+     - low
+     - ``make eco3-endpoints`` lists the worst slack through every
+       routed net in 1.2 and 1.3, and section 21.5 gives the e05
+       figures with both scan hops of each taken flop.
+     - ``make eco3-endpoints``.
+   * - L4
+     - The net given the role ``loss_term`` is the decoded stop command,
+       one of the OR4's inputs; the map still works, since the OR4's
+       inputs are all ORed, but the name and the check were wrong.
+     - low
+     - Role renamed ``stop_command`` and checked against
+       ``command_q[1]``.
+     - ``flow/eco3_map.tcl``.
+   * - L5
+     - Interface section 1 still described release 1.1.
+     - low
+     - It names release 1.3 and its changes.
+     - Reading.
+   * - L6
+     - The first map of the loss bit cleared it from ``_126895_``, which
+       holds no winner peak but not the selection, so a bit set before
+       a loss would have survived the next selection. The routed
+       equivalence gave no answer on that layout, nor on the corrected
+       one until the two taken flops carried their registers' names in
+       its netlist copy.
+     - high
+     - The flop takes the counter's own step and hold terms, which
+       carry every clear. The ``equiv`` check of ``golay_sync_eco3``
+       passes on the map.
+     - ``equiv`` of ``golay_sync_eco3``; L2's bench case.
+   * - L7
+     - The first map of the refusal flag took the ring cluster's gates
+       and nets beside it (the read data term, the ring reset, a tie
+       net) that run up to M7, so routing them again changed V4 to M7;
+       ``frozen`` failed on those layers.
+     - medium
+     - The gates come from ``r5c6`` and read only nets on M4 or below,
+       and the map stage refuses a changed net with wiring above M4.
+     - ``frozen`` with its ``layers``; ``make eco3-masks``.
+   * - L8
+     - At power-on the core's configuration receiver samples the ring
+       node's request while the ring registers are still unknown, if the
+       core reset ends before the ring reset reaches ``A+1``; the
+       four-state run on the routed netlist showed unknown control
+       outputs from that order. It is so in every release.
+     - medium
+     - Interface section 3.1 states the power-on order; the netlist run
+       starts the core clock after three ring edges.
+     - ``make eco3-reset-x-netlist``.
+   * - L9
+     - A missing reset of ``loss_half_q`` is invisible at the ports,
+       since a selection clears it before it is read; that wrong copy
+       passes every bench run.
+     - low
+     - The four-state RTL reset run checks ``loss_half_q`` and
+       ``refused_q`` known after reset, and the wrong-copy script runs
+       it on a copy that passes the bench.
+     - ``make eco3-reset-x``; ``make eco3-wrong``.
+   * - L10
+     - A decision in the loss cycle also asserts the arbiter's internal
+       loss term, which clears the trackers and aborts the estimators in
+       that cycle, as in every release. The bench found no effect at the
+       ports: the state goes to TRACK, which clears the trackers one
+       cycle later anyway, and the frequency word is kept.
+     - low
+     - None; listed.
+     - ``fullscale`` bench run (decision in the loss cycle).

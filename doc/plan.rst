@@ -1483,23 +1483,42 @@ Spare                       Function
 
 The new nets are 0.3 to 5.6 um long in the arbiter and 0.9 to 27.0 um
 at the ring node, where the flop's D and QN nets cross the 20 um to
-``r5c6`` (``build/eco3/flow/fix_nets.rpt``). The paths of the fix on the
-flow's extraction of trial e04 are listed below. The core-clock paths
-keep at least 91.6 ps of setup and 26.4 ps of hold, so none is near the
-block's worst (+7.3 ps setup, +5.3 ps hold on the same extraction), and
-no hold repair was needed. Every ring path has over 5 ns of setup.
+``r5c6`` (``fix_nets.rpt`` of the final stage). The paths of the fix on
+the flow's extraction of trial e05 are listed below (``fix_paths.rpt``
+and ``make eco3-endpoints``). The core-clock paths through the new gates
+keep at least 91.6 ps of setup and 26.4 ps of hold, so none is near
+the block's worst (+7.35 ps setup, +5.34 ps hold on the same
+extraction), and no hold repair was needed. Every ring path has over
+5 ns of setup.
 
 ================================================  ===========  ==========
 Path                                              Setup, SS    Hold, FF
 ================================================  ===========  ==========
-into ``loss_half_q`` (``spare_arbiter_flop_0``)   +105.1 ps    +47.9 ps
+into ``loss_half_q`` (``spare_arbiter_flop_0``)   +104.7 ps    +48.0 ps
 ``loss_half_q`` to the trackers                   +164.7 ps    +87.8 ps
 through the OR2 (loss term of 1.0)                +124.5 ps    +87.8 ps
 through the AO21 (compare of ECO 1)               +91.6 ps     +90.4 ps
-``loss_half_q`` scan hop                          n/a          +26.4 ps
-into ``refused_q`` (``spare_ring_flop_0``)        +5,549.8 ps  +40.0 ps
-``refused_q`` to ``ring_out_data[9]``             +9,673.2 ps  +94.9 ps
+scan hop into ``loss_half_q`` (as in 1.2)         n/a          +8.8 ps
+scan hop out of ``loss_half_q``                   n/a          +26.4 ps
+into ``refused_q`` (``spare_ring_flop_0``)        +5,534.8 ps  +69.2 ps
+``refused_q`` to ``ring_out_data[9]``             +9,718.3 ps  +70.8 ps
+scan hops into and out of ``refused_q``           n/a          +22.6 ps,
+                                                               +23.2 ps
 ================================================  ===========  ==========
+
+The 1.2 paths through the nets that the fix routed again lose setup
+where a net gains a load and wire. The worst of them, the loss
+compare into the OR4 through ``_096935_``, goes from +43.8 to +32.1 ps,
+the counter's step and hold terms lose 9 to 10 ps, and the block's
+worst setup goes from +7.46 to +7.35 ps. No register of 1.2 with under
+30 ps of setup or 10 ps of hold loses more than 1.0 ps.
+
+The fix's wires keep the non-default spacing of the clock trunks that
+run on M1 to M4: the scratch session widens the held clock wires by the
+rule's extra spacing, and the final stage measures it (``eco3:`` lines
+of its log). In trial e04, routed without the widening, four nets ran
+24 nm beside a core clock trunk on M4, where the rule asks 48 nm
+(review table, L1).
 
 21.6 Masks and goals
 --------------------
@@ -1507,7 +1526,7 @@ into ``refused_q`` (``spare_ring_flop_0``)        +5,549.8 ps  +40.0 ps
 The fix changes M1 to M4 and V1 to V3 (``make eco3-masks``), 9.6 um2
 of XOR area in all, and leaves V4 to M9 as they are, which the
 ``[frozen]`` table holds. The stage routes again only the nets whose
-pins changed, 34 in trial e04: 13 new nets, the QN nets of the two
+pins changed, 34 in trials e04 and e05: 13 new nets, the QN nets of the two
 taken flops, 5 tie nets and 14 nets of 1.2 that the fix reads or
 redrives. Every other net keeps its wiring, so the goal of
 ``nets_rerouted`` is the trial's 34, and those of cells added, removed,
