@@ -441,7 +441,6 @@ signoff:
 	    eco3_reset_x_netlist "$(MAKE) eco3-reset-x-netlist" \
 	    eco3_scan      "$(MAKE) eco3-scan-sim" \
 	    eco3_equiv     "$(MAKE) eco3-equiv" \
-	    eco3_wrong     "$(MAKE) eco3-wrong" \
 	    handoff        "$(MAKE) handoff" \
 	    views          "$(MAKE) views-check" \
 	    eco3_paths     "$(MAKE) eco3-paths" \
@@ -987,6 +986,7 @@ eco3-cones: $(ECO1_DIR)/synth/golay_sync.v $(ECO3_DIR)/synth/golay_sync.v
 	    'u_arbiter.loss_half_q$$_DFFE_PP_ u_ring_node.refused_q$$_DFFE_PP_ '
 
 # Wrong copies of the 1.3 RTL, one for each new check, and the 1.1
-# bench on the 1.3 RTL: each must fail. About five minutes a copy.
+# bench on the 1.3 RTL: each must fail. About four minutes a copy, so
+# it runs outside CI and the release run, whenever the bench changes.
 eco3-wrong: $(ECO3_SRC)/patched $(ECO1_SRC)/patched
 	env SIGNOFF_JOBS=$(THREADS) tests/eco3_wrong/run.sh

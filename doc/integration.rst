@@ -23,15 +23,16 @@ preamble synchronizer specification".
 2. Hand-off views
 =================
 
-The views of the newest release, 1.1, are built by ``make handoff``
-from the final routed database of ECO 1 and its extracted parasitics,
-into ``build/handoff/``. Those of release 1.0 are built by
-``make handoff-1.0`` into ``build/handoff-1.0/``. The file ``MANIFEST``
+The views of the newest release, 1.3, are built by ``make handoff``
+from the final routed database of ECO 3 and its extracted parasitics,
+into ``build/handoff/``. Those of releases 1.2, 1.1 and 1.0 are built
+by ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0``
+into folders of the same names. The file ``MANIFEST``
 in each folder names the release, the commit that the views were built
 from and the checksum of each view. The views of release 1.0 were
 built from commit 04bd491 in the release run s05, on a clean clone.
-Release 1.1 keeps the pins, the outline and the abstract of 1.0, so its
-LEF is the same file. The views are listed below with the step that
+Releases 1.1 to 1.3 keep the pins, the outline and the abstract of 1.0,
+so their LEF is the same file. The views are listed below with the step that
 writes each one.
 
 ========================  ==============================  ==============  ==================================
@@ -221,7 +222,12 @@ After power-up the block is brought into use in the following order:
 
 1. Start both clocks, with ``scan_en`` low.
 2. Assert both resets for at least three cycles of their clocks, then
-   release them.
+   release them. At power-on the core reset must not end before the
+   ring reset has been low for three ``ring_clk`` edges (30 ns), since
+   the core samples the ring node's request from the end of its reset
+   and that request is unknown until the ring reset acts (interface
+   description, section 3.1). Releasing both together after 30 ns
+   meets this.
 3. Read ``STATUS`` until bit 7 (core ready) is 1 and bit 8 (reload in
    flight) is 0.
 4. Write ``QUAL``, ``TRACK`` and the thresholds, then send an arm.
@@ -406,3 +412,32 @@ layout, so they are empty cells in the GDS, and a typical timing view
 only, which both models use. Every timing, power and IR drop figure that
 rests on them is therefore an estimate, and the block times its paths
 to and from them with a doubled derate of 10%.
+
+13. Metal fix of release 1.3
+============================
+
+Release 1.3 is a metal-only change of release 1.2: it rewires spare
+cells placed in 1.2 and routes 34 nets again. A chip that carries the
+1.2 base layers takes release 1.3 with the mask layers below, from the
+comparison of the two merged GDS files (``make eco3-masks``, trial e05).
+Every cell, every layer below M1 and V4 to M9 are unchanged.
+
+=======  ========  ============  ========================
+Layer    GDS       XOR, um2      Shapes added / removed
+=======  ========  ============  ========================
+M1       19/0      0.054         74 / 63
+V1       21/0      0.044         74 / 63
+M2       20/0      1.110         423 / 442
+V2       25/0      0.111         167 / 177
+M3       30/0      4.329         769 / 406
+V3       35/0      0.149         294 / 50
+M4       40/0      3.807         468 / 84
+=======  ========  ============  ========================
+
+The ports, the pins, the abstract and the timing arcs of the views keep
+their form. Two changes reach the register map, and software that
+drives the ring sees them: ``STATUS[9]`` reads 1 when the node refused
+a request since the last ``STATUS`` read, so a burst of writes can be
+checked with one read after it, and a winner is kept for 2,048 core
+cycles without an accepted peak, where 1.2 kept it for 1,024
+(interface description, sections 6 and 7.4).
