@@ -431,6 +431,7 @@ signoff:
 	    eco3_channels2 "$(MAKE) eco3-channels2" \
 	    eco3_layout    "$(MAKE) eco3" \
 	    eco3_signoff   "set -o pipefail; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO3_ARGS) | tee build/checks/eco3_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco3_signoff.out)" \
+	    eco3_fix       "$(MAKE) eco3-fix-signoff" \
 	    eco3_routed    "$(MAKE) eco3-routed" \
 	    eco3_targets   "$(MAKE) eco3-targets" \
 	    eco3_floorplan "$(MAKE) eco3-floorplan" \
@@ -456,6 +457,7 @@ signoff-newest:
 	    released       "md5sum -c signoff/released.md5" \
 	    eco3_layout    "$(MAKE) eco3" \
 	    eco3_signoff   "set -o pipefail; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO3_ARGS) | tee build/checks/eco3_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco3_signoff.out)" \
+	    eco3_fix       "$(MAKE) eco3-fix-signoff" \
 	    eco3_routed    "$(MAKE) eco3-routed" \
 	    eco3_targets   "$(MAKE) eco3-targets" \
 	    eco3_floorplan "$(MAKE) eco3-floorplan" \
@@ -873,7 +875,7 @@ eco3: $(ECO3_FLOW)/final.gds
 
 # As for the earlier ECOs, these read the ECO's results as they stand,
 # so run 'make eco3' first.
-ECO3_CHECKS := eco3-cones eco3-channels2 eco3-bench eco3-model eco3-design eco3-routed eco3-targets eco3-floorplan eco3-endpoints eco3-reach eco3-masks eco3-masks-fail eco3-reset-x eco3-reset-x-netlist eco3-scan-sim eco3-equiv eco3-paths eco3-units eco3-wrong
+ECO3_CHECKS := eco3-fix-signoff eco3-cones eco3-channels2 eco3-bench eco3-model eco3-design eco3-routed eco3-targets eco3-floorplan eco3-endpoints eco3-reach eco3-masks eco3-masks-fail eco3-reset-x eco3-reset-x-netlist eco3-scan-sim eco3-equiv eco3-paths eco3-units eco3-wrong
 ECO3_CONFIG := signoff/golay_sync_eco3.toml
 ECO3_SIGNOFF_OUT := build/signoff/golay_sync_eco3
 
@@ -984,6 +986,17 @@ eco3-cones: $(ECO1_DIR)/synth/golay_sync.v $(ECO3_DIR)/synth/golay_sync.v
 	head -4 $(ECO3_DIR)/cones.txt
 	test "$$(grep '^  added ' $(ECO3_DIR)/cones.txt | awk '{print $$2}' | tr '\n' ' ')" = \
 	    'u_arbiter.loss_half_q$$_DFFE_PP_ u_ring_node.refused_q$$_DFFE_PP_ '
+
+# The fix's registers and every routed net on the sign-off's own
+# extraction of 1.3, after its whole run
+eco3-fix-signoff:
+	NETS_LIST=$(ECO3_FLOW)/1_map_nets.txt ENDPOINTS_SPEF=$(ECO3_SIGNOFF_OUT)/parasitics/SS.spef \
+	    $(call REPORT_ENDPOINTS,$(ECO3_FLOW),slow,$(ECO3_DIR)/endpoints_signoff_slow.txt)
+	NETS_LIST=$(ECO3_FLOW)/1_map_nets.txt ENDPOINTS_SPEF=$(ECO3_SIGNOFF_OUT)/parasitics/FF.spef \
+	    $(call REPORT_ENDPOINTS,$(ECO3_FLOW),fast,$(ECO3_DIR)/endpoints_signoff_fast.txt)
+	for corner in slow fast; do \
+	    grep -E '^(spare_arbiter_flop_0 |spare_ring_flop_0 |net:eco3_|net:spare_[a-z]+_flop_0_QN )' $(ECO3_DIR)/endpoints_signoff_$$corner.txt \
+	        | sed "s/^/$$corner /"; done | tee $(ECO3_FLOW)/fix_signoff.txt
 
 # Wrong copies of the 1.3 RTL, one for each new check, and the 1.1
 # bench on the 1.3 RTL: each must fail. About four minutes a copy, so

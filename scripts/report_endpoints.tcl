@@ -23,7 +23,9 @@ switch $corner {
     default { error "CORNER must be slow or fast, not '$corner'" }
 }
 
-set spef $results/final.spef
+# ENDPOINTS_SPEF may name other parasitics of the same layout, such as
+# the sign-off's own extraction.
+set spef [expr {[info exists ::env(ENDPOINTS_SPEF)] ? $::env(ENDPOINTS_SPEF) : "$results/final.spef"}]
 if {![file exists $spef]} {
     error "no parasitics at $spef"
 }
