@@ -267,20 +267,20 @@ on, and an output changes no earlier than it. The budgets are listed
 below, with what they leave to the block and what the partner must
 meet.
 
-=============  =====  =========  ========  ==========  ==========================================
-Ports          Clock  Direction  Budget    Block path  Partner must meet
-=============  =====  =========  ========  ==========  ==========================================
-``afe_*``      core   input      320 ps    369 ps      AFE clock-to-output and the channel
-                                                       within 320 ps, and no change before the
-                                                       clock edge (hold 0)
-``dm_*``       core   output     285 ps    404 ps      the demodulator's wire and setup within
-                                                       285 ps, and a hold requirement of at
-                                                       most 0 ps
-``ring_in_*``  ring   input      4 ns      5.98 ns     the upstream node's output within 4 ns
-``ring_out_*`` ring   output     4 ns      5.98 ns     the downstream node's input within 4 ns
-all ports,     both   both       2 ns      2.98 ns     as the scan controller's own budget
-shift mode                       (40%)
-=============  =====  =========  ========  ==========  ==========================================
+==============  =====  =========  ========  ==========  ==========================================
+Ports           Clock  Direction  Budget    Block path  Partner must meet
+==============  =====  =========  ========  ==========  ==========================================
+``afe_*``       core   input      320 ps    369 ps      AFE clock-to-output and the channel
+                                                        within 320 ps, and no change before the
+                                                        clock edge (hold 0)
+``dm_*``        core   output     285 ps    404 ps      the demodulator's wire and setup within
+                                                        285 ps, and a hold requirement of at
+                                                        most 0 ps
+``ring_in_*``   ring   input      4 ns      5.98 ns     the upstream node's output within 4 ns
+``ring_out_*``  ring   output     4 ns      5.98 ns     the downstream node's input within 4 ns
+all ports,      both   both       2 ns      2.98 ns     as the scan controller's own budget
+shift mode                        (40%)
+==============  =====  =========  ========  ==========  ==========================================
 
 The block path is the period less the budget and the setup uncertainty
 of 21 ps. The AFE budget is the largest share, because the AFE block
@@ -297,15 +297,15 @@ block clocks them. The worst slack of each port group is listed below,
 against the routed block's own figure. Every port of the netlist is a
 pin of the abstract and of both models, on the edge of section 3.
 
-=====================  ==========  ==========  ==========  ==========
-Group                  Setup, SS   Block       Hold, FF    Block
-=====================  ==========  ==========  ==========  ==========
-``afe_*`` inputs       +64.5 ps    +67.5 ps    +28.1 ps    +23.9 ps
-``dm_*`` outputs       +131.9 ps   +127.7 ps   +45.3 ps    +45.6 ps
-``ring_in_*`` inputs   +5.44 ns    +5.44 ns    +19.5 ps    +18.4 ps
-``ring_out_*`` outputs +5.74 ns    +5.73 ns    +60.5 ps    +58.5 ps
-ring hop, rx0 to rx1   +9.29 ns                +88.7 ps
-=====================  ==========  ==========  ==========  ==========
+======================  ==========  ==========  ==========  ==========
+Group                   Setup, SS   Block       Hold, FF    Block
+======================  ==========  ==========  ==========  ==========
+``afe_*`` inputs        +64.5 ps    +67.5 ps    +28.1 ps    +23.9 ps
+``dm_*`` outputs        +131.9 ps   +127.7 ps   +45.3 ps    +45.6 ps
+``ring_in_*`` inputs    +5.44 ns    +5.44 ns    +19.5 ps    +18.4 ps
+``ring_out_*`` outputs  +5.74 ns    +5.73 ns    +60.5 ps    +58.5 ps
+ring hop, rx0 to rx1    +9.29 ns                +88.7 ps
+======================  ==========  ==========  ==========  ==========
 
 The top and the block differ by 8.6 ps at most. The top counts from the
 model's earliest and latest clock tree delay and the block from its one

@@ -889,17 +889,17 @@ grows from 8 to 21 bits, and the ring node loads the metric with
 by the patch are listed below, as the cone comparison found them in
 the two synthesized netlists.
 
-======================================  =====  ========================================
-Register                                Bits   Reason
-======================================  =====  ========================================
-``u_arbiter.peak``                      13     new, metric at the selection
-``u_core_config.status_q``              13     widened by the metric
-``u_ring_node.core_peak``               13     new, node copy of the metric
-``u_ring_node.ring_out_data``           16     changed, read data and address decode
-``u_arbiter.hyp[6]...u_tracker.metric`` 13     kept now, read by ``PEAK``
-bank H6 lane select ``ga_metric``       13     kept now, read by ``PEAK``
-bank H6 threshold ``ga_metric``         60     kept now, read by ``PEAK``
-======================================  =====  ========================================
+=======================================  =====  ========================================
+Register                                 Bits   Reason
+=======================================  =====  ========================================
+``u_arbiter.peak``                       13     new, metric at the selection
+``u_core_config.status_q``               13     widened by the metric
+``u_ring_node.core_peak``                13     new, node copy of the metric
+``u_ring_node.ring_out_data``            16     changed, read data and address decode
+``u_arbiter.hyp[6]...u_tracker.metric``  13     kept now, read by ``PEAK``
+bank H6 lane select ``ga_metric``        13     kept now, read by ``PEAK``
+bank H6 threshold ``ga_metric``          60     kept now, read by ``PEAK``
+=======================================  =====  ========================================
 
 Hypothesis H6 is the only member of its class, so in release 1.0 its
 metric was never compared and synthesis removed its metric registers.
@@ -1275,14 +1275,14 @@ on a copy of the 1.2 database in memory. It routes the edit
 incrementally, extracts it and compares the worst slack into each D
 pin with that of 1.2 on its own extraction (trial e03).
 
-=====================  ===============  ===========  ============  =============
-Register               Spare            Wire to the  Setup at SS   Hold
-                                        register     before, after before, after
-=====================  ===============  ===========  ============  =============
-``winner[0]``          ``arbiter`` AND2 5.4 um       +12.1, -17.9  +88.1, +49.7
-``commit_q``           ``r3c5`` AND2    13.0 um      +73.1, +38.8  +76.1, +58.6
-``state[0]``           ``arbiter`` AND2 3.3 um       +103.1, +76.1 +79.9, +36.8
-=====================  ===============  ===========  ============  =============
+=====================  ================  ===========  =============  =============
+Register               Spare             Wire to the  Setup at SS    Hold
+                                         register     before, after  before, after
+=====================  ================  ===========  =============  =============
+``winner[0]``          ``arbiter`` AND2  5.4 um       +12.1, -17.9   +88.1, +49.7
+``commit_q``           ``r3c5`` AND2     13.0 um      +73.1, +38.8   +76.1, +58.6
+``state[0]``           ``arbiter`` AND2  3.3 um       +103.1, +76.1  +79.9, +36.8
+=====================  ================  ===========  =============  =============
 
 After the three edits the block's worst setup at SS is -17.9 ps, at
 ``winner[0]`` alone (total -17.9 ps), and its hold is unchanged.
@@ -1403,16 +1403,16 @@ input. The OR4's inputs are all ORed into the inverse of the loss, so
 any of them can take the bit. It joins ECO 1's compare through an
 AO21. The 1.2 nets of the change are listed below.
 
-=================  ================  ==========================================
-Role               1.2 net           Use in the fix
-=================  ================  ==========================================
-``count_step``     ``_128100_``      read: count in SELECTED
-``count_hold``     ``_128101_``      read: hold outside SELECTED
-``count_not_last`` ``_096935_``      read: low bits not at 1,023
-``core_running``   ``net9555``       read: core reset released
-``stop_command``   ``_055214_``      redriven at ``_196331_/D`` through OR2
-``copy_not_last``  ``eco1_n236_Y``   redriven at ``eco1_c238/A`` through AO21
-=================  ================  ==========================================
+====================  ================  ==========================================
+Role                  1.2 net           Use in the fix
+====================  ================  ==========================================
+``count_step``        ``_128100_``      read: count in SELECTED
+``count_hold``        ``_128101_``      read: hold outside SELECTED
+``count_not_last``    ``_096935_``      read: low bits not at 1,023
+``core_running``      ``net9555``       read: core reset released
+``stop_command``      ``_055214_``      redriven at ``_196331_/D`` through OR2
+``copy_not_last``     ``eco1_n236_Y``   redriven at ``eco1_c238/A`` through AO21
+====================  ================  ==========================================
 
 The spares below make the change, all in the ``arbiter`` cluster. It
 is the cluster nearest the flop's inputs (the counter and its step and
@@ -1452,18 +1452,18 @@ whose D is on the cluster's tie net that runs on M4. The clear reads a
 valid word from the D net of ``ring_out_valid`` (valid out of reset),
 since the node's own data-word term runs on M5.
 
-=================  ================  ==========================================
-Role               1.2 net           Use in the fix
-=================  ================  ==========================================
-``status_address`` ``eco1_n901_Y``   read: ``addr_q`` is ``STATUS``
-``data_next_n``    ``_043022_``      read: QN of ``data_next``
-``read_hit_n``     ``_043023_``      read: QN of ``read_hit``
-``word_running``   ``_081962_``      read: valid word out of reset
-``refusal_status`` ``eco1_n1129_Y``  read: status 1 at an executed header
-``header_execute`` ``eco1_n1009_Y``  read: executed header out of reset
-``ring_running``   ``eco1_n843_Y``   read: ring reset released
-``data_term``      ``eco1_n1166_Y``  redriven at ``eco1_c1167/C`` through AO21
-=================  ================  ==========================================
+====================  ================  ==========================================
+Role                  1.2 net           Use in the fix
+====================  ================  ==========================================
+``status_address``    ``eco1_n901_Y``   read: ``addr_q`` is ``STATUS``
+``data_next_n``       ``_043022_``      read: QN of ``data_next``
+``read_hit_n``        ``_043023_``      read: QN of ``read_hit``
+``word_running``      ``_081962_``      read: valid word out of reset
+``refusal_status``    ``eco1_n1129_Y``  read: status 1 at an executed header
+``header_execute``    ``eco1_n1009_Y``  read: executed header out of reset
+``ring_running``      ``eco1_n843_Y``   read: ring reset released
+``data_term``         ``eco1_n1166_Y``  redriven at ``eco1_c1167/C`` through AO21
+====================  ================  ==========================================
 
 ==========================  ==========================================
 Spare                       Function
@@ -1506,6 +1506,25 @@ scan hops into and out of ``refused_q``           n/a          +22.6 ps,
                                                                +23.2 ps
 ================================================  ===========  ==========
 
+At sign-off (run s13, the sign-off's own extraction and timing with 5%
+OCV) the paths of the fix are as listed below, from its per-endpoint
+report and, for the paths through the new gates, from the flow's timing
+on the sign-off's parasitics (``make eco3-fix-signoff``).
+
+================================================  ===========  ==========
+Path                                              Setup, SS    Hold, FF
+================================================  ===========  ==========
+into ``loss_half_q``                              +115.7 ps    +47.2 ps
+through the OR2 (loss term of 1.0)                +131.5 ps    +87.3 ps
+through the AO21 (compare of ECO 1)               +101.3 ps    +89.2 ps
+scan hop into ``loss_half_q`` (as in 1.2)         n/a          +8.0 ps
+scan hop out of ``loss_half_q``                   n/a          +26.7 ps
+into ``refused_q``                                +5,550.5 ps  +66.8 ps
+through the AO21 into ``ring_out_data[9]``        +5,534.0 ps  +67.4 ps
+scan hops into and out of ``refused_q``           n/a          +21.9 ps,
+                                                               +22.4 ps
+================================================  ===========  ==========
+
 The 1.2 paths through the nets that the fix routed again lose setup
 where a net gains a load and wire. The worst of them, the loss
 compare into the OR4 through ``_096935_``, goes from +43.8 to +32.1 ps,
@@ -1531,3 +1550,8 @@ taken flops, 5 tie nets and 14 nets of 1.2 that the fix reads or
 redrives. Every other net keeps its wiring, so the goal of
 ``nets_rerouted`` is the trial's 34, and those of cells added, removed,
 resized and moved are 0.
+
+The whole sign-off of ``golay_sync_eco3`` on trial e05 gave SIGNOFF
+PASS, with ``frozen`` and the goals judged (run s13): setup at SS
++14.26 ps and hold at FF +4.36 ps, equal to release 1.2 (run s11), and
+power 157.42 mW. The release run of 1.3 has not been made.

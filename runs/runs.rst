@@ -24,11 +24,14 @@ r06   baa80ef      routed     +9.5        0           +7.9       0         0    
 e01   de1087f      ECO 1      +7.5        0           +6.8       0         0      27,282      139,008 [3]
 e02   5dd73d7      ECO 2      +7.4        0           +6.1       0         0      27,421      140,287 [3]
 e03   bc54cd8      ECO 2      +7.5        0           +5.3       0         0      27,422      140,298 [3]
+e04   1572564      ECO 3      +7.3        0           +5.3       n/a       0 [8]  27,422      140,298 [3]
+e05   cdd9f51      ECO 3      +7.3        0           +5.3       n/a       0 [8]  27,422      140,298 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
 ``CHANNELS`` = 2. [3] Instances with taps and macros, without fillers;
-r06 figures are on extracted wires.
+r06 figures are on extracted wires. [8] Violations of the scratch
+route on the routed nets; ECO 3 has no global routing of its own.
 
 Whole sign-off runs of the routed block (sign-off command 1.6d), with
 setup slack at SS and hold slack at FF over both modes:
@@ -51,6 +54,7 @@ s11   6eeb0b0      e03              +14.3       +4.4       PASS, recording
 s12   6eeb0b0      r06, e01 and     +14.3 /     +7.95 /    PASS all three,
                    e03, rebuilt     +14.3 /     +5.5 /     release 1.2 [7]
                                     +14.3       +4.4
+s13   5593d3a      e05              +14.3       +4.4       PASS, recording [9]
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -59,7 +63,8 @@ frozen, function, parasitics, slack, power and IR. [6] ``make signoff``
 on a clean clone of release 1.1 beside the locked limits: release 1.0
 and then ECO 1, the ECO's sign-off with the release bars. [7] ``make
 signoff`` on a clean clone of release 1.2 beside the locked limits:
-1.0, ECO 1 and ECO 2, the ECO 2 sign-off with the release bars.
+1.0, ECO 1 and ECO 2, the ECO 2 sign-off with the release bars. [9]
+ECO 3 configuration in the working tree, not a release run.
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
@@ -80,4 +85,6 @@ release 1.1 record ``s09_release.rst``, the ECO 2 trial
 ``e02_spares.rst`` and its whole sign-off ``s10_eco2_signoff.rst``,
 and the ECO 2 trial revised for the review of the change
 ``e03_spares.rst`` and its whole sign-off ``s11_eco2_signoff.rst``,
-and the release 1.2 record ``s12_release.rst``.
+and the release 1.2 record ``s12_release.rst``, the ECO 3 trials
+``e04_eco3_trial.rst`` (e04 and e05) and its whole sign-off
+``s13_eco3_signoff.rst``.

@@ -50,3 +50,20 @@ golay_sync_eco2,setup_slack_ns,0.01426
 golay_sync_eco2,synth_cells,119162
 golay_sync_eco2,timed_endpoints,174486
 golay_sync_eco2,wire_length_um,558328
+golay_sync_eco3,bench_detect_latency_cycles,22
+golay_sync_eco3,bench_out_gsps,7.0423
+golay_sync_eco3,bench_power_from_ns,15344.2
+golay_sync_eco3,bench_power_to_ns,17168.9
+golay_sync_eco3,cell_area_um2,25035.1
+golay_sync_eco3,core_area_um2,39136.3
+golay_sync_eco3,die_area_um2,40911.8
+golay_sync_eco3,excepted_endpoints,560
+golay_sync_eco3,exceptions,14
+golay_sync_eco3,hold_slack_ns,0.004358
+golay_sync_eco3,max_delays_ns,0.71
+golay_sync_eco3,period_ns,0.71
+golay_sync_eco3,power_mw,157.417
+golay_sync_eco3,setup_slack_ns,0.01426
+golay_sync_eco3,synth_cells,119278
+golay_sync_eco3,timed_endpoints,174490
+golay_sync_eco3,wire_length_um,558535

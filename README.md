@@ -8,14 +8,34 @@ Ga/Gb Golay pairs of length 128, 256 and 512, estimates the carrier
 offset from eight 128x64 lag memories, decides between bonded and
 single-channel reception and sends the derotated winning stream to the
 demodulator. It is a flat ASAP7 block of 254.7 x 160.7 um at 1.408 GHz
-(710 ps), with 135,500 logic cells in release 1.2, 1,260 of them
-spare cells. The folder `doc/` holds the
+(710 ps), with 135,500 logic cells in releases 1.2 and 1.3, 1,260 of
+them spare cells. The folder `doc/` holds the
 specification, the interface description, the integration notes and
 the design review table.
 
-![Release 1.2, die with its spare clusters marked](runs/release.png)
+![Release 1.2, die with its spare clusters marked (1.3 has the same cells)](runs/release.png)
 
 ## Releases
+
+**Release 1.3** (ECO 3) is a metal-only fix on the spares of 1.2, with
+the configuration `golay_sync_eco3`. The arbiter now keeps a winner for
+2,048 cycles without an accepted peak (1,024 before), and `STATUS[9]`
+reads 1 when the ring node refused a request since the last `STATUS`
+read (interface description, sections 6 and 7.4; specification,
+section 21). The stage (`flow/eco3_*.tcl`) takes 15 spares (the
+`arbiter` cluster, the `ring` cluster's flop and the gates of `r5c6`),
+adds, removes, moves or resizes no cell, and routes 34 nets on M2 to M4
+in a scratch session with every other wire held, so the masks that
+change are M1 to M4 and V1 to V3 (9.6 um2 of XOR area, `make
+eco3-masks`; trial e05). Its whole sign-off with `[frozen]` keeping the
+base layers and V4 to M9, and the goals of 0 cells added, removed,
+resized and moved, gave SIGNOFF PASS (run s13, commit 5593d3a), with
+setup at SS and hold at FF equal to 1.2's. The release run of 1.3
+(`make signoff` of all four levels on a clean clone, about five and a
+half hours) has not been made: it did not fit in this work's time
+beside the ECO, and it is the first thing to run at the start of the
+next session. Until then release 1.3 is built and its own level signed
+off, not released, and 1.2 stays the newest release.
 
 **Release 1.2** (ECO 2) adds 63 clusters of tied-off spare cells, 1,260
 cells in all with two scan flops each, on a 25 um grid over the routed
@@ -61,35 +81,36 @@ its views.
 ## Targets and results
 
 The 1.0 figures come from the release run s05 (commit 04bd491), the
-1.1 figures from run s09 (commit 2e0c1bd), and the 1.2 figures from
-the release run s12, the whole sign-off run s11 and trial e03 (commit
-6eeb0b0). The last column names
+1.1 figures from run s09 (commit 2e0c1bd), the 1.2 figures from the
+release run s12, the whole sign-off run s11 and trial e03 (commit
+6eeb0b0), and the 1.3 figures from the whole sign-off run s13 and
+trial e05 (commit 5593d3a), which is not a release run. The last column names
 the check that measured each figure: a sign-off check, or one of the
 project's own scripts. Records are in `runs/`.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | Measured by |
-|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, extracted | 710 ps, slack >= 0 | +14.3 ps | +14.3 ps | +14.3 ps | `slack` |
-| Hold at FF, both modes | >= 0 | +7.95 ps | +5.5 ps | +4.4 ps [3] | `slack` |
-| Shift mode at 200 MHz, setup at SS | >= 0 | +428.6 ps | +424.5 ps | +424.2 ps | `slack` |
-| Setup / hold uncertainty | 21 / 8 ps | in both mode constraints | same | same | `sdc` |
-| Sustained output rate | >= 7.04 Gsps | 7.042 | 7.042 | 7.042 | `bench` |
-| Detection latency, every hypothesis | <= 36 cycles | 22 | 22 | 22 | `bench` |
-| Both broadcasts single-cycle, no exception | slack >= 0 | `afe_q` +54.6 ps, `commit_q` +116.7 ps | `afe_q` +54.6 ps, `commit_q` +116.4 ps | `afe_q` +54.6 ps, `commit_q` +117.1 ps | own script |
-| Skew in the core domain | <= 60 ps | 18.5 ps [1] | 18.1 ps | 18.5 ps | own script |
-| Clock slew / port-register clock skew | <= 60 ps / <= 35.5 ps | 33.7 ps / 8.7 ps | 40.8 ps [2] / 8.6 ps | 40.8 ps / 8.4 ps (SS) | `clocks` |
-| SLVT share | <= 28% of cells | 8.0% | 8.2% | 8.1% | own script |
-| Starting / final utilization | 66% / <= 75% | 66.15% / 69.34% | 66.15% / 69.71% | 66.15% / 70.07% | own script |
-| Die area, 1.6:1 | <= 40,912 um2 | 40,911.8 um2 | 40,911.8 um2 | 40,911.8 um2 | `goals` |
-| Size, with the 8 macros | as planned in specification 14.1 | 119,061 synthesized, 132,899 routed logic cells | 119,162 synthesized, 134,210 routed logic cells | 119,162 synthesized, 135,500 routed logic cells | `size`, `placement` |
-| Static IR drop per rail, 3 mW per macro | <= 3% | VDD 1.75%, VSS 1.71% | VDD 1.75%, VSS 1.71% | VDD 1.75%, VSS 1.71% | `ir` |
-| Power, quad-mode window of `workload`, TT | | 156.8 mW | 157.0 mW | 157.4 mW | `power` |
-| Signal layers up to M7, supply up to M9 | | no signal wire above M7, supply pins on M9 | same | same | `routing` |
-| Router violations, global routing overflow | 0 | 0, 0 | 0, 0 | 0, 0 | own script, routing log |
-| Coverage, lines / branches | >= 90% | 99.8% / 99.4% | 99.8% / 99.5% | 99.8% / 99.5% | `coverage` |
-| Mutants caught | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | `mutants` |
-| ECO: cells added / removed / resized / moved, nets rerouted | <= 1,600 / 168 / 0 / 0, <= 3,000 | | 1,479 / 168 / 0 / 0, 2,575 | 1,290 / 0 / 0 / 0, 648 (goals 1,402 / 0 / 0 / 0, 780) | `frozen`, `goals` |
-| Views at a two-instance top | slack >= 0, within 10 ps of the block | all met, 8.6 ps at most | all met, 8.6 ps at most | all met, 9.1 ps at most | own script |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | Measured by |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, extracted | 710 ps, slack >= 0 | +14.3 ps | +14.3 ps | +14.3 ps | +14.3 ps | `slack` |
+| Hold at FF, both modes | >= 0 | +7.95 ps | +5.5 ps | +4.4 ps [3] | +4.4 ps [3] | `slack` |
+| Shift mode at 200 MHz, setup at SS | >= 0 | +428.6 ps | +424.5 ps | +424.2 ps | +424.2 ps | `slack` |
+| Setup / hold uncertainty | 21 / 8 ps | in both mode constraints | same | same | same | `sdc` |
+| Sustained output rate | >= 7.04 Gsps | 7.042 | 7.042 | 7.042 | 7.042 | `bench` |
+| Detection latency, every hypothesis | <= 36 cycles | 22 | 22 | 22 | 22 | `bench` |
+| Both broadcasts single-cycle, no exception | slack >= 0 | `afe_q` +54.6 ps, `commit_q` +116.7 ps | `afe_q` +54.6 ps, `commit_q` +116.4 ps | `afe_q` +54.6 ps, `commit_q` +117.1 ps | `afe_q` +54.6 ps, `commit_q` +117.1 ps | own script |
+| Skew in the core domain | <= 60 ps | 18.5 ps [1] | 18.1 ps | 18.5 ps | 18.5 ps | own script |
+| Clock slew / port-register clock skew | <= 60 ps / <= 35.5 ps | 33.7 ps / 8.7 ps | 40.8 ps [2] / 8.6 ps | 40.8 ps / 8.4 ps (SS) | 40.8 ps / 8.4 ps (SS) | `clocks` |
+| SLVT share | <= 28% of cells | 8.0% | 8.2% | 8.1% | 8.1% | own script |
+| Starting / final utilization | 66% / <= 75% | 66.15% / 69.34% | 66.15% / 69.71% | 66.15% / 70.07% | 66.15% / 70.07% | own script |
+| Die area, 1.6:1 | <= 40,912 um2 | 40,911.8 um2 | 40,911.8 um2 | 40,911.8 um2 | 40,911.8 um2 | `goals` |
+| Size, with the 8 macros | as planned in specification 14.1 | 119,061 synthesized, 132,899 routed logic cells | 119,162 synthesized, 134,210 routed logic cells | 119,162 synthesized, 135,500 routed logic cells | 119,278 synthesized, 135,500 routed logic cells | `size`, `placement` |
+| Static IR drop per rail, 3 mW per macro | <= 3% | VDD 1.75%, VSS 1.71% | VDD 1.75%, VSS 1.71% | VDD 1.75%, VSS 1.71% | VDD 1.75%, VSS 1.71% | `ir` |
+| Power, quad-mode window of `workload`, TT | | 156.8 mW | 157.0 mW | 157.4 mW | 157.4 mW | `power` |
+| Signal layers up to M7, supply up to M9 | | no signal wire above M7, supply pins on M9 | same | same | same | `routing` |
+| Router violations, global routing overflow | 0 | 0, 0 | 0, 0 | 0, 0 | 0 on the routed nets [4] | own script, routing log |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.4% | 99.8% / 99.5% | 99.8% / 99.5% | 99.8% / 99.5% | `coverage` |
+| Mutants caught | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | `mutants` |
+| ECO: cells added / removed / resized / moved, nets rerouted | <= 1,600 / 168 / 0 / 0, <= 3,000 | | 1,479 / 168 / 0 / 0, 2,575 | 1,290 / 0 / 0 / 0, 648 (goals 1,402 / 0 / 0 / 0, 780) | 0 / 0 / 0 / 0, 34 (goals 0 / 0 / 0 / 0, 34) | `frozen`, `goals` |
+| Views at a two-instance top | slack >= 0, within 10 ps of the block | all met, 8.6 ps at most | all met, 8.6 ps at most | all met, 9.1 ps at most | all met, 9.1 ps at most | own script |
 
 [1] Corrected. The skew script reported 31.9 ps for release 1.0 because
 it never read its own extraction back, so the timer saw no clock wires
@@ -102,11 +123,17 @@ leaf of the nearest 1.0 flop, so the new flops of bank H6, placed close
 together, loaded a few leaves. It is within the limit, and listed under
 Closed and open.
 
-[3] On a new path of the ECO, the scan hop between the spare flops of
+[3] On a new path of ECO 2, the scan hop between the spare flops of
 clusters r0c5 and r1c5, which the ECO's hold repair took to its 5 ps
 margin on the flow's extraction. The worst hold of the 1.1 registers
 is unchanged (6.75 ps before, 6.81 ps after on the flow's extraction,
-run e03), and the worst setup path is that of 1.1 (run s11).
+run e03), and the worst setup path is that of 1.1 (run s11). ECO 3
+leaves both worst paths as they are (run s13).
+
+[4] ECO 3 routes its 34 nets in a scratch session with every other
+wire held; the router's count is that of its violations on those nets,
+and the final stage also checks their spacing to the clock trunks'
+non-default rule, which the sign-off's routing check does not judge.
 
 A first plan of ECO 2 (runs e02 and s10) lost 1.0 ps of setup and
 0.9 ps of hold on 1.1 paths whose clock leaves had taken up to three
@@ -123,6 +150,11 @@ path is still the 1.0 path of the splitter's half-band stage.
 
 | Item | State |
 |---|---|
+| Release 1.3: `make signoff` of all four levels on a clean clone, with the ECO 3 sign-off under the release bars, then the 1.3 views check | open, not run: about five and a half hours, to start at the beginning of a session. The ECO 3 level alone gave SIGNOFF PASS in a whole run (s13, commit 5593d3a) and its own scripts passed on the same layout; the CI dry run passed 44 of 44 |
+| ECO 3 metal fix on the 1.2 spares | done (e05, s13): loss timeout of 2,048 cycles and `STATUS[9]`, 15 spares taken, no cell added, removed, moved or resized, 34 nets routed again on M2 to M4, masks M1 to M4 and V1 to V3 (`make eco3-masks`); `frozen` holds V4 to M9. Setup and hold at sign-off equal 1.2's; the fix's paths keep at least +101.3 ps of setup and +26.7 ps of hold on the core clock |
+| Review of the ECO 3 change by a reviewer outside it | done: L1 (fix wires 24 nm beside a clock trunk with a 48 nm rule) and L2 (a selection not clearing the loss bit went unseen by the bench) are closed by the widened held clock wires with a spacing check and by a new case in the `lost` run; L3 to L5 closed in the reports and documents. K1 to K5, raised on the request, are carried in the review table |
+| Power-on order of the resets (review table, L8) | open in the design of every release: the core reset must end only after the ring reset has acted (interface description, section 3.1), as the four-state run on the routed netlist showed; the integration notes state it |
+| Spare reach after the fix | reported without a bar: the `arbiter` and `r5c6` clusters lack the kinds that the fix took and `ring` one flop, so the largest distance to a complete cluster rises from 25.4 to 37.5 um near the ring node |
 | Release 1.2: `make signoff` of all three levels on a clean clone, with the ECO 2 sign-off under the release bars, then the 1.2 views check | done: SIGNOFF PASS for all three, own scripts 40 of 40, views within 9.1 ps (s12, commit 6eeb0b0). That run's register timing check is the version before the second review; the extended one passes on the same database (e03) |
 | Review of the ECO 2 change by a reviewer outside it | done: worked fix (+44.0 ps routed), a ring-node sticky bit, spare hop hold, clusters beside macros, tie fanout and leaf loading showed no fault; the four medium findings G1 to G4 are closed in the review table by the revised stage (e03), a register timing check against 1.1 (`make eco2-endpoints`), reach by unit and routed arbiter cases. A second review, of the revised stage, found no high fault and raised J1 to J8: the register timing check now also judges scan inputs, ports and the spares' own hops (J1), the specification gives the gate budget of a spare state bit and the choice of spares for a multi-cell fix (J3, J6), and three low items stay open (J2 spare hops repaired to 5 ps, J4 unit cluster spacing 8.0 um after legalization, J5 the control-register rule) |
 | Spare fixes at the arbiter's winner select | a spare gate at a register costs 27 to 34 ps of setup routed, so the five control registers with less slack at D (`winner[0]`, `winner[1]`, `winner_hot_q[0..2]`) can't take one there; a fix must take its term further up the cone (specification, section 20.7) |
@@ -140,35 +172,45 @@ path is still the 1.0 path of the splitter's half-band stage.
 ## Building
 
 `make` builds release 1.0 to its routed GDS, `make eco1` ECO 1 from
-it (`build/eco1/`) and `make eco2` ECO 2 from that (`build/eco2/`).
-`make handoff` builds the views of release 1.2 (GDS, LEF, Liberty at
-SS and FF, netlist, SPEF, SDC of both modes) into `build/handoff/` with
-a manifest of their release and commit, `make handoff-1.1` and
-`make handoff-1.0` those of the earlier releases, and
-`make views-check` times the 1.2 views at a two-instance top.
-`make signoff` rebuilds all three levels from a clean checkout, runs
-the whole sign-off of each and the project's scripts on each; give
-`SIGNOFF_ECO1_ARGS=--release` and `SIGNOFF_ECO2_ARGS=--release` for the
-release bars on the ECOs. For all three levels it took 4 hours 17
-minutes on the present 15-core machine, with at most 20.6 GB in one
-process and 32.4 GB in use on the machine (s12).
+it (`build/eco1/`), `make eco2` ECO 2 from that (`build/eco2/`) and
+`make eco3` ECO 3 from the 1.2 database (`build/eco3/`). `make handoff`
+builds the views of the newest build, 1.3 (GDS, LEF, Liberty at SS and
+FF, netlist, SPEF, SDC of both modes), into `build/handoff/` with a
+manifest of their release and commit, `make handoff-1.2`,
+`make handoff-1.1` and `make handoff-1.0` those of the earlier
+releases, and `make views-check` times the 1.3 views at a two-instance
+top. `make signoff` rebuilds all four levels from a clean checkout,
+checks that 1.0 to 1.2 come out with the checksums of their release
+runs (`signoff/released.md5`), and runs the whole sign-off of each
+level and the project's scripts on each; give `SIGNOFF_ECO1_ARGS`,
+`SIGNOFF_ECO2_ARGS` and `SIGNOFF_ECO3_ARGS` as `--release` for the
+release bars on the ECOs. For three levels it took 4 hours 17 minutes
+on the present 15-core machine (s12); the ECO 3 level alone took 85
+minutes (s13), so all four take about five and a half hours. `make
+signoff-newest` signs off ECO 3 alone and checks the released levels by
+checksum; it is for use between releases and gives no verdict on 1.0
+to 1.2. `make eco3-wrong` runs the fifteen wrong RTL copies and the
+1.1 bench against the 1.3 RTL, each of which must fail (about an hour,
+outside CI).
 
 `make ci`, which `.ci/run` calls, runs the functional checks of 1.0 and
-1.1, the 1.0 flow at full size to GDS with the early sign-off and the
-checks on the placed, clock-tree and routed block, both ECO flows with
-their checks, the routed equivalence proofs of all three, the register
-timing check of 1.2 against 1.1, the spare reach check, the ECO 2 shift
-simulation, and `--only lock,design` of the ECO 2 configuration. ECO 2
-names the same design and patched sources as ECO 1, so the ECO 1 bench
-serves both in CI, and `make signoff` runs both whole. The placed
-netlist's equivalence, the 1.0 and 1.1 shift simulations and the views
-of every release with their check run in `make signoff` alone. CI
-passed 31 of 31 in 38.2 minutes on a clean clone of commit 98affdc with
-an empty home folder, beside the first hour of the 1.2 release run
-(record e03 and s11 cover its code; alone, the 30 steps before it took
-12.1 minutes). It needs GNU `time` and `patch`, which `.ci/run` installs
-when they are missing. Recipes run in bash with `pipefail`, so a check
-piped into `tee` fails the step.
+1.1 and of 1.3, the 1.0 flow at full size to GDS with the early
+sign-off and the checks on the placed, clock-tree and routed block, the
+three ECO flows with their checks, the routed equivalence proofs of all
+four, the register timing checks of 1.2 against 1.1 and of 1.3 against
+1.2, the spare reach check, the 1.3 mask list and its failing 1.1 and
+1.2 pair, the four-state reset run on the 1.3 netlist, the shift
+simulations of 1.2 and 1.3, and `--only lock,design` of the ECO 2 and
+ECO 3 configurations (the second with its bench). ECO 2 names the same
+design and patched sources as ECO 1, so the ECO 1 bench serves both in
+CI; ECO 3 changes the function and runs its own. The placed netlist's
+equivalence, the 1.0 and 1.1 shift simulations and the views of every
+release with their check run in `make signoff` alone. CI passed 44 of
+44 in 59.8 minutes on a clean clone of commit 5593d3a with an empty
+home folder, beside the whole sign-off run s13, which is over the aim
+of 30 minutes. It needs GNU `time` and `patch`, which `.ci/run`
+installs when they are missing. Recipes run in bash with `pipefail`, so
+a check piped into `tee` fails the step.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
