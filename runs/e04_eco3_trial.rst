@@ -127,6 +127,13 @@ pair fails on 6,117 removed and 2,518 added cells).
 ===============
 
 The whole sign-off of ``golay_sync_eco3`` is run s13. The wrong RTL
-copies of the bench ran in groups while the bench was written (fifteen
-copies and the 1.1 bench on the 1.3 RTL, each failing); ``make
-eco3-wrong`` runs them all in one pass.
+copies of the bench ran in groups while the bench was written, and
+then all in one pass of ``make eco3-wrong`` on the final bench (about
+65 minutes at four threads): each of the fifteen copies and the 1.1
+bench on the 1.3 RTL fails. The copy without a reset of
+``loss_half_q`` passes every bench run, since a selection clears the bit
+before it is read, and the four-state reset run catches it:
+
+    CAUGHT top_bit_kept_by_reset: the bench passes, the four-state reset run fails: ERROR at 90.000 ns ...
+    CAUGHT eco1_bench: 1 of 12 runs fail, run/test=lost: BENCH FAIL lost: output word 1116 at case tick 3681 ...
+    0 wrong copies passed, 0 could not run
