@@ -31,11 +31,10 @@ eco3-masks`; trial e05). Its whole sign-off with `[frozen]` keeping the
 base layers and V4 to M9, and the goals of 0 cells added, removed,
 resized and moved, gave SIGNOFF PASS (run s13, commit 5593d3a), with
 setup at SS and hold at FF equal to 1.2's. The release run of 1.3
-(`make signoff` of all four levels on a clean clone, about five and a
-half hours) has not been made: it did not fit in this work's time
-beside the ECO, and it is the first thing to run at the start of the
-next session. Until then release 1.3 is built and its own level signed
-off, not released, and 1.2 stays the newest release.
+(`make signoff` of all four levels on a clean clone, with nothing else
+heavy beside it for about five and a half hours) has not been made yet.
+Until it is, 1.3 is built and its own level signed off but not
+released, and 1.2 stays the newest release.
 
 **Release 1.2** (ECO 2) adds 63 clusters of tied-off spare cells, 1,260
 cells in all with two scan flops each, on a 25 um grid over the routed
@@ -150,7 +149,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 
 | Item | State |
 |---|---|
-| Release 1.3: `make signoff` of all four levels on a clean clone, with the ECO 3 sign-off under the release bars, then the 1.3 views check | open, not run: about five and a half hours, to start at the beginning of a session. The ECO 3 level alone gave SIGNOFF PASS in a whole run (s13, commit 5593d3a) and its own scripts passed on the same layout; the CI dry run passed 44 of 44 |
+| Release 1.3: `make signoff` of all four levels on a clean clone, with the ECO 3 sign-off under the release bars, then the 1.3 views check | open, not run yet (about five and a half hours with nothing heavy beside it). The ECO 3 level alone gave SIGNOFF PASS in a whole run (s13, commit 5593d3a) and its own scripts passed on the same layout; the CI dry run passed 44 of 44 |
 | ECO 3 metal fix on the 1.2 spares | done (e05, s13): loss timeout of 2,048 cycles and `STATUS[9]`, 15 spares taken, no cell added, removed, moved or resized, 34 nets routed again on M2 to M4, masks M1 to M4 and V1 to V3 (`make eco3-masks`); `frozen` holds V4 to M9. Setup and hold at sign-off equal 1.2's; the fix's paths keep at least +101.3 ps of setup and +26.7 ps of hold on the core clock |
 | Review of the ECO 3 change by a reviewer outside it | done: L1 (fix wires 24 nm beside a clock trunk with a 48 nm rule) and L2 (a selection not clearing the loss bit went unseen by the bench) are closed by the widened held clock wires with a spacing check and by a new case in the `lost` run; L3 to L5 closed in the reports and documents. K1 to K5, raised on the request, are carried in the review table |
 | Power-on order of the resets (review table, L8) | open in the design of every release: the core reset must end only after the ring reset has acted (interface description, section 3.1), as the four-state run on the routed netlist showed; the integration notes state it |
