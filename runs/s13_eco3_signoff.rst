@@ -105,9 +105,9 @@ within 9.1 ps of the block (as 1.2).
 an empty home passed 44 of 44 steps in 59.8 minutes, beside s13, with
 3.8 GB in its largest process. That is over the aim of 30 minutes; the
 ECO 3 steps (bench, stage, checks) added about 17 minutes to the 1.2
-list. Later commits change documents, the fix's sign-off timing report
-(``make eco3-fix-signoff``, outside CI) and the lists of ``make
-signoff``.
+list. A second dry run, on a clean clone of 1539c79 (the fix's sign-off
+timing report, the lists of ``make signoff`` and documents on top),
+passed 44 of 44 in 55.3 minutes alone.
 
 5. Not run
 ==========

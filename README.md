@@ -206,8 +206,9 @@ CI; ECO 3 changes the function and runs its own. The placed netlist's
 equivalence, the 1.0 and 1.1 shift simulations and the views of every
 release with their check run in `make signoff` alone. CI passed 44 of
 44 in 59.8 minutes on a clean clone of commit 5593d3a with an empty
-home folder, beside the whole sign-off run s13, which is over the aim
-of 30 minutes. It needs GNU `time` and `patch`, which `.ci/run`
+home folder, beside the whole sign-off run s13, and 44 of 44 in 55.3
+minutes alone on a clean clone of 1539c79, which is over the aim of 30
+minutes. It needs GNU `time` and `patch`, which `.ci/run`
 installs when they are missing. Recipes run in bash with `pipefail`, so
 a check piped into `tee` fails the step.
 
