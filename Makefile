@@ -867,7 +867,10 @@ $(ECO3_FLOW)/final.odb: $(ECO3_FLOW)/2_route.odb $(STAMP_DIR)/eco3_final.sum
 $(ECO3_FLOW)/final.gds: $(ECO3_FLOW)/final.odb
 	env FLOW_RESULTS=$(ECO3_FLOW) scripts/merge_gds.sh
 
-eco3: $(ECO3_FLOW)/final.gds
+# The level is every file that its sign-off configuration names: the
+# layout and the resynthesized netlist (files.synth), which the stage
+# itself does not read.
+eco3: $(ECO3_FLOW)/final.gds $(ECO3_DIR)/synth/golay_sync.v
 
 # --------------------------------------------------------------------
 # ECO 3 checks
