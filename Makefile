@@ -375,7 +375,7 @@ SIGNOFF_OUT  := build/signoff/golay_sync
 # sign-off command and the project's own scripts on it, then makes
 # ECO 1 on the routed 1.0 database, ECO 2 on the routed ECO 1 database
 # and ECO 3 on the routed ECO 2 database, and does the same for each
-# ECO's own configuration. It checks that 1.0 to 1.2 come out with the
+# ECO's own configuration. It checks that 1.0 to 1.3 come out with the
 # checksums of their release runs, and builds and checks the views of
 # all four releases. Only SIGNOFF PASS counts: an open verdict fails
 # the target. Give SIGNOFF_ECO1_ARGS, SIGNOFF_ECO2_ARGS and
@@ -427,9 +427,9 @@ signoff:
 	    views_1.2      "$(MAKE) views-check-1.2" \
 	    eco2_paths     "$(MAKE) eco2-paths" \
 	    eco2_units     "$(MAKE) eco2-units" \
-	    released       "md5sum -c signoff/released.md5" \
 	    eco3_channels2 "$(MAKE) eco3-channels2" \
 	    eco3_layout    "$(MAKE) eco3" \
+	    released       "md5sum -c signoff/released.md5" \
 	    eco3_signoff   "set -o pipefail; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO3_ARGS) | tee build/checks/eco3_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco3_signoff.out)" \
 	    eco3_fix       "$(MAKE) eco3-fix-signoff" \
 	    eco3_routed    "$(MAKE) eco3-routed" \
@@ -448,14 +448,14 @@ signoff:
 	    eco3_units     "$(MAKE) eco3-units"
 
 # Between releases: the newest level alone through its whole sign-off
-# and own scripts, and the three released levels checked by checksum.
+# and own scripts, and the released levels checked by checksum.
 # This is not a release run, since it gives no verdict for 1.0 to 1.2
 # and a checksum does not cover their merged GDS.
 signoff-newest:
 	scripts/run_checks.sh \
 	    layout         "$(MAKE) eco2" \
-	    released       "md5sum -c signoff/released.md5" \
 	    eco3_layout    "$(MAKE) eco3" \
+	    released       "md5sum -c signoff/released.md5" \
 	    eco3_signoff   "set -o pipefail; signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO3_ARGS) | tee build/checks/eco3_signoff.out && $(call SIGNOFF_PASSED,build/checks/eco3_signoff.out)" \
 	    eco3_fix       "$(MAKE) eco3-fix-signoff" \
 	    eco3_routed    "$(MAKE) eco3-routed" \
