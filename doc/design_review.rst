@@ -542,7 +542,8 @@ work.
      - ``make signoff`` signs off all four levels with the own scripts
        on each and also checks the 1.0 to 1.2 checksums; the shorter
        target is ``make signoff-newest`` and is never the release run.
-     - The release 1.3 run.
+     - Release run s14, which signed off all four levels (its steps in
+       two parts, L11).
    * - K2
      - ECO 1's cone search marks every register that the new loss bit
        reaches (534 in ``make eco3-cones``), so no spare map of "the
@@ -669,3 +670,14 @@ work.
      - low
      - None; listed.
      - ``fullscale`` bench run (decision in the loss cycle).
+   * - L11
+     - ``make signoff`` did not build the resynthesized 1.3 netlist, which
+       the ECO 3 configuration names as ``files.synth``, before the ECO 3
+       sign-off: the stage does not read it, and the only step that built
+       it was the equivalence script, after the sign-off. Run s13 and the
+       CI runs had it from earlier steps. In the release run the ECO 3
+       sign-off could not run ``size`` and ``equiv``.
+     - medium
+     - ``make eco3`` builds that netlist too (commit 098d278); the rest
+       of the list then ran in the same clone and passed.
+     - Release run s14.

@@ -419,7 +419,8 @@ to and from them with a doubled derate of 10%.
 Release 1.3 is a metal-only change of release 1.2: it rewires spare
 cells placed in 1.2 and routes 34 nets again. A chip that carries the
 1.2 base layers takes release 1.3 with the mask layers below, from the
-comparison of the two merged GDS files (``make eco3-masks``, trial e05).
+comparison of the two merged GDS files (``make eco3-masks``, trial e05
+and release run s14).
 Every cell, every layer below M1 and V4 to M9 are unchanged.
 
 =======  ========  ============  ========================

@@ -1554,4 +1554,6 @@ resized and moved are 0.
 The whole sign-off of ``golay_sync_eco3`` on trial e05 gave SIGNOFF
 PASS, with ``frozen`` and the goals judged (run s13): setup at SS
 +14.26 ps and hold at FF +4.36 ps, equal to release 1.2 (run s11), and
-power 157.42 mW. The release run of 1.3 has not been made.
+power 157.42 mW. The release run of 1.3 (run s14, commit 098d278)
+signed off all four levels from a clean clone, ECO 3 under the
+release bars, with the same figures and the checksums of trial e05.

@@ -55,6 +55,10 @@ s12   6eeb0b0      r06, e01 and     +14.3 /     +7.95 /    PASS all three,
                    e03, rebuilt     +14.3 /     +5.5 /     release 1.2 [7]
                                     +14.3       +4.4
 s13   5593d3a      e05              +14.3       +4.4       PASS, recording [9]
+s14   40ef8df and  r06, e01, e03    +14.3 /     +7.95 /    PASS all four,
+      098d278      and e05,         +14.3 /     +5.5 /     release 1.3 [10]
+                   rebuilt          +14.3 /     +4.4 /
+                                    +14.3       +4.4
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -64,7 +68,11 @@ on a clean clone of release 1.1 beside the locked limits: release 1.0
 and then ECO 1, the ECO's sign-off with the release bars. [7] ``make
 signoff`` on a clean clone of release 1.2 beside the locked limits:
 1.0, ECO 1 and ECO 2, the ECO 2 sign-off with the release bars. [9]
-ECO 3 configuration in the working tree, not a release run.
+ECO 3 configuration in the working tree, not a release run. [10]
+``make signoff`` on a clean clone beside the locked limits, all four
+levels, the three ECOs with the release bars; in two parts, since the
+ECO 3 sign-off of 40ef8df lacked its ``files.synth`` netlist (fixed in
+098d278, the release commit).
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
@@ -87,4 +95,5 @@ and the ECO 2 trial revised for the review of the change
 ``e03_spares.rst`` and its whole sign-off ``s11_eco2_signoff.rst``,
 and the release 1.2 record ``s12_release.rst``, the ECO 3 trials
 ``e04_eco3_trial.rst`` (e04 and e05) and its whole sign-off
-``s13_eco3_signoff.rst``.
+``s13_eco3_signoff.rst``, and the release 1.3 record
+``s14_release.rst``.

@@ -30,11 +30,19 @@ change are M1 to M4 and V1 to V3 (9.6 um2 of XOR area, `make
 eco3-masks`; trial e05). Its whole sign-off with `[frozen]` keeping the
 base layers and V4 to M9, and the goals of 0 cells added, removed,
 resized and moved, gave SIGNOFF PASS (run s13, commit 5593d3a), with
-setup at SS and hold at FF equal to 1.2's. The release run of 1.3
-(`make signoff` of all four levels on a clean clone, with nothing else
-heavy beside it for about five and a half hours) has not been made yet.
-Until it is, 1.3 is built and its own level signed off but not
-released, and 1.2 stays the newest release.
+setup at SS and hold at FF equal to 1.2's. Release 1.3 is commit
+098d278, tagged `release-1.3`. On a clean clone with an empty build
+folder and home, beside the locked limits, `make signoff` rebuilt
+releases 1.0 to 1.2 with their released checksums and 1.3 with those
+of trial e05, and gave SIGNOFF PASS for `golay_sync`,
+`golay_sync_eco1`, `golay_sync_eco2` and `golay_sync_eco3`, the three
+ECOs under the release bars, with the project's own scripts and the
+views check passing on every level, the 1.3 mask list included (run
+s14, 4 hours 26 minutes). The run came in two parts: under 40ef8df the
+ECO 3 sign-off could not run `size` and `equiv`, because nothing had
+built its `files.synth` netlist yet (review table, L11). Commit 098d278
+makes `make eco3` build it, and the rest of the list then ran in the
+same clone. `make signoff` of 098d278 has not run in one piece.
 
 **Release 1.2** (ECO 2) adds 63 clusters of tied-off spare cells, 1,260
 cells in all with two scan flops each, on a 25 um grid over the routed
@@ -83,7 +91,10 @@ The 1.0 figures come from the release run s05 (commit 04bd491), the
 1.1 figures from run s09 (commit 2e0c1bd), the 1.2 figures from the
 release run s12, the whole sign-off run s11 and trial e03 (commit
 6eeb0b0), and the 1.3 figures from the whole sign-off run s13 and
-trial e05 (commit 5593d3a), which is not a release run. The last column names
+trial e05 (commit 5593d3a); the release run s14 (commit 098d278)
+repeated every 1.0 to 1.3 sign-off figure of the table that it read
+(setup, hold, shift, power, clock slew, port skew, IR drop, cells, ECO
+footprint, views). The last column names
 the check that measured each figure: a sign-off check, or one of the
 project's own scripts. Records are in `runs/`.
 
@@ -149,7 +160,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 
 | Item | State |
 |---|---|
-| Release 1.3: `make signoff` of all four levels on a clean clone, with the ECO 3 sign-off under the release bars, then the 1.3 views check | open, not run yet (about five and a half hours with nothing heavy beside it). The ECO 3 level alone gave SIGNOFF PASS in a whole run (s13, commit 5593d3a) and its own scripts passed on the same layout; the CI dry run passed 44 of 44 |
+| Release 1.3: `make signoff` of all four levels on a clean clone, with the ECO 3 sign-off under the release bars, then the 1.3 views check | done in two parts (s14, release commit 098d278): SIGNOFF PASS for all four levels, 59 steps passed (43 and 16; the own scripts and views on every level included), views within 9.1 ps, checksums of 1.0 to 1.2 as released and of 1.3 as e05. The first part (40ef8df) stopped at the ECO 3 sign-off, whose `files.synth` netlist no step had built (L11); 098d278 builds it in `make eco3`, and the remaining 16 steps passed in the same clone. Not yet run: `make signoff` of 098d278 in one piece, and a CI run of 098d278 or later (CI runs on landing) |
 | ECO 3 metal fix on the 1.2 spares | done (e05, s13): loss timeout of 2,048 cycles and `STATUS[9]`, 15 spares taken, no cell added, removed, moved or resized, 34 nets routed again on M2 to M4, masks M1 to M4 and V1 to V3 (`make eco3-masks`); `frozen` holds V4 to M9. Setup and hold at sign-off equal 1.2's; the fix's paths keep at least +101.3 ps of setup and +26.7 ps of hold on the core clock |
 | Review of the ECO 3 change by a reviewer outside it | done: L1 (fix wires 24 nm beside a clock trunk with a 48 nm rule) and L2 (a selection not clearing the loss bit went unseen by the bench) are closed by the widened held clock wires with a spacing check and by a new case in the `lost` run; L3 to L5 closed in the reports and documents. K1 to K5, raised on the request, are carried in the review table |
 | Power-on order of the resets (review table, L8) | open in the design of every release: the core reset must end only after the ring reset has acted (interface description, section 3.1), as the four-state run on the routed netlist showed; the integration notes state it |
@@ -179,13 +190,14 @@ manifest of their release and commit, `make handoff-1.2`,
 `make handoff-1.1` and `make handoff-1.0` those of the earlier
 releases, and `make views-check` times the 1.3 views at a two-instance
 top. `make signoff` rebuilds all four levels from a clean checkout,
-checks that 1.0 to 1.2 come out with the checksums of their release
+checks that 1.0 to 1.3 come out with the checksums of their release
 runs (`signoff/released.md5`), and runs the whole sign-off of each
 level and the project's scripts on each; give `SIGNOFF_ECO1_ARGS`,
 `SIGNOFF_ECO2_ARGS` and `SIGNOFF_ECO3_ARGS` as `--release` for the
-release bars on the ECOs. For three levels it took 4 hours 17 minutes
-on the present 15-core machine (s12); the ECO 3 level alone took 85
-minutes (s13), so all four take about five and a half hours. `make
+release bars on the ECOs. With eight sign-off jobs (`SIGNOFF_JOBS=8`)
+all four levels took 4 hours 26 minutes on the present 15-core, 47 GB
+machine, at most 33.6 GB in use (s14); with six, three levels took 4
+hours 17 minutes (s12). `make
 signoff-newest` signs off ECO 3 alone and checks the released levels by
 checksum; it is for use between releases and gives no verdict on 1.0
 to 1.2. `make eco3-wrong` runs the fifteen wrong RTL copies and the
