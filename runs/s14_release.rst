@@ -236,3 +236,18 @@ clone; this run is its steps in two parts, as above. ``make eco3-wrong``
 (the wrong RTL copies, about an hour) is not part of ``make signoff``
 and was not run here; its last full pass is in record e04. DRC ran on
 the draw of 89 of 442 windows at every level, as in every whole run.
+
+7. After the run
+================
+
+A second draw of DRC windows on the same 1.3 layout, ``signoff run
+signoff/golay_sync_eco3.toml --only drc --seed 2 -j 5`` in its own
+output folder, passed 3 of 3 items with 0 violations on another 89 of
+the 442 windows (21 minutes; 85,400 markers in the 13 rules that stock
+blocks break too, against 87,697 in the release draw, so the draws
+differ). How many windows the two draws share was not worked out, and
+the rest of the die is still not run through the deck.
+
+``.ci/run`` on a clean clone of 172e732 (this record's commit, with the
+release checksums of 1.3) with an empty build folder and home passed 44
+of 44 steps in 41.0 minutes, beside that DRC draw.

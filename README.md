@@ -160,7 +160,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 
 | Item | State |
 |---|---|
-| Release 1.3: `make signoff` of all four levels on a clean clone, with the ECO 3 sign-off under the release bars, then the 1.3 views check | done in two parts (s14, release commit 098d278): SIGNOFF PASS for all four levels, 59 steps passed (43 and 16; the own scripts and views on every level included), views within 9.1 ps, checksums of 1.0 to 1.2 as released and of 1.3 as e05. The first part (40ef8df) stopped at the ECO 3 sign-off, whose `files.synth` netlist no step had built (L11); 098d278 builds it in `make eco3`, and the remaining 16 steps passed in the same clone. Not yet run: `make signoff` of 098d278 in one piece, and a CI run of 098d278 or later (CI runs on landing) |
+| Release 1.3: `make signoff` of all four levels on a clean clone, with the ECO 3 sign-off under the release bars, then the 1.3 views check | done in two parts (s14, release commit 098d278): SIGNOFF PASS for all four levels, 59 steps passed (43 and 16; the own scripts and views on every level included), views within 9.1 ps, checksums of 1.0 to 1.2 as released and of 1.3 as e05. The first part (40ef8df) stopped at the ECO 3 sign-off, whose `files.synth` netlist no step had built (L11); 098d278 builds it in `make eco3`, and the remaining 16 steps passed in the same clone. Not yet run: `make signoff` of 098d278 in one piece. The CI dry run of 172e732 passed 44 of 44 |
 | ECO 3 metal fix on the 1.2 spares | done (e05, s13): loss timeout of 2,048 cycles and `STATUS[9]`, 15 spares taken, no cell added, removed, moved or resized, 34 nets routed again on M2 to M4, masks M1 to M4 and V1 to V3 (`make eco3-masks`); `frozen` holds V4 to M9. Setup and hold at sign-off equal 1.2's; the fix's paths keep at least +101.3 ps of setup and +26.7 ps of hold on the core clock |
 | Review of the ECO 3 change by a reviewer outside it | done: L1 (fix wires 24 nm beside a clock trunk with a 48 nm rule) and L2 (a selection not clearing the loss bit went unseen by the bench) are closed by the widened held clock wires with a spacing check and by a new case in the `lost` run; L3 to L5 closed in the reports and documents. K1 to K5, raised on the request, are carried in the review table |
 | Power-on order of the resets (review table, L8) | open in the design of every release: the core reset must end only after the ring reset has acted (interface description, section 3.1), as the four-state run on the routed netlist showed; the integration notes state it |
@@ -174,7 +174,7 @@ path is still the 1.0 path of the splitter's half-band stage.
 | Mutants | the two mutants that survive (16 and 28) are those of 1.0, argued in `runs/m02_mutants.rst` to make no difference at the ports; none lies in the ECO's logic |
 | Clock tree structure (review item R10) | one tree with a skew bound; the planned equal-depth, always-enabled and cloned gates were not built |
 | `rtl` check | part of the compare points rest on random simulation, as in 1.0; `equiv` proves the final netlist against the synthesized one in full |
-| DRC | the deck runs on a draw of 89 of the die's 442 windows in every whole run, `--release` included; the rest of the die has not been run through it |
+| DRC | the deck runs on a draw of 89 of the die's 442 windows in every whole run, `--release` included. On 1.3 a second draw (`--seed 2`, 89 windows) also passed with 0 violations (s14 record); the overlap of the two draws was not worked out, and the rest of the die has not been run through the deck |
 | Lag memories | typical-only black-box view, so their timing, power and IR drop are estimates |
 | ECO clock leaves | ECO 1's new flops went on the leaf of the nearest 1.0 flop with no load balance, which raised the worst clock slew from 33.7 to 40.8 ps (limit 60). ECO 2 puts at most one spare flop on an ungated leaf, and the worst slew stayed at 40.8 ps (s11). A spare still moves its own leaf's clock by up to 3.8 ps at SS; only leaves whose 1.1 paths keep 30 ps of setup and 10 ps of hold take one |
 | ECO changed-register search | finds registers that reach an added flop, and whole registers; a change that reaches none would be found only by the equivalence proof, which passed (review table, E10) |
@@ -219,8 +219,9 @@ equivalence, the 1.0 and 1.1 shift simulations and the views of every
 release with their check run in `make signoff` alone. CI passed 44 of
 44 in 59.8 minutes on a clean clone of commit 5593d3a with an empty
 home folder, beside the whole sign-off run s13, and 44 of 44 in 55.3
-minutes alone on a clean clone of 1539c79, which is over the aim of 30
-minutes. It needs GNU `time` and `patch`, which `.ci/run`
+minutes alone on a clean clone of 1539c79, and 44 of 44 in 41.0
+minutes on a clean clone of 172e732 (after release 1.3), which is over
+the aim of 30 minutes. It needs GNU `time` and `patch`, which `.ci/run`
 installs when they are missing. Recipes run in bash with `pipefail`, so
 a check piped into `tee` fails the step.
 
