@@ -47,7 +47,7 @@ OUTPUT_DELAY = 5
 BLOCK_CYCLES = 128
 MASK_CYCLES  = 128
 RUN_DELAY    = 22
-LOSS_COUNT   = 1023
+LOSS_COUNT   = 2047
 SINCE_MAX    = 1023
 RUN_MAX      = 7
 TRACK_UNIT   = 16
@@ -59,6 +59,8 @@ NCO_AMPLITUDE     = 511
 NCO_TABLE_SIZE    = 1024
 
 IDLE, SEARCH, SELECTED, TRACK = "IDLE", "SEARCH", "SELECTED", "TRACK"
+
+METRIC_BITS = 13
 
 
 # ====================================================================
@@ -434,6 +436,7 @@ class ModeArbiter:
         self.mask_last = -1
         self.trackers = [Tracker() for _ in range(HYPOTHESES)]
         self.winner = 0
+        self.metric = 0
         self.freq = 0
         self.inverted = False
         self.loss_count = 0
@@ -445,8 +448,8 @@ class ModeArbiter:
     def mask_q(self, tick):
         return self.mask_first <= tick <= self.mask_last
 
-    def select(self, qualified):
-        return max(qualified, key=lambda h: (CLASS_RANK[h], self.trackers[h].metric, -h))
+    def select(self, qualified, held):
+        return max(qualified, key=lambda h: (CLASS_RANK[h], held[h], -h))
 
     def step(self, tick, events, estimates, command):
         """Advance every register from tick to tick + 1."""
@@ -457,8 +460,10 @@ class ModeArbiter:
             state == TRACK and self.config.track and tick == self.track_end)
         stop = command == "stop"
 
-        # Qualification reads the tracker registers before this cycle's events
+        # Qualification and selection read the tracker registers before
+        # this cycle's events
         qualified = []
+        held = [tracker.metric for tracker in self.trackers]
         if state == SEARCH:
             qualified = [h for h in range(HYPOTHESES) if self.trackers[h].run >= qual]
 
@@ -482,7 +487,7 @@ class ModeArbiter:
                                 and winner_event.gb_hit)
 
             # An accepted peak or a decision in the cycle in which the
-            # loss counter reads 1,023 still counts within the 1,024
+            # loss counter reads 2,047 still counts within the 2,048
             # cycles, so it keeps the winner.
             outcome.loss = (self.loss_count == LOSS_COUNT and not outcome.winner_accepted
                             and not outcome.decision)
@@ -511,7 +516,8 @@ class ModeArbiter:
         elif state == SEARCH and qualified:
             outcome.selection = True
             self.state = SELECTED
-            self.winner = self.select(qualified)
+            self.winner = self.select(qualified, held)
+            self.metric = held[self.winner]
             self.inverted = False
             self.loss_count = 0
             real = sum(estimates[h][0] for h in COVERED[self.winner])
@@ -546,6 +552,11 @@ class ModeArbiter:
         return outcome
 
 
+def peak_word(winner, metric):
+    """PEAK register value of a selection."""
+    return (winner << METRIC_BITS) | metric
+
+
 # ====================================================================
 # Whole block, cycle by cycle
 # ====================================================================
@@ -555,7 +566,7 @@ class Result:
     dm: list = field(default_factory=list)            # (tick, word)
     descriptors: list = field(default_factory=list)   # (tick, mode, hyp, time, freq)
     det: list = field(default_factory=list)           # (tick, mask)
-    selections: list = field(default_factory=list)    # (tick, winner, sums, theta, freq)
+    selections: list = field(default_factory=list)    # (tick, winner, sums, theta, freq, metric)
     decisions: list = field(default_factory=list)     # (tick, winner, word, lane)
     losses: list = field(default_factory=list)
     arms: list = field(default_factory=list)
@@ -641,7 +652,7 @@ def simulate(afe_valid, afe_lanes, config, commands, cycles, streams=None):
             result.arms.append(tick)
         if outcome.selection:
             result.selections.append((tick, arbiter.winner, arbiter.sums, arbiter.theta,
-                                      arbiter.freq))
+                                      arbiter.freq, arbiter.metric))
         if outcome.inversion and arbiter.state == SELECTED:
             result.inversions.append(tick)
         if outcome.loss:

@@ -398,6 +398,10 @@ def write_case(name, scenario, valid, lanes, packets, cycles, result, figure, wi
                        for _, mode, hyp, time, freq in result.descriptors)
     with open(folder / "det.txt", "w") as out:
         out.writelines(f"{tick} {mask:02X}\n" for tick, mask in result.det)
+    with open(folder / "peak.txt", "w") as out:
+        out.write(f"selections {len(result.selections)}\n")
+        out.writelines(f"{tick} {winner} {metric}\n"
+                       for tick, winner, *_, metric in result.selections)
 
     with open(folder / "meta.txt", "w") as out:
         out.write(f"cycles {cycles}\n")
@@ -457,9 +461,9 @@ def main():
 
         print(f"{scenario.name}: {cycles} cycles, {len(result.dm)} output words, "
               f"{len(result.descriptors)} descriptors, {len(result.det)} det cycles")
-        for tick, winner, sums, theta, freq in result.selections:
+        for tick, winner, sums, theta, freq, metric in result.selections:
             print(f"  select H{winner} in tick {tick}, sum ({sums[0]}, {sums[1]}), "
-                  f"F {freq:06X}")
+                  f"F {freq:06X}, PEAK {model.peak_word(winner, metric):04X}")
         for tick, mode, hyp, time, freq in result.descriptors:
             print(f"  descriptor in tick {tick}: mode {mode} hyp {hyp} time {time} F {freq:06X}")
         for tick in result.losses:

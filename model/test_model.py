@@ -274,6 +274,63 @@ later = model.simulate(np.ones(total, dtype=np.int64), lanes, config, {400: "arm
 check("outputs do not depend on the arm cycle in the silence",
       (later.dm, later.det, later.descriptors) == (result.dm, result.det, result.descriptors))
 
+# The selection keeps the metric of the winner's qualifying peak, which
+# the bank reports one cycle before dm_det shows it.
+if result.selections:
+    tick, winner, *_, metric = result.selections[0]
+    flags = [t for t, mask in result.det if mask >> 6 & 1 and t <= tick]
+    word = model.word_arriving(6, flags[-1] - model.DETECT_DELAY - model.EVENT_DELAY[6])
+    stream = model.front_end(np.ones(total, dtype=np.int64), lanes)[6]
+    peak_metric = int(model.bank_metrics(stream, length).ma[word].max())
+    check(f"H6 packet: PEAK of the selection is the third flagged peak ({metric} against "
+          f"{peak_metric})", len(flags) == 3 and flags[-1] == tick and metric == peak_metric
+          and model.peak_word(winner, metric) == 0xC000 | peak_metric)
+
+# ====================================================================
+# PEAK metric held by the arbiter
+# ====================================================================
+
+
+def peak_events(first_sample, metrics, qual_change=None):
+    """Steps H0 alone through periodic peaks; returns (arbiter, selection step)."""
+    arbiter = model.ModeArbiter(model.Config(qual=3))
+    arbiter.step(0, [None] * model.HYPOTHESES, [(0, 0)] * model.HYPOTHESES, "arm")
+    peaks = {(first_sample + 128 * k) // model.LANES: (k, (first_sample + 128 * k) % model.LANES)
+             for k in range(len(metrics))}
+    selected_at = None
+    for word in range(1, max(peaks) + 3):
+        events = [None] * model.HYPOTHESES
+        if word in peaks:
+            k, lane = peaks[word]
+            events[0] = model.WordEvent(word, True, lane, metrics[k], (metrics[k], 0), False, 0)
+            if qual_change is not None and k == qual_change[0]:
+                arbiter.config.qual = qual_change[1]
+        else:
+            events[0] = model.WordEvent(word, False, 0, 0, (0, 0), False, 0)
+        if arbiter.step(word, events, [(0, 0)] * model.HYPOTHESES, None).selection:
+            selected_at = word
+    return arbiter, selected_at
+
+
+arbiter, selected_at = peak_events(7, (300, 410, 520))
+check("metric of the peak that brings the run to QUAL",
+      arbiter.metric == 520 and selected_at == (7 + 256) // model.LANES + 1,
+      f"metric {arbiter.metric}, selection in step {selected_at}")
+
+# QUAL lowered to 2 in the cycle of the third peak: the run of 2 qualifies
+# from the registers and the metric held is that of the second peak.
+arbiter, selected_at = peak_events(7, (300, 410, 520), qual_change=(2, 2))
+check("QUAL lowered during the search: the held metric, not the peak of that cycle",
+      arbiter.metric == 410 and arbiter.trackers[0].metric == 520
+      and selected_at == (7 + 256) // model.LANES,
+      f"metric {arbiter.metric}, tracker {arbiter.trackers[0].metric}, step {selected_at}")
+
+kept = []
+for command in ("stop", "arm", "stop"):
+    arbiter.step(1000 + len(kept), [None] * model.HYPOTHESES, [(0, 0)] * model.HYPOTHESES, command)
+    kept.append(arbiter.metric)
+check("stop and arm keep the metric and the winner", kept == [410] * 3 and arbiter.winner == 0)
+
 # ====================================================================
 # Summary
 # ====================================================================

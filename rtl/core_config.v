@@ -10,13 +10,14 @@ module core_config (
     input  wire [111:0] cfg_data,
     output wire         cfg_ack,
     output wire         stat_req,
-    output wire [7:0]   stat_data,
+    output wire [20:0]  stat_data,
     input  wire         stat_ack_async,
     output reg          core_up,
     input  wire         seen_down_async,
     input  wire [1:0]   state,
     input  wire [2:0]   winner,
     input  wire [1:0]   mode,
+    input  wire [12:0]  peak,
     output wire [2:0]   qual,
     output reg  [15:0]  track,
     output reg  [90:0]  thresh,
@@ -143,12 +144,14 @@ module core_config (
         .done      ()
     );
 
-    // Not reset, so that a core reset leaves it unchanged under a capture
-    reg [6:0] status_q;
+    // Not reset, so that a core reset leaves it unchanged under a capture.
+    // The peak metric of the last selection travels with its winner and
+    // mode in the same transfer.
+    reg [19:0] status_q;
 
     always @(posedge clk) begin
         if (stat_start) begin
-            status_q <= {mode, winner, state};
+            status_q <= {peak, mode, winner, state};
         end
     end
 

@@ -237,6 +237,7 @@ module golay_sync #(
     wire [23:0] freq;
     wire [1:0]  state;
     wire [1:0]  mode;
+    wire [12:0] peak;
 
     mode_arbiter #(
         .CHANNELS (CHANNELS)
@@ -265,6 +266,7 @@ module golay_sync #(
         .freq        (freq),
         .state       (state),
         .mode        (mode),
+        .peak        (peak),
         .desc_valid  (dm_desc_valid),
         .desc_mode   (dm_desc_mode),
         .desc_hyp    (dm_desc_hyp),
@@ -294,7 +296,7 @@ module golay_sync #(
     wire [111:0] cfg_data;
     wire         cfg_ack;
     wire         stat_req;
-    wire [7:0]   stat_data;
+    wire [20:0]  stat_data;
     wire         stat_ack;
     wire         core_up;
     wire         seen_down;
@@ -313,6 +315,7 @@ module golay_sync #(
         .state           (state),
         .winner          (winner),
         .mode            (mode),
+        .peak            (peak),
         .qual            (qual),
         .track           (track),
         .thresh          (thresh),

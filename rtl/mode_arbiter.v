@@ -30,6 +30,7 @@ module mode_arbiter #(
     output wire [23:0]  freq,
     output reg  [1:0]   state,
     output reg  [1:0]   mode,
+    output reg  [12:0]  peak,
     output reg          desc_valid,
     output reg  [1:0]   desc_mode,
     output reg  [2:0]   desc_hyp,
@@ -114,6 +115,7 @@ module mode_arbiter #(
     // ----------------------------------------------------------------
 
     reg  [9:0]  loss_count_q;
+    reg         loss_half_q;
     reg  [19:0] track_left_q;
     reg         track_on_q;
     reg         inverted_q;
@@ -135,7 +137,12 @@ module mode_arbiter #(
     wire block      = arm || stop;
     wire select     = (state == SEARCH) && (qualified != 7'd0) && !block;
     wire decision   = (state == SELECTED) && inverted && winner_gb && !block;
-    wire loss       = (state == SELECTED) && (loss_count_q == 10'd1023)
+    // The loss counter is 11 bits: loss_half_q is its top bit, set when
+    // the low ten bits pass 1,023 and cleared with them. In SELECTED the
+    // count never passes 2,047, since in that cycle the winner is either
+    // kept by a peak (the count clears) or left, so the bit needs no
+    // carry out.
+    wire loss       = (state == SELECTED) && loss_half_q && (loss_count_q == 10'd1023)
                       && !winner_accept && !block;
     wire abort      = block || loss;
 
@@ -200,9 +207,11 @@ module mode_arbiter #(
     reg [13:0] half_key  [0:1];
     reg [2:0]  half_hyp  [0:1];
     reg [2:0]  class_best [0:2];
+    reg [12:0] class_metric [0:2];
     reg [2:0]  class_any;
     reg [2:0]  best_hyp;
     reg [1:0]  best_class;
+    reg [12:0] best_metric;
     integer    k;
     integer    c;
 
@@ -233,22 +242,27 @@ module mode_arbiter #(
                 end
             end
             if (half_key[0] >= half_key[1]) begin
-                class_best[c] = half_hyp[0];
+                class_best[c]   = half_hyp[0];
+                class_metric[c] = half_key[0][12:0];
             end else begin
-                class_best[c] = half_hyp[1];
+                class_best[c]   = half_hyp[1];
+                class_metric[c] = half_key[1][12:0];
             end
             class_any[c] = half_key[0][13] | half_key[1][13];
         end
 
         if (class_any[2]) begin
-            best_hyp   = class_best[2];
-            best_class = 2'd2;
+            best_hyp    = class_best[2];
+            best_class  = 2'd2;
+            best_metric = class_metric[2];
         end else if (class_any[1]) begin
-            best_hyp   = class_best[1];
-            best_class = 2'd1;
+            best_hyp    = class_best[1];
+            best_class  = 2'd1;
+            best_metric = class_metric[1];
         end else begin
-            best_hyp   = class_best[0];
-            best_class = 2'd0;
+            best_hyp    = class_best[0];
+            best_class  = 2'd0;
+            best_metric = class_metric[0];
         end
     end
 
@@ -396,6 +410,16 @@ module mode_arbiter #(
         end
     end
 
+    // Top bit of the loss count: set as the low ten bits
+    // pass 1,023, so that the loss comes when the count reads 2,047
+    always @(posedge clk) begin
+        if (rst || select || winner_accept) begin
+            loss_half_q <= 1'b0;
+        end else if ((state == SELECTED) && (loss_count_q == 10'd1023)) begin
+            loss_half_q <= 1'b1;
+        end
+    end
+
     // Track length, latched at the decision, reaching 1 in the cycle
     // track * 16 after it
     always @(posedge clk) begin
@@ -454,6 +478,7 @@ module mode_arbiter #(
             winner       <= 3'd0;
             winner_hot_q <= 7'd1;
             mode         <= 2'd0;
+            peak         <= 13'd0;
             est_re_q     <= 133'd0;
             est_im_q     <= 133'd0;
             pair_re_q    <= 60'd0;
@@ -462,6 +487,7 @@ module mode_arbiter #(
             winner       <= best_hyp;
             winner_hot_q <= 7'd1 << best_hyp;
             mode         <= best_class;
+            peak         <= best_metric;
             est_re_q     <= est_re;
             est_im_q     <= est_im;
             pair_re_q    <= pair_re;

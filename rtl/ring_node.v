@@ -14,7 +14,7 @@ module ring_node (
     output reg  [111:0] cfg_data,
     input  wire         cfg_ack_async,
     input  wire         stat_req_async,
-    input  wire [7:0]   stat_data,
+    input  wire [20:0]  stat_data,
     output wire         stat_ack,
     input  wire         core_up_async,
     output reg          seen_down
@@ -26,6 +26,7 @@ module ring_node (
     localparam [7:0]  ADDR_STATUS    = 8'h01;
     localparam [7:0]  ADDR_QUAL      = 8'h02;
     localparam [7:0]  ADDR_TRACK     = 8'h03;
+    localparam [7:0]  ADDR_PEAK      = 8'h04;
     localparam [4:0]  PAGE_THRESH    = 5'b00010;
 
     localparam [3:0]  OP_READ        = 4'd0;
@@ -102,7 +103,7 @@ module ring_node (
     // Header address class
     wire in_thresh = (in_addr[7:3] == PAGE_THRESH) & (in_addr[2:0] != 3'd7);
     wire in_config = (in_addr == ADDR_QUAL) | (in_addr == ADDR_TRACK) | in_thresh;
-    wire in_known  = (in_addr == ADDR_ID) | (in_addr == ADDR_STATUS) | in_config;
+    wire in_known  = (in_addr == ADDR_ID) | (in_addr == ADDR_STATUS) | (in_addr == ADDR_PEAK) | in_config;
 
     // Response status
     reg [3:0] status;
@@ -177,6 +178,8 @@ module ring_node (
     reg [15:0] track_q;
     reg [90:0] thresh_q;
     reg [6:0]  core_status;
+    reg [12:0] core_peak;
+    reg        refused_q;
 
     // Threshold select, one bit for each hypothesis
     wire [6:0] thresh_line = 7'b1 << addr_q[2:0];
@@ -211,13 +214,16 @@ module ring_node (
                 read_value = BLOCK_ID;
             end
             ADDR_STATUS: begin
-                read_value = {7'b0, reload_flight, core_ready, core_status};
+                read_value = {6'b0, refused_q, reload_flight, core_ready, core_status};
             end
             ADDR_QUAL: begin
                 read_value = {13'b0, qual_q};
             end
             ADDR_TRACK: begin
                 read_value = track_q;
+            end
+            ADDR_PEAK: begin
+                read_value = {core_status[4:2], core_peak};
             end
             default: begin
                 read_value = 16'h0000;
@@ -228,6 +234,24 @@ module ring_node (
                 end
             end
         endcase
+    end
+
+    // Refused since the last STATUS read: set by a refusal
+    // (status 1) when its header arrives, cleared by the data word of a
+    // STATUS read, which still returns it as 1. A refusal comes with a
+    // header and a read's data word with a data word, so the two never
+    // meet in one cycle.
+    wire refuse_take = header_in & execute & (status == STATUS_REFUSED);
+    wire status_read = data_in & read_hit & (addr_q == ADDR_STATUS);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            refused_q <= 1'b0;
+        end else if (refuse_take) begin
+            refused_q <= 1'b1;
+        end else if (status_read) begin
+            refused_q <= 1'b0;
+        end
     end
 
     // ----------------------------------------------------------------
@@ -337,8 +361,10 @@ module ring_node (
     always @(posedge clk) begin
         if (rst) begin
             core_status <= 7'b0;
+            core_peak   <= 13'b0;
         end else if (stat_take) begin
             core_status <= stat_data[7:1];
+            core_peak   <= stat_data[20:8];
         end
     end
 

@@ -85,5 +85,5 @@ reason = "configuration words held by the ring node while cfg_req is high; the c
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core_config.status_q"]
-to     = ["u_ring_node.core_status"]
-reason = "status held by the core while its request is high; the ring node loads it on the synchronized request"
+to     = ["u_ring_node.core_status", "u_ring_node.core_peak"]
+reason = "status and peak metric held by the core while its request is high; the ring node loads them on the synchronized request"

@@ -16,12 +16,14 @@ module golay_sync_tb;
     localparam integer MAX_DESC   = 256;
     localparam integer MAX_BLOCKS = 1024;
     localparam integer RING_LOG   = 1 << 12;
+    localparam integer MAX_SEL    = 64;
     localparam integer NEVER      = 1 << 30;
 
     localparam [7:0] ADDR_ID     = 8'h00;
     localparam [7:0] ADDR_STATUS = 8'h01;
     localparam [7:0] ADDR_QUAL   = 8'h02;
     localparam [7:0] ADDR_TRACK  = 8'h03;
+    localparam [7:0] ADDR_PEAK   = 8'h04;
     localparam [7:0] ADDR_THRESH = 8'h10;
 
     localparam [3:0] OP_READ  = 4'd0;
@@ -338,13 +340,72 @@ module golay_sync_tb;
     end
 
     // ================================================================
+    // Refused flag
+    // ================================================================
+
+    // STATUS[9] is followed from the words on ring_in and this node's
+    // responses on ring_out. A response with status 1 sets it, and the
+    // data word of each STATUS read executed here must return it, then
+    // clears it. A ring reset clears it with the framing.
+    bit        refused_model   = 1'b0;
+    bit        framing_data    = 1'b0;
+    bit        word_pending    = 1'b0;
+    bit        word_header     = 1'b0;
+    reg [15:0] word_value      = 16'd0;
+    reg [15:0] framed_header   = 16'd0;
+    integer    refused_reads   = 0;
+    integer    refused_ones    = 0;
+    integer    refused_sets    = 0;
+
+    function automatic bit executed_here(input [15:0] head);
+        return head[15] == 1'b0 && head[14:12] == 3'd0;
+    endfunction
+
+    always @(posedge ring_clk) begin : refused_monitor
+        integer c;
+        c = ring_cycle;
+
+        // response to the word of the previous cycle
+        if (word_pending && ring_out_valid === 1'b1) begin
+            if (word_header && executed_here(word_value) && ring_out_data[11:8] == ST_REFUSED) begin
+                refused_model = 1'b1;
+                refused_sets  = refused_sets + 1;
+            end
+            if (!word_header && executed_here(framed_header) && framed_header[11:8] == OP_READ &&
+                framed_header[7:0] == ADDR_STATUS) begin
+                if (ring_out_data[9] !== refused_model)
+                    fail($sformatf("STATUS %04h with its data word in ring cycle %0d, refused flag expected %b",
+                                   ring_out_data, c - 1, refused_model));
+                refused_reads = refused_reads + 1;
+                if (ring_out_data[9] === 1'b1)
+                    refused_ones = refused_ones + 1;
+                refused_model = 1'b0;
+            end
+        end
+
+        // word sampled now
+        word_pending = 1'b0;
+        if (c >= ring_drop_from && c <= ring_drop_to) begin
+            framing_data  = 1'b0;
+            refused_model = 1'b0;
+        end else if (ring_in_valid === 1'b1) begin
+            word_pending = 1'b1;
+            word_header  = !framing_data;
+            word_value   = ring_in_data;
+            if (word_header)
+                framed_header = ring_in_data;
+            framing_data = !framing_data;
+        end
+    end
+
+    // ================================================================
     // Ring requests
     // ================================================================
 
     reg [15:0] shadow [0:255];
 
     function automatic bit reg_known(input [7:0] addr);
-        return addr <= ADDR_TRACK || (addr >= ADDR_THRESH && addr <= ADDR_THRESH + 6);
+        return addr <= ADDR_PEAK || (addr >= ADDR_THRESH && addr <= ADDR_THRESH + 6);
     endfunction
 
     function automatic bit reg_writable(input [7:0] addr);
@@ -454,7 +515,7 @@ module golay_sync_tb;
         end else begin
             if (status !== ST_DONE)
                 fail($sformatf("read of %02h gave status %0d", addr, status));
-            if (addr != ADDR_STATUS && value !== shadow[addr])
+            if (addr != ADDR_STATUS && addr != ADDR_PEAK && value !== shadow[addr])
                 fail($sformatf("register %02h reads %04h, expected %04h", addr, value, shadow[addr]));
         end
     endtask
@@ -531,9 +592,31 @@ module golay_sync_tb;
             fail($sformatf("STATUS %04h, expected state %0d with the core ready", value, state));
     endtask
 
+    task automatic expect_refused(input bit expected, input string when);
+        reg [15:0] value;
+        reg_read(ADDR_STATUS, value);
+        if (value[9] !== expected)
+            fail($sformatf("STATUS %04h %0s, refused flag expected %b", value, when, expected));
+    endtask
+
+    // PEAK once settled, and the winner and mode of STATUS with it
+    task automatic expect_peak(input [15:0] expected, input string when);
+        reg [15:0] value;
+        reg [15:0] state;
+        reg_read(ADDR_PEAK, value);
+        if (value !== expected)
+            fail($sformatf("PEAK %04h %0s, expected %04h", value, when, expected));
+        reg_read(ADDR_STATUS, state);
+        if (state[4:2] !== value[15:13] || state[6:5] !== winner_mode(value[15:13]))
+            fail($sformatf("STATUS %04h with PEAK %04h %0s", state, value, when));
+    endtask
+
     // ================================================================
     // Case files
     // ================================================================
+
+    // The cases are read from the patched copy of the sources.
+    localparam string CASE_ROOT = "build/eco3/src/tests/cases/";
 
     reg [83:0] afe_mem  [0:MAX_TICKS-1];
     reg [79:0] dm_mem   [0:MAX_WORDS-1];
@@ -546,12 +629,16 @@ module golay_sync_tb;
     integer    desc_tick [0:MAX_DESC-1];
     integer    block_hyp  [0:MAX_BLOCKS-1];
     integer    block_last [0:MAX_BLOCKS-1];
+    integer    sel_tick   [0:MAX_SEL-1];
+    reg [2:0]  sel_winner [0:MAX_SEL-1];
+    reg [12:0] sel_metric [0:MAX_SEL-1];
 
     string  case_name;
     integer afe_lines;
     integer dm_lines;
     integer desc_lines;
     integer det_lines;
+    integer sel_count;
     integer block_count;
     integer packet_count;
     integer meta_cycles;
@@ -566,9 +653,9 @@ module golay_sync_tb;
 
     function automatic integer open_case_file(input string name);
         integer fd;
-        fd = $fopen({"tests/cases/", case_name, "/", name}, "r");
+        fd = $fopen({CASE_ROOT, case_name, "/", name}, "r");
         if (fd == 0)
-            $fatal(1, "BENCH FAIL %0s: cannot open tests/cases/%0s/%0s", test_name, case_name, name);
+            $fatal(1, "BENCH FAIL %0s: cannot open %0s%0s/%0s", test_name, CASE_ROOT, case_name, name);
         return fd;
     endfunction
 
@@ -636,6 +723,23 @@ module golay_sync_tb;
             code = $fscanf(fd, "%d %h", first, value);
         end
         $fclose(fd);
+
+        fd = open_case_file("peak.txt");
+        sel_count = 0;
+        code = $fscanf(fd, "%s %d", key, h);
+        if (code != 2 || key != "selections" || h < 0 || h > MAX_SEL)
+            $fatal(1, "BENCH FAIL peak.txt of %0s does not start with its selection count", name);
+        code = $fscanf(fd, "%d %d %d", first, second, value);
+        while (code == 3) begin
+            sel_tick[sel_count]   = first;
+            sel_winner[sel_count] = second[2:0];
+            sel_metric[sel_count] = value[12:0];
+            sel_count = sel_count + 1;
+            code = (sel_count < h) ? $fscanf(fd, "%d %d %d", first, second, value) : 0;
+        end
+        $fclose(fd);
+        if (sel_count != h)
+            $fatal(1, "BENCH FAIL peak.txt of %0s lists %0d of its %0d selections", name, sel_count, h);
 
         cfg_qual       = -1;
         cfg_track      = -1;
@@ -708,8 +812,55 @@ module golay_sync_tb;
         if (meta_cycles < 0 || meta_cycles >= MAX_TICKS)
             $fatal(1, "BENCH FAIL meta.txt of %0s gives no usable cycle count", name);
 
-        $display("case %0s: %0d input words, %0d output words, %0d descriptors, %0d flag cycles, %0d packets, %0d blocks, %0d cycles",
-                 name, afe_lines, dm_lines, desc_lines, det_lines, packet_count, block_count, meta_cycles);
+        $display("case %0s: %0d input words, %0d output words, %0d descriptors, %0d flag cycles, %0d selections, %0d packets, %0d blocks, %0d cycles",
+                 name, afe_lines, dm_lines, desc_lines, det_lines, sel_count, packet_count, block_count, meta_cycles);
+    endtask
+
+    // ================================================================
+    // Single samples
+    // ================================================================
+
+    // One sample of 3 on lane 0 of a word of zeros, driven in the cycle
+    // with a listed tick. Its lane is the first to hold it, so H6 hits at
+    // lane 0 on each of the 103 words that its 512 samples reach.
+    localparam [79:0] PULSE_WORD = 80'h30;
+    localparam integer MAX_PULSES = 16;
+
+    // Two full-scale samples on lanes 0 and 1, which H4 hits on
+    localparam [79:0] PAIR_PULSE_WORD = 80'h007F_007F;
+
+    integer    pulse_tick [0:MAX_PULSES-1];
+    reg [79:0] pulse_data [0:MAX_PULSES-1];
+    integer    pulse_count = 0;
+
+    function automatic bit pulse_due(input integer t);
+        integer k;
+        for (k = 0; k < pulse_count; k = k + 1)
+            if (pulse_tick[k] == t)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic [79:0] pulse_word(input integer t);
+        integer k;
+        for (k = 0; k < pulse_count; k = k + 1)
+            if (pulse_tick[k] == t)
+                return pulse_data[k];
+        return 80'd0;
+    endfunction
+
+    task automatic pulse_add_word(input integer t, input [79:0] word);
+        if (pulse_count >= MAX_PULSES)
+            $fatal(1, "BENCH FAIL too many single samples listed");
+        if (t <= tick())
+            fail($sformatf("bench timing: single sample for tick %0d listed at tick %0d", t, tick()));
+        pulse_tick[pulse_count] = t;
+        pulse_data[pulse_count] = word;
+        pulse_count = pulse_count + 1;
+    endtask
+
+    task automatic pulse_add(input integer t);
+        pulse_add_word(t, PULSE_WORD);
     endtask
 
     // ================================================================
@@ -725,6 +876,9 @@ module golay_sync_tb;
     bit     play_on        = 1'b0;
     integer play_offset    = 0;
     integer play_cut       = NEVER;
+    integer splice_from    = NEVER;
+    integer splice_to      = -1;
+    integer splice_shift   = 0;
     bit     junk_in_reset  = 1'b0;
     bit     check_on       = 1'b0;
     integer det_to         = -1;
@@ -761,6 +915,12 @@ module golay_sync_tb;
         if (play_on && t >= 0 && ct >= 0 && ct < afe_lines && ct < play_cut) begin
             afe_valid = afe_mem[ct][80];
             afe_data  = afe_mem[ct][79:0];
+        end else if (play_on && t >= 0 && ct - splice_shift >= splice_from && ct - splice_shift <= splice_to) begin
+            afe_valid = afe_mem[ct - splice_shift][80];
+            afe_data  = afe_mem[ct - splice_shift][79:0];
+        end else if (pulse_due(t)) begin
+            afe_valid = 1'b1;
+            afe_data  = pulse_word(t);
         end else if (junk_in_reset && (core_rst_n === 1'b0 || t <= 0)) begin
             afe_valid = 1'b1;
             afe_data  = junk_word(core_cycle);
@@ -866,6 +1026,299 @@ module golay_sync_tb;
     endtask
 
     // ================================================================
+    // PEAK and STATUS against the core's selections
+    // ================================================================
+
+    // The node shows the core's winner, mode and metric as they were at
+    // most 13 ring cycles before a read's data word arrived, and loads
+    // STATUS and PEAK at one edge. The core's values are kept as a
+    // timeline, entry j holding from entry_from[j] on, and the entry
+    // shown by the reads never goes back. Half of the selections are
+    // straddled by a pair of reads, and the others met by pairs every
+    // six ring cycles, which show when their transfer lands.
+    localparam integer MAX_ENTRIES = 64;
+    localparam longint STALE_PS    = 130000;
+
+    reg [15:0] entry_value [0:MAX_ENTRIES-1];
+    longint    entry_from  [0:MAX_ENTRIES-1];
+    longint    entry_read  [0:MAX_ENTRIES-1];
+    bit        entry_straddled [0:MAX_ENTRIES-1];
+    integer    entries        = 0;
+    integer    entry_shown    = 0;
+    integer    ready_entry    = -1;
+    integer    peak_pairs     = 0;
+    integer    peak_level     = 0;
+    integer    peak_straddles = 0;
+    integer    peak_splits    = 0;
+    integer    peak_quiet_from = NEVER;
+    integer    peak_quiet_to   = -1;
+    bit        peak_trace      = 1'b0;
+
+    initial peak_trace = $test$plusargs("peak_trace");
+
+    function automatic [15:0] peak_word(input [2:0] winner, input [12:0] metric);
+        return {winner, metric};
+    endfunction
+
+    function automatic [1:0] winner_mode(input [2:0] winner);
+        if (winner == 3'd6)
+            return 2'd2;
+        if (winner >= 3'd4)
+            return 2'd1;
+        return 2'd0;
+    endfunction
+
+    // STATUS[6:2] that goes with a PEAK value
+    function automatic [4:0] status_fields(input [15:0] peak);
+        return {winner_mode(peak[15:13]), peak[15:13]};
+    endfunction
+
+    function automatic longint data_edge_ps(input integer data_cycle);
+        return longint'(data_cycle) * 10000 + 5000;
+    endfunction
+
+    // ring cycle of the last data edge before at_ps, or the first at or after it
+    function automatic integer cycle_before(input longint at_ps);
+        return int'((at_ps - 5001) / 10000);
+    endfunction
+
+    function automatic integer cycle_from(input longint at_ps);
+        return int'((at_ps + 4999) / 10000);
+    endfunction
+
+    function automatic longint core_edge_ps(input integer t);
+        return tick0_ps + longint'(t) * longint'(core_period_ps);
+    endfunction
+
+    task automatic timeline_start(input [15:0] value);
+        entries        = 1;
+        entry_value[0] = value;
+        entry_from[0]  = 0;
+        entry_read[0]  = -1;
+        entry_straddled[0] = 1'b0;
+        entry_shown    = 0;
+        ready_entry    = -1;
+        peak_pairs     = 0;
+        peak_level     = 0;
+        peak_straddles = 0;
+        peak_splits    = 0;
+    endtask
+
+    task automatic timeline_add(input [15:0] value, input longint from_ps, input bit straddled);
+        if (entries >= MAX_ENTRIES)
+            $fatal(1, "BENCH FAIL too many PEAK timeline entries");
+        entry_value[entries]     = value;
+        entry_from[entries]      = from_ps;
+        entry_read[entries]      = -1;
+        entry_straddled[entries] = straddled;
+        entries = entries + 1;
+    endtask
+
+    // A selection in cycle c is held from edge c + 1.
+    task automatic timeline_add_case();
+        integer k;
+        for (k = 0; k < sel_count; k = k + 1)
+            timeline_add(peak_word(sel_winner[k], sel_metric[k]),
+                         core_edge_ps(sel_tick[k] + play_offset + 1), k % 2 == 0);
+    endtask
+
+    function automatic integer entry_at(input longint at_ps);
+        integer j;
+        j = 0;
+        while (j + 1 < entries && entry_from[j + 1] <= at_ps)
+            j = j + 1;
+        return j;
+    endfunction
+
+    function automatic integer oldest_allowed(input integer data_cycle);
+        return entry_at(data_edge_ps(data_cycle) - STALE_PS - longint'(core_period_ps));
+    endfunction
+
+    // Finds the entry that a read shows, at or after the last one shown.
+    task automatic check_shown(input bit is_peak, input [15:0] value, input integer data_cycle,
+                               output integer shown);
+        integer low;
+        integer high;
+        integer j;
+        string  allowed;
+        low   = oldest_allowed(data_cycle);
+        high  = entry_at(data_edge_ps(data_cycle));
+        shown = -1;
+        for (j = (low > entry_shown) ? low : entry_shown; j <= high && shown < 0; j = j + 1)
+            if (is_peak ? (value === entry_value[j]) : (value[6:2] === status_fields(entry_value[j])))
+                shown = j;
+        if (shown >= 0) begin
+            entry_shown = shown;
+            if (is_peak && entry_read[shown] < 0)
+                entry_read[shown] = data_edge_ps(data_cycle);
+        end else begin
+            allowed = "";
+            for (j = low; j <= high; j = j + 1)
+                allowed = {allowed, $sformatf(" %04h", is_peak ? entry_value[j] : {9'd0, status_fields(entry_value[j]), 2'd0})};
+            if (entry_shown > low)
+                allowed = {allowed, $sformatf(", and no older than %04h already read", entry_value[entry_shown])};
+            if (is_peak)
+                fail($sformatf("PEAK %04h with its data word in ring cycle %0d, the selections allow%0s",
+                               value, data_cycle, allowed));
+            else
+                fail($sformatf("STATUS %04h (winner %0d, mode %0d) with its data word in ring cycle %0d, the selections allow PEAK%0s",
+                               value, value[4:2], value[6:5], data_cycle, allowed));
+        end
+    endtask
+
+    // STATUS read, then PEAK read with gap idle cycles before its data word
+    task automatic read_pair(input integer gap, output [15:0] status_value, output [15:0] peak_value,
+                             output integer status_data, output integer peak_data);
+        reg [15:0] status_head;
+        reg [15:0] peak_head;
+        reg [15:0] head_out;
+        reg [3:0]  status;
+        integer    status_head_cycle;
+        integer    peak_head_cycle;
+        status_head = header(1'b0, 3'd0, OP_READ, ADDR_STATUS);
+        peak_head   = header(1'b0, 3'd0, OP_READ, ADDR_PEAK);
+        ring_send(status_head, 16'h0000, 0, status_head_cycle, status_data);
+        ring_send(peak_head, 16'h0000, gap, peak_head_cycle, peak_data);
+        ring_put(1'b0, 16'd0);
+        ring_response(status_head_cycle, status_data, head_out, status_value);
+        check_response(status_head, 16'h0000, head_out, status_value, status);
+        if (status !== ST_DONE)
+            fail($sformatf("STATUS read gave status %0d", status));
+        ring_response(peak_head_cycle, peak_data, head_out, peak_value);
+        check_response(peak_head, 16'h0000, head_out, peak_value, status);
+        if (status !== ST_DONE)
+            fail($sformatf("PEAK read gave status %0d", status));
+    endtask
+
+    // After a ring reset the entry of the core's value holds, for the
+    // node, from the first read that shows STATUS[7] high.
+    task automatic check_pair(input [15:0] status_value, input [15:0] peak_value,
+                              input integer status_data, input integer peak_data,
+                              output integer shown_status, output integer shown_peak);
+        if (ready_entry >= 0 && status_value[7] === 1'b1) begin
+            if (entry_from[ready_entry] < data_edge_ps(status_data))
+                entry_from[ready_entry] = data_edge_ps(status_data);
+            ready_entry = -1;
+        end
+        if (peak_trace)
+            $display("pair: STATUS %04h in ring cycle %0d, PEAK %04h in %0d, entries %0d to %0d allowed",
+                     status_value, status_data, peak_value, peak_data,
+                     oldest_allowed(status_data), entry_at(data_edge_ps(peak_data)));
+        check_shown(1'b0, status_value, status_data, shown_status);
+        check_shown(1'b1, peak_value, peak_data, shown_peak);
+        peak_pairs = peak_pairs + 1;
+        if (oldest_allowed(status_data) == entry_at(data_edge_ps(peak_data))) begin
+            peak_level = peak_level + 1;
+            if (peak_value[15:13] !== status_value[4:2] || status_value[6:5] !== winner_mode(peak_value[15:13]))
+                fail($sformatf("PEAK %04h and STATUS %04h disagree with no selection near the two reads",
+                               peak_value, status_value));
+        end else if (peak_value[15:13] !== status_value[4:2]) begin
+            peak_splits = peak_splits + 1;
+        end
+    endtask
+
+    // Reads STATUS and PEAK in pairs up to end_tick. In a straddling
+    // pair the STATUS data word arrives before the selection and the
+    // PEAK data word 13 ring cycles after it, so that the pair must
+    // split when the winner changes. With write_peak each straddle is
+    // followed by a write to PEAK.
+    task automatic peak_watch(input integer end_tick, input bit write_peak);
+        integer    next;
+        integer    status_data;
+        integer    peak_data;
+        integer    straddle_data;
+        integer    last_data;
+        integer    shown_status;
+        integer    shown_peak;
+        integer    ct;
+        reg [15:0] status_value;
+        reg [15:0] peak_value;
+        reg [3:0]  status;
+
+        @(negedge ring_clk);
+        next = 1;
+        while (tick() < end_tick) begin
+            while (next < entries && (!entry_straddled[next] || cycle_before(entry_from[next]) - 1 <= ring_cycle))
+                next = next + 1;
+            straddle_data = (next < entries) ? cycle_before(entry_from[next]) : NEVER;
+            ct = tick() - play_offset;
+
+            if (straddle_data - 1 <= ring_cycle + 6) begin
+                while (ring_cycle < straddle_data - 2)
+                    @(negedge ring_clk);
+                last_data = cycle_from(entry_from[next] + STALE_PS + longint'(core_period_ps));
+                read_pair(last_data - straddle_data - 2, status_value, peak_value, status_data, peak_data);
+                if (status_data != straddle_data || peak_data != last_data)
+                    fail("bench timing: straddling pair not sent in its ring cycles");
+                check_pair(status_value, peak_value, status_data, peak_data, shown_status, shown_peak);
+                if (!(shown_status < next && shown_peak == next))
+                    fail($sformatf("selection of PEAK %04h between the STATUS read (ring cycle %0d) and the PEAK read (%0d) shows STATUS %04h, PEAK %04h",
+                                   entry_value[next], status_data, peak_data, status_value, peak_value));
+                peak_straddles = peak_straddles + 1;
+                if (write_peak && !(ct >= peak_quiet_from && ct <= peak_quiet_to))
+                    reg_write(ADDR_PEAK, ~peak_value, status);
+                next = next + 1;
+            end else if (ct >= peak_quiet_from && ct <= peak_quiet_to) begin
+                @(negedge ring_clk);
+            end else begin
+                read_pair(0, status_value, peak_value, status_data, peak_data);
+                check_pair(status_value, peak_value, status_data, peak_data, shown_status, shown_peak);
+            end
+        end
+    endtask
+
+    // Every entry after the first must have been read.
+    task automatic peak_report(input string what);
+        integer j;
+        string  delays;
+        string  kind;
+        delays = "";
+        for (j = 1; j < entries; j = j + 1) begin
+            kind = entry_straddled[j] ? "straddled, after" : "after";
+            if (entry_read[j] < 0)
+                fail($sformatf("PEAK %04h (%0s entry %0d) never read", entry_value[j], what, j));
+            else
+                delays = {delays, $sformatf(" %04h %0s %0.1f", entry_value[j], kind,
+                                            (entry_read[j] - entry_from[j]) / 10000.0)};
+        end
+        $display("PEAK %0s: %0d pairs, %0d with one value allowed, %0d straddled selections, %0d split pairs; first read in ring cycles:%0s",
+                 what, peak_pairs, peak_level, peak_straddles, peak_splits, delays);
+    endtask
+
+    // Plays the loaded case again, configured and armed in time. The
+    // replay moves by whole 128-cycle estimator blocks, which keeps
+    // every strobe, block and lag memory phase.
+    task automatic replay_case();
+        integer arm_ready;
+        configure_case();
+        checker_clear();
+        arm_ready   = tick() + 8 * (10000 / core_period_ps + 1);
+        play_offset = 0;
+        if (arm_ready > cfg_arm_tick)
+            play_offset = ((arm_ready - cfg_arm_tick) / 128 + 1) * 128;
+        play_cut      = NEVER;
+        det_to        = meta_cycles + play_offset;
+        out_to        = meta_cycles + play_offset;
+        play_on       = 1'b1;
+        check_on      = 1'b1;
+        junk_in_reset = 1'b0;
+        arm_case();
+    endtask
+
+    // Reads PEAK and STATUS until the first selection of the replay has
+    // reached the node, and returns its PEAK value. PEAK holds the
+    // value from before, settled, from the start.
+    task automatic replay_first_selection(input string what, input [15:0] earlier, output [15:0] selected);
+        if (sel_count == 0)
+            fail($sformatf("case %0s gives no selection", case_name));
+        selected = peak_word(sel_winner[0], sel_metric[0]);
+        timeline_start(earlier);
+        timeline_add(selected, core_edge_ps(sel_tick[0] + play_offset + 1), 1'b1);
+        peak_watch(sel_tick[0] + play_offset + 250, 1'b0);
+        peak_report(what);
+    endtask
+
+    // ================================================================
     // Run: a case folder, compared bit-exactly
     // ================================================================
 
@@ -881,8 +1334,18 @@ module golay_sync_tb;
         wait_ready();
         configure_case();
         arm_case();
-        wait_tick(meta_cycles + 1);
+
+        // STATUS and PEAK through the case, ring kept quiet in the power window
+        timeline_start(16'h0000);
+        timeline_add_case();
+        if (name == "workload") begin
+            peak_quiet_from = window_start;
+            peak_quiet_to   = window_end;
+        end
+        peak_watch(meta_cycles + 1, 1'b1);
         check_counts();
+        peak_report(name);
+        read_all_config();
 
         // a case without flags gives no latency
         if (block_count > 0 && det_lines > 0) begin
@@ -920,13 +1383,18 @@ module golay_sync_tb;
     // Output valid history for the window ends
     // ================================================================
 
-    reg valid_seen [0:MAX_TICKS-1];
+    reg       valid_seen [0:MAX_TICKS-1];
+    reg [6:0] det_history  [0:MAX_TICKS-1];
+    reg       desc_history [0:MAX_TICKS-1];
 
     always @(negedge core_clk) begin : valid_history
         integer t;
         t = tick();
-        if (t >= 0 && t < MAX_TICKS)
-            valid_seen[t] = dm_valid;
+        if (t >= 0 && t < MAX_TICKS) begin
+            valid_seen[t]   = dm_valid;
+            det_history[t]  = dm_det;
+            desc_history[t] = dm_desc_valid;
+        end
     end
 
     // ends of the output run nearest to a tick
@@ -955,6 +1423,449 @@ module golay_sync_tb;
             return 1'b0;
         return valid_seen[t + play_offset];
     endfunction
+
+    // ================================================================
+    // Run: lost, the loss count
+    // ================================================================
+
+    localparam integer LOSS_CYCLES = 2048;
+
+    function automatic integer output_step(input [2:0] winner);
+        return (winner == 3'd6) ? 1 : (winner >= 3'd4) ? 2 : 4;
+    endfunction
+
+    // tick of dm_valid on the winner's word phase
+    function automatic integer output_phase(input [2:0] winner);
+        return (winner == 3'd6) ? 0 : (winner >= 3'd4) ? 1 : 2;
+    endfunction
+
+    // Each selection of the case that sends no descriptor ends in a
+    // loss. The count restarts after the selection and after each
+    // flagged peak of the winner, whose accepted peak is in the cycle
+    // before its flag, and the loss comes in the cycle in which it
+    // reads 2,047. The last word of the winner leaves 5 cycles later,
+    // or on the last word phase before that.
+    task automatic check_case_losses();
+        integer k;
+        integer s;
+        integer w;
+        integer limit;
+        integer t;
+        integer loss;
+        integer expected;
+        integer last;
+        integer decided;
+        integer losses;
+
+        losses = 0;
+        for (k = 0; k < sel_count; k = k + 1) begin
+            s = sel_tick[k] + play_offset;
+            w = sel_winner[k];
+            limit = (k + 1 < sel_count) ? sel_tick[k + 1] + play_offset : meta_cycles + play_offset;
+            decided = 0;
+            for (t = s + 1; t < limit; t = t + 1)
+                if (desc_history[t] === 1'b1)
+                    decided = 1;
+            if (decided == 0) begin
+                loss = s + LOSS_CYCLES;
+                for (t = s + 1; t < limit && t - 1 <= loss; t = t + 1)
+                    if (det_history[t][w] === 1'b1)
+                        loss = t - 1 + LOSS_CYCLES;
+                expected = loss + 5;
+                while ((expected - output_phase(w[2:0])) % output_step(w[2:0]) != 0)
+                    expected = expected - 1;
+                last = -1;
+                for (t = s; t < limit; t = t + 1)
+                    if (valid_seen[t] === 1'b1)
+                        last = t;
+                if (last != expected)
+                    fail($sformatf("H%0d selected at case tick %0d sent its last word at %0d, a loss at %0d gives %0d",
+                                   w, s - play_offset, last - play_offset, loss - play_offset, expected - play_offset));
+                $display("loss of H%0d selected at case tick %0d: loss cycle %0d, last word at %0d",
+                         w, s - play_offset, loss - play_offset, last - play_offset);
+                losses = losses + 1;
+            end
+        end
+        if (losses == 0)
+            fail("the case gives no loss");
+    endtask
+
+    // An accepted H6 peak in a given cycle, from a single sample driven
+    // 10 cycles before it. Its flag follows one cycle after the peak.
+    task automatic peak_at(input integer accept_cycle);
+        pulse_add(accept_cycle - 10);
+    endtask
+
+    function automatic bit h6_flag(input integer t);
+        return det_history[t][6] === 1'b1;
+    endfunction
+
+    // First flag of a single sample, one cycle after its accepted peak
+    task automatic check_peak_flag(input integer accept_cycle, input string what);
+        wait_tick(accept_cycle + 2);
+        if (!h6_flag(accept_cycle + 1) || h6_flag(accept_cycle))
+            fail($sformatf("H6 flags %b %b at ticks %0d and %0d, the peak %0s must be accepted in the first",
+                           det_history[accept_cycle][6], det_history[accept_cycle + 1][6],
+                           accept_cycle, accept_cycle + 1, what));
+    endtask
+
+    // H6 output of a selection: a word in every cycle from 27 cycles
+    // after the selection through 5 cycles after the cycle that ends
+    // it, and none from then up to quiet_to. A selection within 5 cycles
+    // of a loss is checked from its first word.
+    task automatic check_h6_run(input integer selection, input integer end_cycle, input integer quiet_to,
+                                input string what);
+        integer t;
+        integer first;
+        integer last;
+        bit     expected;
+        wait_tick(quiet_to + 1);
+        first = selection + 27;
+        last  = end_cycle + 5;
+        for (t = (valid_seen[selection] === 1'b1) ? first : selection; t <= quiet_to; t = t + 1) begin
+            expected = (t >= first && t <= last);
+            if (valid_seen[t] !== expected) begin
+                fail($sformatf("dm_valid %b at tick %0d, %0s: selection at %0d, output expected from %0d to %0d",
+                               valid_seen[t], t, what, selection, first, last));
+                break;
+            end
+        end
+    endtask
+
+    function automatic integer last_valid(input integer from_tick, input integer to_tick);
+        integer t;
+        last_valid = -1;
+        for (t = from_tick; t <= to_tick; t = t + 1)
+            if (valid_seen[t] === 1'b1)
+                last_valid = t;
+    endfunction
+
+    // Sends an arm or stop with its header in a given ring cycle.
+    task automatic command_at(input [3:0] op, input integer head_cycle);
+        reg [15:0] head_out;
+        reg [15:0] data_out;
+        if (ring_cycle >= head_cycle)
+            fail($sformatf("bench timing: command for ring cycle %0d at ring cycle %0d", head_cycle, ring_cycle));
+        while (ring_cycle < head_cycle - 1)
+            @(negedge ring_clk);
+        ring_packet(header(1'b0, 3'd0, op, 8'h00), 16'h0000, 0, head_out, data_out);
+        if (head_out !== header(1'b1, 3'd0, ST_DONE, 8'h00))
+            fail($sformatf("command %0d answered %04h", op, head_out));
+    endtask
+
+    // Core cycle of a command sent in ring cycle head_cycle while H6
+    // runs after the selection in cycle selection. Its output stops
+    // with the word that reached the derotator in that cycle.
+    task automatic command_cycle(input [3:0] op, input integer selection, input integer head_cycle,
+                                 output integer core_cycle_taken);
+        integer last;
+        command_at(op, head_cycle);
+        wait_tick(tick() + 61);
+        last = last_valid(selection + 27, tick() - 1);
+        core_cycle_taken = last - 5;
+        if (last < 0 || core_cycle_taken - selection > LOSS_CYCLES - 100)
+            fail($sformatf("command %0d did not stop the output of the selection at tick %0d", op, selection));
+    endtask
+
+    task automatic run_loss_rules();
+        check_case_losses();
+        watchdog_ns = watchdog_ns + 60000;
+        loss_rules();
+    endtask
+
+    task automatic loss_rules();
+        integer h;
+        integer s;
+        integer a1;
+        integer a2;
+        integer a3;
+        integer loss;
+        integer head;
+        integer taken;
+        integer taken_later;
+        integer m;
+        integer t;
+        integer first_flag;
+        reg [3:0] status;
+
+        // H6 is the only bank that can hit, and one peak selects it.
+        play_on  = 1'b0;
+        check_on = 1'b0;
+        pulse_count = 0;
+        reg_write_ok(ADDR_QUAL, 16'd0);
+        for (h = 0; h < 6; h = h + 1)
+            reg_write_ok(thresh_addr(h), 16'h1FFF);
+        reg_write_ok(thresh_addr(6), 16'd2);
+        command_ok(OP_ARM);
+        wait_tick(tick() + 200);
+
+        // silence after the selection
+        s = tick() + 40;
+        peak_at(s - 1);
+        wait_tick(s + LOSS_CYCLES + 60);
+        check_peak_flag(s - 1, "that selects");
+        check_h6_run(s, s + LOSS_CYCLES, s + LOSS_CYCLES + 60, "no peak after the selection");
+
+        // peaks 1,024 and 2,047 cycles after the last, and one in the loss cycle
+        s  = tick() + 40;
+        a1 = s + 1024;
+        a2 = a1 + LOSS_CYCLES - 1;
+        a3 = a2 + LOSS_CYCLES;
+        peak_at(s - 1);
+        peak_at(a1);
+        peak_at(a2);
+        peak_at(a3);
+        wait_tick(a3 + LOSS_CYCLES + 60);
+        check_peak_flag(a1, "1,024 cycles after the selection");
+        check_peak_flag(a2, "2,047 cycles after the last");
+        check_peak_flag(a3, "in the loss cycle");
+        check_h6_run(s, a3 + LOSS_CYCLES, a3 + LOSS_CYCLES + 60, "peaks 1,024, 2,047 and 2,048 cycles apart");
+
+        // A peak one cycle after the loss cycle comes in SEARCH and
+        // selects H6 again.
+        s  = tick() + 40;
+        a1 = s + LOSS_CYCLES + 1;
+        peak_at(s - 1);
+        peak_at(a1);
+        wait_tick(a1 + 1 + LOSS_CYCLES + 60);
+        check_peak_flag(a1, "after the loss cycle");
+        check_h6_run(s, s + LOSS_CYCLES, a1 + 1 + 26, "peak in the cycle after the loss cycle");
+        check_h6_run(a1 + 1, a1 + 1 + LOSS_CYCLES, a1 + 1 + LOSS_CYCLES + 60, "selection after the loss");
+
+        // arm in the loss cycle
+        loss_command(OP_ARM);
+
+        // stop in the loss cycle
+        loss_command(OP_STOP);
+        command_ok(OP_ARM);
+        wait_tick(tick() + 200);
+
+        // Core reset with the count past 1,023, long enough for the node
+        // to see it, then arms until the first is taken after the reload.
+        // The next selection is lost 2,048 cycles after it.
+        s = tick() + 40;
+        peak_at(s - 1);
+        wait_tick(s + 1500);
+        @(negedge core_clk);
+        core_reset_assert();
+        repeat (64) @(negedge core_clk);
+        core_reset_release();
+        pulse_count = 0;
+        status = ST_REFUSED;
+        for (h = 0; h < 100 && status !== ST_DONE; h = h + 1)
+            command(OP_ARM, status);
+        if (status !== ST_DONE)
+            fail("no arm taken after the core reset");
+        $display("loss count over a core reset: arm taken after %0d refusals, at tick %0d", h - 1, tick());
+        wait_tick(tick() + 200);
+        s = tick() + 40;
+        peak_at(s - 1);
+        wait_tick(s + LOSS_CYCLES + 60);
+        check_peak_flag(s - 1, "after the core reset");
+        check_h6_run(s, s + LOSS_CYCLES, s + LOSS_CYCLES + 60, "first selection after a core reset");
+
+        // selection after another winner
+        selection_after_other_winner();
+    endtask
+
+    // H4 is selected by a pair pulse and stopped once its count is past
+    // 1,023, then a single sample selects H6. The winner is still H4 in
+    // the selection cycle and has no peak there, so only the selection
+    // clears the count, and H6 is lost 2,048 cycles after it.
+    task automatic selection_after_other_winner();
+        integer    s;
+        integer    t;
+        integer    stop_tick;
+        integer    last_flag;
+        reg [15:0] value;
+
+        // H4 selected and stopped
+        reg_write_ok(thresh_addr(6), 16'h1FFF);
+        reg_write_ok(thresh_addr(4), 16'd2);
+        command_ok(OP_ARM);
+        wait_tick(tick() + 200);
+        s = tick() + 40;
+        pulse_add_word(s - 10, PAIR_PULSE_WORD);
+        wait_tick(s + 1800);
+        reg_read(ADDR_STATUS, value);
+        if (value[6:0] !== {winner_mode(3'd4), 3'd4, 2'd2})
+            fail($sformatf("STATUS %04h 1,800 cycles after the pair pulse, H4 must still be selected", value));
+        stop_tick = tick();
+        last_flag = -1;
+        for (t = s - 10; t < stop_tick; t = t + 1)
+            if (det_history[t][4] === 1'b1)
+                last_flag = t;
+        if (last_flag < 0 || stop_tick - last_flag < 1024)
+            fail($sformatf("last H4 flag at tick %0d, the count must be past 1,023 at the stop after tick %0d",
+                           last_flag, stop_tick));
+        command_ok(OP_STOP);
+
+        // H6 selected with no peak of H4
+        reg_write_ok(thresh_addr(4), 16'h1FFF);
+        reg_write_ok(thresh_addr(6), 16'd2);
+        command_ok(OP_ARM);
+        wait_tick(tick() + 200);
+        s = tick() + 40;
+        peak_at(s - 1);
+        wait_tick(s + LOSS_CYCLES + 60);
+        check_peak_flag(s - 1, "that selects H6 after H4");
+        check_h6_run(s, s + LOSS_CYCLES, s + LOSS_CYCLES + 60, "H6 selected after H4 whose count passed 1,023");
+        $display("H6 selected at tick %0d after H4, whose count was %0d or more at the stop: last word at %0d",
+                 s, stop_tick - last_flag, last_valid(s, s + LOSS_CYCLES + 60));
+    endtask
+
+    // ================================================================
+    // Run: fullscale, a decision in the loss cycle
+    // ================================================================
+
+    // H6 decides on the Gb peak of the block after its inverted Ga
+    // block, whose peak is the last accepted. The replay plays the case
+    // up to the end of the inverted block, then zeros, and the Gb block
+    // alone, moved so that its decision falls in the cycle in which the
+    // count reads 2,047, or one cycle later. The decision keeps the
+    // winner and sends a descriptor, and one cycle later the winner is
+    // lost and no descriptor follows.
+    integer first_desc_tick;
+
+    task automatic decision_at_loss(input integer late);
+        integer b;
+        integer inverted_last;
+        integer peak;
+        integer decision;
+        integer arm_ready;
+        integer t;
+        integer expected;
+        integer seen;
+
+        inverted_last = -1;
+        for (b = 0; b < block_count; b = b + 1)
+            if (block_hyp[b] == 6 && block_last[b] < first_desc_tick)
+                inverted_last = block_last[b];
+        peak = -1;
+        for (t = 0; t < first_desc_tick; t = t + 1)
+            if (det_exp[t][6] === 1'b1)
+                peak = t - 1;
+        decision = first_desc_tick - 1;
+        if (inverted_last < 0 || peak < 0)
+            fail("the case gives no inverted H6 block before its descriptor");
+
+        configure_case();
+        checker_clear();
+        arm_ready   = tick() + 8 * (10000 / core_period_ps + 1);
+        play_offset = 0;
+        if (arm_ready > cfg_arm_tick)
+            play_offset = ((arm_ready - cfg_arm_tick) / 128 + 1) * 128;
+        play_cut     = inverted_last + 1;
+        splice_from  = inverted_last;
+        splice_to    = decision - 5;
+        splice_shift = peak + LOSS_CYCLES + late - decision;
+        check_on     = 1'b0;
+        play_on      = 1'b1;
+        arm_case();
+
+        expected = peak + LOSS_CYCLES + late + 1 + play_offset;
+        wait_tick(expected + 200);
+        play_on      = 1'b0;
+        splice_from  = NEVER;
+        splice_to    = -1;
+
+        if (!h6_flag(peak + 1 + play_offset))
+            fail($sformatf("no H6 flag of the inverted block at case tick %0d", peak + 1));
+        for (t = peak + 2 + play_offset; t < expected; t = t + 1)
+            if (h6_flag(t))
+                fail($sformatf("H6 flag at case tick %0d between the inverted block and the moved Gb block",
+                               t - play_offset));
+        seen = -1;
+        for (t = peak + 2 + play_offset; t < expected + 200; t = t + 1)
+            if (desc_history[t] === 1'b1)
+                seen = t;
+        if (late == 0) begin
+            if (seen < 0)
+                fail($sformatf("no descriptor, a decision in the loss cycle %0d sends it at case tick %0d",
+                               expected - 1 - play_offset, expected - play_offset));
+            else if (seen != expected)
+                fail($sformatf("descriptor at case tick %0d, a decision in the loss cycle %0d sends it at %0d",
+                               seen - play_offset, expected - 1 - play_offset, expected - play_offset));
+            if (last_valid(expected, expected + 199) != expected + 199)
+                fail("output stopped after a decision in the loss cycle");
+        end else begin
+            if (seen >= 0)
+                fail($sformatf("descriptor at case tick %0d, after the loss in cycle %0d",
+                               seen - play_offset, expected - 2 - play_offset));
+            if (last_valid(expected - 60, expected + 199) != expected - 2 + 5)
+                fail($sformatf("last output word at case tick %0d, the loss in cycle %0d gives %0d",
+                               last_valid(expected - 60, expected + 199) - play_offset,
+                               expected - 2 - play_offset, expected - 2 + 5 - play_offset));
+        end
+        $display("Gb block moved by %0d cycles: decision %0s the loss cycle, descriptor %0s",
+                 splice_shift, (late == 0) ? "in" : "one cycle after", (seen >= 0) ? "sent" : "not sent");
+    endtask
+
+    task automatic run_decision_at_loss();
+        if (desc_count == 0 || desc_hyp[0] != 3'd6)
+            fail("the case must decide on H6 first");
+        first_desc_tick = desc_tick[0];
+        watchdog_ns = watchdog_ns + 30000;
+        decision_at_loss(0);
+        decision_at_loss(1);
+    endtask
+
+    // An arm or stop in the cycle in which the count reads 2,047. A
+    // ring cycle is not a whole number of core cycles, but 71 ring
+    // cycles are exactly 1,000, so a command sent 71 m ring cycles after
+    // another acts 1,000 m core cycles after it. One command while H6
+    // runs gives its cycle, and the next selection is placed so that its
+    // loss meets the second. A single sample 100 cycles after the loss
+    // cycle shows the mask of an arm, which starts in the cycle of the
+    // arm, and is not seen at all after a stop.
+    task automatic loss_command(input [3:0] op);
+        integer s;
+        integer head;
+        integer taken;
+        integer m;
+        integer loss;
+        integer first_flag;
+        integer t;
+        string  what;
+
+        what = (op == OP_ARM) ? "arm" : "stop";
+        s = tick() + 40;
+        peak_at(s - 1);
+        wait_tick(s + 300);
+        head = ring_cycle + 2;
+        command_cycle(op, s, head, taken);
+        if (op == OP_STOP)
+            command_ok(OP_ARM);
+        wait_tick(tick() + 200);
+
+        m    = (tick() + 60 + LOSS_CYCLES - taken) / 1000 + 1;
+        loss = taken + 1000 * m;
+        s    = loss - LOSS_CYCLES;
+        peak_at(s - 1);
+        peak_at(loss + 100);
+        command_at(op, head + 71 * m);
+        wait_tick(loss + 301);
+        check_peak_flag(s - 1, "that selects");
+        check_h6_run(s, loss, loss + 60, {what, " in the loss cycle"});
+
+        first_flag = -1;
+        for (t = loss + 1; t <= loss + 300 && first_flag < 0; t = t + 1)
+            if (h6_flag(t))
+                first_flag = t;
+        if (op == OP_ARM) begin
+            if (first_flag != loss + 131)
+                fail($sformatf("first H6 flag after the loss cycle %0d at tick %0d, an arm in that cycle masks up to %0d",
+                               loss, first_flag, loss + 130));
+        end else begin
+            if (first_flag >= 0)
+                fail($sformatf("H6 flag at tick %0d after a stop in the loss cycle %0d", first_flag, loss));
+            if (last_valid(loss + 6, loss + 300) >= 0)
+                fail($sformatf("output after a stop in the loss cycle %0d", loss));
+            expect_state(2'd0);
+        end
+        $display("%0s sent in ring cycle %0d acts in core cycle %0d, and in ring cycle %0d in the loss cycle %0d",
+                 what, head, taken, head + 71 * m, loss);
+    endtask
 
     // ================================================================
     // Run: every threshold at zero
@@ -1067,9 +1978,13 @@ module golay_sync_tb;
         if (value[6:2] !== {2'd1, 3'd4})
             fail($sformatf("STATUS %04h, expected winner 4 in mode 1", value));
 
+        // With a zero input every metric is 0, so PEAK holds the winner alone.
+        expect_peak(peak_word(3'd4, 13'd0), "after the selection of H4");
+
         command_ok(OP_STOP);
         wait_ring_cycles(12);
         expect_state(2'd0);
+        expect_peak(peak_word(3'd4, 13'd0), "after a stop");
 
         // QUAL 0: H6 qualifies on its first peak
         reg_write_ok(ADDR_QUAL, 16'd0);
@@ -1078,6 +1993,7 @@ module golay_sync_tb;
         reg_read(ADDR_STATUS, value);
         if (value[6:2] !== {2'd2, 3'd6})
             fail($sformatf("STATUS %04h, expected winner 6 in mode 2", value));
+        expect_peak(peak_word(3'd6, 13'd0), "after the selection of H6");
 
         // Threshold 1: the delay lines hold zeros by now, so every
         // metric is 0 and no bank may flag. A metric bit that is not
@@ -1090,6 +2006,7 @@ module golay_sync_tb;
         wait_tick(tick() + 600);
         quiet_on = 1'b0;
         expect_state(2'd1);
+        expect_peak(peak_word(3'd6, 13'd0), "after an arm without a selection");
     endtask
 
     // ================================================================
@@ -1117,14 +2034,19 @@ module golay_sync_tb;
         reg_read(ADDR_STATUS, value);
         if (value !== READY_BIT)
             fail($sformatf("STATUS %04h after reset, expected %04h", value, READY_BIT));
+        expect_peak(16'h0000, "before any selection");
         read_all_config();
 
         // unknown addresses read as zero with status 2
-        reg_read(8'h04, value);
+        reg_read(8'h05, value);
+        reg_read(8'h07, value);
+        reg_read(8'h08, value);
+        reg_read(8'h0C, value);
         reg_read(8'h0F, value);
         reg_read(8'h17, value);
         reg_read(8'h20, value);
         reg_read(8'h80, value);
+        reg_read(8'h84, value);
         reg_read(8'hFF, value);
 
         // write and read back, with the unused bits dropped
@@ -1147,10 +2069,13 @@ module golay_sync_tb;
         // read-only and unknown addresses refuse writes with status 2
         reg_write(ADDR_ID, 16'h1234, status);
         reg_write(ADDR_STATUS, 16'hFFFF, status);
-        reg_write(8'h04, 16'h5555, status);
+        reg_write(ADDR_PEAK, 16'h5555, status);
+        reg_write(ADDR_PEAK, 16'hFFFF, status);
         reg_write(8'h17, 16'h0001, status);
         reg_write(8'hFF, 16'hFFFF, status);
         read_all_config();
+        expect_peak(16'h0000, "after writes to it");
+        expect_refused(1'b0, "after writes with status 2");
 
         // op codes 4 to 15 are bad requests and change nothing
         for (op = 4; op < 16; op = op + 1) begin
@@ -1159,6 +2084,7 @@ module golay_sync_tb;
                 fail($sformatf("op %0d gave status %0d", op, status));
         end
         read_all_config();
+        expect_refused(1'b0, "after op codes 4 to 15");
 
         // idle cycles between header and data
         for (h = 1; h <= 7; h = h + 3) begin
@@ -1233,6 +2159,7 @@ module golay_sync_tb;
         wait_ring_cycles(12);
         expect_state(2'd0);
         read_all_config();
+        expect_peak(16'h0000, "after arm and stop without a selection");
     endtask
 
     // ================================================================
@@ -1242,10 +2169,11 @@ module golay_sync_tb;
     task automatic run_ring_reset();
         reg [15:0] value;
         reg [15:0] head;
+        reg [3:0]  status;
         integer    head_cycle;
 
         play_case_start("fullscale");
-        watchdog_ns = 60000;
+        watchdog_ns = 100000;
         start_up();
         wait_ready();
         configure_case();
@@ -1328,11 +2256,149 @@ module golay_sync_tb;
             ring_got_word[(ring_base + 2) % RING_LOG] !== 16'h0000)
             fail($sformatf("STATUS read in the first cycle after release answered %04h %04h",
                            ring_got_word[(ring_base + 1) % RING_LOG], ring_got_word[(ring_base + 2) % RING_LOG]));
+
+        // a write refused while the node reloads the core
+        ring_request(OP_WRITE, ADDR_QUAL, 16'h0005, 0, status, value);
+        if (status !== ST_REFUSED)
+            fail($sformatf("bench timing: write right after the ring reset gave status %0d", status));
+        expect_refused(1'b1, "after a write refused after the ring reset");
         wait_ready();
         wait_ring_cycles(16);
         expect_state(2'd0);
         read_all_config();
+
+        refused_ring_reset();
         core_idle = 1'b0;
+
+        peak_ring_reset();
+    endtask
+
+    // A ring reset in mid-traffic with the refused flag set. The write
+    // in the first cycle after a release is refused, since the node has
+    // not seen the core yet. A second reset cuts the packet after it,
+    // and a STATUS read in the first cycle after that release finds the
+    // flag cleared.
+    task automatic refused_ring_reset();
+        integer write_cycle;
+        integer read_cycle;
+
+        @(negedge ring_clk);
+        ring_reset_assert();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        repeat (3) ring_put(1'b0, 16'd0);
+        @(negedge ring_clk);
+        ring_reset_release();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        ring_put(1'b0, 16'd0);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_WRITE, ADDR_QUAL));
+        write_cycle = ring_cycle;
+        if (write_cycle != ring_base)
+            fail("bench timing: write is not in the first cycle after release");
+        ring_put(1'b1, 16'h0005);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_READ, ADDR_TRACK));
+        read_cycle = ring_cycle;
+        ring_put(1'b1, 16'h0000);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_WRITE, ADDR_TRACK));
+        @(negedge ring_clk);
+        ring_reset_assert();
+        ring_in_valid = 1'b1;
+        ring_in_data  = 16'h0077;
+        ring_put(1'b1, header(1'b0, 3'd0, OP_STOP, 8'h00));
+        ring_put(1'b1, 16'h0000);
+        ring_put(1'b0, 16'd0);
+        @(negedge ring_clk);
+        ring_reset_release();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        ring_put(1'b0, 16'd0);
+        ring_put(1'b1, header(1'b0, 3'd0, OP_READ, ADDR_STATUS));
+        if (ring_cycle != ring_base)
+            fail("bench timing: STATUS read is not in the first cycle after the second release");
+        ring_put(1'b1, 16'h0000);
+        ring_put(1'b0, 16'd0);
+        ring_wait_logged(ring_base + 2);
+
+        if (ring_got_word[(write_cycle + 1) % RING_LOG] !== header(1'b1, 3'd0, ST_REFUSED, ADDR_QUAL))
+            fail($sformatf("write in the first cycle after release answered %04h, expected a refusal",
+                           ring_got_word[(write_cycle + 1) % RING_LOG]));
+        if (ring_got_word[(read_cycle + 2) % RING_LOG] !== shadow[ADDR_TRACK])
+            fail($sformatf("TRACK read after release answered %04h", ring_got_word[(read_cycle + 2) % RING_LOG]));
+        if (ring_got_word[(ring_base + 1) % RING_LOG] !== header(1'b1, 3'd0, ST_DONE, ADDR_STATUS) ||
+            ring_got_word[(ring_base + 2) % RING_LOG] !== 16'h0000)
+            fail($sformatf("STATUS read in the first cycle after a ring reset that cut a refusal answered %04h %04h",
+                           ring_got_word[(ring_base + 1) % RING_LOG], ring_got_word[(ring_base + 2) % RING_LOG]));
+        wait_ready();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        read_all_config();
+    endtask
+
+    // PEAK over a third ring reset, cutting a PEAK read, after the
+    // selection of H6 in a replay of the case. PEAK reads 0000 in the
+    // first cycle after the release and until the first transfer, then
+    // the core's value, which the stop of the reload leaves as it is.
+    task automatic peak_ring_reset();
+        reg [15:0] selected;
+        reg [15:0] earlier;
+        reg [15:0] head;
+        integer    head_cycle;
+
+        // The first play may have selected H6 before the reload stopped it.
+        reg_read(ADDR_PEAK, earlier);
+        if (earlier !== 16'h0000 && earlier !== peak_word(sel_winner[0], sel_metric[0]))
+            fail($sformatf("PEAK %04h after the first play, expected 0000 or %04h",
+                           earlier, peak_word(sel_winner[0], sel_metric[0])));
+        replay_case();
+        replay_first_selection("before the ring reset", earlier, selected);
+
+        head = header(1'b0, 3'd0, OP_READ, ADDR_PEAK);
+        ring_put(1'b1, head);
+        head_cycle = ring_cycle;
+        @(negedge ring_clk);
+        ring_reset_assert();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        det_to = tick();
+        out_to = tick();
+        ring_put(1'b1, head);
+        ring_put(1'b1, 16'h0000);
+        ring_put(1'b0, 16'd0);
+        @(negedge ring_clk);
+        ring_reset_release();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        ring_put(1'b0, 16'd0);
+        ring_put(1'b1, head);
+        if (ring_cycle != ring_base)
+            fail("bench timing: PEAK read is not in the first cycle after release");
+        ring_put(1'b1, 16'h0000);
+        ring_put(1'b0, 16'd0);
+        shadow_defaults();
+        ring_wait_logged(ring_base + 2);
+
+        if (ring_got_valid[(head_cycle + 1) % RING_LOG] !== 1'b1 ||
+            ring_got_word[(head_cycle + 1) % RING_LOG] !== header(1'b1, 3'd0, ST_DONE, ADDR_PEAK))
+            fail($sformatf("PEAK header before the reset answered %04h", ring_got_word[(head_cycle + 1) % RING_LOG]));
+        if (ring_got_word[(ring_base + 1) % RING_LOG] !== header(1'b1, 3'd0, ST_DONE, ADDR_PEAK) ||
+            ring_got_word[(ring_base + 2) % RING_LOG] !== 16'h0000)
+            fail($sformatf("PEAK read in the first cycle after the ring reset answered %04h %04h, expected the reset value 0000",
+                           ring_got_word[(ring_base + 1) % RING_LOG], ring_got_word[(ring_base + 2) % RING_LOG]));
+
+        timeline_start(16'h0000);
+        timeline_add(selected, data_edge_ps(ring_base), 1'b0);
+        ready_entry = 1;
+        peak_watch(tick() + 700, 1'b0);
+        peak_report("over the ring reset");
+        if (ready_entry >= 0)
+            fail("STATUS never showed the core ready after the ring reset");
+
+        wait_ready();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        expect_peak(selected, "after the stop of the reload");
+        read_all_config();
     endtask
 
     // ================================================================
@@ -1484,8 +2550,216 @@ module golay_sync_tb;
         junk_in_reset = 1'b0;
         arm_case();
         read_all_config();
-        wait_tick(meta_cycles + play_offset + 1);
+
+        // The hold after the reset is long over, so PEAK reads 0000 until
+        // the replay selects.
+        if (ring_fall_ps() - STALE_PS - longint'(core_period_ps) < core_edge_ps(48) + 30000)
+            fail("bench timing: replay reads start within the status hold");
+        timeline_start(16'h0000);
+        timeline_add_case();
+        peak_watch(meta_cycles + play_offset + 1, 1'b0);
         check_counts();
+        peak_report("replay after the core reset");
+
+        watchdog_ns = watchdog_ns + 20000;
+        refused_core_reset();
+    endtask
+
+    // ================================================================
+    // Run: core reset, refused flag
+    // ================================================================
+
+    reg [15:0] burst_head     [0:3];
+    reg [15:0] burst_data     [0:3];
+    reg [15:0] burst_head_out [0:3];
+    reg [15:0] burst_data_out [0:3];
+
+    // Packets back to back, then their responses
+    task automatic burst(input integer count);
+        integer k;
+        integer head_cycle [0:3];
+        integer data_cycle [0:3];
+        for (k = 0; k < count; k = k + 1)
+            ring_send(burst_head[k], burst_data[k], 0, head_cycle[k], data_cycle[k]);
+        ring_put(1'b0, 16'd0);
+        for (k = 0; k < count; k = k + 1)
+            ring_response(head_cycle[k], data_cycle[k], burst_head_out[k], burst_data_out[k]);
+    endtask
+
+    task automatic burst_set(input integer k, input [3:0] op, input [7:0] addr, input [15:0] data);
+        burst_head[k] = header(1'b0, 3'd0, op, addr);
+        burst_data[k] = data;
+    endtask
+
+    // A write or command that the node must refuse
+    task automatic refused_request(input [3:0] op, input string what);
+        reg [3:0]  status;
+        reg [15:0] echo;
+        ring_request(op, (op == OP_WRITE) ? ADDR_QUAL : 8'h00, 16'h0005, 0, status, echo);
+        if (status !== ST_REFUSED)
+            fail($sformatf("bench timing: %0s gave status %0d with the core held in reset", what, status));
+    endtask
+
+    // STATUS reads and writes in turn, back to back, from the release of
+    // a core reset until a write is taken. Each read returns the refusal
+    // of the write before it. Returns the number of writes refused while
+    // the read before them showed the reload in flight.
+    task automatic refused_pairs(output integer reload_refusals);
+        integer    k;
+        integer    head_cycle [0:1];
+        integer    data_cycle [0:1];
+        integer    last_head [0:1];
+        integer    last_data [0:1];
+        reg [15:0] status_head;
+        reg [15:0] write_head;
+        reg [15:0] head_out;
+        reg [15:0] value;
+        reg [15:0] echo;
+        reg [15:0] shown;
+        bit        refused_before;
+        bit        taken;
+
+        status_head = header(1'b0, 3'd0, OP_READ, ADDR_STATUS);
+        write_head  = header(1'b0, 3'd0, OP_WRITE, ADDR_QUAL);
+        reload_refusals = 0;
+        refused_before  = 1'b0;
+        taken = 1'b0;
+        for (k = 0; k < 40 && !taken; k = k + 1) begin
+            ring_send(status_head, 16'h0000, 0, head_cycle[0], data_cycle[0]);
+            ring_send(write_head, shadow[ADDR_QUAL], 0, head_cycle[1], data_cycle[1]);
+
+            // responses of the pair before, logged by now
+            if (k > 0) begin
+                ring_response(last_head[0], last_data[0], head_out, shown);
+                ring_response(last_head[1], last_data[1], head_out, echo);
+                if (k > 1 && shown[9] !== refused_before)
+                    fail($sformatf("STATUS %04h after a write that was %0s", shown, refused_before ? "refused" : "taken"));
+                refused_before = (head_out[11:8] == ST_REFUSED);
+                if (refused_before && shown[8:7] == 2'b11)
+                    reload_refusals = reload_refusals + 1;
+                taken = (head_out[11:8] == ST_DONE);
+            end
+            last_head[0] = head_cycle[0];
+            last_data[0] = data_cycle[0];
+            last_head[1] = head_cycle[1];
+            last_data[1] = data_cycle[1];
+        end
+        if (!taken)
+            fail("writes still refused 40 pairs after the core reset");
+        ring_put(1'b0, 16'd0);
+        ring_response(last_head[0], last_data[0], head_out, shown);
+        if (shown[9] !== 1'b0)
+            fail($sformatf("STATUS %04h after a write that was taken", shown));
+        expect_refused(1'b0, "after the last write of the pairs was taken");
+    endtask
+
+    // STATUS[9] over core resets. Each request is checked against the
+    // flag by the ring monitor as well.
+    task automatic refused_core_reset();
+        reg [15:0] value;
+        reg [15:0] head;
+        reg [15:0] head_out;
+        reg [15:0] data_out;
+        reg [3:0]  status;
+        integer    tries;
+        integer    k;
+        integer    head_cycle;
+        integer    data_cycle;
+        integer    reload_refusals;
+
+        play_on  = 1'b0;
+        check_on = 1'b0;
+        reg_read(ADDR_STATUS, value);
+        expect_refused(1'b0, "with no refusal since the last read");
+
+        // core held in reset until the node sees it down
+        @(negedge core_clk);
+        core_reset_assert();
+        tries = 0;
+        value = READY_BIT;
+        while (value[7] !== 1'b0 && tries < 20) begin
+            reg_read(ADDR_STATUS, value);
+            tries = tries + 1;
+        end
+        if (value[7] !== 1'b0)
+            fail("STATUS[7] still high with the core held in reset");
+
+        // bad requests and requests for other nodes
+        reg_write(ADDR_ID, 16'h1234, status);
+        reg_write(8'h17, 16'h0001, status);
+        ring_request(4'd9, ADDR_QUAL, 16'h0001, 0, status, value);
+        if (status !== ST_BAD)
+            fail($sformatf("op 9 gave status %0d with the core in reset", status));
+        reg_read(8'h05, value);
+        ring_packet(header(1'b0, 3'd1, OP_WRITE, ADDR_QUAL), 16'h0006, 0, head_out, data_out);
+        ring_packet(header(1'b0, 3'd2, OP_ARM, 8'h00), 16'h0000, 0, head_out, data_out);
+        ring_packet(header(1'b1, 3'd0, ST_REFUSED, ADDR_QUAL), 16'h0000, 0, head_out, data_out);
+        expect_refused(1'b0, "after bad requests and requests for other nodes with the core in reset");
+
+        // a refused write, then reads of the other registers
+        refused_request(OP_WRITE, "write");
+        read_all_config();
+        reg_read(ADDR_PEAK, value);
+        reg_read(8'h05, value);
+        expect_refused(1'b1, "after a refused write and reads of other registers");
+        expect_refused(1'b0, "right after a STATUS read");
+
+        refused_request(OP_ARM, "arm");
+        expect_refused(1'b1, "after a refused arm");
+        refused_request(OP_STOP, "stop");
+        expect_refused(1'b1, "after a refused stop");
+
+        // refused write right before a STATUS read, and right after one
+        burst_set(0, OP_WRITE, ADDR_QUAL, 16'h0005);
+        burst_set(1, OP_READ, ADDR_STATUS, 16'h0000);
+        burst(2);
+        if (burst_head_out[0][11:8] !== ST_REFUSED || burst_data_out[1][9] !== 1'b1)
+            fail($sformatf("refused write answered %04h, STATUS read right after it %04h",
+                           burst_head_out[0], burst_data_out[1]));
+        burst_set(0, OP_READ, ADDR_STATUS, 16'h0000);
+        burst_set(1, OP_WRITE, ADDR_QUAL, 16'h0005);
+        burst_set(2, OP_READ, ADDR_STATUS, 16'h0000);
+        burst(3);
+        if (burst_data_out[0][9] !== 1'b0 || burst_head_out[1][11:8] !== ST_REFUSED || burst_data_out[2][9] !== 1'b1)
+            fail($sformatf("STATUS %04h, refused write %04h, STATUS %04h back to back",
+                           burst_data_out[0], burst_head_out[1], burst_data_out[2]));
+
+        // A refusal left in the flag while the core comes back and is
+        // reloaded, with reads of other registers only.
+        refused_request(OP_WRITE, "write");
+        @(negedge core_clk);
+        core_reset_release();
+        for (k = 0; k < 8; k = k + 1)
+            reg_read(ADDR_TRACK, value);
+
+        // A second core reset with no request, and a STATUS read with its
+        // header at the first ring edge after core edge R.
+        @(negedge core_clk);
+        core_reset_assert();
+        repeat (64) @(negedge core_clk);
+        head = header(1'b0, 3'd0, OP_READ, ADDR_STATUS);
+        ring_put(1'b1, head);
+        head_cycle = ring_cycle;
+        @(negedge core_clk);
+        core_reset_release();
+        ring_put(1'b1, 16'h0000);
+        data_cycle = ring_cycle;
+        ring_put(1'b0, 16'd0);
+        if (data_edge_ps(head_cycle) <= tick0_ps || data_edge_ps(head_cycle - 1) >= tick0_ps)
+            fail("bench timing: STATUS header not at the first ring edge after core edge R");
+        ring_response(head_cycle, data_cycle, head_out, value);
+        if (value[9] !== 1'b1)
+            fail($sformatf("STATUS %04h in the first ring cycle after a core reset, a refusal before the reset was not read",
+                           value));
+
+        // refusals after the release, some with the reload in flight
+        refused_pairs(reload_refusals);
+        if (reload_refusals == 0)
+            fail("bench timing: no write refused with the reload in flight");
+        $display("refused flag: %0d STATUS reads checked, %0d returned a refusal; %0d writes refused during the reload",
+                 refused_reads, refused_ones, reload_refusals);
+        wait_ring_cycles(16);
+        expect_state(2'd0);
     endtask
 
     // ================================================================
@@ -1510,7 +2784,7 @@ module golay_sync_tb;
         longint    limit_ps;
         longint    data_ps;
 
-        watchdog_ns = 20000;
+        watchdog_ns = 60000;
         start_up();
         wait_ready();
         for (h = 0; h < 7; h = h + 1)
@@ -1530,6 +2804,7 @@ module golay_sync_tb;
         reg_read(ADDR_STATUS, settled);
         if (settled[6:2] === 5'd0)
             fail($sformatf("STATUS %04h after the selection shows no winner or mode", settled));
+        expect_peak(peak_word(settled[4:2], 13'd0), "after a selection with a zero input");
 
         // core reset of 64 cycles
         @(negedge core_clk);
@@ -1566,6 +2841,97 @@ module golay_sync_tb;
         reg_read(ADDR_STATUS, value);
         if (value[6:0] !== 7'd0)
             fail($sformatf("STATUS %04h after the core reset, expected no winner or mode", value));
+        expect_peak(16'h0000, "after the core reset");
+
+        peak_hold();
+    endtask
+
+    // PEAK over a second core reset, after the selection of H6 in the
+    // full-scale case: read during the reset, with the header at the
+    // first ring edge after core edge R, and with the data word at the
+    // last edge of the hold, all showing the value from before the
+    // reset, then 0000.
+    task automatic peak_hold();
+        reg [15:0] selected;
+        reg [15:0] head;
+        reg [15:0] head_out;
+        reg [15:0] value;
+        reg [15:0] status_value;
+        reg [15:0] peak_value;
+        reg [3:0]  status;
+        integer    head_cycle [0:1];
+        integer    data_cycle [0:1];
+        integer    status_data;
+        integer    peak_data;
+        integer    last;
+        integer    k;
+        longint    reset_ps;
+        longint    limit_ps;
+        string     when;
+
+        load_case("fullscale");
+        replay_case();
+        replay_first_selection("before the core reset", 16'h0000, selected);
+
+        check_on = 1'b0;
+        play_on  = 1'b0;
+        head = header(1'b0, 3'd0, OP_READ, ADDR_PEAK);
+        @(negedge core_clk);
+        core_reset_assert();
+        reset_ps = core_fall_ps();
+        ring_send(head, 16'h0000, 0, head_cycle[0], data_cycle[0]);
+        ring_put(1'b0, 16'd0);
+        while (core_fall_ps() < reset_ps + 64 * longint'(core_period_ps))
+            @(negedge core_clk);
+        ring_put(1'b1, head);
+        head_cycle[1] = ring_cycle;
+        @(negedge core_clk);
+        core_reset_release();
+        ring_put(1'b1, 16'h0000);
+        data_cycle[1] = ring_cycle;
+        ring_put(1'b0, 16'd0);
+        if (data_edge_ps(data_cycle[0]) <= reset_ps + 4 * core_period_ps || data_edge_ps(data_cycle[0]) >= tick0_ps)
+            fail("bench timing: PEAK data word not within the core reset");
+        if (data_edge_ps(head_cycle[1]) <= tick0_ps || data_edge_ps(head_cycle[1] - 1) >= tick0_ps)
+            fail("bench timing: PEAK header not at the first ring edge after core edge R");
+
+        limit_ps = core_edge_ps(48) + 30000;
+        last = cycle_before(limit_ps + 1);
+        if (ring_cycle > last - 4)
+            fail("bench timing: STATUS and PEAK reads cannot reach the last edge of the hold");
+        while (ring_cycle < last - 4)
+            @(negedge ring_clk);
+        read_pair(0, status_value, peak_value, status_data, peak_data);
+        if (peak_data != last)
+            fail("bench timing: PEAK data word not at the last edge of the hold");
+        core_idle = 1'b1;
+
+        for (k = 0; k < 2; k = k + 1) begin
+            ring_response(head_cycle[k], data_cycle[k], head_out, value);
+            check_response(head, 16'h0000, head_out, value, status);
+            when = "in the first ring cycle after core edge R";
+            if (k == 0)
+                when = "during the core reset";
+            if (status !== ST_DONE || value !== selected)
+                fail($sformatf("PEAK read %0s gave status %0d value %04h, before the reset %04h",
+                               when, status, value, selected));
+        end
+        if (peak_value !== selected || status_value[6:2] !== status_fields(selected))
+            fail($sformatf("STATUS %04h and PEAK %04h within 3 ring cycles of core edge R + 48, before the reset PEAK %04h",
+                           status_value, peak_value, selected));
+        $display("PEAK hold: %04h during the reset, after edge R and at the last edge of the hold, %0d ps after core edge R + 48",
+                 peak_value, data_edge_ps(peak_data) - tick0_ps - 48 * longint'(core_period_ps));
+
+        // then 0000 from the first transfer after the hold
+        timeline_start(selected);
+        timeline_add(16'h0000, limit_ps, 1'b0);
+        peak_watch(tick() + 400, 1'b0);
+        peak_report("over the core reset");
+        wait_ready();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        expect_peak(16'h0000, "after the core reset");
+        core_idle = 1'b0;
     endtask
 
     // ================================================================
@@ -1859,8 +3225,13 @@ module golay_sync_tb;
         #0.002;
         $display("test %0s", test_name);
         if (test_name == "workload" || test_name == "gaps" || test_name == "thresh_max" ||
-            test_name == "fullscale" || test_name == "lost" || test_name == "offsets")
+            test_name == "fullscale" || test_name == "lost" || test_name == "offsets") begin
             run_case(test_name);
+            if (test_name == "fullscale")
+                run_decision_at_loss();
+            if (test_name == "lost")
+                run_loss_rules();
+        end
         else if (test_name == "thresh_zero")
             run_thresh_zero();
         else if (test_name == "ring_access")

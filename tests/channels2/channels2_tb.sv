@@ -17,6 +17,7 @@ module channels2_tb;
     localparam integer AMPLITUDE  = 90;
 
     localparam [7:0] ADDR_STATUS = 8'h01;
+    localparam [7:0] ADDR_PEAK   = 8'h04;
     localparam [7:0] ADDR_THRESH = 8'h10;
 
     localparam [3:0] OP_READ  = 4'd0;
@@ -25,6 +26,7 @@ module channels2_tb;
 
     localparam [3:0] ST_DONE    = 4'd0;
     localparam [3:0] ST_REFUSED = 4'd1;
+    localparam [3:0] ST_BAD     = 4'd2;
 
     // ================================================================
     // Design under test
@@ -269,6 +271,19 @@ module channels2_tb;
             fail("core never reported ready");
     endtask
 
+    // PEAK and STATUS, settled, with the winner fields agreeing
+    task automatic expect_peak(input [15:0] expected, input string when);
+        reg [3:0]  status;
+        reg [15:0] peak;
+        reg [15:0] state;
+        ring_request(OP_READ, ADDR_PEAK, 16'd0, status, peak);
+        if (status !== ST_DONE || peak !== expected)
+            fail($sformatf("PEAK read %0s gave status %0d value %04h, expected %04h", when, status, peak, expected));
+        ring_request(OP_READ, ADDR_STATUS, 16'd0, status, state);
+        if (state[4:2] !== peak[15:13] || state[6:5] !== ((peak[15:13] == 3'd2) ? 2'd1 : 2'd0))
+            fail($sformatf("STATUS %04h with PEAK %04h %0s", state, peak, when));
+    endtask
+
     // ================================================================
     // Checks
     // ================================================================
@@ -381,6 +396,10 @@ module channels2_tb;
     integer worst_latency;
     integer freq_signed;
     integer cef_sample;
+    integer n;
+    integer metric;
+    reg [3:0]  status;
+    reg [15:0] value;
     reg [15:0] expect_time;
 
     initial begin
@@ -409,6 +428,11 @@ module channels2_tb;
 
         // Configuration and arm
         wait_core_ready();
+        expect_peak(16'h0000, "before any selection");
+        ring_request(OP_WRITE, ADDR_PEAK, 16'hFFFF, status, value);
+        if (status !== ST_BAD || value !== 16'hFFFF)
+            fail($sformatf("write to PEAK gave status %0d, data word %04h", status, value));
+        expect_peak(16'h0000, "after a write to it");
         ring_command(OP_WRITE, ADDR_THRESH + 8'd0, 16'h1FFF);
         ring_command(OP_WRITE, ADDR_THRESH + 8'd1, 16'h1FFF);
         ring_command(OP_WRITE, ADDR_THRESH + 8'd2, 16'h0200);
@@ -460,6 +484,13 @@ module channels2_tb;
             if (freq_signed > 16 || freq_signed < -16)
                 fail($sformatf("frequency word %06h without a carrier offset", desc_freq));
         end
+
+        // The third Ga block qualifies H2. With 3-bit samples of 3 for a
+        // chip of +1 and -4 for -1, its metric is 3 or 4 for each chip.
+        metric = 0;
+        for (n = 0; n < LENGTH; n = n + 1)
+            metric = metric + ((golay_a[n] > 0) ? 3 : 4);
+        expect_peak({3'd2, metric[12:0]}, "after the selection of H2");
 
         // Output words
         $display("%0d output words from tick %0d to %0d", out_count, out_first_tick, out_last_tick);

@@ -14,7 +14,7 @@ mkdir -p "$BUILD"
 # and REGISTERS the file of internal registers that it must have known
 # after reset.
 SOURCES=${SOURCES:-rtl/*.v}
-REGISTERS=${REGISTERS:-tests/reset_x/registers_none.sv}
+REGISTERS=${REGISTERS:-tests/reset_x/registers.sv}
 
 tools/simulate_four_state.sh "$BUILD/reset_x.log" reset_x_tb \
     tests/reset_x/reset_x_tb.sv "$REGISTERS" $SOURCES \
