@@ -17,14 +17,6 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # --------------------------------------------------------------------
-# Mode
-# --------------------------------------------------------------------
-
-# Scan shift is on, so every scan flop takes SI and every clock gate
-# is held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
-# --------------------------------------------------------------------
 # Drivers, loads and derates
 # --------------------------------------------------------------------
 
@@ -49,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set core_delay   [expr {0.4 * $core_period}]
 
-set core_scan_in  {scan_en}
+set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 32} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
@@ -82,6 +74,22 @@ set_input_delay  {*}$ring_outside -max $ring_delay [get_ports {scan_in[32]}]
 set_input_delay  {*}$ring_outside -min 0           [get_ports {scan_in[32]}]
 set_output_delay {*}$ring_outside -max $ring_delay [get_ports {scan_out[32]}]
 set_output_delay {*}$ring_outside -min 0           [get_ports {scan_out[32]}]
+
+# --------------------------------------------------------------------
+# Scan enable
+# --------------------------------------------------------------------
+
+# scan_en reaches the scan flops and clock gates of both domains, so it
+# has the shift budget against each clock. The loads of each domain are
+# timed against their own clock. An arrival given against the other,
+# asynchronous clock bears no relation to their edges, so those pairs
+# are false paths.
+set_input_delay  {*}$core_outside -max $core_delay [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0           [get_ports scan_en]
+set_input_delay  {*}$ring_outside -max $ring_delay -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0           -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # --------------------------------------------------------------------
 # Resets

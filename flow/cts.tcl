@@ -156,9 +156,8 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Scan hops are the shift mode's hold paths, on the same tree. The
-# scan enable is freed so that they are timed and repaired here too;
-# the enable itself is timed in the shift mode at sign-off.
+# Scan hops and the scan enable are the shift mode's hold paths, on
+# the same tree, so they are timed and repaired here too.
 source flow/scan_hold.tcl
 
 estimate_parasitics -placement

@@ -48,14 +48,14 @@ module golay_bank #(
         end
     endfunction
 
-    function automatic integer weight_product;
-        input integer stages;
-        integer stage;
+    // The stages compute only sums and differences, so each branch
+    // carries a sign. With both branches positive at the input, the
+    // weight of stage 1 acts as given and that of every later stage
+    // negated, and the a branch ends with the sign (-1)^(LOG2N - 1).
+    function automatic integer stage_sign;
+        input integer stage;
         begin
-            weight_product = 1;
-            for (stage = 1; stage <= stages; stage = stage + 1) begin
-                weight_product = weight_product * stage_weight(stage);
-            end
+            stage_sign = (stage == 1) ? stage_weight(stage) : -stage_weight(stage);
         end
     endfunction
 
@@ -119,7 +119,7 @@ module golay_bank #(
             golay_stage #(
                 .WIDTH      (k + 2),
                 .DELAY      (stage_delay(k)),
-                .WEIGHT     (stage_weight(k)),
+                .WEIGHT     (stage_sign(k)),
                 .REGISTERED ((k % 2 == 0) || (k == LOG2N))
             ) u_stage (
                 .clk       (clk),
@@ -147,7 +147,7 @@ module golay_bank #(
 
     golay_metric #(
         .WIDTH  (WIDTH),
-        .NEGATE (weight_product(LOG2N) < 0)
+        .NEGATE (LOG2N % 2 == 0)
     ) u_metric (
         .clk       (clk),
         .rst       (rst),

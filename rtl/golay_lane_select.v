@@ -104,10 +104,19 @@ module golay_lane_select #(
 
     always @(posedge clk) begin
         if (rst || commit) begin
-            ev  <= 1'b0;
+            ev <= 1'b0;
+        end else begin
+            ev <= in_valid;
+        end
+    end
+
+    // The detection flag follows the event register, which the commit
+    // and the mask clear, so it shows the last hit loaded before a
+    // commit one cycle later and needs no clear of its own.
+    always @(posedge clk) begin
+        if (rst) begin
             det <= 1'b0;
         end else begin
-            ev  <= in_valid;
             det <= ga_hit;
         end
     end

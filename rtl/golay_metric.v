@@ -50,8 +50,8 @@ module golay_metric #(
             assign ga_sum[lane * WIDTH +: WIDTH] = a_re_abs + a_im_abs;
             assign gb_sum[lane * WIDTH +: WIDTH] = b_re_abs + b_im_abs;
 
-            // The correlator carries the product of its weights as a sign,
-            // which is negative at length 256.
+            // The correlator's a branch carries a sign, which is negative
+            // at length 256.
             if (NEGATE) begin : negated
                 assign value[2 * lane * WIDTH +: WIDTH]       = -a_re;
                 assign value[(2 * lane + 1) * WIDTH +: WIDTH] = -a_im;

@@ -26,7 +26,7 @@ module golay_stage #(
     localparam OUT_SAMPLE = 2 * OUT_WIDTH;
 
     // ----------------------------------------------------------------
-    // History of a_in
+    // History of b_in
     // ----------------------------------------------------------------
 
     wire [(DELAY + 5) * SAMPLE - 1 : 0] window;
@@ -36,7 +36,7 @@ module golay_stage #(
         .DELAY (DELAY)
     ) u_delay_line (
         .gated_clk (gated_clk),
-        .word_in   (a_in),
+        .word_in   (b_in),
         .window    (window)
     );
 
@@ -44,10 +44,10 @@ module golay_stage #(
     // Butterfly per lane and component
     // ----------------------------------------------------------------
 
-    // The weight is applied to the current branch rather than the delayed
-    // one, so that every output is a plain sum or difference. The outputs
-    // then carry the product of the weights so far as their sign, which
-    // the metric stage takes out.
+    // Each output is a plain sum or difference of the delayed b sample
+    // and the current a sample. The bank folds the signs that this leaves
+    // on both branches into WEIGHT, so the outputs carry a known sign,
+    // which the metric stage takes out.
 
     wire [10 * OUT_WIDTH - 1 : 0] a_sum;
     wire [10 * OUT_WIDTH - 1 : 0] b_sum;
@@ -64,7 +64,7 @@ module golay_stage #(
             wire signed [OUT_WIDTH - 1 : 0] difference;
 
             assign delayed    = window[LANE * SAMPLE + SIDE * WIDTH +: WIDTH];
-            assign current    = b_in[part * WIDTH +: WIDTH];
+            assign current    = a_in[part * WIDTH +: WIDTH];
             assign sum        = delayed + current;
             assign difference = delayed - current;
 

@@ -358,11 +358,25 @@ module ring_node (
         .take      (stat_take)
     );
 
+    // A ring reset alone leaves the core's request standing, with a
+    // status captured before the reset. A request that the synchronizer
+    // shows in its first valid cycle after the release is acknowledged
+    // and dropped, and the next one loads.
+    reg [2:0] settle_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            settle_q <= 3'b000;
+        end else begin
+            settle_q <= {settle_q[1:0], 1'b1};
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             core_status <= 7'b0;
             core_peak   <= 13'b0;
-        end else if (stat_take) begin
+        end else if (stat_take && settle_q[2]) begin
             core_status <= stat_data[7:1];
             core_peak   <= stat_data[20:8];
         end
