@@ -52,8 +52,14 @@ for {set round 0} {$round < 4} {incr round} {
     set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 
-set sites [expr {int(round(sqrt($core_area * $aspect) / $site_width))}]
-set rows  [expr {int(round($core_area / ($sites * $site_width) / $row_height))}]
+set sized_sites [expr {int(round(sqrt($core_area * $aspect) / $site_width))}]
+set sized_rows  [expr {int(round($core_area / ($sized_sites * $site_width) / $row_height))}]
+
+# The outline joined the specification's limits at RTL freeze (die at
+# most 40,912 um2), sized as above from that netlist. It stays fixed,
+# so a later netlist changes only the starting utilization.
+set sites 4636
+set rows  579
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -69,8 +75,9 @@ source $platform/openRoad/make_tracks.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites)" \
-    $cell_area $macro_area $core_width $core_height $rows $sites]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites), %d rows of %d sites at 66%%, starting utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $rows $sites $sized_rows $sized_sites \
+    [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 
 write_db  $results/1_floorplan.odb
 write_def $results/1_floorplan.def
