@@ -78,12 +78,14 @@ proc result {passed text} {
 
 # Endpoints are found by structure, over every arc, so that a disabled
 # or excepted path still shows. Scan inputs are left out, since their
-# paths are timed in shift mode.
+# paths are timed in shift mode, and so are cell outputs that drive
+# nothing (a half adder's unused sum), which end no path.
 proc endpoints_of {start_pins} {
     set found {}
     foreach pin [get_fanout -from $start_pins -endpoints_only -trace_arcs all] {
         set name [get_full_name $pin]
         if {[regexp {/(SI|SE|CLK|clk)$} $name]} continue
+        if {[get_property $pin direction] eq "output"} continue
         lappend found $name
     }
     return [lsort -unique $found]
