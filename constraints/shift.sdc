@@ -80,16 +80,19 @@ set_output_delay {*}$ring_outside -min 0           [get_ports {scan_out[32]}]
 # --------------------------------------------------------------------
 
 # scan_en reaches the scan flops and clock gates of both domains, so it
-# has the shift budget against each clock. The loads of each domain are
-# timed against their own clock. An arrival given against the other,
+# has the shift budget against each clock, and the loads of each domain
+# are timed against their own clock. An arrival given against the other,
 # asynchronous clock bears no relation to their edges, so those pairs
-# are false paths.
+# are bounded like the crossings, by one shift period, with no hold
+# check.
 set_input_delay  {*}$core_outside -max $core_delay [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0           [get_ports scan_en]
 set_input_delay  {*}$ring_outside -max $ring_delay -add_delay [get_ports scan_en]
 set_input_delay  {*}$ring_outside -min 0           -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # --------------------------------------------------------------------
 # Resets
