@@ -157,24 +157,30 @@ def golay_vectors(length):
 
 
 def golay_pair(length, delays=None, weights=None):
+    """Ga and Gb in the order sent, the time reverse of A_K and B_K."""
     if delays is None:
         delays, weights = golay_vectors(length)
-    ga = np.zeros(length, dtype=np.int64)
-    ga[0] = 1
-    gb = ga.copy()
+    a = np.zeros(length, dtype=np.int64)
+    a[0] = 1
+    b = a.copy()
     for step, weight in zip(delays, weights):
-        late = delay(gb, step)
-        ga, gb = weight * ga + late, weight * ga - late
-    return ga, gb
+        late = delay(b, step)
+        a, b = weight * a + late, weight * a - late
+    return a[::-1].copy(), b[::-1].copy()
 
 
 def golay_correlate(q, delays, weights):
-    """Recursive correlator, first delay at the input."""
+    """Recursive correlator, first delay at the input.
+
+    The stages are the generating recursion applied to the input, so
+    the impulse responses are A_K and B_K and the filters are matched
+    to their time reverse, the sent Ga and Gb.
+    """
     a = q
     b = q
     for step, weight in zip(delays, weights):
-        late = delay(a, step)
-        a, b = weight * late + b, weight * late - b
+        late = delay(b, step)
+        a, b = weight * a + late, weight * a - late
     return a, b
 
 

@@ -77,6 +77,15 @@ for length in (128, 256, 512):
 ga, _ = model.golay_pair(128)
 check("complementary test rejects (Ga, Ga)", not complementary(ga, ga))
 
+# IEEE 802.11ad-2012, section 21.11: the table of Ga128 lists the sent
+# chips, A7(127) first. A7 from n = 0 is the sequence read backwards.
+STANDARD_GA128_FIRST = (+1, +1, -1, -1, -1, -1, -1, -1, -1, +1)
+STANDARD_A7_FIRST    = (+1, -1, -1, +1, -1, +1, -1, +1)
+check("Ga128 starts as in IEEE 802.11ad-2012, section 21.11",
+      tuple(ga[:10].tolist()) == STANDARD_GA128_FIRST, f"first chips {ga[:10].tolist()}")
+check("Ga128 ends with A7(0) onwards read backwards",
+      tuple(ga[::-1][:8].tolist()) == STANDARD_A7_FIRST, f"last chips {ga[-8:].tolist()}")
+
 # ====================================================================
 # Correlators against direct correlation (R1)
 # ====================================================================
@@ -99,6 +108,14 @@ for length in (128, 256, 512):
         check(f"N={length} {name} input: peak is N*q on the last sample",
               np.array_equal(peak, length * symbol[:, 0]),
               f"peak {peak.tolist()}, expected {(length * symbol[:, 0]).tolist()}")
+
+    # A block in the recursion's own order is not the sent one
+    q = np.concatenate([np.zeros((2, 37), dtype=np.int64), symbol * ga[::-1],
+                        np.zeros((2, 50), dtype=np.int64)], axis=1)
+    a, _ = model.golay_correlate(q, delays, weights)
+    reversed_peak = int(np.abs(a[0]).max())
+    check(f"N={length} Ga block in the recursion's order gives no peak ({reversed_peak} "
+          f"against {3 * length})", reversed_peak < 3 * length // 2)
 
     q = rng.integers(-4, 4, size=(2, 4 * length), dtype=np.int64)
     check(f"N={length} random input: recursion equals direct correlation",
@@ -125,17 +142,23 @@ for length in (128, 256, 512):
 # ====================================================================
 
 # Each stage output is a signed sum of 3-bit samples, so its range
-# follows from the sign pattern of its coefficients.
+# follows from the sign pattern of its coefficients. The sign carried
+# inside the stages is free, so a branch fits when it or its negation
+# does.
+def fits_bits(coefficients, bits):
+    positive = int((coefficients > 0).sum())
+    negative = int((coefficients < 0).sum())
+    return any(4 * high + 3 * low <= (1 << (bits - 1)) and 3 * high + 4 * low < (1 << (bits - 1))
+               for high, low in ((positive, negative), (negative, positive)))
+
+
 registers = {}
 for length in (128, 256, 512):
     delays, weights = model.golay_vectors(length)
     fits = True
     for stage in range(1, len(delays) + 1):
-        previous_a, _ = model.golay_pair(1 << (stage - 1), delays[:stage - 1], weights[:stage - 1])
-        largest = 3 * int((previous_a > 0).sum()) + 4 * int((previous_a < 0).sum())
-        smallest = -(4 * int((previous_a > 0).sum()) + 3 * int((previous_a < 0).sum()))
-        bits = 2 + stage
-        fits &= -(1 << (bits - 1)) <= smallest and largest < (1 << (bits - 1))
+        previous = model.golay_pair(1 << (stage - 1), delays[:stage - 1], weights[:stage - 1])
+        fits &= all(fits_bits(branch, 2 + stage) for branch in previous)
     registers[length] = sum(2 * step * (2 + stage)
                             for stage, step in enumerate(delays, start=1))
     check(f"N={length} delay-line stages fit 2+k bits", fits)

@@ -615,8 +615,7 @@ module golay_sync_tb;
     // Case files
     // ================================================================
 
-    // The cases are read from the patched copy of the sources.
-    localparam string CASE_ROOT = "build/eco3/src/tests/cases/";
+    localparam string CASE_ROOT = "tests/cases/";
 
     reg [83:0] afe_mem  [0:MAX_TICKS-1];
     reg [79:0] dm_mem   [0:MAX_WORDS-1];
@@ -629,6 +628,7 @@ module golay_sync_tb;
     integer    desc_tick [0:MAX_DESC-1];
     integer    block_hyp  [0:MAX_BLOCKS-1];
     integer    block_last [0:MAX_BLOCKS-1];
+    integer    commit_case_tick [0:MAX_DESC-1];
     integer    sel_tick   [0:MAX_SEL-1];
     reg [2:0]  sel_winner [0:MAX_SEL-1];
     reg [12:0] sel_metric [0:MAX_SEL-1];
@@ -641,6 +641,7 @@ module golay_sync_tb;
     integer sel_count;
     integer block_count;
     integer packet_count;
+    integer commit_count;
     integer meta_cycles;
     integer meta_latency;
     integer window_start;
@@ -651,11 +652,15 @@ module golay_sync_tb;
     integer cfg_arm_tick;
     integer cfg_first_tick;
 
+    // Every case file starts with one comment line.
     function automatic integer open_case_file(input string name);
         integer fd;
+        string  line;
         fd = $fopen({CASE_ROOT, case_name, "/", name}, "r");
         if (fd == 0)
             $fatal(1, "BENCH FAIL %0s: cannot open %0s%0s/%0s", test_name, CASE_ROOT, case_name, name);
+        if ($fgets(line, fd) == 0 || line.substr(0, 0) != "#")
+            $fatal(1, "BENCH FAIL %0s: %0s%0s/%0s has no header line", test_name, CASE_ROOT, case_name, name);
         return fd;
     endfunction
 
@@ -782,6 +787,7 @@ module golay_sync_tb;
         window_end   = -1;
         block_count  = 0;
         packet_count = 0;
+        commit_count = 0;
         fd = open_case_file("meta.txt");
         code = $fscanf(fd, "%s", key);
         while (code == 1) begin
@@ -803,6 +809,12 @@ module golay_sync_tb;
                     meta_latency = value;
             end else if (key == "window") begin
                 code = $fscanf(fd, "%d %d", window_start, window_end);
+            end else if (key == "commit") begin
+                code = $fscanf(fd, "%d", first);
+                if (commit_count >= MAX_DESC)
+                    $fatal(1, "BENCH FAIL meta.txt lists too many commits");
+                commit_case_tick[commit_count] = first;
+                commit_count = commit_count + 1;
             end else begin
                 $fatal(1, "BENCH FAIL unknown key %0s in meta.txt", key);
             end
@@ -864,6 +876,119 @@ module golay_sync_tb;
     endtask
 
     // ================================================================
+    // Golay pair of length 128, in the order sent
+    // ================================================================
+
+    // IEEE 802.11ad-2012, section 21.11, builds A7 and B7 by the
+    // recursion of D and W below and sends them read backwards,
+    // Ga128(n) = A7(127 - n). Its table of Ga128 starts with these chips.
+    localparam integer TABLE_CHIPS = 10;
+
+    integer ga128_table [0:TABLE_CHIPS-1];
+    integer ga128 [0:127];
+    integer gb128 [0:127];
+
+    task automatic build_golay128();
+        integer delays  [0:6];
+        integer weights [0:6];
+        integer a       [0:127];
+        integer b       [0:127];
+        integer a_next  [0:127];
+        integer b_next  [0:127];
+        integer k;
+        integer n;
+        integer late;
+
+        delays  = '{1, 8, 2, 4, 16, 32, 64};
+        weights = '{-1, -1, -1, -1, 1, -1, -1};
+        for (n = 0; n < 128; n = n + 1) begin
+            a[n] = (n == 0) ? 1 : 0;
+            b[n] = a[n];
+        end
+        for (k = 0; k < 7; k = k + 1) begin
+            for (n = 0; n < 128; n = n + 1) begin
+                late      = (n >= delays[k]) ? b[n - delays[k]] : 0;
+                a_next[n] = weights[k] * a[n] + late;
+                b_next[n] = weights[k] * a[n] - late;
+            end
+            a = a_next;
+            b = b_next;
+        end
+        for (n = 0; n < 128; n = n + 1) begin
+            ga128[n] = a[127 - n];
+            gb128[n] = b[127 - n];
+        end
+    endtask
+
+    initial begin
+        ga128_table = '{1, 1, -1, -1, -1, -1, -1, -1, -1, 1};
+        build_golay128();
+    end
+
+    // ================================================================
+    // H0 preamble in the order sent
+    // ================================================================
+
+    // Six Ga blocks and one -Ga, then the channel estimation field
+    // -Gb -Ga +Gb -Ga -Gb +Ga -Gb -Ga and a closing -Gb. Each chip is
+    // held for 4 S samples and turned to the C0 band at -3/8 of the
+    // S rate, e^(-j 3 pi n / 4) for S sample n.
+    localparam integer PREAMBLE_BLOCKS = 16;
+    localparam integer CHIP_SAMPLES    = 4;
+    localparam integer BLOCK_SAMPLES   = 128 * CHIP_SAMPLES;
+
+    integer preamble_sign [0:PREAMBLE_BLOCKS-1];
+    bit     preamble_gb   [0:PREAMBLE_BLOCKS-1];
+    integer band_i        [0:7];
+    integer band_q        [0:7];
+    bit     preamble_on    = 1'b0;
+    integer preamble_first = 0;
+
+    initial begin
+        preamble_sign = '{1, 1, 1, 1, 1, 1, -1, -1, -1, 1, -1, -1, 1, -1, -1, -1};
+        preamble_gb   = '{0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+        band_i        = '{90, -64, 0, 64, -90, 64, 0, -64};
+        band_q        = '{0, -64, 90, -64, 0, 64, -90, 64};
+    end
+
+    // chip of S sample n, 0 outside the preamble
+    function automatic integer preamble_chip(input integer n);
+        integer offset;
+        integer block;
+        integer chip;
+        offset = n - preamble_first;
+        if (offset < 0 || offset >= PREAMBLE_BLOCKS * BLOCK_SAMPLES)
+            return 0;
+        block = offset / BLOCK_SAMPLES;
+        chip  = (offset % BLOCK_SAMPLES) / CHIP_SAMPLES;
+        return preamble_sign[block] * (preamble_gb[block] ? gb128[chip] : ga128[chip]);
+    endfunction
+
+    // Word driven in tick t, which becomes S word t + 1
+    function automatic [79:0] preamble_word(input integer t);
+        integer    lane;
+        integer    n;
+        integer    chip;
+        reg [7:0]  i;
+        reg [7:0]  q;
+        reg [79:0] word;
+        word = 80'd0;
+        for (lane = 0; lane < 5; lane = lane + 1) begin
+            n    = 5 * (t + 1) + lane;
+            chip = preamble_chip(n);
+            i    = 8'(chip * band_i[n % 8]);
+            q    = 8'(chip * band_q[n % 8]);
+            word[16*lane +: 16] = {q, i};
+        end
+        return word;
+    endfunction
+
+    // tick in which afe_data carries the last sample of block b
+    function automatic integer preamble_block_end(input integer b);
+        return (preamble_first + (b + 1) * BLOCK_SAMPLES - 1) / 5 - 1;
+    endfunction
+
+    // ================================================================
     // Case player and checker
     // ================================================================
 
@@ -918,6 +1043,9 @@ module golay_sync_tb;
         end else if (play_on && t >= 0 && ct - splice_shift >= splice_from && ct - splice_shift <= splice_to) begin
             afe_valid = afe_mem[ct - splice_shift][80];
             afe_data  = afe_mem[ct - splice_shift][79:0];
+        end else if (preamble_on && t >= 0) begin
+            afe_valid = 1'b1;
+            afe_data  = preamble_word(t);
         end else if (pulse_due(t)) begin
             afe_valid = 1'b1;
             afe_data  = pulse_word(t);
@@ -1423,6 +1551,134 @@ module golay_sync_tb;
             return 1'b0;
         return valid_seen[t + play_offset];
     endfunction
+
+    // ================================================================
+    // Run: thresh_max, then an H0 preamble in the standard's order
+    // ================================================================
+
+    // After the case, which finds nothing at the largest thresholds,
+    // H0 alone gets a working threshold and the bench drives the
+    // preamble with no carrier offset. Over the carrier and word phases
+    // its H0 peaks lie between 570 and 720, its sidelobes and Gb
+    // metrics stay below 330, and a correlator matched to the sequences
+    // read the other way round stays below 300. H0 qualifies on its
+    // third Ga block, finds the inversion on the -Ga block and decides
+    // on the first -Gb block. A C sample k stands at S sample 4k - 15
+    // after the group delay of the two half-band stages. The 4-bit
+    // products leave a frequency word of a few tens of LSB.
+    localparam integer PREAMBLE_THRESHOLD = 400;
+
+    integer    preamble_desc_tick = -1;
+    reg [1:0]  preamble_desc_mode;
+    reg [2:0]  preamble_desc_hyp;
+    reg [15:0] preamble_desc_time;
+    reg [23:0] preamble_desc_freq;
+
+    always @(negedge core_clk) begin : preamble_descriptor
+        if (preamble_on && dm_desc_valid === 1'b1 && preamble_desc_tick < 0) begin
+            preamble_desc_tick = tick();
+            preamble_desc_mode = dm_desc_mode;
+            preamble_desc_hyp  = dm_desc_hyp;
+            preamble_desc_time = dm_desc_time;
+            preamble_desc_freq = dm_desc_freq;
+        end
+    end
+
+    task automatic standard_preamble();
+        integer    h;
+        integer    k;
+        integer    b;
+        integer    t;
+        integer    arm_tick;
+        integer    found;
+        integer    flags;
+        integer    worst;
+        integer    first_out;
+        integer    time_x8;
+        integer    error_x8;
+        integer    freq;
+        reg [15:0] peak;
+        reg [15:0] state;
+
+        for (k = 0; k < TABLE_CHIPS; k = k + 1)
+            if (ga128[k] != ga128_table[k])
+                fail($sformatf("Ga128 chip %0d is %0d, IEEE 802.11ad-2012 section 21.11 gives %0d",
+                               k, ga128[k], ga128_table[k]));
+
+        play_on     = 1'b0;
+        check_on    = 1'b0;
+        pulse_count = 0;
+        reg_write_ok(ADDR_QUAL, 16'd3);
+        reg_write_ok(ADDR_TRACK, 16'd0);
+        reg_write_ok(thresh_addr(0), PREAMBLE_THRESHOLD[15:0]);
+        for (h = 1; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), 16'h1FFF);
+        command_ok(OP_ARM);
+        arm_tick = tick();
+
+        // the block driven for H0 starts as the table
+        preamble_first = 5 * (tick() + 200);
+        for (k = 0; k < TABLE_CHIPS; k = k + 1)
+            if (preamble_chip(preamble_first + CHIP_SAMPLES * k) != ga128_table[k])
+                fail($sformatf("chip %0d of the first Ga128 block driven is %0d, the standard gives %0d",
+                               k, preamble_chip(preamble_first + CHIP_SAMPLES * k), ga128_table[k]));
+        preamble_desc_tick = -1;
+        preamble_on = 1'b1;
+        wait_tick(preamble_block_end(PREAMBLE_BLOCKS - 1) + 60);
+        reg_read(ADDR_PEAK, peak);
+        reg_read(ADDR_STATUS, state);
+        preamble_on = 1'b0;
+
+        // selection and descriptor of H0
+        if (preamble_desc_tick < 0 || peak[15:13] !== 3'd0 || peak[12:0] < PREAMBLE_THRESHOLD ||
+            state[6:0] !== {2'd0, 3'd0, 2'd3})
+            fail($sformatf("H0 preamble in the standard's order not found: PEAK %04h, STATUS %04h, %0s descriptor",
+                           peak, state, (preamble_desc_tick < 0) ? "no" : "a"));
+        first_out = arm_tick;
+        while (first_out < preamble_desc_tick && valid_seen[first_out] !== 1'b1)
+            first_out = first_out + 1;
+        time_x8 = 2 * preamble_first + 2 * 7 * BLOCK_SAMPLES + 33 - 40 * ((first_out - 18) / 4);
+        error_x8 = 8 * integer'(preamble_desc_time) - time_x8;
+        freq = {{8{preamble_desc_freq[23]}}, preamble_desc_freq};
+        if (preamble_desc_mode !== 2'd0 || preamble_desc_hyp !== 3'd0 || error_x8 > 8 || error_x8 < -8 ||
+            freq > 64 || freq < -64)
+            fail($sformatf("descriptor mode %0d hyp %0d time %0d freq %06h, expected mode 0 hyp 0 time %0.2f, freq within 64 of 0",
+                           preamble_desc_mode, preamble_desc_hyp, preamble_desc_time, preamble_desc_freq,
+                           time_x8 / 8.0));
+
+        // one H0 flag for each training block, and no other bank
+        worst = 0;
+        for (b = 0; b < 7; b = b + 1) begin
+            found = -1;
+            for (t = preamble_block_end(b) + 1; t <= preamble_block_end(b) + 36 && found < 0; t = t + 1)
+                if (det_history[t][0] === 1'b1)
+                    found = t;
+            if (found < 0)
+                fail($sformatf("no dm_det[0] within 36 cycles of the Ga128 block ending in tick %0d",
+                               preamble_block_end(b)));
+            else if (found - preamble_block_end(b) > worst)
+                worst = found - preamble_block_end(b);
+        end
+        // A peak between two C words can flag both.
+        flags = 0;
+        for (t = arm_tick; t <= preamble_desc_tick; t = t + 1) begin
+            if (det_history[t][0] === 1'b1) begin
+                flags = flags + 1;
+                found = 0;
+                for (b = 0; b < 7; b = b + 1)
+                    if (t > preamble_block_end(b) && t <= preamble_block_end(b) + 36)
+                        found = 1;
+                if (!found)
+                    fail($sformatf("dm_det[0] in tick %0d, away from the training blocks", t));
+            end
+            if (det_history[t][6:1] !== 6'd0)
+                fail($sformatf("dm_det %b in tick %0d, only H0 can reach its threshold", det_history[t], t));
+        end
+        $display("H0 preamble in the standard's order: PEAK %04h, descriptor in tick %0d mode %0d hyp %0d time %0d freq %06h, %0d flags, latency at most %0d cycles",
+                 peak, preamble_desc_tick, preamble_desc_mode, preamble_desc_hyp, preamble_desc_time,
+                 preamble_desc_freq, flags, worst);
+        command_ok(OP_STOP);
+    endtask
 
     // ================================================================
     // Run: lost, the loss count
@@ -2007,6 +2263,75 @@ module golay_sync_tb;
         quiet_on = 1'b0;
         expect_state(2'd1);
         expect_peak(peak_word(3'd6, 13'd0), "after an arm without a selection");
+
+        commit_flags();
+    endtask
+
+    // ================================================================
+    // Run: thresh_zero, detection flags after a decision
+    // ================================================================
+
+    // In the commit case every word of H6 passes its threshold, so after
+    // a decision in cycle c the H6 event register holds a Ga hit in
+    // c + 1, which dm_det[6] shows in c + 2. The clear holds every flag
+    // low from c + 3, and the arm at the end of the track masks them up
+    // to 130 cycles after it. The other banks are compared with the
+    // model's flags by the player.
+    bit     commit_watch     = 1'b0;
+    integer commit_quiet     = 0;
+    integer commit_decided   = -1;
+    integer commit_seen      = 0;
+    integer commit_others    = 0;
+    integer commit_tick [0:MAX_DESC-1];
+
+    always @(negedge core_clk) begin : commit_monitor
+        integer t;
+        t = tick();
+        if (commit_watch && t >= 0) begin
+            if (commit_decided >= 0 && t == commit_decided + 2) begin
+                if (dm_det[6] !== 1'b1)
+                    fail($sformatf("dm_det %b in cycle c + 2 after the decision in case tick %0d, the H6 event register holds a hit in c + 1",
+                                   dm_det, commit_decided - play_offset));
+                if (dm_det[5:0] !== 6'd0)
+                    commit_others = commit_others + 1;
+            end else if (commit_decided >= 0 && t >= commit_decided + 3 && t <= commit_decided + commit_quiet &&
+                         dm_det !== 7'd0) begin
+                fail($sformatf("dm_det %b in cycle c + %0d after the decision in case tick %0d, low from c + 3 to c + %0d",
+                               dm_det, t - commit_decided, commit_decided - play_offset, commit_quiet));
+            end
+            if (dm_desc_valid === 1'b1) begin
+                commit_decided = t - 1;
+                if (commit_seen < MAX_DESC)
+                    commit_tick[commit_seen] = commit_decided - play_offset;
+                commit_seen = commit_seen + 1;
+            end
+        end
+    end
+
+    task automatic commit_flags();
+        integer k;
+        load_case("commit_det");
+        watchdog_ns = watchdog_ns + longint'(meta_cycles) * core_period_ps / 1000 * 2 + 20000;
+        commit_quiet   = 16 * cfg_track + 130;
+        commit_decided = -1;
+        commit_seen    = 0;
+        commit_others  = 0;
+        replay_case();
+        commit_watch = 1'b1;
+        wait_tick(meta_cycles + play_offset + 1);
+        commit_watch = 1'b0;
+        check_counts();
+        if (commit_seen != commit_count)
+            fail($sformatf("%0d decisions, the case lists %0d", commit_seen, commit_count));
+        for (k = 0; k < commit_seen && k < commit_count; k = k + 1)
+            if (commit_tick[k] != commit_case_tick[k])
+                fail($sformatf("decision %0d in case tick %0d, the case gives %0d", k, commit_tick[k], commit_case_tick[k]));
+        $display("dm_det after %0d decisions: H6 in c + 2 after each, other banks with it after %0d, all low from c + 3 to c + %0d",
+                 commit_seen, commit_others, commit_quiet);
+        if (commit_others == 0)
+            fail("no decision with a flag of another bank in c + 2");
+        play_on  = 1'b0;
+        check_on = 1'b0;
     endtask
 
     // ================================================================
@@ -3229,6 +3554,10 @@ module golay_sync_tb;
             run_case(test_name);
             if (test_name == "fullscale")
                 run_decision_at_loss();
+            if (test_name == "thresh_max") begin
+                watchdog_ns = watchdog_ns + 20000;
+                standard_preamble();
+            end
             if (test_name == "lost")
                 run_loss_rules();
         end
