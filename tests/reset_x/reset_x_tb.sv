@@ -134,6 +134,7 @@ module reset_x_tb;
         integer k;
         integer n;
         integer b_delayed;
+        integer held;
 
         delays  = '{1, 8, 2, 4, 16, 32, 64, 128, 256};
         weights = '{-1, -1, -1, -1, 1, -1, -1, -1, -1};
@@ -153,6 +154,16 @@ module reset_x_tb;
                 golay_a[n] = a_next[n];
                 golay_b[n] = b_next[n];
             end
+        end
+
+        // Sent in the time reverse of the recursion's output
+        for (n = 0; n < LENGTH / 2; n = n + 1) begin
+            held                    = golay_a[n];
+            golay_a[n]              = golay_a[LENGTH - 1 - n];
+            golay_a[LENGTH - 1 - n] = held;
+            held                    = golay_b[n];
+            golay_b[n]              = golay_b[LENGTH - 1 - n];
+            golay_b[LENGTH - 1 - n] = held;
         end
     endfunction
 
