@@ -188,15 +188,18 @@ handoff-views: $(HANDOFF_VIEWS)
 handoff: handoff-views
 
 # Each corner's block figures are written before its top reads them.
+# All four run, and the target fails at the end if one of them failed.
 views-check:
 	$(MAKE) views-check-of
 
 views-check-of: $(addprefix $(HANDOFF_DIR)/golay_sync,.lef .v _ss.lib _ff.lib) $(VIEWS_FLOW)/final.odb
 	@mkdir -p build/views
-	$(call CHECK_VIEWS,slow,block)
-	$(call CHECK_VIEWS,slow,top)
-	$(call CHECK_VIEWS,fast,block)
-	$(call CHECK_VIEWS,fast,top)
+	status=0; \
+	$(call CHECK_VIEWS,slow,block) || status=1; \
+	$(call CHECK_VIEWS,slow,top) || status=1; \
+	$(call CHECK_VIEWS,fast,block) || status=1; \
+	$(call CHECK_VIEWS,fast,top) || status=1; \
+	exit $$status
 
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)

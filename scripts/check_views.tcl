@@ -359,9 +359,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# The models already hold the block's 5% derates in their arcs, so the
-# top sets none. Derating the arcs again took 21 ps off the dm_ outputs
-# at SS.
+# The timing models are written without the block's OCV derates, which
+# the model writer does not apply, so the top derates their arcs as the
+# block derates its cells.
+set_timing_derate -early 0.95 -cell_delay [get_lib_cells */golay_sync]
+set_timing_derate -late  1.05 -cell_delay [get_lib_cells */golay_sync]
 
 # --------------------------------------------------------------------
 # Budgets at the top ports
