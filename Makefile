@@ -352,10 +352,12 @@ units: $(FLOW_DIR)/final.odb
 	    $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/6_place.def $(FLOW_DIR)/final.def | tee $(FLOW_DIR)/units.txt
 
 # Twenty worst setup paths at SS and hold paths at FF, on the sign-off
-# command's own extraction
+# command's own extraction, and those from scan_en in the shift mode
 paths: $(FLOW_DIR)/final.odb
 	$(call REPORT_PATHS,slow,$(SIGNOFF_OUT)/parasitics/SS.spef) | tee $(FLOW_DIR)/paths_slow.txt
 	$(call REPORT_PATHS,fast,$(SIGNOFF_OUT)/parasitics/FF.spef) | tee $(FLOW_DIR)/paths_fast.txt
+	PATH_MODE=shift PATH_FROM=scan_en $(call REPORT_PATHS,slow,$(SIGNOFF_OUT)/parasitics/SS.spef) | tee $(FLOW_DIR)/paths_scan_en_slow.txt
+	PATH_MODE=shift PATH_FROM=scan_en $(call REPORT_PATHS,fast,$(SIGNOFF_OUT)/parasitics/FF.spef) | tee $(FLOW_DIR)/paths_scan_en_fast.txt
 
 # The four-state reset run on the routed netlist with the cell models
 reset-x-netlist: $(FLOW_DIR)/final.odb

@@ -36,8 +36,13 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
+# PATH_MODE picks the mode's constraints, and PATH_FROM keeps the paths
+# from one port, such as scan_en in the shift mode.
+set mode [expr {[info exists ::env(PATH_MODE)] ? $::env(PATH_MODE) : "func"}]
+set from [expr {[info exists ::env(PATH_FROM)] ? [list -from [get_ports $::env(PATH_FROM)]] : {}}]
+
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -65,7 +70,7 @@ proc unit_of {name} {
 # Every group gives its worst paths, and the whole list is cut to the
 # worst ones afterwards.
 set rows {}
-foreach end [find_timing_paths -path_delay $check -group_path_count $count -sort_by_slack] {
+foreach end [find_timing_paths {*}$from -path_delay $check -group_path_count $count -sort_by_slack] {
     set points [get_property $end points]
     set start  [get_full_name [get_property $end startpoint]]
     set finish [get_full_name [get_property $end endpoint]]
@@ -89,7 +94,8 @@ if {![llength $rows]} {
 # --------------------------------------------------------------------
 
 set by_unit [dict create]
-puts [format "%d worst %s paths at %s (%s)" [llength $rows] $kind $process $spef]
+puts [format "%d worst %s paths of the %s mode%s at %s (%s)" [llength $rows] $kind $mode \
+    [expr {[info exists ::env(PATH_FROM)] ? " from $::env(PATH_FROM)" : ""}] $process $spef]
 puts [format "%-4s %9s %6s  %-16s %-16s %s" rank slack_ps stages from_unit to_unit "start -> end"]
 set rank 0
 foreach row $rows {
