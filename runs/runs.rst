@@ -26,6 +26,7 @@ e02   5dd73d7      ECO 2      +7.4        0           +6.1       0         0    
 e03   bc54cd8      ECO 2      +7.5        0           +5.3       0         0      27,422      140,298 [3]
 e04   1572564      ECO 3      +7.3        0           +5.3       n/a       0 [8]  27,422      140,298 [3]
 e05   cdd9f51      ECO 3      +7.3        0           +5.3       n/a       0 [8]  27,422      140,298 [3]
+r07   afc37f1      routed     +10.0       0           +9.3       0         0      27,257      138,739 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
@@ -59,6 +60,7 @@ s14   40ef8df and  r06, e01, e03    +14.3 /     +7.95 /    PASS all four,
       098d278      and e05,         +14.3 /     +5.5 /     release 1.3 [10]
                    rebuilt          +14.3 /     +4.4 /
                                     +14.3       +4.4
+s15   97523bb      r07              +16.1       +7.25      PASS, recording
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -96,4 +98,7 @@ and the ECO 2 trial revised for the review of the change
 and the release 1.2 record ``s12_release.rst``, the ECO 3 trials
 ``e04_eco3_trial.rst`` (e04 and e05) and its whole sign-off
 ``s13_eco3_signoff.rst``, and the release 1.3 record
-``s14_release.rst``.
+``s14_release.rst``, and for release 2.0 the layout record
+``r07_release2.rst`` and its whole sign-off ``s15_signoff.rst``. Run
+r07 is the new layout from ``rtl/`` of release 2.0; its figures are
+the flow's own, on its extraction.
