@@ -876,80 +876,111 @@ module golay_sync_tb;
     endtask
 
     // ================================================================
-    // Golay pair of length 128, in the order sent
+    // Golay pairs in the order sent
     // ================================================================
 
     // IEEE 802.11ad-2012, section 21.11, builds A7 and B7 by the
     // recursion of D and W below and sends them read backwards,
     // Ga128(n) = A7(127 - n). Its table of Ga128 starts with these chips.
+    // The pairs of length 256 and 512 take one and two more stages of
+    // the same vectors and are read backwards in the same way.
     localparam integer TABLE_CHIPS = 10;
 
     integer ga128_table [0:TABLE_CHIPS-1];
-    integer ga128 [0:127];
-    integer gb128 [0:127];
+    integer golay_ga [0:2][0:511];
+    integer golay_gb [0:2][0:511];
 
-    task automatic build_golay128();
-        integer delays  [0:6];
-        integer weights [0:6];
-        integer a       [0:127];
-        integer b       [0:127];
-        integer a_next  [0:127];
-        integer b_next  [0:127];
+    // pair s has length 128 << s
+    task automatic build_golay(input integer s);
+        integer delays  [0:8];
+        integer weights [0:8];
+        integer a       [0:511];
+        integer b       [0:511];
+        integer a_next  [0:511];
+        integer b_next  [0:511];
+        integer length;
         integer k;
         integer n;
         integer late;
 
-        delays  = '{1, 8, 2, 4, 16, 32, 64};
-        weights = '{-1, -1, -1, -1, 1, -1, -1};
-        for (n = 0; n < 128; n = n + 1) begin
+        delays  = '{1, 8, 2, 4, 16, 32, 64, 128, 256};
+        weights = '{-1, -1, -1, -1, 1, -1, -1, -1, -1};
+        length  = 128 << s;
+        for (n = 0; n < 512; n = n + 1) begin
             a[n] = (n == 0) ? 1 : 0;
             b[n] = a[n];
         end
-        for (k = 0; k < 7; k = k + 1) begin
-            for (n = 0; n < 128; n = n + 1) begin
+        for (k = 0; k < 7 + s; k = k + 1) begin
+            for (n = 0; n < length; n = n + 1) begin
                 late      = (n >= delays[k]) ? b[n - delays[k]] : 0;
                 a_next[n] = weights[k] * a[n] + late;
                 b_next[n] = weights[k] * a[n] - late;
             end
-            a = a_next;
-            b = b_next;
+            for (n = 0; n < length; n = n + 1) begin
+                a[n] = a_next[n];
+                b[n] = b_next[n];
+            end
         end
-        for (n = 0; n < 128; n = n + 1) begin
-            ga128[n] = a[127 - n];
-            gb128[n] = b[127 - n];
+        for (n = 0; n < length; n = n + 1) begin
+            golay_ga[s][n] = a[length - 1 - n];
+            golay_gb[s][n] = b[length - 1 - n];
         end
     endtask
 
     initial begin
         ga128_table = '{1, 1, -1, -1, -1, -1, -1, -1, -1, 1};
-        build_golay128();
+        build_golay(0);
+        build_golay(1);
+        build_golay(2);
     end
 
     // ================================================================
-    // H0 preamble in the order sent
+    // Preamble in the order sent
     // ================================================================
 
     // Six Ga blocks and one -Ga, then the channel estimation field
-    // -Gb -Ga +Gb -Ga -Gb +Ga -Gb -Ga and a closing -Gb. Each chip is
-    // held for 4 S samples and turned to the C0 band at -3/8 of the
-    // S rate, e^(-j 3 pi n / 4) for S sample n.
+    // -Gb -Ga +Gb -Ga -Gb +Ga -Gb -Ga and a closing -Gb. A block spans
+    // 512 S samples at every length, each chip held for 4 S samples on
+    // a C band, 2 on a P band and 1 on S. The band of hypothesis h is
+    // reached by the turn e^(j pi band_step n / 4) of S sample n.
     localparam integer PREAMBLE_BLOCKS = 16;
-    localparam integer CHIP_SAMPLES    = 4;
-    localparam integer BLOCK_SAMPLES   = 128 * CHIP_SAMPLES;
+    localparam integer BLOCK_SAMPLES   = 512;
 
     integer preamble_sign [0:PREAMBLE_BLOCKS-1];
     bit     preamble_gb   [0:PREAMBLE_BLOCKS-1];
+    integer turn_i        [0:7];
+    integer turn_q        [0:7];
     integer band_i        [0:7];
     integer band_q        [0:7];
-    bit     preamble_on    = 1'b0;
-    integer preamble_first = 0;
+    integer band_steps    [0:6];
+    bit     preamble_on     = 1'b0;
+    integer preamble_first  = 0;
+    integer preamble_blocks = PREAMBLE_BLOCKS;
+    integer preamble_pair   = 0;
+    integer preamble_hold   = 4;
 
     initial begin
         preamble_sign = '{1, 1, 1, 1, 1, 1, -1, -1, -1, 1, -1, -1, 1, -1, -1, -1};
         preamble_gb   = '{0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
-        band_i        = '{90, -64, 0, 64, -90, 64, 0, -64};
-        band_q        = '{0, -64, 90, -64, 0, 64, -90, 64};
+        turn_i        = '{90, 64, 0, -64, -90, -64, 0, 64};
+        turn_q        = '{0, 64, 90, 64, 0, -64, -90, -64};
+        band_steps    = '{-3, -1, 1, 3, -2, 2, 0};
+        preamble_setup(0, PREAMBLE_BLOCKS);
     end
+
+    // S samples of 48 give chips of exactly +-3 after saturation.
+    task automatic preamble_setup(input integer h, input integer blocks);
+        integer n;
+        integer step;
+        preamble_pair   = (h < 4) ? 0 : (h < 6) ? 1 : 2;
+        preamble_hold   = 4 >> preamble_pair;
+        preamble_blocks = blocks;
+        step = band_steps[h];
+        for (n = 0; n < 8; n = n + 1) begin
+            band_i[n] = (h == 6) ? 48 : turn_i[(step * n + 64) % 8];
+            band_q[n] = (h == 6) ? 0 : turn_q[(step * n + 64) % 8];
+        end
+    endtask
 
     // chip of S sample n, 0 outside the preamble
     function automatic integer preamble_chip(input integer n);
@@ -957,11 +988,11 @@ module golay_sync_tb;
         integer block;
         integer chip;
         offset = n - preamble_first;
-        if (offset < 0 || offset >= PREAMBLE_BLOCKS * BLOCK_SAMPLES)
+        if (offset < 0 || offset >= preamble_blocks * BLOCK_SAMPLES)
             return 0;
         block = offset / BLOCK_SAMPLES;
-        chip  = (offset % BLOCK_SAMPLES) / CHIP_SAMPLES;
-        return preamble_sign[block] * (preamble_gb[block] ? gb128[chip] : ga128[chip]);
+        chip  = (offset % BLOCK_SAMPLES) / preamble_hold;
+        return preamble_sign[block] * (preamble_gb[block] ? golay_gb[preamble_pair][chip] : golay_ga[preamble_pair][chip]);
     endfunction
 
     // Word driven in tick t, which becomes S word t + 1
@@ -1169,6 +1200,8 @@ module golay_sync_tb;
 
     reg [15:0] entry_value [0:MAX_ENTRIES-1];
     longint    entry_from  [0:MAX_ENTRIES-1];
+    longint    entry_slack [0:MAX_ENTRIES-1];
+    integer    entry_state [0:MAX_ENTRIES-1];
     longint    entry_read  [0:MAX_ENTRIES-1];
     bit        entry_straddled [0:MAX_ENTRIES-1];
     integer    entries        = 0;
@@ -1181,6 +1214,8 @@ module golay_sync_tb;
     integer    peak_quiet_from = NEVER;
     integer    peak_quiet_to   = -1;
     bit        peak_trace      = 1'b0;
+    longint    capture_floor   = 0;
+    string     shown_where     = "";
 
     initial peak_trace = $test$plusargs("peak_trace");
 
@@ -1222,6 +1257,8 @@ module golay_sync_tb;
         entries        = 1;
         entry_value[0] = value;
         entry_from[0]  = 0;
+        entry_slack[0] = 0;
+        entry_state[0] = -1;
         entry_read[0]  = -1;
         entry_straddled[0] = 1'b0;
         entry_shown    = 0;
@@ -1237,6 +1274,8 @@ module golay_sync_tb;
             $fatal(1, "BENCH FAIL too many PEAK timeline entries");
         entry_value[entries]     = value;
         entry_from[entries]      = from_ps;
+        entry_slack[entries]     = 0;
+        entry_state[entries]     = -1;
         entry_read[entries]      = -1;
         entry_straddled[entries] = straddled;
         entries = entries + 1;
@@ -1258,8 +1297,26 @@ module golay_sync_tb;
         return j;
     endfunction
 
+    // Entry that has surely begun by at_ps. An entry whose start is
+    // known only to a window begins at entry_from and surely holds from
+    // entry_from + entry_slack.
+    function automatic integer entry_sure(input longint at_ps);
+        integer j;
+        integer found;
+        found = 0;
+        for (j = 1; j < entries; j = j + 1)
+            if (entry_from[j] + entry_slack[j] <= at_ps)
+                found = j;
+        return found;
+    endfunction
+
+    // After a ring reset no capture older than the release is shown.
     function automatic integer oldest_allowed(input integer data_cycle);
-        return entry_at(data_edge_ps(data_cycle) - STALE_PS - longint'(core_period_ps));
+        longint oldest;
+        oldest = data_edge_ps(data_cycle) - STALE_PS - longint'(core_period_ps);
+        if (oldest < capture_floor)
+            oldest = capture_floor;
+        return entry_sure(oldest);
     endfunction
 
     // Finds the entry that a read shows, at or after the last one shown.
@@ -1273,7 +1330,8 @@ module golay_sync_tb;
         high  = entry_at(data_edge_ps(data_cycle));
         shown = -1;
         for (j = (low > entry_shown) ? low : entry_shown; j <= high && shown < 0; j = j + 1)
-            if (is_peak ? (value === entry_value[j]) : (value[6:2] === status_fields(entry_value[j])))
+            if (is_peak ? (value === entry_value[j]) :
+                (value[6:2] === status_fields(entry_value[j]) && (entry_state[j] < 0 || value[1:0] === entry_state[j][1:0])))
                 shown = j;
         if (shown >= 0) begin
             entry_shown = shown;
@@ -1282,15 +1340,16 @@ module golay_sync_tb;
         end else begin
             allowed = "";
             for (j = low; j <= high; j = j + 1)
-                allowed = {allowed, $sformatf(" %04h", is_peak ? entry_value[j] : {9'd0, status_fields(entry_value[j]), 2'd0})};
+                allowed = {allowed, $sformatf(" %04h", is_peak ? entry_value[j] :
+                                              {9'd0, status_fields(entry_value[j]), (entry_state[j] < 0) ? 2'd0 : entry_state[j][1:0]})};
             if (entry_shown > low)
                 allowed = {allowed, $sformatf(", and no older than %04h already read", entry_value[entry_shown])};
             if (is_peak)
-                fail($sformatf("PEAK %04h with its data word in ring cycle %0d, the selections allow%0s",
-                               value, data_cycle, allowed));
+                fail($sformatf("PEAK %04h with its data word in ring cycle %0d%0s, the selections allow%0s",
+                               value, data_cycle, shown_where, allowed));
             else
-                fail($sformatf("STATUS %04h (winner %0d, mode %0d) with its data word in ring cycle %0d, the selections allow PEAK%0s",
-                               value, value[4:2], value[6:5], data_cycle, allowed));
+                fail($sformatf("STATUS %04h (winner %0d, mode %0d) with its data word in ring cycle %0d%0s, the selections allow PEAK%0s",
+                               value, value[4:2], value[6:5], data_cycle, shown_where, allowed));
         end
     endtask
 
@@ -1553,20 +1612,24 @@ module golay_sync_tb;
     endfunction
 
     // ================================================================
-    // Run: thresh_max, then an H0 preamble in the standard's order
+    // Run: thresh_max, then preambles in the standard's order
     // ================================================================
 
     // After the case, which finds nothing at the largest thresholds,
-    // H0 alone gets a working threshold and the bench drives the
-    // preamble with no carrier offset. Over the carrier and word phases
-    // its H0 peaks lie between 570 and 720, its sidelobes and Gb
-    // metrics stay below 330, and a correlator matched to the sequences
-    // read the other way round stays below 300. H0 qualifies on its
-    // third Ga block, finds the inversion on the -Ga block and decides
-    // on the first -Gb block. A C sample k stands at S sample 4k - 15
-    // after the group delay of the two half-band stages. The 4-bit
+    // one hypothesis at a time gets a working threshold and the bench
+    // drives its preamble with no carrier offset. Over the carrier and
+    // word phases the H0 peaks lie between 570 and 720, its sidelobes
+    // and Gb metrics stay below 330, and a correlator matched to the
+    // sequences read the other way round stays below 300. H5 peaks at
+    // about 790 against 170 and 250 for these, and H6 at 1536 against
+    // 270 and 350. The hypothesis qualifies on its third Ga block,
+    // finds the inversion on the -Ga block and decides on the first -Gb
+    // block. A C sample k stands at S sample 4k - 15 and a P sample k at
+    // 2k - 5 after the group delay of the half-band stages. The 4-bit
     // products leave a frequency word of a few tens of LSB.
     localparam integer PREAMBLE_THRESHOLD = 400;
+    localparam integer BONDED_THRESHOLD   = 500;
+    localparam integer FULL_THRESHOLD     = 1200;
 
     integer    preamble_desc_tick = -1;
     reg [1:0]  preamble_desc_mode;
@@ -1584,7 +1647,19 @@ module golay_sync_tb;
         end
     end
 
-    task automatic standard_preamble();
+    // Output sample index of the first channel estimation field sample,
+    // in eighths, for the first output word in tick first_out
+    function automatic integer preamble_time_x8(input integer h, input integer first_out);
+        integer cef;
+        cef = preamble_first + 7 * BLOCK_SAMPLES;
+        if (h == 6)
+            return 8 * cef - 40 * (first_out - 9);
+        if (h >= 4)
+            return 4 * cef + 22 - 20 * (first_out - 13);
+        return 2 * cef + 33 - 40 * ((first_out - 18) / 4);
+    endfunction
+
+    task automatic standard_preamble(input integer hyp, input integer threshold);
         integer    h;
         integer    k;
         integer    b;
@@ -1597,31 +1672,38 @@ module golay_sync_tb;
         integer    time_x8;
         integer    error_x8;
         integer    freq;
+        integer    length;
         reg [15:0] peak;
         reg [15:0] state;
+        reg [2:0]  winner;
+        reg [1:0]  mode;
 
+        winner = hyp[2:0];
+        mode   = winner_mode(winner);
+        length = 128 << ((hyp < 4) ? 0 : (hyp < 6) ? 1 : 2);
         for (k = 0; k < TABLE_CHIPS; k = k + 1)
-            if (ga128[k] != ga128_table[k])
+            if (golay_ga[0][k] != ga128_table[k])
                 fail($sformatf("Ga128 chip %0d is %0d, IEEE 802.11ad-2012 section 21.11 gives %0d",
-                               k, ga128[k], ga128_table[k]));
+                               k, golay_ga[0][k], ga128_table[k]));
 
         play_on     = 1'b0;
         check_on    = 1'b0;
         pulse_count = 0;
         reg_write_ok(ADDR_QUAL, 16'd3);
         reg_write_ok(ADDR_TRACK, 16'd0);
-        reg_write_ok(thresh_addr(0), PREAMBLE_THRESHOLD[15:0]);
-        for (h = 1; h < 7; h = h + 1)
-            reg_write_ok(thresh_addr(h), 16'h1FFF);
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), (h == hyp) ? threshold[15:0] : 16'h1FFF);
         command_ok(OP_ARM);
         arm_tick = tick();
 
         // the block driven for H0 starts as the table
+        preamble_setup(hyp, PREAMBLE_BLOCKS);
         preamble_first = 5 * (tick() + 200);
-        for (k = 0; k < TABLE_CHIPS; k = k + 1)
-            if (preamble_chip(preamble_first + CHIP_SAMPLES * k) != ga128_table[k])
-                fail($sformatf("chip %0d of the first Ga128 block driven is %0d, the standard gives %0d",
-                               k, preamble_chip(preamble_first + CHIP_SAMPLES * k), ga128_table[k]));
+        if (hyp == 0)
+            for (k = 0; k < TABLE_CHIPS; k = k + 1)
+                if (preamble_chip(preamble_first + preamble_hold * k) != ga128_table[k])
+                    fail($sformatf("chip %0d of the first Ga128 block driven is %0d, the standard gives %0d",
+                                   k, preamble_chip(preamble_first + preamble_hold * k), ga128_table[k]));
         preamble_desc_tick = -1;
         preamble_on = 1'b1;
         wait_tick(preamble_block_end(PREAMBLE_BLOCKS - 1) + 60);
@@ -1629,54 +1711,56 @@ module golay_sync_tb;
         reg_read(ADDR_STATUS, state);
         preamble_on = 1'b0;
 
-        // selection and descriptor of H0
-        if (preamble_desc_tick < 0 || peak[15:13] !== 3'd0 || peak[12:0] < PREAMBLE_THRESHOLD ||
-            state[6:0] !== {2'd0, 3'd0, 2'd3})
-            fail($sformatf("H0 preamble in the standard's order not found: PEAK %04h, STATUS %04h, %0s descriptor",
-                           peak, state, (preamble_desc_tick < 0) ? "no" : "a"));
+        // selection and descriptor
+        if (preamble_desc_tick < 0 || peak[15:13] !== winner || integer'(peak[12:0]) < threshold ||
+            state[6:0] !== {mode, winner, 2'd3})
+            fail($sformatf("H%0d preamble of length %0d in the standard's order not found: PEAK %04h, STATUS %04h, %0s descriptor",
+                           hyp, length, peak, state, (preamble_desc_tick < 0) ? "no" : "a"));
         first_out = arm_tick;
         while (first_out < preamble_desc_tick && valid_seen[first_out] !== 1'b1)
             first_out = first_out + 1;
-        time_x8 = 2 * preamble_first + 2 * 7 * BLOCK_SAMPLES + 33 - 40 * ((first_out - 18) / 4);
+        time_x8 = preamble_time_x8(hyp, first_out);
         error_x8 = 8 * integer'(preamble_desc_time) - time_x8;
         freq = {{8{preamble_desc_freq[23]}}, preamble_desc_freq};
-        if (preamble_desc_mode !== 2'd0 || preamble_desc_hyp !== 3'd0 || error_x8 > 8 || error_x8 < -8 ||
+        if (preamble_desc_mode !== mode || preamble_desc_hyp !== winner || error_x8 > 8 || error_x8 < -8 ||
             freq > 64 || freq < -64)
-            fail($sformatf("descriptor mode %0d hyp %0d time %0d freq %06h, expected mode 0 hyp 0 time %0.2f, freq within 64 of 0",
-                           preamble_desc_mode, preamble_desc_hyp, preamble_desc_time, preamble_desc_freq,
-                           time_x8 / 8.0));
+            fail($sformatf("H%0d descriptor mode %0d hyp %0d time %0d freq %06h, expected mode %0d hyp %0d time %0.2f, freq within 64 of 0",
+                           hyp, preamble_desc_mode, preamble_desc_hyp, preamble_desc_time, preamble_desc_freq,
+                           mode, hyp, time_x8 / 8.0));
 
-        // one H0 flag for each training block, and no other bank
+        // one flag for each training block, and no other bank
         worst = 0;
         for (b = 0; b < 7; b = b + 1) begin
             found = -1;
             for (t = preamble_block_end(b) + 1; t <= preamble_block_end(b) + 36 && found < 0; t = t + 1)
-                if (det_history[t][0] === 1'b1)
+                if (det_history[t][hyp] === 1'b1)
                     found = t;
             if (found < 0)
-                fail($sformatf("no dm_det[0] within 36 cycles of the Ga128 block ending in tick %0d",
-                               preamble_block_end(b)));
+                fail($sformatf("no dm_det[%0d] within 36 cycles of the Ga%0d block ending in tick %0d",
+                               hyp, length, preamble_block_end(b)));
             else if (found - preamble_block_end(b) > worst)
                 worst = found - preamble_block_end(b);
         end
         // A peak between two C words can flag both.
         flags = 0;
         for (t = arm_tick; t <= preamble_desc_tick; t = t + 1) begin
-            if (det_history[t][0] === 1'b1) begin
+            if (det_history[t][hyp] === 1'b1) begin
                 flags = flags + 1;
                 found = 0;
                 for (b = 0; b < 7; b = b + 1)
                     if (t > preamble_block_end(b) && t <= preamble_block_end(b) + 36)
                         found = 1;
                 if (!found)
-                    fail($sformatf("dm_det[0] in tick %0d, away from the training blocks", t));
+                    fail($sformatf("dm_det[%0d] in tick %0d, away from the training blocks", hyp, t));
             end
-            if (det_history[t][6:1] !== 6'd0)
-                fail($sformatf("dm_det %b in tick %0d, only H0 can reach its threshold", det_history[t], t));
+            if ((det_history[t] & ~(7'd1 << hyp)) !== 7'd0)
+                fail($sformatf("dm_det %b in tick %0d, only H%0d can reach its threshold", det_history[t], t, hyp));
         end
-        $display("H0 preamble in the standard's order: PEAK %04h, descriptor in tick %0d mode %0d hyp %0d time %0d freq %06h, %0d flags, latency at most %0d cycles",
-                 peak, preamble_desc_tick, preamble_desc_mode, preamble_desc_hyp, preamble_desc_time,
-                 preamble_desc_freq, flags, worst);
+        $display("H%0d preamble of length %0d in the standard's order: PEAK %04h, descriptor in tick %0d mode %0d hyp %0d time %0d (%0.3f expected) freq %06h, %0d flags, latency at most %0d cycles",
+                 hyp, length, peak, preamble_desc_tick, preamble_desc_mode, preamble_desc_hyp, preamble_desc_time,
+                 time_x8 / 8.0, preamble_desc_freq, flags, worst);
+        if (worst > 36)
+            fail($sformatf("detection latency %0d cycles exceeds 36", worst));
         command_ok(OP_STOP);
     endtask
 
@@ -2596,6 +2680,7 @@ module golay_sync_tb;
         core_idle = 1'b0;
 
         peak_ring_reset();
+        ring_reset_sweep();
     endtask
 
     // A ring reset in mid-traffic with the refused flag set. The write
@@ -2724,6 +2809,366 @@ module golay_sync_tb;
         expect_state(2'd0);
         expect_peak(selected, "after the stop of the reload");
         read_all_config();
+    endtask
+
+    // ================================================================
+    // Run: ring_reset, status captures around ring resets
+    // ================================================================
+
+    // Each ring reset reloads a stop, so every round configures one
+    // hypothesis alone at threshold 0 with QUAL 1 and arms it. With the
+    // input at zero each word of that bank hits once the mask has ended,
+    // and its first flag selects it with a metric of 0. The ring reset
+    // pin falls a set number of ring cycles from the expected selection
+    // and is held 4 to 30 cycles. From cycle R or R + 1 on, STATUS and
+    // PEAK are read in turn, one data word every second cycle. The
+    // core's values form a timeline in which the arm acts within 2 ring
+    // cycles of its header, the selection is the tick of the flag, and
+    // the reload's stop acts within 5 ring cycles of R.
+    localparam integer SWEEP_ROUNDS = 20;
+    localparam integer SWEEP_READS  = 16;
+    localparam integer SWEEP_TRIALS = 3;
+    localparam integer MAX_RESETS   = SWEEP_ROUNDS + SWEEP_TRIALS;
+
+    // After a ring reset the node acknowledges the transfer in flight,
+    // sees its request fall and drops the acknowledge, then sees the
+    // next request and loads it, each step taking two cycles to
+    // synchronize and one to act. A read whose data word arrives before
+    // cycle R + 9 shows the reset value, and from R + 9 on a current one
+    // (interface description, section 7.6).
+    localparam integer STATUS_RELOAD_CYCLES = 9;
+
+    integer sweep_bank    = 0;
+    integer sweep_flags   = 0;
+    integer sweep_flag    [0:1];
+    bit     sweep_watch   = 1'b0;
+    integer sweep_resets  = 0;
+    integer sweep_current [0:MAX_RESETS-1];
+    integer sweep_zero    [0:MAX_RESETS-1];
+    integer read_head     [0:SWEEP_READS-1];
+    integer read_data     [0:SWEEP_READS-1];
+
+    always @(negedge core_clk) begin : sweep_monitor
+        if (sweep_watch && sweep_flags < 2 && dm_det[sweep_bank] === 1'b1) begin
+            sweep_flag[sweep_flags] = tick();
+            sweep_flags = sweep_flags + 1;
+        end
+    end
+
+    task automatic sweep_watch_bank(input integer h);
+        sweep_bank  = h;
+        sweep_flags = 0;
+        sweep_watch = 1'b1;
+    endtask
+
+    task automatic timeline_window(input [15:0] value, input integer state, input longint from_ps, input longint slack_ps);
+        timeline_add(value, from_ps, 1'b0);
+        entry_slack[entries - 1] = slack_ps;
+        entry_state[entries - 1] = state;
+    endtask
+
+    // Pin low from the ring falling edge at or after at_ps, for hold cycles
+    task automatic sweep_reset_pin(input longint at_ps, input integer hold);
+        while (ring_fall_ps() < at_ps)
+            @(negedge ring_clk);
+        ring_reset_assert();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        repeat (hold - 1) ring_put(1'b0, 16'd0);
+        @(negedge ring_clk);
+        ring_reset_release();
+        ring_in_valid = 1'b0;
+        ring_in_data  = idle_word();
+        shadow_defaults();
+        capture_floor = data_edge_ps(ring_base) - 10000;
+    endtask
+
+    // STATUS and PEAK reads in turn, the first header in cycle R + phase
+    task automatic sweep_reads(input integer phase);
+        integer k;
+        while (ring_cycle + 1 < ring_base + phase)
+            ring_put(1'b0, 16'd0);
+        for (k = 0; k < SWEEP_READS; k = k + 1) begin
+            ring_put(1'b1, header(1'b0, 3'd0, OP_READ, (k % 2 == 0) ? ADDR_STATUS : ADDR_PEAK));
+            read_head[k] = ring_cycle;
+            ring_put(1'b1, 16'h0000);
+            read_data[k] = ring_cycle;
+        end
+        ring_put(1'b0, 16'd0);
+        ring_wait_logged(read_data[SWEEP_READS - 1] + 1);
+    endtask
+
+    // Checks the logged reads against the timeline. The first value
+    // other than the reset value is recorded for the report.
+    task automatic sweep_check(input string what);
+        integer    k;
+        integer    shown;
+        integer    offset;
+        bit        reset_value;
+        reg [15:0] head_out;
+        reg [15:0] value;
+        reg [7:0]  addr;
+        sweep_current[sweep_resets] = -1;
+        sweep_zero[sweep_resets]    = -1;
+        for (k = 0; k < SWEEP_READS; k = k + 1) begin
+            addr     = (k % 2 == 0) ? ADDR_STATUS : ADDR_PEAK;
+            head_out = ring_got_word[(read_head[k] + 1) % RING_LOG];
+            value    = ring_got_word[(read_data[k] + 1) % RING_LOG];
+            offset   = read_data[k] - ring_base;
+            if (ring_got_valid[(read_head[k] + 1) % RING_LOG] !== 1'b1 || ring_got_valid[(read_data[k] + 1) % RING_LOG] !== 1'b1 ||
+                head_out !== header(1'b1, 3'd0, ST_DONE, addr))
+                fail($sformatf("read of %02h after %0s answered %04h %04h", addr, what, head_out, value));
+
+            reset_value = (addr == ADDR_PEAK) ? value === 16'h0000 : value[6:0] === 7'd0;
+            if (reset_value && sweep_current[sweep_resets] < 0)
+                sweep_zero[sweep_resets] = offset;
+            else if (sweep_current[sweep_resets] < 0)
+                sweep_current[sweep_resets] = offset;
+
+            if (offset < STATUS_RELOAD_CYCLES) begin
+                if (!reset_value)
+                    fail($sformatf("%0s %04h with its data word in R + %0d after %0s, the reset value holds up to R + %0d",
+                                   (addr == ADDR_PEAK) ? "PEAK" : "STATUS", value, offset, what, STATUS_RELOAD_CYCLES - 1));
+            end else begin
+                shown_where = $sformatf(" (R + %0d after %0s)", offset, what);
+                check_shown(addr == ADDR_PEAK, value, read_data[k], shown);
+                shown_where = "";
+            end
+        end
+        sweep_resets = sweep_resets + 1;
+    endtask
+
+    // Settled after the reload: idle, with the winner of the round
+    task automatic sweep_settle(input [15:0] expected, input string what);
+        wait_ready();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        expect_peak(expected, what);
+    endtask
+
+    // Selects h from the idle core, and returns the delay from the arm
+    // to the edge that holds the selection.
+    task automatic sweep_select(input integer h, output longint delay_ps);
+        longint arm_ps;
+        reg_write_ok(ADDR_QUAL, 16'd1);
+        reg_write_ok(thresh_addr(h), 16'd0);
+        wait_ring_cycles(10);
+        sweep_watch_bank(h);
+        arm_ps = ring_fall_ps();
+        command_ok(OP_ARM);
+        while (sweep_flags == 0 && ring_fall_ps() < arm_ps + 400000)
+            @(negedge ring_clk);
+        sweep_watch = 1'b0;
+        if (sweep_flags == 0)
+            fail($sformatf("no flag of H%0d after an arm at threshold 0", h));
+        delay_ps = core_edge_ps(sweep_flag[0] + 1) - arm_ps;
+        wait_ring_cycles(4);
+    endtask
+
+    task automatic sweep_round(input integer h, input integer offset, input integer hold,
+                               input integer phase, input longint delay_ps, inout [15:0] previous);
+        longint    arm_ps;
+        longint    fall_ps;
+        longint    select_ps;
+        longint    release_ps;
+        reg [15:0] after;
+        string     what;
+
+        reg_write_ok(ADDR_QUAL, 16'd1);
+        reg_write_ok(thresh_addr(h), 16'd0);
+        wait_ring_cycles(10);
+        sweep_watch_bank(h);
+        arm_ps = ring_fall_ps();
+        command_ok(OP_ARM);
+        sweep_reset_pin(arm_ps + delay_ps + longint'(offset) * 10000, hold);
+        fall_ps = (longint'(ring_drop_from) - 2) * 10000;
+        release_ps = data_edge_ps(ring_base) - 10000;
+        sweep_reads(phase);
+        sweep_watch = 1'b0;
+
+        // timeline of the round
+        timeline_start(previous);
+        entry_state[0] = 0;
+        timeline_window(previous, 1, arm_ps, 40000);
+        after = previous;
+        if (sweep_flags > 0) begin
+            after     = peak_word(h[2:0], 13'd0);
+            select_ps = core_edge_ps(sweep_flag[0] + 1);
+            timeline_window(after, 2, select_ps - 3 * core_period_ps, 6 * core_period_ps);
+            if (release_ps < select_ps)
+                release_ps = select_ps;
+        end
+        timeline_window(after, 0, release_ps, 50000 + 10 * core_period_ps);
+        if (sweep_flags > 0)
+            what = $sformatf("ring reset %0d, held %0d cycles, pin %0.1f ring cycles from the selection of H%0d",
+                             sweep_resets, hold, (fall_ps - select_ps) / 10000.0, h);
+        else
+            what = $sformatf("ring reset %0d, held %0d cycles, before a selection of H%0d", sweep_resets, hold, h);
+        sweep_check(what);
+        if (peak_trace)
+            $display("%0s: zero up to R + %0d, current from R + %0d", what,
+                     sweep_zero[sweep_resets - 1], sweep_current[sweep_resets - 1]);
+        capture_floor = 0;
+        sweep_settle(after, what);
+        previous = after;
+    endtask
+
+    // The failing case of release 1.3: QUAL 2, H3 selected before, then
+    // an arm and three Ga256 blocks for H5, the pin falling around the
+    // selection of H5 and held 5 cycles. The node drops its status
+    // acknowledge at R + 6 after a ring reset and every 6 cycles after
+    // that, and the core captures its next status about 2 ns later.
+    // After the first trial has measured the flag latency of H5, the
+    // preamble is placed so that the selection comes 3 to 8 ns after such
+    // an edge and the pin falls 5 ns before it. The reset then cuts the
+    // transfer that carries the status from before the selection.
+    integer bonded_latency = -1;
+
+    task automatic sweep_bonded(input integer trial, inout [15:0] previous);
+        integer    h;
+        integer    k;
+        integer    period;
+        longint    delay_ps;
+        longint    drop_ps;
+        longint    offset_ps;
+        longint    pin_ps;
+        longint    arm_ps;
+        longint    select_ps;
+        longint    fall_ps;
+        longint    release_ps;
+        reg [15:0] peak;
+        reg [15:0] state;
+        reg [15:0] selected;
+        string     what;
+
+        sweep_select(3, delay_ps);
+        reg_write_ok(ADDR_QUAL, 16'd2);
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), (h == 5) ? BONDED_THRESHOLD[15:0] : 16'h1FFF);
+        wait_ring_cycles(10);
+        sweep_watch_bank(5);
+        arm_ps = ring_fall_ps();
+        command_ok(OP_ARM);
+        preamble_setup(5, 3);
+        preamble_first = 10 * ((tick() + 200) / 2);
+        pin_ps = -1;
+        if (bonded_latency >= 0) begin
+            drop_ps = data_edge_ps(ring_base) - 10000;
+            for (k = 0; k < 60 && pin_ps < 0; k = k + 1) begin
+                select_ps = core_edge_ps(preamble_block_end(1) + bonded_latency + 1);
+                offset_ps = (select_ps - drop_ps) % 60000;
+                if (offset_ps >= 3000 && offset_ps <= 8000)
+                    pin_ps = select_ps - offset_ps - 5000;
+                else
+                    preamble_first = preamble_first + 10;
+            end
+        end
+        preamble_on = 1'b1;
+        while (sweep_flags == 0 && tick() < preamble_block_end(1))
+            @(negedge ring_clk);
+        if (sweep_flags == 0)
+            fail($sformatf("no flag of H5 on the first Ga256 block (ring reset %0d)", sweep_resets));
+        period = preamble_block_end(1) - preamble_block_end(0);
+        period = period + (period % 2);
+        select_ps = core_edge_ps(sweep_flag[0] + period + 1);
+        if (pin_ps < 0)
+            pin_ps = select_ps + (longint'(trial) - 1) * 10000;
+        sweep_reset_pin(pin_ps, 5);
+        fall_ps = (longint'(ring_drop_from) - 2) * 10000;
+        release_ps = data_edge_ps(ring_base) - 10000;
+        sweep_reads(1);
+        sweep_watch = 1'b0;
+        preamble_on = 1'b0;
+        if (sweep_flags < 2) begin
+            fail($sformatf("no flag of H5 on the second Ga256 block (ring reset %0d)", sweep_resets));
+        end else begin
+            select_ps = core_edge_ps(sweep_flag[1] + 1);
+            if (bonded_latency < 0)
+                bonded_latency = sweep_flag[1] - preamble_block_end(1);
+        end
+
+        // The metric of the selection is read once settled.
+        wait_ready();
+        wait_ring_cycles(16);
+        reg_read(ADDR_PEAK, peak);
+        reg_read(ADDR_STATUS, state);
+        selected = peak;
+        if (peak[15:13] !== 3'd5 || integer'(peak[12:0]) < BONDED_THRESHOLD || state[6:0] !== {2'd1, 3'd5, 2'd0})
+            fail($sformatf("H5 not selected on the three-block preamble: PEAK %04h, STATUS %04h", peak, state));
+
+        timeline_start(peak_word(3'd3, 13'd0));
+        entry_state[0] = 2;
+        timeline_window(peak_word(3'd3, 13'd0), 1, arm_ps, 40000);
+        timeline_window(selected, 2, select_ps - 3 * core_period_ps, 6 * core_period_ps);
+        if (release_ps < select_ps)
+            release_ps = select_ps;
+        timeline_window(selected, 0, release_ps, 50000 + 10 * core_period_ps);
+        what = $sformatf("ring reset %0d, held 5 cycles, pin %0.1f ns after the selection of H5 on a Ga256 preamble",
+                         sweep_resets, (fall_ps - select_ps) / 1000.0);
+        sweep_check(what);
+        if (peak_trace)
+            $display("%0s: zero up to R + %0d, current from R + %0d", what,
+                     sweep_zero[sweep_resets - 1], sweep_current[sweep_resets - 1]);
+        capture_floor = 0;
+        sweep_settle(selected, what);
+        previous = selected;
+    endtask
+
+    task automatic ring_reset_sweep();
+        integer    round;
+        integer    h;
+        integer    hold;
+        integer    offset;
+        integer    k;
+        integer    worst;
+        integer    best;
+        integer    zero_worst;
+        longint    delay_ps;
+        reg [15:0] previous;
+        string     list;
+
+        play_on       = 1'b0;
+        check_on      = 1'b0;
+        preamble_on   = 1'b0;
+        pulse_count   = 0;
+        sweep_resets  = 0;
+        watchdog_ns   = watchdog_ns + 60000;
+
+        // calibration without a reset
+        sweep_select(6, delay_ps);
+        command_ok(OP_STOP);
+        reg_write_ok(thresh_addr(6), 16'h0200);
+        wait_ring_cycles(12);
+        previous = peak_word(3'd6, 13'd0);
+        expect_peak(previous, "after the calibration selection");
+        $display("ring reset sweep: selection %0.1f ns after the arm is sent", delay_ps / 1000.0);
+
+        for (round = 0; round < SWEEP_ROUNDS; round = round + 1) begin
+            h      = 1 + round % 6;
+            offset = -5 + (round * 4) % 15;
+            hold   = (round == 1) ? 30 : 4 + (round * 11) % 27;
+            sweep_round(h, offset, hold, round % 2, delay_ps, previous);
+        end
+        for (k = 0; k < SWEEP_TRIALS; k = k + 1)
+            sweep_bonded(k, previous);
+
+        worst      = -1;
+        best       = NEVER;
+        zero_worst = -1;
+        list       = "";
+        for (k = 0; k < sweep_resets; k = k + 1) begin
+            if (sweep_current[k] > worst)
+                worst = sweep_current[k];
+            if (sweep_current[k] >= 0 && sweep_current[k] < best)
+                best = sweep_current[k];
+            if (sweep_zero[k] > zero_worst)
+                zero_worst = sweep_zero[k];
+            list = {list, $sformatf(" %0d/%0d", sweep_zero[k], sweep_current[k])};
+        end
+        $display("ring reset sweep: %0d resets, last reset value / first current value with the data word in R +%0s",
+                 sweep_resets, list);
+        $display("ring reset sweep: first current value in R + %0d to R + %0d, reset value up to R + %0d",
+                 best, worst, zero_worst);
     endtask
 
     // ================================================================
@@ -3555,8 +4000,10 @@ module golay_sync_tb;
             if (test_name == "fullscale")
                 run_decision_at_loss();
             if (test_name == "thresh_max") begin
-                watchdog_ns = watchdog_ns + 20000;
-                standard_preamble();
+                watchdog_ns = watchdog_ns + 60000;
+                standard_preamble(0, PREAMBLE_THRESHOLD);
+                standard_preamble(6, FULL_THRESHOLD);
+                standard_preamble(5, BONDED_THRESHOLD);
             end
             if (test_name == "lost")
                 run_loss_rules();

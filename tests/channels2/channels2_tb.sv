@@ -1,6 +1,6 @@
 // ====================================================================
 // channels2_tb.sv
-// Two-channel block with the AFE on either phase
+// Testbench of the two-channel block
 // ====================================================================
 
 `timescale 1ns / 1ps
@@ -17,12 +17,15 @@ module channels2_tb;
     localparam integer AMPLITUDE  = 90;
 
     localparam [7:0] ADDR_STATUS = 8'h01;
+    localparam [7:0] ADDR_QUAL   = 8'h02;
+    localparam [7:0] ADDR_TRACK  = 8'h03;
     localparam [7:0] ADDR_PEAK   = 8'h04;
     localparam [7:0] ADDR_THRESH = 8'h10;
 
     localparam [3:0] OP_READ  = 4'd0;
     localparam [3:0] OP_WRITE = 4'd1;
     localparam [3:0] OP_ARM   = 4'd2;
+    localparam [3:0] OP_STOP  = 4'd3;
 
     localparam [3:0] ST_DONE    = 4'd0;
     localparam [3:0] ST_REFUSED = 4'd1;
@@ -111,38 +114,58 @@ module channels2_tb;
     endfunction
 
     // ================================================================
-    // Golay pair of length 256
+    // Golay pairs in the order sent
     // ================================================================
 
+    // IEEE 802.11ad-2012, section 21.11, sends the recursion's A and B
+    // read backwards, Ga(n) = A(N - 1 - n), and its table of Ga128
+    // starts +1 +1 -1 -1 -1 -1 -1 -1 -1 +1. Length 256 adds one stage.
     integer golay_a [0:LENGTH-1];
     integer golay_b [0:LENGTH-1];
+    integer short_a [0:127];
+    integer short_b [0:127];
+    integer ga128_table [0:9];
 
-    function automatic void build_golay();
+    function automatic void build_golay(input integer stages);
         integer delays  [0:7];
         integer weights [0:7];
+        integer a       [0:LENGTH-1];
+        integer b       [0:LENGTH-1];
         integer a_next  [0:LENGTH-1];
         integer b_next  [0:LENGTH-1];
+        integer length;
         integer k;
         integer n;
         integer b_delayed;
 
         delays  = '{1, 8, 2, 4, 16, 32, 64, 128};
         weights = '{-1, -1, -1, -1, 1, -1, -1, -1};
+        length  = 1 << stages;
 
         for (n = 0; n < LENGTH; n = n + 1) begin
-            golay_a[n] = (n == 0) ? 1 : 0;
-            golay_b[n] = (n == 0) ? 1 : 0;
+            a[n] = (n == 0) ? 1 : 0;
+            b[n] = (n == 0) ? 1 : 0;
         end
 
-        for (k = 0; k < 8; k = k + 1) begin
-            for (n = 0; n < LENGTH; n = n + 1) begin
-                b_delayed = (n >= delays[k]) ? golay_b[n - delays[k]] : 0;
-                a_next[n] = weights[k] * golay_a[n] + b_delayed;
-                b_next[n] = weights[k] * golay_a[n] - b_delayed;
+        for (k = 0; k < stages; k = k + 1) begin
+            for (n = 0; n < length; n = n + 1) begin
+                b_delayed = (n >= delays[k]) ? b[n - delays[k]] : 0;
+                a_next[n] = weights[k] * a[n] + b_delayed;
+                b_next[n] = weights[k] * a[n] - b_delayed;
             end
-            for (n = 0; n < LENGTH; n = n + 1) begin
-                golay_a[n] = a_next[n];
-                golay_b[n] = b_next[n];
+            for (n = 0; n < length; n = n + 1) begin
+                a[n] = a_next[n];
+                b[n] = b_next[n];
+            end
+        end
+
+        for (n = 0; n < length; n = n + 1) begin
+            if (stages == 8) begin
+                golay_a[n] = a[length - 1 - n];
+                golay_b[n] = b[length - 1 - n];
+            end else begin
+                short_a[n] = a[length - 1 - n];
+                short_b[n] = b[length - 1 - n];
             end
         end
     endfunction
@@ -159,7 +182,9 @@ module channels2_tb;
     initial begin
         block_sign = '{1, 1, 1, 1, 1, 1, -1, -1, -1, 1, -1, -1, 1, -1, -1, -1};
         block_is_b = '{0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
-        build_golay();
+        build_golay(8);
+        build_golay(7);
+        ga128_table = '{1, 1, -1, -1, -1, -1, -1, -1, -1, 1};
     end
 
     // The packet starts at lane 0 of S word first_word.
@@ -167,16 +192,56 @@ module channels2_tb;
     integer word_phase;
     integer first_word = 1 << 24;
 
+    // H2 takes the packet on S, one chip a sample. For H0 each chip of
+    // length 128 is held for two S samples and turned to the C0 band at
+    // -fs/4, by (-j)^n for S sample n.
+    integer packet_hyp    = 2;
+    integer packet_blocks = BLOCKS;
+
     function automatic integer chip_value(input integer sample);
         integer offset;
         integer block;
         integer chip;
         offset = sample - 5 * first_word;
-        if (offset < 0 || offset >= BLOCKS * LENGTH)
+        if (offset < 0 || offset >= packet_blocks * LENGTH)
             return 0;
         block = offset / LENGTH;
-        chip  = (block_is_b[block] != 0) ? golay_b[offset % LENGTH] : golay_a[offset % LENGTH];
+        if (packet_hyp == 0)
+            chip = (block_is_b[block] != 0) ? short_b[(offset % LENGTH) / 2] : short_a[(offset % LENGTH) / 2];
+        else
+            chip = (block_is_b[block] != 0) ? golay_b[offset % LENGTH] : golay_a[offset % LENGTH];
         return AMPLITUDE * block_sign[block] * chip;
+    endfunction
+
+    function automatic [15:0] sample_word(input integer sample);
+        integer value;
+        integer i;
+        integer q;
+        value = chip_value(sample);
+        i = value;
+        q = 0;
+        if (packet_hyp == 0) begin
+            i = ((sample % 4) == 0) ? value : ((sample % 4) == 2) ? -value : 0;
+            q = ((sample % 4) == 1) ? -value : ((sample % 4) == 3) ? value : 0;
+        end
+        return {q[7:0], i[7:0]};
+    endfunction
+
+    // Random samples of 20 to 40 on every lane, for the commit phase
+    bit        random_on = 1'b0;
+    reg [31:0] random_state = 32'hC0FF_EE11;
+
+    function automatic [15:0] random_sample();
+        integer i;
+        integer q;
+        random_state = random_state * 32'd1664525 + 32'd1013904223;
+        i = 20 + integer'(random_state[20:16]) % 21;
+        q = 20 + integer'(random_state[28:24]) % 21;
+        if (random_state[30])
+            i = -i;
+        if (random_state[31])
+            q = -q;
+        return {q[7:0], i[7:0]};
     endfunction
 
     // The AFE drives S word w in tick 2w - 2 (phase 0) or 2w - 1 (phases 1
@@ -188,16 +253,13 @@ module channels2_tb;
         integer t;
         integer word;
         integer lane;
-        integer value;
         t = tick();
         noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
         if (t >= 0 && (t % 2) == word_phase) begin
             word = (t + 2 - word_phase) / 2;
             afe_valid = 1'b1;
-            for (lane = 0; lane < 5; lane = lane + 1) begin
-                value = chip_value(5 * word + lane);
-                afe_data[16*lane +: 16] = {8'd0, value[7:0]};
-            end
+            for (lane = 0; lane < 5; lane = lane + 1)
+                afe_data[16*lane +: 16] = random_on ? random_sample() : sample_word(5 * word + lane);
         end else begin
             afe_valid = t >= 0 && phase == 2;
             afe_data  = {noise[15:0], noise, noise};
@@ -292,7 +354,7 @@ module channels2_tb;
 
     task automatic fail(input string message);
         failures = failures + 1;
-        if (failures <= 20)
+        if (failures <= 100)
             $display("ERROR tick %0d: %0s", tick(), message);
     endtask
 
@@ -312,16 +374,19 @@ module channels2_tb;
     integer det_ticks [0:63];
     integer det_count = 0;
 
+    bit     monitor_on = 1'b1;
+    integer flag_bank  = 2;
+
     always @(negedge core_clk) begin
-        if (tick() >= 0) begin
-            if (dm_det[1:0] !== 2'b00)
+        if (tick() >= 0 && monitor_on) begin
+            if ((dm_det & ~(3'd1 << flag_bank)) !== 3'b000)
                 fail($sformatf("dm_det %b on a bank whose threshold cannot be reached", dm_det));
-            if (dm_det[2] === 1'b1) begin
+            if (dm_det[flag_bank] === 1'b1) begin
                 if (det_count < 64)
                     det_ticks[det_count] = tick();
                 det_count = det_count + 1;
-            end else if (dm_det[2] !== 1'b0) begin
-                fail("dm_det[2] unknown");
+            end else if (dm_det[flag_bank] !== 1'b0) begin
+                fail($sformatf("dm_det[%0d] unknown", flag_bank));
             end
         end
     end
@@ -341,7 +406,8 @@ module channels2_tb;
         integer got_i;
         integer got_q;
         t = tick();
-        if (dm_valid === 1'b1) begin
+        if (!monitor_on || packet_hyp != 2) begin
+        end else if (dm_valid === 1'b1) begin
             if (desc_count == 0) begin
                 if (out_last_tick >= 0 && t - out_last_tick != 2)
                     out_gaps = out_gaps + 1;
@@ -386,6 +452,546 @@ module channels2_tb;
     end
 
     // ================================================================
+    // Phase 3: H0 preamble in the standard's order
+    // ================================================================
+
+    // One half-band stage leaves H0 peaks of about 396 against
+    // sidelobes and Gb metrics below 110, and 130 for a correlator
+    // matched to the sequences read the other way round. A C sample k
+    // stands at S sample 2k - 5, and C word v leaves at tick 4v + 14.
+    localparam integer SHORT_THRESHOLD = 250;
+
+    task automatic h0_preamble();
+        integer    k;
+        integer    first_out;
+        integer    time_x8;
+        integer    error_x8;
+        integer    worst;
+        integer    flags;
+        integer    found;
+        integer    t;
+        reg [15:0] peak;
+        reg [15:0] state;
+        reg [3:0]  status;
+
+        for (k = 0; k < 10; k = k + 1)
+            if (short_a[k] != ga128_table[k])
+                fail($sformatf("Ga128 chip %0d is %0d, IEEE 802.11ad-2012 section 21.11 gives %0d",
+                               k, short_a[k], ga128_table[k]));
+        packet_hyp = 0;
+        flag_bank  = 0;
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd0, SHORT_THRESHOLD[15:0]);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd1, 16'h1FFF);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd2, 16'h1FFF);
+        ring_command(OP_WRITE, ADDR_TRACK, 16'h0000);
+        ring_command(OP_ARM, 8'h00, 16'd0);
+        repeat (400) @(negedge core_clk);
+        first_word = tick() / 2 + 4;
+        while (tick() < 2 * first_word + 2 * (BLOCKS * LENGTH / 5) + 600)
+            @(negedge core_clk);
+
+        // one flag for each training block, within 36 cycles of its end
+        worst = 0;
+        flags = 0;
+        for (k = 0; k < det_count && k < 64; k = k + 1) begin
+            if (desc_tick >= 0 && det_ticks[k] > desc_tick)
+                break;
+            flags = flags + 1;
+            found = 0;
+            for (t = 0; t < STF_BLOCKS; t = t + 1)
+                if (det_ticks[k] - (2 * ((5 * first_word + LENGTH * (t + 1) - 1) / 5) - 2 + word_phase) > 0 &&
+                    det_ticks[k] - (2 * ((5 * first_word + LENGTH * (t + 1) - 1) / 5) - 2 + word_phase) <= 36) begin
+                    found = 1;
+                    if (det_ticks[k] - (2 * ((5 * first_word + LENGTH * (t + 1) - 1) / 5) - 2 + word_phase) > worst)
+                        worst = det_ticks[k] - (2 * ((5 * first_word + LENGTH * (t + 1) - 1) / 5) - 2 + word_phase);
+                end
+            if (found == 0)
+                fail($sformatf("dm_det[0] in tick %0d, away from the training blocks", det_ticks[k]));
+        end
+        if (flags < STF_BLOCKS)
+            fail($sformatf("%0d flags of H0 on the H0 preamble in the standard's order, expected %0d", flags, STF_BLOCKS));
+
+        ring_request(OP_READ, ADDR_PEAK, 16'd0, status, peak);
+        ring_request(OP_READ, ADDR_STATUS, 16'd0, status, state);
+        if (desc_count != 1 || peak[15:13] !== 3'd0 || integer'(peak[12:0]) < SHORT_THRESHOLD || state[6:0] !== 7'b00_000_11)
+            fail($sformatf("H0 preamble in the standard's order not found: PEAK %04h, STATUS %04h, %0d descriptors",
+                           peak, state, desc_count));
+        if (desc_count > 0) begin
+            first_out = desc_tick;
+            for (t = desc_tick; t > 2 * first_word - 400; t = t - 1)
+                if (valid_seen[t % 4096] === 1'b1)
+                    first_out = t;
+            time_x8  = 4 * (5 * first_word + STF_BLOCKS * LENGTH) + 22 - 40 * ((first_out - 14) / 4);
+            error_x8 = 8 * integer'(desc_time) - time_x8;
+            freq_signed = {{8{desc_freq[23]}}, desc_freq};
+            if (desc_mode !== 2'd0 || desc_hyp !== 3'd0 || error_x8 > 8 || error_x8 < -8 || freq_signed > 64 || freq_signed < -64)
+                fail($sformatf("H0 descriptor mode %0d hyp %0d time %0d freq %06h, expected mode 0 hyp 0 time %0.2f",
+                               desc_mode, desc_hyp, desc_time, desc_freq, time_x8 / 8.0));
+        end
+        $display("H0 preamble in the standard's order: PEAK %04h, descriptor at tick %0d mode %0d hyp %0d time %0d freq %06h, %0d flags, latency at most %0d cycles",
+                 peak, desc_tick, desc_mode, desc_hyp, desc_time, desc_freq, flags, worst);
+    endtask
+
+    // Output valid for the descriptor time, kept for 4,096 ticks
+    reg valid_seen [0:4095];
+
+    always @(negedge core_clk)
+        if (tick() >= 0)
+            valid_seen[tick() % 4096] = dm_valid;
+
+    // ================================================================
+    // Ring log
+    // ================================================================
+
+    // The word driven in ring cycle c is sampled at the edge that ends
+    // it, and its response is logged under c + 1.
+    localparam integer RING_LOG = 4096;
+
+    integer    ring_cycle = 0;
+    integer    ring_base  = 1 << 30;
+    reg        ring_got_valid [0:RING_LOG-1];
+    reg [15:0] ring_got_word  [0:RING_LOG-1];
+
+    always @(posedge ring_clk) begin
+        ring_got_valid[ring_cycle % RING_LOG] = ring_out_valid;
+        ring_got_word[ring_cycle % RING_LOG]  = ring_out_data;
+        ring_cycle <= ring_cycle + 1;
+    end
+
+    task automatic ring_put(input bit valid, input [15:0] word);
+        @(negedge ring_clk);
+        ring_in_valid = valid;
+        ring_in_data  = valid ? word : 16'h0000;
+    endtask
+
+    // ================================================================
+    // Phase 4: ring resets around selections
+    // ================================================================
+
+    // As in the four-channel testbench: every round selects H1 or H2
+    // alone at threshold 0 and QUAL 1 on a zero input, the ring reset
+    // pin falls a set number of ring cycles from the expected selection
+    // and is held 4 to 30 cycles, and STATUS and PEAK are read in turn
+    // from cycle R or R + 1. A read shows 0 until the first current
+    // value, and then a value that the core held after R and at most 13
+    // ring cycles before its data word arrived. The arm acts within 2
+    // ring cycles of its header and the reload's stop within 5 of R.
+    // The node acknowledges the transfer in flight at the release, sees
+    // its request fall, then sees the next request and loads it, each
+    // step taking two cycles to synchronize and one to act, so a read
+    // shows the reset value before cycle R + 9 and a current value from
+    // R + 9 on (interface description, section 7.6).
+    localparam integer SWEEP_ROUNDS = 16;
+    localparam integer SWEEP_READS  = 16;
+    localparam integer SWEEP_TRIALS = 3;
+    localparam integer MAX_RESETS   = SWEEP_ROUNDS + SWEEP_TRIALS;
+    localparam integer STATUS_RELOAD_CYCLES = 9;
+    localparam longint STALE_PS     = 130000;
+    localparam longint PERIOD_PS    = 710;
+
+    integer    sweep_bank   = 0;
+    integer    sweep_flags  = 0;
+    longint    sweep_flag   [0:1];
+    bit        sweep_watch  = 1'b0;
+    integer    sweep_resets = 0;
+    integer    sweep_current [0:MAX_RESETS-1];
+    integer    sweep_zero    [0:MAX_RESETS-1];
+    integer    read_head    [0:SWEEP_READS-1];
+    integer    read_data    [0:SWEEP_READS-1];
+    reg [15:0] entry_value  [0:3];
+    integer    entry_state  [0:3];
+    longint    entry_from   [0:3];
+    longint    entry_sure   [0:3];
+    integer    entries      = 0;
+
+    // edge that holds a selection flagged at the port
+    always @(negedge core_clk) begin : sweep_monitor
+        if (sweep_watch && sweep_flags < 2 && dm_det[sweep_bank] === 1'b1) begin
+            sweep_flag[sweep_flags] = longint'($realtime * 1000.0) + PERIOD_PS / 2;
+            sweep_flags = sweep_flags + 1;
+        end
+    end
+
+    function automatic longint now_ps();
+        return longint'($realtime * 1000.0);
+    endfunction
+
+    function automatic [1:0] winner_mode(input [2:0] winner);
+        return (winner == 3'd2) ? 2'd1 : 2'd0;
+    endfunction
+
+    task automatic entry_add(input [15:0] value, input integer state, input longint from_ps, input longint sure_ps);
+        entry_value[entries] = value;
+        entry_state[entries] = state;
+        entry_from[entries]  = from_ps;
+        entry_sure[entries]  = sure_ps;
+        entries = entries + 1;
+    endtask
+
+    task automatic sweep_arm(input integer h, input integer qual, output longint arm_ps);
+        ring_command(OP_WRITE, ADDR_QUAL, qual[15:0]);
+        ring_command(OP_WRITE, ADDR_THRESH + h[7:0], 16'h0000);
+        repeat (10) @(negedge ring_clk);
+        sweep_bank  = h;
+        sweep_flags = 0;
+        sweep_watch = 1'b1;
+        arm_ps = now_ps();
+        ring_command(OP_ARM, 8'h00, 16'd0);
+    endtask
+
+    task automatic sweep_reset_pin(input longint at_ps, input integer hold, output longint fall_ps);
+        while (now_ps() < at_ps)
+            @(negedge ring_clk);
+        fall_ps = now_ps();
+        ring_rst_n    = 1'b0;
+        ring_in_valid = 1'b0;
+        repeat (hold - 1) ring_put(1'b0, 16'd0);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_base  = ring_cycle + 2;
+    endtask
+
+    task automatic sweep_reads(input integer first);
+        integer k;
+        while (ring_cycle + 1 < ring_base + first)
+            ring_put(1'b0, 16'd0);
+        for (k = 0; k < SWEEP_READS; k = k + 1) begin
+            ring_put(1'b1, {1'b0, 3'd0, OP_READ, (k % 2 == 0) ? ADDR_STATUS : ADDR_PEAK});
+            read_head[k] = ring_cycle;
+            ring_put(1'b1, 16'h0000);
+            read_data[k] = ring_cycle;
+        end
+        ring_put(1'b0, 16'd0);
+        repeat (3) @(negedge ring_clk);
+    endtask
+
+    // Reads against the entries, no entry older than one already shown
+    task automatic sweep_check(input string what);
+        integer    k;
+        integer    j;
+        integer    low;
+        integer    high;
+        integer    shown;
+        integer    last;
+        integer    offset;
+        bit        reset_value;
+        longint    data_ps;
+        longint    oldest;
+        reg [15:0] value;
+        reg [15:0] head;
+        reg [7:0]  addr;
+        string     allowed;
+        last = 0;
+        sweep_current[sweep_resets] = -1;
+        sweep_zero[sweep_resets]    = -1;
+        for (k = 0; k < SWEEP_READS; k = k + 1) begin
+            addr    = (k % 2 == 0) ? ADDR_STATUS : ADDR_PEAK;
+            head    = ring_got_word[(read_head[k] + 1) % RING_LOG];
+            value   = ring_got_word[(read_data[k] + 1) % RING_LOG];
+            offset  = read_data[k] - ring_base;
+            data_ps = longint'(read_data[k]) * 10000 + 5000;
+            if (ring_got_valid[(read_head[k] + 1) % RING_LOG] !== 1'b1 || head !== {1'b1, 3'd0, ST_DONE, addr})
+                fail($sformatf("read of %02h after %0s answered %04h %04h", addr, what, head, value));
+
+            reset_value = (addr == ADDR_PEAK) ? value === 16'h0000 : value[6:0] === 7'd0;
+            if (reset_value && sweep_current[sweep_resets] < 0)
+                sweep_zero[sweep_resets] = offset;
+            else if (sweep_current[sweep_resets] < 0)
+                sweep_current[sweep_resets] = offset;
+
+            if (offset < STATUS_RELOAD_CYCLES) begin
+                if (!reset_value)
+                    fail($sformatf("%0s %04h with its data word in R + %0d after %0s, the reset value holds up to R + %0d",
+                                   (addr == ADDR_PEAK) ? "PEAK" : "STATUS", value, offset, what, STATUS_RELOAD_CYCLES - 1));
+            end else begin
+                oldest = data_ps - STALE_PS - PERIOD_PS;
+                if (oldest < longint'(ring_base) * 10000 - 5000)
+                    oldest = longint'(ring_base) * 10000 - 5000;
+                low  = 0;
+                high = 0;
+                for (j = 1; j < entries; j = j + 1) begin
+                    if (entry_sure[j] <= oldest)
+                        low = j;
+                    if (entry_from[j] <= data_ps)
+                        high = j;
+                end
+                if (low < last)
+                    low = last;
+                shown = -1;
+                for (j = low; j <= high && shown < 0; j = j + 1)
+                    if (addr == ADDR_PEAK ? value === entry_value[j] :
+                        value[6:0] === {winner_mode(entry_value[j][15:13]), entry_value[j][15:13], entry_state[j][1:0]})
+                        shown = j;
+                if (shown >= 0) begin
+                    last = shown;
+                end else begin
+                    allowed = "";
+                    for (j = low; j <= high; j = j + 1)
+                        allowed = {allowed, $sformatf(" %04h", (addr == ADDR_PEAK) ? entry_value[j] :
+                                   {9'd0, winner_mode(entry_value[j][15:13]), entry_value[j][15:13], entry_state[j][1:0]})};
+                    fail($sformatf("%0s %04h with its data word in R + %0d after %0s, the core allows%0s",
+                                   (addr == ADDR_PEAK) ? "PEAK" : "STATUS", value, offset, what, allowed));
+                end
+            end
+        end
+        sweep_resets = sweep_resets + 1;
+    endtask
+
+    task automatic sweep_settle(input [15:0] expected, input string what);
+        wait_core_ready();
+        repeat (16) @(negedge ring_clk);
+        expect_peak(expected, what);
+    endtask
+
+    task automatic sweep_round(input integer h, input integer offset, input integer hold, input integer first,
+                               input longint delay_ps, inout [15:0] previous);
+        longint    arm_ps;
+        longint    fall_ps;
+        longint    release_ps;
+        reg [15:0] after;
+        string     what;
+        sweep_arm(h, 1, arm_ps);
+        sweep_reset_pin(arm_ps + delay_ps + longint'(offset) * 10000, hold, fall_ps);
+        release_ps = longint'(ring_base) * 10000 - 5000;
+        sweep_reads(first);
+        sweep_watch = 1'b0;
+
+        entries = 0;
+        entry_add(previous, 0, 0, 0);
+        entry_add(previous, 1, arm_ps, arm_ps + 40000);
+        after = previous;
+        if (sweep_flags > 0) begin
+            after = {h[2:0], 13'd0};
+            entry_add(after, 2, sweep_flag[0] - 3 * PERIOD_PS, sweep_flag[0] + 3 * PERIOD_PS);
+            if (release_ps < sweep_flag[0])
+                release_ps = sweep_flag[0];
+            what = $sformatf("ring reset %0d, held %0d cycles, pin %0.1f ring cycles from the selection of H%0d",
+                             sweep_resets, hold, (fall_ps - sweep_flag[0]) / 10000.0, h);
+        end else begin
+            what = $sformatf("ring reset %0d, held %0d cycles, before a selection of H%0d", sweep_resets, hold, h);
+        end
+        entry_add(after, 0, release_ps, release_ps + 50000 + 10 * PERIOD_PS);
+        sweep_check(what);
+        $display("%0s: reset value up to R + %0d, current from R + %0d", what,
+                 sweep_zero[sweep_resets - 1], sweep_current[sweep_resets - 1]);
+        sweep_settle(after, what);
+        previous = after;
+    endtask
+
+    // H1 selected, then QUAL 2 and three Ga256 blocks for H2, with the
+    // pin falling around the selection of H2 and held 5 cycles. After
+    // the first trial has measured when H2 selects, the packet is placed
+    // so that the selection comes 3 to 8 ns after an edge at which the
+    // node drops its status acknowledge (R + 6 after the last ring reset
+    // and every 6 cycles after that), and the pin falls 5 ns before that
+    // edge. The reset then cuts the transfer that carries the status
+    // captured just before the selection.
+    longint bonded_delay = -1;
+
+    task automatic sweep_bonded(input integer trial, inout [15:0] previous);
+        integer    k;
+        longint    start_ps;
+        longint    drop_ps;
+        longint    offset_ps;
+        longint    pin_ps;
+        longint    arm_ps;
+        longint    fall_ps;
+        longint    select_ps;
+        longint    release_ps;
+        reg [3:0]  status;
+        reg [15:0] peak;
+        string     what;
+
+        sweep_arm(1, 1, arm_ps);
+        while (sweep_flags == 0 && now_ps() < arm_ps + 400000)
+            @(negedge ring_clk);
+        repeat (4) @(negedge ring_clk);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd1, 16'h1FFF);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd2, 16'h0200);
+        ring_command(OP_WRITE, ADDR_QUAL, 16'h0002);
+        repeat (10) @(negedge ring_clk);
+        sweep_bank  = 2;
+        sweep_flags = 0;
+        sweep_watch = 1'b1;
+        arm_ps = now_ps();
+        ring_command(OP_ARM, 8'h00, 16'd0);
+        packet_hyp    = 2;
+        packet_blocks = 3;
+        first_word    = tick() / 2 + 100;
+        pin_ps        = -1;
+        if (bonded_delay >= 0) begin
+            drop_ps = longint'(ring_base) * 10000 - 5000;
+            for (k = 0; k < 60 && pin_ps < 0; k = k + 1) begin
+                select_ps = now_ps() + longint'(2 * first_word - tick()) * PERIOD_PS + bonded_delay;
+                offset_ps = (select_ps - drop_ps) % 60000;
+                if (offset_ps >= 3000 && offset_ps <= 8000)
+                    pin_ps = select_ps - offset_ps - 5000;
+                else
+                    first_word = first_word + 1;
+            end
+        end
+        start_ps = now_ps() + longint'(2 * first_word - tick()) * PERIOD_PS;
+        while (sweep_flags == 0 && tick() < 2 * first_word + 2 * (2 * LENGTH / 5) + 40)
+            @(negedge ring_clk);
+        if (sweep_flags == 0)
+            fail($sformatf("no flag of H2 on the first Ga256 block (ring reset %0d)", sweep_resets));
+        select_ps = sweep_flag[0] + longint'(2 * 51) * PERIOD_PS;
+        if (pin_ps < 0)
+            pin_ps = select_ps + (longint'(trial) - 1) * 10000;
+        sweep_reset_pin(pin_ps, 5, fall_ps);
+        release_ps = longint'(ring_base) * 10000 - 5000;
+        sweep_reads(1);
+        sweep_watch = 1'b0;
+        packet_blocks = BLOCKS;
+        first_word    = 1 << 24;
+        if (sweep_flags < 2) begin
+            fail($sformatf("no flag of H2 on the second Ga256 block (ring reset %0d)", sweep_resets));
+        end else begin
+            select_ps = sweep_flag[1];
+            if (bonded_delay < 0)
+                bonded_delay = select_ps - start_ps;
+        end
+
+        wait_core_ready();
+        repeat (16) @(negedge ring_clk);
+        ring_request(OP_READ, ADDR_PEAK, 16'd0, status, peak);
+        if (peak[15:13] !== 3'd2 || integer'(peak[12:0]) < 512)
+            fail($sformatf("H2 not selected on the three-block preamble: PEAK %04h", peak));
+
+        entries = 0;
+        entry_add({3'd1, 13'd0}, 2, 0, 0);
+        entry_add({3'd1, 13'd0}, 1, arm_ps, arm_ps + 40000);
+        entry_add(peak, 2, select_ps - 3 * PERIOD_PS, select_ps + 3 * PERIOD_PS);
+        if (release_ps < select_ps)
+            release_ps = select_ps;
+        entry_add(peak, 0, release_ps, release_ps + 50000 + 10 * PERIOD_PS);
+        what = $sformatf("ring reset %0d, held 5 cycles, pin %0.1f ns after the selection of H2 on a Ga256 preamble",
+                         sweep_resets, (fall_ps - select_ps) / 1000.0);
+        sweep_check(what);
+        $display("%0s: reset value up to R + %0d, current from R + %0d", what,
+                 sweep_zero[sweep_resets - 1], sweep_current[sweep_resets - 1]);
+        sweep_settle(peak, what);
+        previous = peak;
+    endtask
+
+    task automatic ring_reset_sweep();
+        integer    round;
+        integer    k;
+        integer    worst;
+        integer    best;
+        integer    zero_worst;
+        longint    arm_ps;
+        longint    delay_ps;
+        reg [15:0] previous;
+
+        monitor_on = 1'b0;
+        packet_hyp = 2;
+        first_word = 1 << 24;
+
+        // calibration without a reset
+        sweep_arm(2, 1, arm_ps);
+        while (sweep_flags == 0 && now_ps() < arm_ps + 400000)
+            @(negedge ring_clk);
+        sweep_watch = 1'b0;
+        if (sweep_flags == 0)
+            fail("no flag of H2 after an arm at threshold 0");
+        delay_ps = sweep_flag[0] - arm_ps;
+        ring_command(OP_STOP, 8'h00, 16'd0);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd2, 16'h0200);
+        repeat (12) @(negedge ring_clk);
+        previous = {3'd2, 13'd0};
+        expect_peak(previous, "after the calibration selection");
+        $display("ring reset sweep: selection %0.1f ns after the arm is sent", delay_ps / 1000.0);
+
+        for (round = 0; round < SWEEP_ROUNDS; round = round + 1)
+            sweep_round(1 + round % 2, -5 + (round * 4) % 15, (round == 1) ? 30 : 4 + (round * 11) % 27,
+                        round % 2, delay_ps, previous);
+        for (k = 0; k < SWEEP_TRIALS; k = k + 1)
+            sweep_bonded(k, previous);
+
+        worst      = -1;
+        best       = 1 << 30;
+        zero_worst = -1;
+        for (k = 0; k < sweep_resets; k = k + 1) begin
+            if (sweep_current[k] > worst)
+                worst = sweep_current[k];
+            if (sweep_current[k] >= 0 && sweep_current[k] < best)
+                best = sweep_current[k];
+            if (sweep_zero[k] > zero_worst)
+                zero_worst = sweep_zero[k];
+        end
+        $display("ring reset sweep: %0d resets, first current value in R + %0d to R + %0d, reset value up to R + %0d",
+                 sweep_resets, best, worst, zero_worst);
+    endtask
+
+    // ================================================================
+    // Phase 5: detection flags after decisions
+    // ================================================================
+
+    // Every threshold is 0 and every lane carries a random sample of 20
+    // to 40, so each word hits. After a decision in cycle c the event
+    // register of every bank that takes a word in c + 1 holds a Ga hit,
+    // shown on dm_det in c + 2: H0 and H1 when c + 1 is 1 mod 4 (C word
+    // v at 4v + 5, its event at 4v + 13), and H2 when c + 1 is even (S
+    // word w at 2w, its event at 2w + 8). The clear holds every flag low
+    // from c + 3 until the arm at the end of the track has been masked.
+    localparam integer COMMIT_TRACK     = 2;
+    localparam integer COMMIT_TICKS     = 12000;
+    localparam integer COMMIT_DECISIONS = 5;
+
+    bit     commit_watch   = 1'b0;
+    integer commit_decided = -1;
+    integer commit_seen    = 0;
+    integer commit_flagged = 0;
+    integer commit_quiet   = 16 * COMMIT_TRACK + 130;
+
+    always @(negedge core_clk) begin : commit_monitor
+        integer t;
+        reg [2:0] expected;
+        t = tick();
+        if (commit_watch && t >= 0) begin
+            if (commit_decided >= 0 && t == commit_decided + 2) begin
+                expected = {((t - 1) % 2) == 0, {2{((t - 1) % 4) == 1}}};
+                if (dm_det !== expected)
+                    fail($sformatf("dm_det %b in cycle c + 2 after the decision in tick %0d, the event registers of c + 1 hold %b",
+                                   dm_det, commit_decided, expected));
+                if (expected != 3'b000)
+                    commit_flagged = commit_flagged + 1;
+            end else if (commit_decided >= 0 && t >= commit_decided + 3 && t <= commit_decided + commit_quiet &&
+                         dm_det !== 3'b000) begin
+                fail($sformatf("dm_det %b in cycle c + %0d after the decision in tick %0d, low from c + 3 to c + %0d",
+                               dm_det, t - commit_decided, commit_decided, commit_quiet));
+            end
+            if (dm_desc_valid === 1'b1) begin
+                commit_decided = t - 1;
+                commit_seen = commit_seen + 1;
+            end
+        end
+    end
+
+    task automatic commit_flags();
+        integer start;
+        monitor_on = 1'b0;
+        ring_command(OP_WRITE, ADDR_QUAL, 16'h0001);
+        ring_command(OP_WRITE, ADDR_TRACK, COMMIT_TRACK[15:0]);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd0, 16'h0000);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd1, 16'h0000);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd2, 16'h0000);
+        random_on = 1'b1;
+        ring_command(OP_ARM, 8'h00, 16'd0);
+        commit_watch = 1'b1;
+        start = tick();
+        while (tick() < start + COMMIT_TICKS)
+            @(negedge core_clk);
+        commit_watch = 1'b0;
+        random_on    = 1'b0;
+        $display("dm_det after %0d decisions: flags of the banks that take a word in c + 1 shown in c + 2 after %0d, all low from c + 3 to c + %0d",
+                 commit_seen, commit_flagged, commit_quiet);
+        if (commit_seen < COMMIT_DECISIONS)
+            fail($sformatf("%0d decisions in %0d ticks, at least %0d expected", commit_seen, COMMIT_TICKS, COMMIT_DECISIONS));
+    endtask
+
+    // ================================================================
     // Sequence
     // ================================================================
 
@@ -414,7 +1020,10 @@ module channels2_tb;
         case (phase)
             0:       $display("AFE words on even ticks");
             1:       $display("AFE words on odd ticks");
-            default: $display("AFE words on odd ticks, decoy words on even ticks");
+            2:       $display("AFE words on odd ticks, decoy words on even ticks");
+            3:       $display("H0 preamble in the standard's order");
+            4:       $display("ring resets around selections");
+            default: $display("detection flags after decisions");
         endcase
         word_phase = (phase == 0) ? 0 : 1;
 
@@ -428,6 +1037,18 @@ module channels2_tb;
 
         // Configuration and arm
         wait_core_ready();
+        if (phase >= 3) begin
+            case (phase)
+                3:       h0_preamble();
+                4:       ring_reset_sweep();
+                default: commit_flags();
+            endcase
+            if (failures == 0)
+                $display("BENCH PASS phase %0d", phase);
+            else
+                $display("BENCH FAIL phase %0d: %0d errors", phase, failures);
+            $finish;
+        end
         expect_peak(16'h0000, "before any selection");
         ring_request(OP_WRITE, ADDR_PEAK, 16'hFFFF, status, value);
         if (status !== ST_BAD || value !== 16'hFFFF)
@@ -509,6 +1130,8 @@ module channels2_tb;
     // Watchdog
     initial begin
         #20000;
+        if (phase >= 3)
+            #60000;
         $display("BENCH FAIL phase %0d: timeout", phase);
         $finish;
     end
