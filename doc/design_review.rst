@@ -158,8 +158,7 @@ requirements.
        running, and the commit and descriptor follow at the Gb peak
        (specification 9.2 to 9.4).
      - Bench runs ``workload``, ``gaps``, ``fullscale`` and ``lost``, which
-       compare every output word and the descriptor time, which points
-       into the words already sent.
+       compare every output word and the descriptor time.
    * - S2
      - A core reset of three core cycles (2.13 ns) is missed by
        ``ring_clk`` in about four cases of five, so the node never
@@ -180,6 +179,10 @@ requirements.
 
 2. Findings on ECO 1
 ====================
+
+Sections 2 to 4 hold the findings on the ECO releases 1.1 to 1.3. The
+specification sections, make targets and sign-off configurations that
+they name are those of commit 880381f, which builds those releases.
 
 The change request for ECO 1 (the ``PEAK`` register, release 1.1) was
 read by reviewers who had no part in it. E1 to E3 were raised on the
@@ -681,3 +684,79 @@ work.
      - ``make eco3`` builds that netlist too (commit 098d278); the rest
        of the list then ran in the same clone and passed.
      - Release run s14.
+
+5. Findings on release 2.0
+==========================
+
+The change of release 2.0 (banks matched to the sequences as sent,
+``dm_det`` after a commit, the status after a ring reset, and
+``scan_en`` in the shift mode) was reviewed by a reviewer who had no
+part in it, with the requirements, the specification, the interface
+description, the RTL and constraints of the change and benches of its
+own. The review found no fault in the sequence order of any bank
+length, in ``dm_det`` around a decision, stop or arm, in 7,200 ring
+and core reset orders around a status transfer, or in the timing of
+``scan_en``. V1 to V6 below are what it raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The two-channel bench still drove its length-256 blocks in the
+       order of the recursion, so on the mended banks it found no flag,
+       no descriptor and ``PEAK`` 0x0000 in all three phases, and CI
+       would fail.
+     - medium
+     - The bench sends the sequences time-reversed, as the standard
+       does, and gains the checks of the three defects.
+     - ``tests/channels2``, phases 0 to 5.
+   * - V2
+     - The standard sends the short training field with each chip
+       rotated by pi/2. The banks remove no rotation, and it can't be
+       removed ahead of the block, because the shift is a quarter of a
+       chip rate that differs between hypotheses. On a rotated block a
+       bank peaks at 64 of 128, in two peaks 8 samples either side of
+       the block's end, so the descriptor time is off by 8 samples.
+     - high
+     - None in release 2.0, which adds no function. The interface
+       description (section 4.1) states the halved metric and the
+       timing error. A derotation of each stream by (-j)^n ahead of its
+       quantizer, an exchange and negation of I and Q per lane, would
+       remove both.
+     - None: no bench run drives a rotated preamble.
+   * - V3
+     - The interface description gave no edge by which the first
+       current status arrives after a ring reset.
+     - medium
+     - Interface 7.6 gives ``R+9``, which both benches measured in
+       every reset and now check exactly.
+     - ``ring_reset`` bench run, two-channel phase 4.
+   * - V4
+     - The length-256 and length-512 sequences rest on the recursion
+       alone. Only the first chips of Ga128 are typed in from the
+       standard, and the model and both benches build the longer
+       sequences the same way, so no check is independent of it. If
+       IEEE 802.11ay sends other sequences on bonded channels, H4 to H6
+       never detect.
+     - medium
+     - None: no copy of IEEE 802.11ay was at hand. Specification 6.1
+       says that the longer sequences were not checked against it.
+     - None.
+   * - V5
+     - The ``scan_en`` figures cited runs without a record, and hold was
+       given at SS only.
+     - low
+     - The r07 record and the integration notes (section 10) give the
+       worst setup at SS and hold at FF from ``make paths``.
+     - ``make paths``; sign-off ``slack`` in the shift mode.
+   * - V6
+     - Figures of the release run were missing from the documents.
+     - low
+     - Filled from runs r07 and s15 and the release run.
+     - Release run.

@@ -20,20 +20,19 @@ to each other. Port behaviour and registers are specified in the
 document "golay_sync: interface", and the design in "golay_sync: Golay
 preamble synchronizer specification".
 
+These notes are of release 2.0, one layout built from the RTL. Its
+function is that of release 1.3 except in the three cases that the
+interface description lists in its section 1, and the pins stand at new
+positions on the same edges (section 3).
+
 2. Hand-off views
 =================
 
-The views of the newest release, 1.3, are built by ``make handoff``
-from the final routed database of ECO 3 and its extracted parasitics,
-into ``build/handoff/``. Those of releases 1.2, 1.1 and 1.0 are built
-by ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0``
-into folders of the same names. The file ``MANIFEST``
-in each folder names the release, the commit that the views were built
-from and the checksum of each view. The views of release 1.0 were
-built from commit 04bd491 in the release run s05, on a clean clone.
-Releases 1.1 to 1.3 keep the pins, the outline and the abstract of 1.0,
-so their LEF is the same file. The views are listed below with the step that
-writes each one.
+The views of release 2.0 are built by ``make handoff`` from the final
+routed database and its extracted parasitics, into ``build/handoff/``.
+The file ``MANIFEST`` in that folder names the release, the commit that
+the views were built from and the checksum of each view. The views are
+listed below with the step that writes each one.
 
 ========================  ==============================  ==============  ==================================
 File                      Content                         Written by      Left out
@@ -67,10 +66,12 @@ the slow corner. The models time every port against the block's clock
 pins, with the block's clock tree inside the arcs. They are written
 from a copy of the functional constraints without ``set_driving_cell``,
 so that no arc contains an input driver and the chip's own driver is
-not counted twice. The arcs carry the block's 5% on-chip variation
-derates (10% on paths through the lag memories), so the chip must set
-no derate of its own on the block's cells. ``scan_en`` has no arcs,
-because it is held at 0 in the functional mode.
+not counted twice. The arcs carry no on-chip variation derate, because
+the model writer does not apply the derates of the constraints, so the
+chip must derate the block's arcs by 5%, early and late, as the block
+derates its own cells. ``scan_en`` has no arcs,
+because it is held at 0 in the functional mode. It is timed in the
+shift mode (section 10).
 
 The functional constraints are written with the clock trees propagated
 and with each port budget tied to the register nearest the mean clock
@@ -89,30 +90,30 @@ rectangle at the outline.
 ======  ======================  =====  =====  ==================
 Edge    Pins                    Layer  Count  Position (um)
 ======  ======================  =====  =====  ==================
-west    ``afe_valid``           M4     1      y 37.260
-west    ``afe_data``            M4     80     y 39.276 to 55.884
-east    ``dm_data``             M4     80     y 4.908 to 46.668
-east    ``dm_valid``            M4     1      y 19.404
-east    ``dm_desc_valid``       M4     1      y 14.412
-east    ``dm_desc_freq``        M4     24     y 9.228 to 20.748
-east    ``dm_desc_mode``        M4     2      y 40.908 to 42.060
-east    ``dm_desc_hyp``         M4     3      y 43.500 to 61.644
-east    ``dm_desc_time``        M4     16     y 32.364 to 73.644
-east    ``dm_det``              M4     7      y 109.548 to 120.684
-north   ``ring_clk``            M5     1      x 166.380
-north   ``ring_rst_n``          M5     1      x 163.020
-north   ``ring_in_valid``       M5     1      x 163.308
-north   ``ring_in_data``        M5     16     x 163.404 to 166.092
-north   ``ring_out_valid``      M5     1      x 166.284
-north   ``ring_out_data``       M5     16     x 163.116 to 166.188
-south   ``core_clk``            M5     1      x 140.940
-south   ``core_rst_n``          M5     1      x 102.924
+west    ``afe_valid``           M4     1      y 41.676
+west    ``afe_data``            M4     80     y 39.372 to 53.484
+east    ``dm_data``             M4     80     y 7.980 to 52.812
+east    ``dm_valid``            M4     1      y 26.988
+east    ``dm_desc_valid``       M4     1      y 71.628
+east    ``dm_desc_freq``        M4     24     y 27.756 to 39.084
+east    ``dm_desc_mode``        M4     2      y 89.964 to 102.252
+east    ``dm_desc_hyp``         M4     3      y 52.716 to 72.012
+east    ``dm_desc_time``        M4     16     y 85.548 to 97.260
+east    ``dm_det``              M4     7      y 101.388 to 120.588
+north   ``ring_clk``            M5     1      x 184.140
+north   ``ring_rst_n``          M5     1      x 183.372
+north   ``ring_in_valid``       M5     1      x 186.828
+north   ``ring_in_data``        M5     16     x 185.484 to 188.652
+north   ``ring_out_valid``      M5     1      x 188.172
+north   ``ring_out_data``       M5     16     x 186.732 to 188.364
+south   ``core_clk``            M5     1      x 145.068
+south   ``core_rst_n``          M5     1      x 117.996
 south   ``scan_en``             M5     1      x 120.108
 south   ``scan_in``             M5     33     x 0.780 to 253.836
-south   ``scan_out``            M5     33     x 101.484 to 164.268
+south   ``scan_out``            M5     33     x 106.188 to 161.676
 ======  ======================  =====  =====  ==================
 
-The east bus groups interleave within the ranges given. The lag
+The bus groups of each edge interleave within the ranges given. The lag
 memories stand in one row along the south edge, and the south pins are
 placed in the channels between them. The block routes signals on M2 to
 M7 and uses M8 and M9 for its supply mesh, and every layer is
@@ -145,47 +146,50 @@ extraction that is handed off with the views. Earliest and latest are
 the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 the timing models, taken over every register and lag memory clock pin.
 The mean is taken over the registers alone, of the midpoint between
-early and late arrival. The figures were measured on the release 1.1
-database with ``scripts/report_insertion.tcl``. There is no TT model, so
-the TT rows are measured only.
+early and late arrival. The figures are measured on the final database
+with ``scripts/report_insertion.tcl`` (``make insertion``). There is no
+TT model, so the TT rows are measured only.
 
 =============  ======  ==========  ==========  ==========
 Clock          Corner  Earliest    Latest      Mean
 =============  ======  ==========  ==========  ==========
-``core_clk``   SS      237.3 ps    272.5 ps    253.0 ps
-``core_clk``   TT      180.7 ps    206.5 ps    192.0 ps
-``core_clk``   FF      148.1 ps    169.5 ps    157.5 ps
-``ring_clk``   SS      66.8 ps     74.5 ps     70.9 ps
-``ring_clk``   TT      51.8 ps     57.6 ps     54.6 ps
-``ring_clk``   FF      42.7 ps     47.5 ps     44.9 ps
+``core_clk``   SS      236.3 ps    269.4 ps    251.8 ps
+``core_clk``   TT      180.4 ps    207.5 ps    192.6 ps
+``core_clk``   FF      147.6 ps    173.5 ps    159.0 ps
+``ring_clk``   SS      66.6 ps     74.7 ps     70.6 ps
+``ring_clk``   TT      51.4 ps     57.8 ps     54.6 ps
+``ring_clk``   FF      42.2 ps     47.8 ps     45.0 ps
 =============  ======  ==========  ==========  ==========
 
-The chip's tree must clock its own registers that talk to the block's
-ports at the pin's arrival plus the mean, at each corner. A tool that
-balances to the midpoint of the models' two figures lands within 2 ps
-of it. The models of release 1.0 (run s05) carry earliest and latest
-figures within 0.6 ps of these, and the ``ring_clk`` mean of release
-1.1 is up to 0.8 ps later for its 13 added registers.
+These are figures of the r07 layout, the layout of release 2.0.
 
-The clock tree tables carry no derate, unlike the timing arcs of
-section 2. Earliest and latest differ by the spread of the arrivals and
+The chip's tree must clock its own registers that talk to the block's
+ports at the pin's arrival plus the mean, at each corner. A tool can
+balance to the midpoint of the models' earliest and latest figures,
+which lies 1.1 ps (SS), 1.4 ps (TT) and 1.6 ps (FF) after the mean of
+``core_clk`` and within 0.1 ps of the mean of ``ring_clk``.
+
+The clock tree tables carry no derate, and neither do the timing arcs
+of section 2. Earliest and latest differ by the spread of the arrivals and
 by the libraries' range of pin capacitance. The figures grow by 1 to
 3 ps for each 10 ps of slew at the pin between 20 and 80 ps, and the
 models hold the range from 0 to 320 ps. An edge of 40 ps is assumed,
 close to the slowest edge that the block's tree gives a register
-(35 ps at FF to 58 ps at SS).
+(34.9 ps at TT in the sign-off's ``clocks`` check, run s15).
 
-The sign-off's figure of release 1.0 (run s05, ``clocks`` check),
-253.8 ps for ``core_clk`` at SS, is the mean over all 42,836 registers
-with the ``BUFx4_ASAP7_75t_R`` driving cell of the constraints on the
-clock pin, the derates and the sign-off extraction. Measured on the
-release 1.0 database from an edge of 0 ps, the mean of 241.9 ps grows
-by 9.5 ps with the driving cell, 0.4 ps with the derates and 2.0 ps
-with the sign-off extraction, which gives 253.8 ps. The same steps take
-``ring_clk`` from 60.0 ps to the sign-off's 79.0 ps, the driving cell
-alone adding 20.4 ps. At SS the 275 port registers of ``core_clk`` lie
-within 8.7 ps of the sign-off mean, and the 143 of ``ring_clk`` within
-1.1 ps (run s05).
+The mean arrival of the sign-off's ``clocks`` check is larger than the
+insertion delay above, because it counts the ``BUFx4_ASAP7_75t_R``
+driving cell of the constraints on the clock pin, the derates and the
+sign-off's own extraction. The port budgets of section 7 count from
+that mean.
+
+For ``core_clk`` at SS that mean is 251.6 ps (run s15). Measured on the
+final database from an edge of 0 ps, the mean of 241.0 ps grows by
+0.4 ps with the derates, 9.7 ps with the driving cell and 0.5 ps with
+the sign-off's extraction. The same steps take ``ring_clk`` from
+60.3 ps to the sign-off's 83.2 ps, the driving cell alone adding
+20.4 ps. At SS the 278 port registers of ``core_clk`` lie within 7.9 ps
+of the sign-off mean, and the 144 of ``ring_clk`` within 1.1 ps.
 
 5. Resets
 =========
@@ -250,11 +254,13 @@ idle from before its assertion until all nodes have left reset. A node
 that is reset alone can forward a header without its data word, and
 the nodes behind it then take the next header as data.
 
-Release 1.1 adds the read-only register ``PEAK`` at 0x04, which gives
-the metric of the winner's peak at the last selection for link
-adaptation. Its rules are in the interface description, section 7.7.
-Software reads ``STATUS`` first and then ``PEAK``, and reads both again
-when their winner fields differ. Nothing else at the ports changed.
+The read-only register ``PEAK`` at 0x04 gives the metric of the
+winner's peak at the last selection for link adaptation. Software reads
+``STATUS`` first and then ``PEAK``, and reads both again when their
+winner fields differ (interface description, section 7.7).
+``STATUS[9]`` reads 1 when the node refused a request since the last
+``STATUS`` read, so a burst of writes can be checked with one read after
+it (interface description, section 7.4).
 
 7. Port timing
 ==============
@@ -287,29 +293,38 @@ of 21 ps. The AFE budget is the largest share, because the AFE block
 lies across a routing channel.
 
 The views are checked at a top of two instances, as the modem carries
-them (``make views-check``, runs v01 and s05). The top reads only the
-technology LEF, the block's abstract and one corner's model, each corner in a
-session of its own, with the budgets above on its ports and the ring
-running from one instance into the other. The AFE, the demodulator and
+them (``make views-check``). The top reads only the technology LEF,
+the block's abstract and one corner's model, each corner in a session
+of its own, with the budgets above on its ports and the ring running
+from one instance into the other. The AFE, the demodulator and
 the ring neighbours are clocked there at the pin's arrival plus the
 model's own clock tree delay, which is how a chip tree balanced to the
 block clocks them. The worst slack of each port group is listed below,
 against the routed block's own figure. Every port of the netlist is a
 pin of the abstract and of both models, on the edge of section 3.
 
-======================  ==========  ==========  ==========  ==========
-Group                   Setup, SS   Block       Hold, FF    Block
-======================  ==========  ==========  ==========  ==========
-``afe_*`` inputs        +64.5 ps    +67.5 ps    +28.1 ps    +23.9 ps
-``dm_*`` outputs        +131.9 ps   +127.7 ps   +45.3 ps    +45.6 ps
-``ring_in_*`` inputs    +5.44 ns    +5.44 ns    +19.5 ps    +18.4 ps
-``ring_out_*`` outputs  +5.74 ns    +5.73 ns    +60.5 ps    +58.5 ps
-ring hop, rx0 to rx1    +9.29 ns                +88.7 ps
-======================  ==========  ==========  ==========  ==========
+The top counts from the model's earliest and latest clock tree delay
+and the block from its one reference register, and the check allows
+10 ps between them.
 
-The top and the block differ by 8.6 ps at most. The top counts from the
-model's earliest and latest clock tree delay and the block from its one
-reference register, and the check allows 10 ps.
+==========================  ==========  ==========  ==========  ==========
+Port group                  SS setup,   SS setup,   FF hold,    FF hold,
+                            top (ps)    block (ps)  top (ps)    block (ps)
+==========================  ==========  ==========  ==========  ==========
+AFE inputs                  +87.0       +81.9       +9.8        +8.8
+Demodulator outputs         +97.9       +111.5      +32.9       +47.9
+Ring inputs                 +5,303.6    +5,301.2    +21.4       +20.8
+Ring outputs                +5,732.7    +5,739.3    +62.7       +65.8
+Ring hop from rx0 to rx1    +9,137.7    none        +93.5       none
+==========================  ==========  ==========  ==========  ==========
+
+These figures are of the r07 views. Every group is met at the top. The
+demodulator outputs read 13.6 ps less setup slack and 15.0 ps less hold
+slack at the top than in the block, beyond the 10 ps that the check
+allows, and on the safe side. The top derates the models' arcs by 5%
+and clocks the demodulator at the earliest arrival inside the
+instance, where the block's budget counts from the register nearest
+the mean.
 
 8. Supply and IR drop
 =====================
@@ -319,8 +334,8 @@ straps each, 1.6 um wide and 10.8 um apart, which top a mesh on M8 and
 M9 over the whole outline. The chip grid connects to every strap over
 its length. The specification limits the static IR drop to 3% of the
 supply on each rail, with each lag memory taken at 3 mW. The block's
-own drop, fed at its M9 straps, is given below (sign-off run s05, at
-the power of section 9).
+own drop, fed at its M9 straps, at the power of section 9, is given
+below.
 
 ======  ===========  ===========  ====================================
 Rail    Block drop   Limit        Left to the chip level
@@ -329,29 +344,33 @@ VDD     1.75%        3%           1.25%
 VSS     1.71%        3%           1.29%
 ======  ===========  ===========  ====================================
 
+These figures are of sign-off run s15. The worst point of both rails
+lies at the western lag memory of H6, near the south-west corner.
+
 The drops of the two levels add, so the chip's drop from its bumps to
-the block's M9 straps must stay within the share in the last column for
-the sum to stay within 3%. The worst point of both rails lies at the
-western lag memory of H6, near the south-west corner.
+the block's M9 straps must stay within the share that the block leaves
+for the sum to stay within 3%.
 
 9. Power
 ========
 
-The power of one instance at TT, over the quad-mode window of the
-``workload`` bench run (15,344 to 17,169 ns, all seven banks, the
-estimators and the derotator active), is given below (sign-off run
-s05).
+The power of one instance at TT is taken over the quad-mode window of
+the ``workload`` bench run, in which all seven banks, the estimators
+and the derotator are active.
 
 ===========================  ===========
 Part                         Power
 ===========================  ===========
-Total                        156.8 mW
+Total                        157.0 mW
 Lag memories (8)             85.8 mW
-Sequential cells             40.4 mW
-Combinational cells          17.2 mW
-Clock trees                  13.4 mW
+Sequential cells             40.5 mW
+Combinational cells          17.4 mW
+Clock trees                  13.3 mW
 Leakage (within the above)   1.2 mW
 ===========================  ===========
+
+The window runs from 15,344 to 17,169 ns of the run, and the figures
+are of sign-off run s15.
 
 The activity comes from a simulation without cell delays, so glitch
 power is left out. The lag memory figure is what their typical Liberty
@@ -361,20 +380,16 @@ view and the 3 mW per macro of the limits give, and is an estimate.
 ========
 
 The block has full scan with clock gating, in 33 chains that are
-stitched by location after placement. The chains of release 1.1 are
-listed below. ECO 1 put each of its 125 new flops into the chain of its
-domain ahead of the nearest flop, so six core chains grew by 2 to 33
-flops and the ring chain by 13. ``build/eco1/flow/scan_chains.rpt``
-gives each chain's length, and a chain of odd length returns the
-shifted bit inverted. In release 1.0 the core chains held 1,338 or
-1,339 flops and the ring chain 273.
+stitched by location after placement. The chains are listed below.
+``build/flow/scan_chains.rpt`` gives each chain's length, and a chain
+of odd length returns the shifted bit inverted.
 
 ============  ==================  ============  ===================================
 Chains        Ports               Clock         Contents
 ============  ==================  ============  ===================================
-0 to 31       ``scan_in[31:0]``,  ``core_clk``  registers on ``core_clk``, 1,338 to
-              ``scan_out[31:0]``                1,371 flops a chain, 42,948 in all
-32            ``scan_in[32]``,    ``ring_clk``  286 registers on ``ring_clk``
+0 to 31       ``scan_in[31:0]``,  ``core_clk``  registers on ``core_clk``, 1,342 or
+              ``scan_out[31:0]``                1,343 flops a chain, 42,949 in all
+32            ``scan_in[32]``,    ``ring_clk``  290 registers on ``ring_clk``
               ``scan_out[32]``
 ============  ==================  ============  ===================================
 
@@ -383,6 +398,26 @@ its scan input and holds every clock gate open. No chain crosses
 between the clocks, and the chain flops have inverted outputs, so a
 chain inverts at every flop. Shift runs at 200 MHz on both clocks, and
 ``scan_en`` must be low in functional use.
+
+In the shift mode ``scan_en`` is an input of both domains, with the
+shift budget of section 7 (2 ns, 40% of the 5 ns period) against the
+mean arrival of each clock and a minimum delay of 0. The scan
+controller must meet that budget against both clocks. A change of
+``scan_en`` timed against one clock and taken by the other domain's
+flops is bounded by one shift period, with no hold check, as for the
+other crossings between the clocks. The enable's buffer tree inside the
+block has an insertion delay of about 1.7 to 2 ns, and ``scan_en`` is
+timed at the shift period only, so the scan controller changes it only
+while both clocks run at that period. The worst paths from ``scan_en``
+in the shift mode on the routed block are given below, from ``make
+paths`` on the sign-off's extraction (runs r07 and s15).
+
+===================================  ==========  ======================================
+Check                                Slack       Endpoint
+===================================  ==========  ======================================
+Setup at SS                          +925.2 ps   ``u_ring_node.cfg_data[70]`` (SE)
+Hold at FF                           +5.5 ps     ``u_derotator.word_data_q[16]`` (SE)
+===================================  ==========  ======================================
 
 11. Placing two instances
 =========================
@@ -413,32 +448,18 @@ only, which both models use. Every timing, power and IR drop figure that
 rests on them is therefore an estimate, and the block times its paths
 to and from them with a doubled derate of 10%.
 
-13. Metal fix of release 1.3
-============================
+13. Moving from release 1.3
+===========================
 
-Release 1.3 is a metal-only change of release 1.2: it rewires spare
-cells placed in 1.2 and routes 34 nets again. A chip that carries the
-1.2 base layers takes release 1.3 with the mask layers below, from the
-comparison of the two merged GDS files (``make eco3-masks``, trial e05
-and release run s14).
-Every cell, every layer below M1 and V4 to M9 are unchanged.
+Release 2.0 is a new layout, so it replaces every layer of the GDS of
+release 1.3, base layers included, and the chip takes it with the new
+abstract, timing models, netlist and parasitics. The outline, the pin
+layers and the edge of each pin are as in 1.3, while the positions of
+the pins along their edges have changed (section 3), so the chip's
+routes to the pins are made again. The block has no spare cells.
 
-=======  ========  ============  ========================
-Layer    GDS       XOR, um2      Shapes added / removed
-=======  ========  ============  ========================
-M1       19/0      0.054         74 / 63
-V1       21/0      0.044         74 / 63
-M2       20/0      1.110         423 / 442
-V2       25/0      0.111         167 / 177
-M3       30/0      4.329         769 / 406
-V3       35/0      0.149         294 / 50
-M4       40/0      3.807         468 / 84
-=======  ========  ============  ========================
-
-The ports, the pins, the abstract and the timing arcs of the views keep
-their form. Two changes reach the register map, and software that
-drives the ring sees them: ``STATUS[9]`` reads 1 when the node refused
-a request since the last ``STATUS`` read, so a burst of writes can be
-checked with one read after it, and a winner is kept for 2,048 core
-cycles without an accepted peak, where 1.2 kept it for 1,024
-(interface description, sections 6 and 7.4).
+Software sees the register map of release 1.3, with ``PEAK`` and
+``STATUS[9]``, and a winner kept for 2,048 core cycles without an
+accepted peak (interface description, sections 6 and 7). The three
+cases in which the ports behave differently from release 1.3 are listed
+in the interface description, section 1.

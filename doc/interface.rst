@@ -18,12 +18,24 @@ demodulator ports run on ``core_clk`` (710 ps), the ring ports on
 ``ring_clk`` (10 ns), and the two clocks are asynchronous. Figures are
 given for ``CHANNELS`` = 4 unless stated otherwise.
 
-This description is of release 1.3. Release 1.1 added the read-only
-``PEAK`` register (sections 7.3 and 7.7). Release 1.2 changed nothing at
-the ports. Release 1.3 keeps a winner for 2,048 cycles without a peak,
-where earlier releases kept it for 1,024 (section 6), and adds
-``STATUS[9]``, refused since the last read (section 7.4). Each rule that
-is new in release 1.1 or 1.3 is marked so.
+This description is of release 2.0. Against release 1.3, the ports
+and registers behave differently in the three cases below.
+
+==============================  ================================  ================================
+Case                            Release 1.3                       Release 2.0
+==============================  ================================  ================================
+Short training field in the     Ga metric of 36 against 128 with  peak of ``N * q`` on the last
+standard's chip order           ideal chips, and no selection,    sample of each block, and a
+                                because the banks matched the     selection (specification,
+                                sequences in the order of their   sections 6.1 and 6.3)
+                                recursion
+``dm_det`` after a decision     low from ``c + 2``, so the hit    the hit of cycle ``c + 1`` is
+or stop in cycle ``c``          of cycle ``c + 1`` was lost       flagged in ``c + 2``, then low
+                                                                  from ``c + 3`` (section 5.3)
+``STATUS[6:0]`` and ``PEAK``    loaded from the transfer in       0 until the node loads the next
+after a ring reset alone        flight at the release, with a     transfer (section 7.6)
+                                status captured before the reset
+==============================  ================================  ================================
 
 2. Ports
 ========
@@ -165,6 +177,19 @@ that strobe only, and a strobe with no word since the previous one
 presents zeros. A second valid word before the same strobe replaces
 the first.
 
+IEEE 802.11ad-2012 sends the short training field of its directional
+multi-gigabit preamble with each chip rotated by pi/2 from the one
+before. The banks correlate with the Golay sequences as sent and remove
+no rotation, and ``afe_data`` carries the capture as received, with the
+rotation in it, because removing it is a frequency shift of a quarter
+of the chip rate, which differs between the hypotheses. On such a
+preamble each bank reaches about half of its peak metric, in two equal
+peaks 8 samples before and 8 samples after the block's last sample.
+With ideal chips the metric is 64 against 128 at length 128, 128
+against 256 and 256 against 512. The thresholds must be set for the
+halved metric, and the timing that the arbiter takes from such a peak,
+and with it ``dm_desc_time``, is off by 8 samples.
+
 4.2 Word index
 --------------
 
@@ -210,9 +235,10 @@ At ``CHANNELS`` = 2, C word ``v`` arrives in cycle ``4v + 5`` and S word
 
 ``run_q`` is set 21 cycles after the selection (from ``c + 22`` for a
 selection in cycle ``c``) and stays set through SELECTED and TRACK. An
-arm, a stop or a loss in cycle ``c`` clears it from ``c + 1``. Words
-that reached the derotator by cycle ``c`` are still sent, so the last
-``dm_valid`` is at most in cycle ``c + 5``. Output sample ``j`` is
+arm, a stop or a loss before then cancels it. An arm, a stop or a loss
+in cycle ``c`` clears it from ``c + 1``. Words that reached the
+derotator by cycle ``c`` are still sent, so the last ``dm_valid`` is at
+most in cycle ``c + 5``. Output sample ``j`` is
 counted from lane 0 of the first word sent after ``run_q`` rose, and the
 NCO phase of that sample is 0.
 
@@ -238,13 +264,14 @@ Field              Value
                    ``w_gb`` and ``l_gb`` are the word index and lane of the winner's
                    Gb peak and ``w_first`` the word index of the first output word,
                    so it is the output sample index of the first channel estimation
-                   field sample, which has always been sent already
+                   field sample, negative, and sent modulo 2^16, when that sample
+                   came before the first output word, as a Gb hit less than a
+                   Golay period after ``run_q`` rises gives
 ``dm_desc_freq``   frequency word ``F`` of the winner, in units of 2^-24 turn per
                    sample, the word the derotator is using
 =================  ===================================================================
 
-The decision comes at least one Golay period after ``run_q`` rises. A
-Gb hit in the cycle in which the inversion is found does not decide. An
+A Gb hit in the cycle in which the inversion is found does not decide. An
 arm or stop that the arbiter sees in the cycle of a decision wins, and
 no descriptor is sent.
 
@@ -264,9 +291,12 @@ H0 to H5      ``c + 8``                   ``c + 9``
 H6            ``c + 9``                   ``c + 10``
 ============  ==========================  ========================
 
+At ``CHANNELS`` = 2, H0 to H2 have ``c + 8`` and ``c + 9``.
+
 From the cycle in which ``afe_data`` carries the last sample of a Golay
 block to its flag, the latency is at most 36 cycles for each
-hypothesis.
+hypothesis. For H0 to H5 the last sample of a block is the last S
+sample of its last chip (4 S samples a chip for C, 2 for P).
 
 The event registers are cleared, with all hits, in each cycle that
 follows a cycle with ``commit_q`` set. Hits are forced low while
@@ -311,8 +341,7 @@ wins. So a winner whose last accepted peak was in cycle ``p`` is lost in
 cycle ``p + 2,048``, and one with no accepted peak after its selection in
 cycle ``s`` in cycle ``s + 2,048``. A Golay period is 102.4 core cycles
 for every bank, so the winner is kept through 20 periods without a
-peak. Release 1.3 doubled the count, which was 1,024 cycles (loss at
-1,023) in releases 1.0 to 1.2.
+peak.
 
 7. Register ring
 ================
@@ -384,15 +413,14 @@ Address  Name          Access  Reset     Fields
 0x01     ``STATUS``    RO      0x0000    [1:0] state (section 6), [4:2] winner and
                                          [6:5] mode of the last selection, [7] core
                                          ready, [8] reload in flight, [9] refused
-                                         since the last ``STATUS`` read (new in
-                                         release 1.3, section 7.4)
+                                         since the last ``STATUS`` read (section
+                                         7.4)
 0x02     ``QUAL``      RW      0x0003    [2:0] periodic peaks to qualify, 0 acts as 1
 0x03     ``TRACK``     RW      0x0100    [15:0] track length in units of 16 core
                                          cycles, 0 for no re-arm
 0x04     ``PEAK``      RO      0x0000    [12:0] metric ``ma`` of the winner's peak
                                          that made the last selection, [15:13]
-                                         winner of that selection (new in
-                                         release 1.1, section 7.7)
+                                         winner of that selection (section 7.7)
 0x10+h   ``THRESH_h``  RW      0x0200    [12:0] threshold of hypothesis ``h``, for
                                          ``h`` = 0 to 6
 =======  ============  ======  ========  ===============================================
@@ -410,7 +438,7 @@ however short, and rises when it sees the flag high again.
 ``STATUS[8]`` rises with it and falls when the node sees the acknowledge of the reload that
 follows. Reads are answered at all times outside a ring reset.
 
-``STATUS[9]`` (new in release 1.3) is set at the edge that samples the
+``STATUS[9]`` is set at the edge that samples the
 header of a request that the node refuses, that is, a request answered
 with status 1: a configuration write, an arm or a stop while the core is
 not ready or a reload is in flight. A bad request (status 2) does not
@@ -431,7 +459,9 @@ apply to it.
 The core keeps a copy of ``QUAL``, ``TRACK`` and the thresholds. The
 node sends the whole register file with a command (load, arm or stop)
 over a four-phase handshake, whenever a write or command has been taken
-since the last transfer started. A write or command taken while a
+since the last transfer started. A transfer starts at the ring edge
+after the one that took the write or command that starts it, and
+carries what was taken up to then. A write or command taken while a
 transfer is in flight is carried by the next one, and of several
 commands only the last is carried. Writes without a command are carried
 with a load.
@@ -443,7 +473,8 @@ that it was carried with.
 
 A taken write or command acts in the core within 2 ring cycles of the
 edge that took it (the data word of a write, the header of a command)
-when the handshake is at rest, and within 10 ring cycles otherwise.
+when the handshake is at rest, that is, when no transfer has started in
+the 8 ring cycles before, and within 10 ring cycles otherwise.
 
 7.6 STATUS staleness
 --------------------
@@ -451,8 +482,8 @@ when the handshake is at rest, and within 10 ring cycles otherwise.
 The core sends its state, winner and mode over a second handshake,
 which it repeats as soon as the previous one is complete. ``STATUS[6:0]``
 therefore shows the core as it was at most 13 ring cycles before the
-read's data word arrived. In release 1.1 the same transfer also carries
-the peak metric of ``PEAK``, so every rule of this section holds for
+read's data word arrived. The same transfer also carries the peak
+metric of ``PEAK``, so every rule of this section holds for
 ``PEAK`` as for ``STATUS[6:0]``. ``STATUS[8:7]`` is the node's state and
 is current.
 
@@ -465,8 +496,16 @@ edge ``R+48`` therefore shows the core as it was before the reset in
 ``STATUS[6:0]``, or 0 after a ring reset. For 13 ring cycles after
 ``STATUS[7]`` rises, ``STATUS[6:0]`` can still show such a value.
 
-7.7 PEAK (new in release 1.1)
------------------------------
+After a ring reset alone, a status transfer that the core had in
+flight at the release carries a status captured before the reset. The
+node acknowledges and drops it, and loads ``STATUS[6:0]`` and ``PEAK``
+from the next transfer at ring edge ``R+9``. A read whose data word
+arrives before ``R+9`` gives ``STATUS[6:0]`` = 0 and ``PEAK`` = 0x0000,
+and one from ``R+9`` on shows the core as it was after ``R``, at most
+13 ring cycles before.
+
+7.7 PEAK
+--------
 
 Link adaptation estimates the preamble SNR from ``PEAK``. At a
 selection the arbiter registers, together with the winner and the mode,
@@ -505,8 +544,9 @@ A core reset clears the arbiter's metric with the winner and the mode,
 and after the 48-cycle hold of section 7.6 the first transfer brings
 ``PEAK`` = 0x0000. Until then ``PEAK`` shows a value from before the
 reset, which can still change once, when a transfer that was in flight
-at the reset lands. A ring reset sets ``PEAK`` to 0x0000, and the first transfer
-after it brings the core's current value. At ``CHANNELS`` = 2 the
+at the reset lands. A ring reset sets ``PEAK`` to 0x0000, and the
+transfer after the one in flight at the release brings the core's
+current value (section 7.6). At ``CHANNELS`` = 2 the
 register works in the same way, with winners 0 to 2.
 
 8. Requests that meet
@@ -548,7 +588,7 @@ same end state.
    * - Loss in the cycle of an accepted peak or a decision of the winner
      - The peak or the decision wins, and the winner is kept. The loss
        cycle is the one in which the loss counter reads 2,047 (section 6).
-   * - Refusal and ``STATUS`` read (new in release 1.3)
+   * - Refusal and ``STATUS`` read
      - They can't meet in one node cycle: a refusal is decided at a
        header and a read returns its value at its data word, and the two
        words of a packet follow one another. A refusal whose header
@@ -563,27 +603,26 @@ same end state.
      - Search starts again, with the trackers cleared, the mask
        restarted and any output stopped.
    * - Selection while a status transfer is in flight, or in the cycle
-       in which it starts (new in release 1.1)
+       in which it starts
      - The transfer carries the values captured at its start. The
        selection's winner, mode and metric reach ``STATUS[6:0]`` and
        ``PEAK`` together with the next transfer, at most 13 ring cycles
        later.
-   * - Selection between a ``STATUS`` read and a ``PEAK`` read (new in
-       release 1.1)
+   * - Selection between a ``STATUS`` read and a ``PEAK`` read
      - Each read returns the node's value when its data word arrives.
        If a transfer with the new selection lands between them,
        ``PEAK[15:13]`` shows the new winner and ``STATUS[4:2]`` the old
        one, unless both selections chose the same hypothesis.
-   * - Write to ``PEAK`` (new in release 1.1)
+   * - Write to ``PEAK``
      - Status 2, as for ``ID`` and ``STATUS``. Nothing changes and the
        data word passes unchanged.
-   * - ``PEAK`` read around a core reset or a ring reset (new in release
-       1.1)
+   * - ``PEAK`` read around a core reset or a ring reset
      - As ``STATUS[6:0]`` (sections 7.6 and 7.7). After a core reset it
        shows a value from before the reset, which a transfer in flight
        at the reset can still change once, until the first transfer
        after the hold, which brings 0x0000. After a ring reset it reads
-       0x0000 until the first transfer.
+       0x0000 until the node loads the transfer after the one in flight
+       at the release (section 7.6).
    * - Ring request during a ring reset
      - Dropped, with no response (section 3.3).
    * - Ring request during a core reset
@@ -592,8 +631,9 @@ same end state.
        falls. A write or command taken during the core reset before
        ``STATUS[7]`` fell is carried out after the reset.
    * - Transfer cut by a core reset
-     - The request is a level, so the core takes the transfer after its
-       reset ends, including its command.
+     - The request is a level, so the core takes the transfer at its
+       edge ``R+3``, including its command, even if it had taken it
+       before the reset.
    * - Packet cut by a ring reset
      - A write whose data word is cut is not made. A command whose
        header came before the reset is lost, or undone by the stop that
@@ -622,13 +662,15 @@ The effect of each reset on the other domain is given below.
      - Core domain
      - Ring domain
    * - Core alone
-     - Data path, arbiter and core copy return to their reset values.
-       The core is idle until armed. A transfer cut by the reset is
-       finished after it.
+     - Data path and arbiter return to their reset values, and the
+       reset returns the core copy to the register defaults (section
+       7.3). The core is idle until armed. A transfer cut by the reset
+       is finished after it.
      - The register file is kept. ``STATUS[7]`` falls, and writes and
        commands are refused until the node has reloaded the core copy,
-       then accepted. ``STATUS[9]`` keeps its value, and each refusal
-       while the core is not ready sets it.
+       at most 16 ring cycles after core edge ``R``, then accepted.
+       ``STATUS[9]`` keeps its value, and each refusal while the core is
+       not ready sets it.
    * - Ring alone
      - The core runs on with its copy, and its outputs go on, until the
        reload arrives within 5 ring cycles of the release edge ``R``.
