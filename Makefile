@@ -204,8 +204,10 @@ views-check-of: $(addprefix $(HANDOFF_DIR)/golay_sync,.lef .v _ss.lib _ff.lib) $
 picture: $(FLOW_DIR)/6_place.odb
 	$(DRAW_PICTURE)
 
+# The README's picture is the small copy, runs/r07_routed.png for r07.
 picture-routed: $(FLOW_DIR)/final.odb
 	PICTURE_DEF=final.def PICTURE_PNG=$(FLOW_DIR)/routed.png $(DRAW_PICTURE)
+	convert $(FLOW_DIR)/routed.png -resize 800x -colors 128 $(FLOW_DIR)/routed_small.png
 
 # --------------------------------------------------------------------
 # Model and cases

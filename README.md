@@ -12,7 +12,7 @@ demodulator. It is a flat ASAP7 block of 254.7 x 160.7 um at 1.408 GHz
 `doc/` holds the specification, the interface description, the
 integration notes and the design review table.
 
-![Release 2.0, routed block (run r07)](runs/r07_routed.png)
+![Release 2.0, routed block (run r07, `make picture-routed`)](runs/r07_routed.png)
 
 ## Release 2.0
 
