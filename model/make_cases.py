@@ -440,12 +440,18 @@ COMMIT_HIT_SHARE  = 0.95
 COMMIT_DECISIONS  = 5
 
 
-def commit_case():
-    rng = np.random.default_rng(17)
-    low, high = COMMIT_MAGNITUDE
-    lanes = np.zeros((COMMIT_CYCLES, model.LANES, 2), dtype=np.int64)
-    shape = (COMMIT_CYCLES - FIRST_TICK, model.LANES, 2)
+def random_lanes(seed, cycles, magnitude):
+    """Samples of random sign and magnitude on every lane from FIRST_TICK."""
+    rng = np.random.default_rng(seed)
+    low, high = magnitude
+    lanes = np.zeros((cycles, model.LANES, 2), dtype=np.int64)
+    shape = (cycles - FIRST_TICK, model.LANES, 2)
     lanes[FIRST_TICK:] = rng.integers(low, high + 1, shape) * rng.choice([-1, 1], shape)
+    return lanes
+
+
+def commit_case():
+    lanes = random_lanes(17, COMMIT_CYCLES, COMMIT_MAGNITUDE)
     valid = np.ones(COMMIT_CYCLES, dtype=np.int64)
     scenario = Scenario(COMMIT_CASE, [], COMMIT_TRACK, 17, COMMIT_THRESHOLDS, qual=COMMIT_QUAL)
 
@@ -480,6 +486,64 @@ def commit_case():
           f"{len(result.descriptors)} descriptors, {len(result.det)} det cycles")
     print(f"  decisions in ticks {commits}")
     print("  flags two cycles after them " + " ".join(f"{mask:07b}" for mask in second))
+
+
+# ====================================================================
+# Sign inversion on small peaks
+# ====================================================================
+
+# Random samples of small amplitude on every lane, with every threshold
+# but H1's at its maximum, so that H1 wins every selection. Its Ga
+# values stay within a few tens, where a single value bit of weight 32
+# can turn the sign of the inversion test Re(v * conj(value)). Each
+# decision follows an inversion, so every decision counts one such test.
+INVERSION_CASE       = "inversion_h1"
+INVERSION_CYCLES     = 9000
+INVERSION_SEED       = 18
+INVERSION_QUAL       = 1
+INVERSION_TRACK      = 2
+INVERSION_THRESHOLDS = (THRESHOLD_MAX, 12, THRESHOLD_MAX, THRESHOLD_MAX,
+                        THRESHOLD_MAX, THRESHOLD_MAX, THRESHOLD_MAX)
+INVERSION_MAGNITUDE  = (10, 24)
+INVERSION_VALUE_MAX  = 63
+INVERSION_DECISIONS  = 10
+
+
+def inversion_case():
+    lanes = random_lanes(INVERSION_SEED, INVERSION_CYCLES, INVERSION_MAGNITUDE)
+    valid = np.ones(INVERSION_CYCLES, dtype=np.int64)
+    scenario = Scenario(INVERSION_CASE, [], INVERSION_TRACK, INVERSION_SEED,
+                        INVERSION_THRESHOLDS, qual=INVERSION_QUAL)
+
+    # Ga values of H1 at its peak lane
+    streams = model.front_end(valid, lanes)
+    table = model.word_events(model.bank_metrics(streams[1], model.LENGTHS[1]),
+                              INVERSION_THRESHOLDS[1])
+    hits = [word for word, hit in enumerate(table.ga_hit) if hit]
+    largest = max(max(abs(table.ga_real[word]), abs(table.ga_imag[word])) for word in hits)
+    if largest > INVERSION_VALUE_MAX:
+        raise ValueError(f"{INVERSION_CASE}: H1 Ga value component {largest}")
+    lane_count = [sum(1 for word in hits if table.ga_lane[word] == lane)
+                  for lane in range(model.LANES)]
+
+    config = model.Config(qual=INVERSION_QUAL, track=INVERSION_TRACK,
+                          thresholds=INVERSION_THRESHOLDS)
+    result = model.simulate(valid, lanes, config, {ARM_TICK - 1: "arm"}, INVERSION_CYCLES, streams)
+    winners = {winner for _, winner, *_ in result.selections}
+    if winners != {1}:
+        raise ValueError(f"{INVERSION_CASE}: winners {sorted(winners)}")
+    commits = [tick for tick, *_ in result.decisions]
+    if len(commits) < INVERSION_DECISIONS:
+        raise ValueError(f"{INVERSION_CASE}: {len(commits)} decisions")
+
+    write_case(INVERSION_CASE, scenario, valid, lanes, [], INVERSION_CYCLES, result, 0, None,
+               commits)
+    print(f"{INVERSION_CASE}: {INVERSION_CYCLES} cycles, {len(result.dm)} output words, "
+          f"{len(result.descriptors)} descriptors, {len(result.det)} det cycles")
+    print(f"  {len(result.selections)} selections of H1, {len(result.inversions)} inversions, "
+          f"{len(result.losses)} losses, decisions in ticks {commits}")
+    print(f"  H1 Ga hits on {len(hits)} words, by lane " + " ".join(map(str, lane_count))
+          + f", largest value component {largest}")
 
 
 # ====================================================================
@@ -560,3 +624,4 @@ def main():
 if __name__ == "__main__":
     main()
     commit_case()
+    inversion_case()

@@ -1096,16 +1096,17 @@ module golay_sync_tb;
 
             if (t <= det_to) begin
                 if (dm_det !== ((ct >= 0 && ct < MAX_TICKS) ? det_exp[ct] : 7'd0))
-                    fail($sformatf("dm_det %b at case tick %0d, expected %b", dm_det, ct,
+                    fail($sformatf("dm_det %b at tick %0d of case %0s, expected %b", dm_det, ct, case_name,
                                    (ct >= 0 && ct < MAX_TICKS) ? det_exp[ct] : 7'd0));
             end
 
             if (t <= out_to && dm_valid === 1'b1) begin
                 if (dm_count >= dm_lines)
-                    fail($sformatf("output word %0d at case tick %0d beyond the %0d expected", dm_count, ct, dm_lines));
+                    fail($sformatf("output word %0d at tick %0d of case %0s beyond the %0d expected",
+                                   dm_count, ct, case_name, dm_lines));
                 else if (dm_data !== dm_mem[dm_count])
-                    fail($sformatf("output word %0d at case tick %0d is %020h, expected %020h",
-                                   dm_count, ct, dm_data, dm_mem[dm_count]));
+                    fail($sformatf("output word %0d at tick %0d of case %0s is %020h, expected %020h",
+                                   dm_count, ct, case_name, dm_data, dm_mem[dm_count]));
                 dm_count = dm_count + 1;
                 last_out_tick = t;
                 if (ct >= window_start && ct <= window_end)
@@ -1114,11 +1115,12 @@ module golay_sync_tb;
 
             if (t <= out_to && dm_desc_valid === 1'b1) begin
                 if (desc_count >= desc_lines)
-                    fail($sformatf("descriptor %0d at case tick %0d beyond the %0d expected", desc_count, ct, desc_lines));
+                    fail($sformatf("descriptor %0d at tick %0d of case %0s beyond the %0d expected",
+                                   desc_count, ct, case_name, desc_lines));
                 else if (dm_desc_mode !== desc_mode[desc_count] || dm_desc_hyp !== desc_hyp[desc_count] ||
                          dm_desc_time !== desc_time[desc_count] || dm_desc_freq !== desc_freq[desc_count])
-                    fail($sformatf("descriptor %0d at case tick %0d is mode %0d hyp %0d time %0d freq %06h, expected %0d %0d %0d %06h",
-                                   desc_count, ct, dm_desc_mode, dm_desc_hyp, dm_desc_time, dm_desc_freq,
+                    fail($sformatf("descriptor %0d at tick %0d of case %0s is mode %0d hyp %0d time %0d freq %06h, expected %0d %0d %0d %06h",
+                                   desc_count, ct, case_name, dm_desc_mode, dm_desc_hyp, dm_desc_time, dm_desc_freq,
                                    desc_mode[desc_count], desc_hyp[desc_count], desc_time[desc_count], desc_freq[desc_count]));
                 if (desc_count < MAX_DESC)
                     desc_tick[desc_count] = t;
@@ -1149,9 +1151,9 @@ module golay_sync_tb;
 
     task automatic check_counts();
         if (dm_count != dm_lines)
-            fail($sformatf("%0d output words, expected %0d", dm_count, dm_lines));
+            fail($sformatf("%0d output words in case %0s, expected %0d", dm_count, case_name, dm_lines));
         if (desc_count != desc_lines)
-            fail($sformatf("%0d descriptors, expected %0d", desc_count, desc_lines));
+            fail($sformatf("%0d descriptors in case %0s, expected %0d", desc_count, case_name, desc_lines));
     endtask
 
     // Largest distance from a block's last input sample to its flag.
@@ -2349,6 +2351,7 @@ module golay_sync_tb;
         expect_peak(peak_word(3'd6, 13'd0), "after an arm without a selection");
 
         commit_flags();
+        inversion_small_peaks();
     endtask
 
     // ================================================================
@@ -2414,6 +2417,50 @@ module golay_sync_tb;
                  commit_seen, commit_others, commit_quiet);
         if (commit_others == 0)
             fail("no decision with a flag of another bank in c + 2");
+        play_on  = 1'b0;
+        check_on = 1'b0;
+    endtask
+
+    // ================================================================
+    // Run: thresh_zero, sign inversion on small peaks
+    // ================================================================
+
+    // Only H1 passes its threshold in the inversion case, and its Ga
+    // values stay within a few tens, so that one wrong value bit of
+    // weight 32 can turn the sign of an inversion test. A turned sign
+    // moves or adds a decision, which the player sees in the flags, the
+    // descriptors and the output words. The decision cycles are also
+    // compared with the case.
+    task automatic inversion_small_peaks();
+        integer k;
+        integer decided;
+        integer moved;
+        load_case("inversion_h1");
+        watchdog_ns = watchdog_ns + longint'(meta_cycles) * core_period_ps / 1000 * 2 + 20000;
+
+        // The commit case ends in search with H6 at threshold 1, which
+        // then selects on the tail of its delay lines and sends words. A
+        // stop ends that before the replay.
+        command_ok(OP_STOP);
+        wait_ring_cycles(12);
+        expect_state(2'd0);
+        replay_case();
+        wait_tick(meta_cycles + play_offset + 1);
+        check_counts();
+        moved = 0;
+        for (k = 0; k < desc_count && k < commit_count && k < MAX_DESC; k = k + 1) begin
+            decided = desc_tick[k] - 1 - play_offset;
+            if (decided != commit_case_tick[k]) begin
+                fail($sformatf("H1 decision %0d on small peaks in case tick %0d, the case gives %0d",
+                               k, decided, commit_case_tick[k]));
+                moved = moved + 1;
+            end
+        end
+        if (sel_count == 0)
+            fail($sformatf("case %0s gives no selection", case_name));
+        else
+            expect_peak(peak_word(sel_winner[sel_count - 1], sel_metric[sel_count - 1]), "after the inversion case");
+        $display("inversion case: %0d decisions of H1 on small peaks, %0d of them away from the case's cycle", desc_count, moved);
         play_on  = 1'b0;
         check_on = 1'b0;
     endtask
