@@ -896,8 +896,10 @@ scripts of a clean checkout, with the sign-off configuration
 database, with a manifest that names the release and the commit.
 Release 2.0 has no spare cells.
 
-The whole sign-off of the release 2.0 layout gave SIGNOFF PASS (run
-s15).
+Release 2.0 is commit 651ed99. On a clean clone of it, ``make signoff``
+rebuilt the layout of run r07 with the checksums in
+``signoff/released.md5`` and gave SIGNOFF PASS under the release bars
+(run s16).
 
 19. Earlier releases
 ====================

@@ -33,8 +33,12 @@ added by an ECO stage on the routed 1.0 database, which is not part of
 this build. The layout (run r07) starts at 66.26% utilization in the
 outline of the limits, since the outline that the flow would size for
 66% from this netlist (580 rows of 4,643 sites, 41,041 um2) is larger
-than the limits allow (40,912 um2). Its whole sign-off gave SIGNOFF
-PASS (run s15).
+than the limits allow (40,912 um2). Release 2.0 is commit 651ed99. On a
+clean clone of it beside the locked limits, with an empty build folder
+and home, `make signoff` rebuilt the layout with the checksums of r07
+(`signoff/released.md5`) and gave SIGNOFF PASS under the release bars;
+13 of the project's 14 scripts passed, and the views check failed as
+listed below (run s16, 44.7 minutes).
 
 Releases 1.0 to 1.3 were one layout and three ECO stages on its routed
 database. Their ECO patches (`eco/`), stages (`flow/eco*_*.tcl`),
@@ -44,9 +48,10 @@ four levels with their released checksums (runs s05 to s14).
 
 ## Targets and results
 
-The 2.0 figures come from the whole sign-off run s15 (commit 97523bb,
-layout r07) and from the project's own scripts on the r07 layout
-(commit 0ea91e2); the 1.3 figures from the release run s14 (commit
+The 2.0 figures come from the release run s16 (commit 651ed99, the
+layout of r07 rebuilt with equal checksums), whose sign-off and own
+scripts repeated every figure of the whole sign-off s15 and of r07,
+except the mutants; the 1.3 figures from the release run s14 (commit
 098d278). The last column names the check that measured each figure:
 a sign-off check, or one of the project's own scripts. Records are in
 `runs/`.
@@ -72,7 +77,7 @@ a sign-off check, or one of the project's own scripts. Records are in
 | Signal layers up to M7, supply up to M9 | | no signal wire above M7 | no signal wire above M7 | `routing` |
 | Router violations, global routing overflow | 0 | 0 on the routed nets | 0, 0 | `drc`, own script, routing log |
 | Coverage, lines / branches | >= 90% | 99.8% / 99.5% | 99.8% / 99.6% | `coverage` |
-| Mutants caught | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 27 of 30 / 20 of 20 | `mutants` |
+| Mutants caught | >= 85% / >= 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | `mutants` |
 | Views at a two-instance top | slack >= 0, within 10 ps of the block | all met, 9.1 ps at most, without derating the models | all met; demodulator outputs 13.6 ps (SS setup) and 15.0 ps (FF hold) below the block | own script |
 
 The 1.3 views check took the timing models to hold the block's 5%
@@ -86,13 +91,13 @@ less slack at the top than in the block, by more than the check's
 
 | Item | State |
 |---|---|
-| Whole sign-off of the 2.0 layout | SIGNOFF PASS, 28 checks passed (s15, commit 97523bb, working tree) |
-| Release run of 2.0: `make signoff` on a clean clone | not run yet |
-| Project's own scripts on the 2.0 layout | pass: placed, clock tree and routed slack, floorplan and scan rules (45 of 45), broadcasts and SLVT, routed equivalence, equivalence of the placed netlist, shift through 33 chains, four-state reset on RTL and on the routed netlist, hand-off views, cells by unit, worst paths; the views check fails as below (r07) |
+| Release run of 2.0: `make signoff` on a clean clone, release bars | SIGNOFF PASS, 29 checks passed; own scripts 13 of 14, the views check failing as below (s16, commit 651ed99). The whole sign-off s15 of the same layout in the working tree gave the same figures |
+| Project's own scripts on the 2.0 layout | pass: routed slack, floorplan and scan rules (45 of 45), broadcasts and SLVT, four-state reset on RTL and on the routed netlist, shift through 33 chains, equivalence of the routed and of the placed netlist, hand-off views, worst paths, cells by unit (s16); placed and clock-tree slack and skew in CI. The views check fails as below |
+| CI | `.ci/run` on a clean clone of 9b51a3f with an empty home folder: 14 of 14 in 13.6 minutes |
 | Views check, demodulator outputs | open: 13.6 ps and 15.0 ps beyond the 10 ps tolerance, on the safe side (`signoff/pending`, r07 record) |
 | Preamble with the standard's pi/2 chip rotation | open: the banks remove no rotation, so on a rotated short training field each bank reaches about half its metric, in two peaks 8 samples either side of the block's end, and the descriptor time is off by 8 samples (interface description, section 4.1). A derotation of each stream by (-j)^n ahead of its quantizer would remove it; it is a change of the block that release 2.0 does not make. No bench run drives a rotated preamble |
 | Length-256 and length-512 sequences | open: built by the specification's recursion and sent time-reversed, as for length 128; not compared with the sequences that IEEE 802.11ay sends on bonded channels, because no copy of that standard was at hand, and the model and the bench build them by the same recursion |
-| Mutant 18 (bit 5 of the Q value of lane 1 in the threshold stage of bank H1) | open: survives, since no bench run makes H1 win with peaks small enough for the error to turn its sign inversion test (s15 record); mutants 16 and 28 survive as in every release (m02 record) |
+| Mutants | 18 survived s15 (bit 5 of the Q value of lane 1 in the threshold stage of bank H1); the `inversion_h1` case of the `thresh_zero` run, where H1 wins on small peaks, catches it (s16). 16 and 28 survive as in every release (m02 record) |
 | Power-on order of the resets (review table, L8) | open in the design: the core reset must end only after the ring reset has acted (interface description, section 3.1); the integration notes state it |
 | Clock tree structure (review item R10) | one tree with a skew bound; the planned equal-depth, always-enabled and cloned gates were not built |
 | `rtl` check | part of the compare points rest on random simulation, as in 1.0; `equiv` proves the final netlist against the synthesized one in full |
@@ -109,8 +114,10 @@ of the release and commit, and `make views-check` times them at a
 two-instance top. `make signoff` rebuilds the block from a clean
 checkout, runs the whole sign-off and the project's scripts on it, and
 builds and checks the views; give `SIGNOFF_ARGS=--release` for the
-release bars. The whole sign-off of 2.0 took 36 minutes with eight jobs
-on the present 15-core, 47 GB machine (s15).
+release bars. With eight sign-off jobs it took 44.7 minutes on the
+present 15-core, 47 GB machine, at most 32.4 GB in use (s16). The
+release's checksums are in `signoff/released.md5` (`md5sum -c` after
+`make`).
 
 `make ci`, which `.ci/run` calls, runs the model's self-test, the
 bench with coverage and mutants (`signoff run --only
@@ -127,5 +134,5 @@ the step.
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD for pictures, Verilator, Python 3 with
-NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under
+NumPy, ImageMagick for the small layout picture, and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. Everything that names those four tools lives in `tools/`.
