@@ -93,7 +93,7 @@ less slack at the top than in the block, by more than the check's
 |---|---|
 | Release run of 2.0: `make signoff` on a clean clone, release bars | SIGNOFF PASS, 29 checks passed; own scripts 13 of 14, the views check failing as below (s16, commit 651ed99). The whole sign-off s15 of the same layout in the working tree gave the same figures |
 | Project's own scripts on the 2.0 layout | pass: routed slack, floorplan and scan rules (45 of 45), broadcasts and SLVT, four-state reset on RTL and on the routed netlist, shift through 33 chains, equivalence of the routed and of the placed netlist, hand-off views, worst paths, cells by unit (s16); placed and clock-tree slack and skew in CI. The views check fails as below |
-| CI | `.ci/run` on a clean clone of 9b51a3f with an empty home folder: 14 of 14 in 13.6 minutes |
+| CI | `.ci/run` on a clean clone of 19dba12 with an empty home folder: 14 of 14 in 13.6 minutes (also on 9b51a3f); later commits change only the README |
 | Views check, demodulator outputs | open: 13.6 ps and 15.0 ps beyond the 10 ps tolerance, on the safe side (`signoff/pending`, r07 record) |
 | Preamble with the standard's pi/2 chip rotation | open: the banks remove no rotation, so on a rotated short training field each bank reaches about half its metric, in two peaks 8 samples either side of the block's end, and the descriptor time is off by 8 samples (interface description, section 4.1). A derotation of each stream by (-j)^n ahead of its quantizer would remove it; it is a change of the block that release 2.0 does not make. No bench run drives a rotated preamble |
 | Length-256 and length-512 sequences | open: built by the specification's recursion and sent time-reversed, as for length 128; not compared with the sequences that IEEE 802.11ay sends on bonded channels, because no copy of that standard was at hand, and the model and the bench build them by the same recursion |
