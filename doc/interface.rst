@@ -18,23 +18,23 @@ demodulator ports run on ``core_clk`` (710 ps), the ring ports on
 ``ring_clk`` (10 ns), and the two clocks are asynchronous. Figures are
 given for ``CHANNELS`` = 4 unless stated otherwise.
 
-This description is of release 2.0. Against release 1.3, the ports
-and registers behave differently in the three cases below.
+This description is of release 2.1. Against release 2.0, the ports and
+registers behave differently in the two cases below.
 
 ==============================  ================================  ================================
-Case                            Release 1.3                       Release 2.0
+Case                            Release 2.0                       Release 2.1
 ==============================  ================================  ================================
-Short training field in the     Ga metric of 36 against 128 with  peak of ``N * q`` on the last
-standard's chip order           ideal chips, and no selection,    sample of each block, and a
-                                because the banks matched the     selection (specification,
-                                sequences in the order of their   sections 6.1 and 6.3)
-                                recursion
-``dm_det`` after a decision     low from ``c + 2``, so the hit    the hit of cycle ``c + 1`` is
-or stop in cycle ``c``          of cycle ``c + 1`` was lost       flagged in ``c + 2``, then low
-                                                                  from ``c + 3`` (section 5.3)
-``STATUS[6:0]`` and ``PEAK``    loaded from the transfer in       0 until the node loads the next
-after a ring reset alone        flight at the release, with a     transfer (section 7.6)
-                                status captured before the reset
+Short training field sent       about half of the peak metric,    the rotation is removed in
+with the standard's pi/2 chip   in two peaks 8 samples either     every bank, the peak of
+rotation                        side of each block's end, no      ``N * q`` falls on the last
+                                selection at thresholds set for   sample of each block, and
+                                the full metric, and a            ``dm_desc_time`` is the index
+                                ``dm_desc_time`` off by several   of the first sample of the
+                                samples at halved thresholds      channel estimation field
+                                                                  (section 4.1)
+Short training field sent       peak of ``N * q`` on the last     about half of the peak metric,
+without the rotation            sample of each block              in two peaks 8 samples either
+                                                                  side of each block's end
 ==============================  ================================  ================================
 
 2. Ports
@@ -178,17 +178,17 @@ presents zeros. A second valid word before the same strobe replaces
 the first.
 
 IEEE 802.11ad-2012 sends the short training field of its directional
-multi-gigabit preamble with each chip rotated by pi/2 from the one
-before. The banks correlate with the Golay sequences as sent and remove
-no rotation, and ``afe_data`` carries the capture as received, with the
-rotation in it, because removing it is a frequency shift of a quarter
-of the chip rate, which differs between the hypotheses. On such a
-preamble each bank reaches about half of its peak metric, in two equal
-peaks 8 samples before and 8 samples after the block's last sample.
-With ideal chips the metric is 64 against 128 at length 128, 128
-against 256 and 256 against 512. The thresholds must be set for the
-halved metric, and the timing that the arbiter takes from such a peak,
-and with it ``dm_desc_time``, is off by 8 samples.
+multi-gigabit preamble, like the rest of a single-carrier burst, with
+each chip rotated by pi/2 from the one before. ``afe_data`` carries the
+capture as received, with the rotation in it. Each bank removes the
+rotation from its own stream after saturation (specification, section
+6.2), so a Ga or Gb block reaches its full peak metric on its last
+sample, and ``dm_desc_time`` points at the first sample of the channel
+estimation field. A preamble sent without the rotation reaches about
+half of the peak metric, in two peaks 8 samples either side of the
+block's end. The lag memories, the estimators and the derotator take
+the stream with the rotation in it, so ``dm_data`` carries the chip
+rotation, which the demodulator removes.
 
 4.2 Word index
 --------------

@@ -238,6 +238,56 @@ stream = model.halfband_decimate(model.sample_input(np.ones(64, dtype=np.int64),
 check("half-band gain is one at DC", np.all(stream[:, 20:100] == 100))
 
 # ====================================================================
+# Chip rotation
+# ====================================================================
+
+# A block sent with chip n turned by j^n, at every phase against the
+# stream's sample count, peaks as the same block sent unturned does
+# without the removal.
+for length in (128, 256, 512):
+    ga, gb = model.golay_pair(length)
+    delays, weights = model.golay_vectors(length)
+    lead = 41
+    chips = np.concatenate([ga, gb])
+    n = np.arange(len(chips))
+    plain_peaks = []
+    turned_peaks = []
+    unremoved_peaks = []
+    for phase in range(4):
+        plain = np.zeros(lead + phase + len(chips) + 20, dtype=complex)
+        plain[lead + phase:lead + phase + len(chips)] = 70 * chips * np.exp(0.3j)
+        turned = plain.copy()
+        turned[lead + phase:lead + phase + len(chips)] *= 1j ** (n % 4)
+        metrics = []
+        for signal, remove in ((plain, False), (turned, True), (turned, False)):
+            stream = np.stack([np.round(signal.real), np.round(signal.imag)]).astype(np.int64)
+            q = model.quantize(stream)
+            if remove:
+                q = model.remove_chip_rotation(q)
+            a, b = model.golay_correlate(q, delays, weights)
+            end = lead + phase + length - 1
+            metrics.append((int(np.abs(a[:, end]).sum()), int(np.abs(b[:, end + length]).sum()),
+                            int(np.abs(a).sum(axis=0).max())))
+        plain_peaks.append(metrics[0])
+        turned_peaks.append(metrics[1])
+        unremoved_peaks.append(metrics[2])
+    # The 3-bit values stand for v + 1/2, so each path sees a different
+    # share of that half-step offset, a few percent of the peak.
+    close = all(abs(t[i] - p[i]) <= 0.06 * p[i]
+                for p, t in zip(plain_peaks, turned_peaks) for i in (0, 1))
+    check(f"N={length} turned Ga and Gb peak on their last samples as unturned ones "
+          f"({turned_peaks[0][:2]} against {plain_peaks[0][:2]})", close,
+          f"turned {turned_peaks}, plain {plain_peaks}")
+    worst = max(u[2] for u in unremoved_peaks)
+    check(f"N={length} without the removal a turned Ga reaches at most {worst} of "
+          f"{plain_peaks[0][0]}", worst < 0.6 * plain_peaks[0][0])
+
+q = np.array([[3, -4, 0, -1, 2], [-4, 3, -1, 0, 1]], dtype=np.int64)
+check("removal turns sample n by (-j)^n in one's complement",
+      model.remove_chip_rotation(q).tolist() == [[3, 3, -1, -1, 2], [-4, 3, 0, -1, 1]],
+      f"{model.remove_chip_rotation(q).tolist()}")
+
+# ====================================================================
 # Mask and refill
 # ====================================================================
 
@@ -266,7 +316,7 @@ start = 600 * model.LANES + 2
 total = 3000
 signal = np.zeros(total * model.LANES, dtype=complex)
 k = np.arange(len(chips))
-signal[start:start + len(chips)] = 90 * chips * np.exp(2j * np.pi * offset * k + 0.4j)
+signal[start:start + len(chips)] = 90 * chips * 1j ** (k % 4) * np.exp(2j * np.pi * offset * k + 0.4j)
 lanes = np.stack([np.round(signal.real), np.round(signal.imag)], axis=-1)
 lanes = lanes.astype(np.int64).reshape(total, model.LANES, 2)
 config = model.Config(qual=3, track=40, thresholds=(4000,) * 6 + (1500,))
