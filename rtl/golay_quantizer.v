@@ -1,6 +1,6 @@
 // ====================================================================
 // golay_quantizer.v
-// Input saturation of a bank to 3-bit I and Q
+// Bank input saturation and chip rotation removal
 // ====================================================================
 
 module golay_quantizer (
@@ -33,6 +33,43 @@ module golay_quantizer (
     endgenerate
 
     // ----------------------------------------------------------------
+    // Chip rotation removal
+    // ----------------------------------------------------------------
+
+    // Sample n of the stream is turned by (-j)^n, with n counted from the
+    // reset, so lane l of a word takes the turn (word_count_q + l) mod 4.
+    // A negated value is the one's complement, which is the exact negative
+    // of the level v + 1/2 that a 3-bit value stands for.
+    reg  [1:0]  word_count_q;
+    wire [29:0] derotated;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            word_count_q <= 2'd0;
+        end else if (in_valid) begin
+            word_count_q <= word_count_q + 2'd1;
+        end
+    end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 5; lane = lane + 1) begin : lane_turn
+            localparam integer OFFSET = lane % 4;
+
+            wire [1:0] turn;
+            wire [2:0] real_in;
+            wire [2:0] imag_in;
+
+            assign turn    = word_count_q + OFFSET[1:0];
+            assign real_in = quantized[6 * lane + 2 : 6 * lane];
+            assign imag_in = quantized[6 * lane + 5 : 6 * lane + 3];
+
+            assign derotated[6 * lane + 2 : 6 * lane]     = (turn[0] ? imag_in : real_in) ^ {3{turn[1]}};
+            assign derotated[6 * lane + 5 : 6 * lane + 3] = (turn[0] ? real_in : imag_in) ^ {3{turn[1] ^ turn[0]}};
+        end
+    endgenerate
+
+    // ----------------------------------------------------------------
     // Output register
     // ----------------------------------------------------------------
 
@@ -42,7 +79,7 @@ module golay_quantizer (
             out_word  <= 30'd0;
         end else begin
             out_valid <= in_valid;
-            out_word  <= quantized;
+            out_word  <= derotated;
         end
     end
 
