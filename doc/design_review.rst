@@ -724,12 +724,10 @@ and core reset orders around a status transfer, or in the timing of
        bank peaks at 64 of 128, in two peaks 8 samples either side of
        the block's end, so the descriptor time is off by 8 samples.
      - high
-     - None in release 2.0, which adds no function. The interface
-       description (section 4.1) states the halved metric and the
-       timing error. A derotation of each stream by (-j)^n ahead of its
-       quantizer, an exchange and negation of I and Q per lane, would
-       remove both.
-     - None: no bench run drives a rotated preamble.
+     - Release 2.1 removes the rotation in every bank ahead of the
+       saturation (specification, section 6.2). Section 6 below lists
+       the review of that change.
+     - ``thresh_max`` bench run on every hypothesis, two-channel bench.
    * - V3
      - The interface description gave no edge by which the first
        current status arrives after a ring reset.
@@ -760,3 +758,69 @@ and core reset orders around a status transfer, or in the timing of
      - low
      - Filled from runs r07 and s15 and the release run.
      - Release run.
+
+6. Findings on release 2.1
+==========================
+
+The removal of the chip rotation was reviewed by a reviewer who had no
+part in it, with the requirements, the specification, the interface
+description, the RTL, the model and benches of its own. The review
+worked the first version of the change, which negated the 3-bit values
+by one's complement after the saturation. It found no fault in the turn
+of any lane at either setting of ``CHANNELS``, in the word count against
+the model's sample index (4,000 cycles of a unit bench with valid
+patterns, commits and a reset, 0 mismatches), in the inversion test, in
+the estimators or in the timing of the first broadcast. W1 to W5 below
+are what it raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With the one's complement a zero sample turned into -1 on every
+       negated value, so a zero input (or ``afe_valid`` low) gave
+       metrics of up to 8, 32 and 48 on the three lengths, where
+       release 2.0 gave 0. A threshold below those flagged on silence.
+     - medium
+     - The turn is exact and made ahead of the saturation, so a zero
+       stays zero. That costs 84 um2 of cells over release 2.0, and the
+       starting utilization rises to 66.57% in the locked outline
+       (``signoff/pending``).
+     - Model self-test (silence gives zero correlations), bench runs
+       ``thresh_zero`` and ``status_hold``.
+   * - W2
+     - The claim that a rotated block correlates as an unrotated one
+       held only for samples on the chips. Through the splitter, with
+       the chip boundary between stream samples and at low amplitude,
+       the peaks differ.
+     - low
+     - Specification 6.2 gives the range that the model measures
+       through the splitter.
+     - Model self-test, H0 and H4 at three amplitudes and every chip
+       timing.
+   * - W3
+     - An unrotated block reaches about a third of the peak metric, not
+       the half that the documents said.
+     - low
+     - Specification 6.2 and the interface description (sections 1 and
+       4.1) say a third to a half, and the model's bound is 0.45.
+     - Model self-test.
+   * - W4
+     - The README, row V2 and the release naming of the specification
+       still described release 2.0.
+     - low
+     - Brought up to date with release 2.1.
+     - Documents.
+   * - W5
+     - The interface description gave the demodulator no phase
+       reference for the rotation that ``dm_data`` keeps.
+     - low
+     - Interface 4.1 gives the factor ``j^(i - dm_desc_time)`` of output
+       sample ``i``.
+     - None: no bench run checks the turn of ``dm_data``.

@@ -24,17 +24,17 @@ registers behave differently in the two cases below.
 ==============================  ================================  ================================
 Case                            Release 2.0                       Release 2.1
 ==============================  ================================  ================================
-Short training field sent       about half of the peak metric,    the rotation is removed in
-with the standard's pi/2 chip   in two peaks 8 samples either     every bank, the peak of
-rotation                        side of each block's end, no      ``N * q`` falls on the last
-                                selection at thresholds set for   sample of each block, and
-                                the full metric, and a            ``dm_desc_time`` is the index
+Short training field sent       a third to a half of the peak     the rotation is removed in
+with the standard's pi/2 chip   metric, in two peaks 8 samples    every bank, the peak of
+rotation                        either side of each block's end,  ``N * q`` falls on the last
+                                no selection at thresholds set    sample of each block, and
+                                for the full metric, and a        ``dm_desc_time`` is the index
                                 ``dm_desc_time`` off by several   of the first sample of the
                                 samples at halved thresholds      channel estimation field
                                                                   (section 4.1)
-Short training field sent       peak of ``N * q`` on the last     about half of the peak metric,
-without the rotation            sample of each block              in two peaks 8 samples either
-                                                                  side of each block's end
+Short training field sent       peak of ``N * q`` on the last     a third to a half of the peak
+without the rotation            sample of each block              metric, in two peaks 8 samples
+                                                                  either side of each block's end
 ==============================  ================================  ================================
 
 2. Ports
@@ -181,14 +181,17 @@ IEEE 802.11ad-2012 sends the short training field of its directional
 multi-gigabit preamble, like the rest of a single-carrier burst, with
 each chip rotated by pi/2 from the one before. ``afe_data`` carries the
 capture as received, with the rotation in it. Each bank removes the
-rotation from its own stream after saturation (specification, section
-6.2), so a Ga or Gb block reaches its full peak metric on its last
-sample, and ``dm_desc_time`` points at the first sample of the channel
-estimation field. A preamble sent without the rotation reaches about
-half of the peak metric, in two peaks 8 samples either side of the
-block's end. The lag memories, the estimators and the derotator take
+rotation from its own stream ahead of the saturation (specification,
+section 6.2), so a Ga or Gb block reaches its full peak metric on its
+last sample, and ``dm_desc_time`` points at the first sample of the
+channel estimation field. A preamble sent without the rotation reaches
+between a third and a half of the peak metric, in two peaks 8 samples
+either side of the block's end. The lag memories, the estimators and the derotator take
 the stream with the rotation in it, so ``dm_data`` carries the chip
-rotation, which the demodulator removes.
+rotation, which the demodulator removes. The preamble ahead of the
+channel estimation field holds a multiple of 4 chips, so output sample
+``i`` carries the factor ``j^(i - dm_desc_time)`` beside the carrier's
+own phase.
 
 4.2 Word index
 --------------

@@ -250,45 +250,50 @@ over ``n = 0 .. N-1``, and the sent sequences are its time reverse,
 128 therefore starts +1 +1 -1 -1 -1 -1 -1 -1 -1 +1, as in the standard's
 table.
 
-6.2 Saturation and chip rotation
+6.2 Chip rotation and saturation
 --------------------------------
 
-Each sample of the bank's stream is reduced to 3-bit I and Q by
-``q = clip(x >>> 4, -4, 3)``.
-
 The standard sends each chip of the burst turned by pi/2 against the
-one before, so that chip ``k`` carries the factor ``j^k``. The quantizer
-removes that turn from the 3-bit values. Sample ``n`` of the bank's
-stream, counted from the release of the core reset (word ``w``, lane
-``l``, ``n = 5w + l``), is multiplied by ``(-j)^n``. With
-``t = n mod 4``, the values passed to the correlator are listed below,
-where ``~v`` is the one's complement ``-1 - v``.
+one before, so that chip ``k`` carries the factor ``j^k``. Each bank
+removes that turn from its stream ahead of the saturation. Sample ``n``
+of the stream, counted from the release of the core reset (word ``w``,
+lane ``l``, ``n = 5w + l``), is multiplied by ``(-j)^n``. With
+``t = n mod 4`` the turned sample is listed below.
 
 =====  ========  ========
 ``t``  I out     Q out
 =====  ========  ========
 0      ``I``     ``Q``
-1      ``Q``     ``~I``
-2      ``~I``    ``~Q``
-3      ``~Q``    ``I``
+1      ``Q``     ``-I``
+2      ``-I``    ``-Q``
+3      ``-Q``    ``I``
 =====  ========  ========
 
-A 3-bit value ``v`` stands for the level ``v + 1/2``, and ``~v`` for
-its negative, so the negation is exact and stays within 3 bits. A 2-bit
-count of the stream's valid words, cleared by the core reset alone,
-gives each lane its turn, ``t = (w + l) mod 4``. Every stream carries
-one sample per chip of its hypothesis, so the turn follows the chips at
-every length and at both settings of ``CHANNELS``. A burst may start at
-any sample. Its start leaves a constant factor, a power of ``j``, on
-every correlation, which neither the metric nor the inversion test of
-section 9.4 sees.
+The negation is exact in 9 bits, so -(-128) is 128. Each turned sample
+is then reduced to 3-bit I and Q by ``q = clip(x >>> 4, -4, 3)``, which
+gives 3 for 128 as for 127.
 
-On a rotated block the correlations come within a few percent of those
-that the same block would give without rotation and without its
-removal. The 3-bit levels of a sample and of its negative differ by one
-step, and that step falls on different chips. A block sent without the
-rotation reaches about half of the peak metric, in two peaks 8 samples
-before and after its last sample, and is not what the banks expect.
+A 2-bit count of the stream's valid words, cleared by the core reset
+alone, gives each lane its turn, ``t = (w + l) mod 4``. Every stream
+carries one sample per chip of its hypothesis, so the turn follows the
+chips at every length and at both settings of ``CHANNELS``. A burst may
+start at any sample ``s``. Its rotated samples then correlate exactly as
+the same burst sent without rotation, with its carrier turned by
+``(-j)^s``, and neither the metric nor the inversion test of section 9.4
+depends on that constant turn. A zero sample stays zero.
+
+That equality holds for the samples as they reach the bank. On H0 to H5
+the splitter's half-band filters see a rotated burst's spectrum a
+quarter of the stream's rate away from an unrotated one, so the peak
+metric of a rotated burst differs from that of the same burst unrotated
+in release 2.0. With rectangular chips at amplitudes of 25 to 90 and
+every chip timing, the model's self-test gives a median training-field
+peak of 0.85 to 1.34 times the unrotated one on H0 and 1.01 to 1.10
+times on H4.
+
+A burst sent without the rotation is not what the banks expect. A Ga
+block then reaches between a third and a half of the peak metric, in
+two peaks 8 samples before and after its last sample.
 
 The lag memories and the estimators take the stream as it arrives, with
 the rotation in it. Their lag of one period, 128, 256 or 512 samples,

@@ -188,17 +188,16 @@ def quantize(stream):
     return np.clip(stream >> 4, -4, 3)
 
 
-def remove_chip_rotation(q):
-    """Multiply 3-bit sample n by (-j)^n, n counted from the core reset.
+def remove_chip_rotation(stream):
+    """Multiply sample n by (-j)^n, n counted from the core reset.
 
-    A negated value is its one's complement, -1 - v, which keeps the
-    3-bit range and is the exact negative of the level v + 1/2 that v
-    stands for.
+    The turn is exact, so -(-128) is 128, which the saturation that
+    follows clips as it would any 128.
     """
-    turns = np.arange(q.shape[1]) % 4
-    real, imag = q
-    real_out = np.select([turns == 0, turns == 1, turns == 2], [real, imag, -1 - real], -1 - imag)
-    imag_out = np.select([turns == 0, turns == 1, turns == 2], [imag, -1 - real, -1 - imag], real)
+    turns = np.arange(stream.shape[1]) % 4
+    real, imag = stream
+    real_out = np.select([turns == 0, turns == 1, turns == 2], [real, imag, -real], -imag)
+    imag_out = np.select([turns == 0, turns == 1, turns == 2], [imag, -real, -imag], real)
     return np.stack([real_out, imag_out])
 
 
@@ -215,7 +214,7 @@ class BankOutput:
 
 
 def bank_metrics(stream, length):
-    a, b = golay_correlate(remove_chip_rotation(quantize(stream)), *golay_vectors(length))
+    a, b = golay_correlate(quantize(remove_chip_rotation(stream)), *golay_vectors(length))
     words = stream.shape[1] // LANES
     used = words * LANES
     ma = np.abs(a[:, :used]).sum(axis=0).reshape(words, LANES)

@@ -241,51 +241,98 @@ check("half-band gain is one at DC", np.all(stream[:, 20:100] == 100))
 # Chip rotation
 # ====================================================================
 
-# A block sent with chip n turned by j^n, at every phase against the
-# stream's sample count, peaks as the same block sent unturned does
-# without the removal.
+def quarter_turns(stream, turns):
+    """Multiply every sample by (-j)^turns, exactly."""
+    real, imag = stream
+    for _ in range(turns % 4):
+        real, imag = imag, -real
+    return np.stack([real, imag])
+
+
+def integer_stream(signal):
+    return np.stack([np.round(signal.real), np.round(signal.imag)]).astype(np.int64)
+
+
+# A block sent with chip n turned by j^n, starting at any sample s,
+# correlates exactly as the same block sent unturned with its carrier
+# turned by (-j)^s. Without the removal it reaches about a third.
 for length in (128, 256, 512):
     ga, gb = model.golay_pair(length)
     delays, weights = model.golay_vectors(length)
     lead = 41
     chips = np.concatenate([ga, gb])
     n = np.arange(len(chips))
-    plain_peaks = []
-    turned_peaks = []
-    unremoved_peaks = []
+    exact = True
+    ratios = []
     for phase in range(4):
-        plain = np.zeros(lead + phase + len(chips) + 20, dtype=complex)
-        plain[lead + phase:lead + phase + len(chips)] = 70 * chips * np.exp(0.3j)
+        start = lead + phase
+        plain = np.zeros(start + len(chips) + 20, dtype=complex)
+        plain[start:start + len(chips)] = 70 * chips * np.exp(0.3j)
         turned = plain.copy()
-        turned[lead + phase:lead + phase + len(chips)] *= 1j ** (n % 4)
-        metrics = []
-        for signal, remove in ((plain, False), (turned, True), (turned, False)):
-            stream = np.stack([np.round(signal.real), np.round(signal.imag)]).astype(np.int64)
-            q = model.quantize(stream)
-            if remove:
-                q = model.remove_chip_rotation(q)
-            a, b = model.golay_correlate(q, delays, weights)
-            end = lead + phase + length - 1
-            metrics.append((int(np.abs(a[:, end]).sum()), int(np.abs(b[:, end + length]).sum()),
-                            int(np.abs(a).sum(axis=0).max())))
-        plain_peaks.append(metrics[0])
-        turned_peaks.append(metrics[1])
-        unremoved_peaks.append(metrics[2])
-    # The 3-bit values stand for v + 1/2, so each path sees a different
-    # share of that half-step offset, a few percent of the peak.
-    close = all(abs(t[i] - p[i]) <= 0.06 * p[i]
-                for p, t in zip(plain_peaks, turned_peaks) for i in (0, 1))
-    check(f"N={length} turned Ga and Gb peak on their last samples as unturned ones "
-          f"({turned_peaks[0][:2]} against {plain_peaks[0][:2]})", close,
-          f"turned {turned_peaks}, plain {plain_peaks}")
-    worst = max(u[2] for u in unremoved_peaks)
-    check(f"N={length} without the removal a turned Ga reaches at most {worst} of "
-          f"{plain_peaks[0][0]}", worst < 0.6 * plain_peaks[0][0])
+        turned[start:start + len(chips)] *= 1j ** (n % 4)
+        a, b = model.golay_correlate(model.quantize(model.remove_chip_rotation(integer_stream(turned))),
+                                     delays, weights)
+        reference = quarter_turns(integer_stream(plain), start)
+        a_ref, b_ref = model.golay_correlate(model.quantize(reference), delays, weights)
+        exact &= np.array_equal(a, a_ref) and np.array_equal(b, b_ref)
+        unremoved, _ = model.golay_correlate(model.quantize(integer_stream(turned)), delays, weights)
+        peak = int(np.abs(a_ref[:, start + length - 1]).sum())
+        ratios.append(int(np.abs(unremoved).sum(axis=0).max()) / peak)
+    check(f"N={length} turned Ga and Gb correlate exactly as unturned ones at a quarter-turned "
+          "carrier, at every start phase", exact)
+    check(f"N={length} without the removal a turned Ga reaches at most {max(ratios):.2f} of its peak",
+          max(ratios) < 0.45, f"ratios {ratios}")
 
-q = np.array([[3, -4, 0, -1, 2], [-4, 3, -1, 0, 1]], dtype=np.int64)
-check("removal turns sample n by (-j)^n in one's complement",
-      model.remove_chip_rotation(q).tolist() == [[3, 3, -1, -1, 2], [-4, 3, 0, -1, 1]],
-      f"{model.remove_chip_rotation(q).tolist()}")
+# Through the splitter the equality is close, not exact: its half-band
+# filters see a rotated burst's spectrum a quarter of the stream's rate
+# away. Median training-field peak of a rotated burst with the removal
+# against the same burst unrotated without it, as release 2.0 took it.
+band_centre = (-3 / 8, -1 / 8, 1 / 8, 3 / 8, -1 / 4, 1 / 4, 0.0)
+chip_hold = (4, 4, 4, 4, 2, 2, 1)
+for h in (0, 4):
+    length = model.LENGTHS[h]
+    hold = chip_hold[h]
+    ga, _ = model.golay_pair(length)
+    chips = np.concatenate([ga] * 12)
+    k = np.arange(len(chips))
+    ratios = []
+    for amplitude in (25, 45, 90):
+        for sub_chip in range(hold):
+            first = 400 + sub_chip
+            words = (first + hold * len(chips)) // model.LANES + 40
+            medians = []
+            for rotated in (True, False):
+                wave = np.repeat(chips * (1j ** (k % 4) if rotated else 1), hold)
+                n = np.arange(len(wave))
+                signal = np.zeros(words * model.LANES, dtype=complex)
+                signal[first:first + len(wave)] = amplitude * wave * np.exp(
+                    1j * (2 * np.pi * band_centre[h] * n + 0.7))
+                lanes = np.stack([np.round(signal.real), np.round(signal.imag)], axis=-1)
+                lanes = np.clip(lanes, -128, 127).astype(np.int64).reshape(words, model.LANES, 2)
+                stream = model.front_end(np.ones(words, dtype=np.int64), lanes)[h]
+                if rotated:
+                    stream = model.remove_chip_rotation(stream)
+                a, _ = model.golay_correlate(model.quantize(stream), *model.golay_vectors(length))
+                metric = np.abs(a).sum(axis=0)
+                start = (first + 15) // hold
+                medians.append(np.median([metric[start + b * length - length // 2:
+                                                 start + b * length + length // 2].max()
+                                          for b in range(3, 11)]))
+            ratios.append(medians[0] / medians[1])
+    check(f"H{h} rotated burst through the splitter peaks at {min(ratios):.2f} to "
+          f"{max(ratios):.2f} of the unrotated one in release 2.0", 0.8 <= min(ratios)
+          and max(ratios) <= 1.4, f"ratios {ratios}")
+
+stream = np.array([[3, -128, 0, -1, 127], [-128, 3, -1, 0, 1]], dtype=np.int64)
+check("removal turns sample n by (-j)^n exactly",
+      model.remove_chip_rotation(stream).tolist() == [[3, 3, 0, 0, 127], [-128, 128, 1, -1, 1]],
+      f"{model.remove_chip_rotation(stream).tolist()}")
+check("-(-128) saturates as 128", model.quantize(np.array([128, -128])).tolist() == [3, -4])
+
+silence = np.zeros((2, 2000), dtype=np.int64)
+check("silence gives zero correlations after the removal",
+      not np.any(model.golay_correlate(model.quantize(model.remove_chip_rotation(silence)),
+                                       *model.golay_vectors(512))))
 
 # ====================================================================
 # Mask and refill
