@@ -1,6 +1,6 @@
 // ====================================================================
 // golay_quantizer.v
-// Bank input saturation and chip rotation removal
+// Bank input chip rotation removal and saturation
 // ====================================================================
 
 module golay_quantizer (
@@ -14,32 +14,31 @@ module golay_quantizer (
 );
 
     // ----------------------------------------------------------------
-    // clip(x >>> 4, -4, 3) on every I and Q
+    // Saturation to 3 bits
     // ----------------------------------------------------------------
 
-    wire [29:0] quantized;
-
-    genvar part;
-    generate
-        for (part = 0; part < 10; part = part + 1) begin : component
-            wire [3:0] shifted;
-            wire       overflow;
-
-            assign shifted  = in_data[8 * part + 7 : 8 * part + 4];
-            assign overflow = shifted[3] ^ shifted[2];
-
-            assign quantized[3 * part + 2 : 3 * part] = overflow ? {shifted[3], ~shifted[3], ~shifted[3]} : shifted[2:0];
+    // clip(x >>> 4, -4, 3) of a 9-bit value, so that -x can be formed
+    // exactly and -(-128) saturates as 128 would
+    function automatic [2:0] clip;
+        input [8:0] value;
+        reg   [4:0] shifted;
+        begin
+            shifted = value[8:4];
+            if (shifted[4] != shifted[3] || shifted[4] != shifted[2]) begin
+                clip = shifted[4] ? 3'b100 : 3'b011;
+            end else begin
+                clip = shifted[2:0];
+            end
         end
-    endgenerate
+    endfunction
 
     // ----------------------------------------------------------------
     // Chip rotation removal
     // ----------------------------------------------------------------
 
-    // Sample n of the stream is turned by (-j)^n, with n counted from the
-    // reset, so lane l of a word takes the turn (word_count_q + l) mod 4.
-    // A negated value is the one's complement, which is the exact negative
-    // of the level v + 1/2 that a 3-bit value stands for.
+    // Sample n of the stream is turned by (-j)^n ahead of its saturation,
+    // with n counted from the reset, so lane l of a word takes the turn
+    // (word_count_q + l) mod 4.
     reg  [1:0]  word_count_q;
     wire [29:0] derotated;
 
@@ -57,15 +56,29 @@ module golay_quantizer (
             localparam integer OFFSET = lane % 4;
 
             wire [1:0] turn;
-            wire [2:0] real_in;
-            wire [2:0] imag_in;
+            wire [8:0] real_in;
+            wire [8:0] imag_in;
+            wire [2:0] real_plus;
+            wire [2:0] imag_plus;
+            wire [2:0] real_minus;
+            wire [2:0] imag_minus;
 
-            assign turn    = word_count_q + OFFSET[1:0];
-            assign real_in = quantized[6 * lane + 2 : 6 * lane];
-            assign imag_in = quantized[6 * lane + 5 : 6 * lane + 3];
+            assign turn       = word_count_q + OFFSET[1:0];
+            assign real_in    = {in_data[16 * lane + 7], in_data[16 * lane + 7 : 16 * lane]};
+            assign imag_in    = {in_data[16 * lane + 15], in_data[16 * lane + 15 : 16 * lane + 8]};
+            assign real_plus  = clip(real_in);
+            assign imag_plus  = clip(imag_in);
+            assign real_minus = clip(-real_in);
+            assign imag_minus = clip(-imag_in);
 
-            assign derotated[6 * lane + 2 : 6 * lane]     = (turn[0] ? imag_in : real_in) ^ {3{turn[1]}};
-            assign derotated[6 * lane + 5 : 6 * lane + 3] = (turn[0] ? real_in : imag_in) ^ {3{turn[1] ^ turn[0]}};
+            assign derotated[6 * lane + 2 : 6 * lane]     = (turn == 2'd0) ? real_plus
+                                                          : (turn == 2'd1) ? imag_plus
+                                                          : (turn == 2'd2) ? real_minus
+                                                          : imag_minus;
+            assign derotated[6 * lane + 5 : 6 * lane + 3] = (turn == 2'd0) ? imag_plus
+                                                          : (turn == 2'd1) ? real_minus
+                                                          : (turn == 2'd2) ? imag_minus
+                                                          : real_plus;
         end
     endgenerate
 
