@@ -75,8 +75,26 @@ if {$kind eq "start"} {
         [expr {100 * $utilization}] [expr {100 * $final_limit}]]
 }
 
-if {$passed} {
+# A miss listed in signoff/pending under KIND_utilization is reported
+# and does not stop the build. A listed row that is met fails, so the
+# list stays true.
+set key     ${kind}_utilization
+set listed  0
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+    if {[regexp {^(\S+)} $line -> first] && $first eq $key} {
+        set listed 1
+    }
+}
+close $pending
+
+if {$passed && !$listed} {
     puts "PASS  $text"
+} elseif {$passed} {
+    puts "FAIL  $text, met, so the pending row $key must go"
+    error "utilization check failed"
+} elseif {$listed} {
+    puts "OPEN  $text, missed and listed in signoff/pending as $key"
 } else {
     puts "FAIL  $text"
     error "utilization check failed"
