@@ -172,7 +172,8 @@ module reset_x_tb;
     // ================================================================
 
     // Six Ga, -Ga, -Gb and -Ga on the full-rate stream, between
-    // stretches of random words with random gaps.
+    // stretches of random words with random gaps. Chip n is turned by
+    // j^n, as the standard sends it.
     integer block_sign [0:BLOCKS-1];
     integer block_is_b [0:BLOCKS-1];
 
@@ -202,7 +203,12 @@ module reset_x_tb;
                 if (offset < BLOCKS * LENGTH) begin
                     chip = AMPLITUDE * block_sign[offset / LENGTH]
                          * ((block_is_b[offset / LENGTH] != 0) ? golay_b[offset % LENGTH] : golay_a[offset % LENGTH]);
-                    afe_data[16*lane +: 16] = {8'd0, chip[7:0]};
+                    case (offset % 4)
+                        0:       afe_data[16*lane +: 16] = {8'd0, chip[7:0]};
+                        1:       afe_data[16*lane +: 16] = {chip[7:0], 8'd0};
+                        2:       afe_data[16*lane +: 16] = {8'd0, 8'(-chip)};
+                        default: afe_data[16*lane +: 16] = {8'(-chip), 8'd0};
+                    endcase
                 end else begin
                     afe_data[16*lane +: 16] = 16'd0;
                 end
