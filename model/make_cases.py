@@ -132,7 +132,10 @@ def packet_chips(spec, payload_chips, rng):
     blocks = [ga] * 6 + [last] + [-gb, -ga, gb, -ga, -gb, ga, -gb, -ga, -gb]
     payload = (rng.choice([-1, 1], payload_chips)
                + 1j * rng.choice([-1, 1], payload_chips)) / math.sqrt(2)
-    return np.concatenate(blocks + [payload])
+    chips = np.concatenate(blocks + [payload])
+
+    # Chip k of the packet is turned by j^k, as the standard sends it
+    return chips * 1j ** (np.arange(len(chips)) % 4)
 
 
 def build_stimulus(scenario, shifts):

@@ -942,7 +942,9 @@ module golay_sync_tb;
     // -Gb -Ga +Gb -Ga -Gb +Ga -Gb -Ga and a closing -Gb. A block spans
     // 512 S samples at every length, each chip held for 4 S samples on
     // a C band, 2 on a P band and 1 on S. The band of hypothesis h is
-    // reached by the turn e^(j pi band_step n / 4) of S sample n.
+    // reached by the turn e^(j pi band_step n / 4) of S sample n, and
+    // chip k of the preamble is turned by j^k, as IEEE 802.11ad-2012
+    // sends it.
     localparam integer PREAMBLE_BLOCKS = 16;
     localparam integer BLOCK_SAMPLES   = 512;
 
@@ -968,7 +970,8 @@ module golay_sync_tb;
         preamble_setup(0, PREAMBLE_BLOCKS);
     end
 
-    // S samples of 48 give chips of exactly +-3 after saturation.
+    // S samples of 40 + 40j stay clear of the quantizer's steps, where a
+    // turn by a quarter does not commute with the saturation.
     task automatic preamble_setup(input integer h, input integer blocks);
         integer n;
         integer step;
@@ -977,10 +980,29 @@ module golay_sync_tb;
         preamble_blocks = blocks;
         step = band_steps[h];
         for (n = 0; n < 8; n = n + 1) begin
-            band_i[n] = (h == 6) ? 48 : turn_i[(step * n + 64) % 8];
-            band_q[n] = (h == 6) ? 0 : turn_q[(step * n + 64) % 8];
+            band_i[n] = (h == 6) ? 40 : turn_i[(step * n + 64) % 8];
+            band_q[n] = (h == 6) ? 40 : turn_q[(step * n + 64) % 8];
         end
     endtask
+
+    // (re + j im) j^turns
+    function automatic integer turned_real(input integer re, input integer im, input integer turns);
+        case (((turns % 4) + 4) % 4)
+            0:       return re;
+            1:       return -im;
+            2:       return -re;
+            default: return im;
+        endcase
+    endfunction
+
+    function automatic integer turned_imag(input integer re, input integer im, input integer turns);
+        case (((turns % 4) + 4) % 4)
+            0:       return im;
+            1:       return re;
+            2:       return -im;
+            default: return -re;
+        endcase
+    endfunction
 
     // chip of S sample n, 0 outside the preamble
     function automatic integer preamble_chip(input integer n);
@@ -995,20 +1017,31 @@ module golay_sync_tb;
         return preamble_sign[block] * (preamble_gb[block] ? golay_gb[preamble_pair][chip] : golay_ga[preamble_pair][chip]);
     endfunction
 
+    // S sample n as sent, chip k of the preamble turned by j^k
+    function automatic integer preamble_real(input integer n);
+        integer chip;
+        chip = preamble_chip(n);
+        return turned_real(chip * band_i[n % 8], chip * band_q[n % 8], (n - preamble_first) / preamble_hold);
+    endfunction
+
+    function automatic integer preamble_imag(input integer n);
+        integer chip;
+        chip = preamble_chip(n);
+        return turned_imag(chip * band_i[n % 8], chip * band_q[n % 8], (n - preamble_first) / preamble_hold);
+    endfunction
+
     // Word driven in tick t, which becomes S word t + 1
     function automatic [79:0] preamble_word(input integer t);
         integer    lane;
         integer    n;
-        integer    chip;
         reg [7:0]  i;
         reg [7:0]  q;
         reg [79:0] word;
         word = 80'd0;
         for (lane = 0; lane < 5; lane = lane + 1) begin
-            n    = 5 * (t + 1) + lane;
-            chip = preamble_chip(n);
-            i    = 8'(chip * band_i[n % 8]);
-            q    = 8'(chip * band_q[n % 8]);
+            n = 5 * (t + 1) + lane;
+            i = 8'(preamble_real(n));
+            q = 8'(preamble_imag(n));
             word[16*lane +: 16] = {q, i};
         end
         return word;
@@ -1020,6 +1053,173 @@ module golay_sync_tb;
     endfunction
 
     // ================================================================
+    // Bank stream of the preamble and its metric without rotation
+    // ================================================================
+
+    // The splitter's arithmetic on the S samples driven, from S sample
+    // stream_base on, which is a multiple of 8 so that the quarter-turn
+    // mixers of S, P and C keep their phase. Sample j of the bank's
+    // stream is its sample stream_base / 1, 2 or 4 + j.
+    localparam integer STREAM_SAMPLES = 2048;
+
+    integer halfband_taps [0:10];
+    integer s_real    [0:STREAM_SAMPLES-1];
+    integer s_imag    [0:STREAM_SAMPLES-1];
+    integer mix_real  [0:STREAM_SAMPLES-1];
+    integer mix_imag  [0:STREAM_SAMPLES-1];
+    integer p_real    [0:STREAM_SAMPLES-1];
+    integer p_imag    [0:STREAM_SAMPLES-1];
+    integer bank_real [0:STREAM_SAMPLES-1];
+    integer bank_imag [0:STREAM_SAMPLES-1];
+    integer stream_base = 0;
+
+    initial halfband_taps = '{3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3};
+
+    function automatic integer saturate8(input integer value);
+        return (value > 127) ? 127 : (value < -128) ? -128 : value;
+    endfunction
+
+    function automatic integer clip3(input integer value);
+        integer shifted;
+        shifted = value >>> 4;
+        return (shifted > 3) ? 3 : (shifted < -4) ? -4 : shifted;
+    endfunction
+
+    // mix_* times j^(direction n), half-band filter and every second sample
+    task automatic halfband_mix(input integer direction, input integer length, input bit to_bank);
+        integer m;
+        integer t;
+        integer x;
+        integer sum_real;
+        integer sum_imag;
+        integer mixed_real [0:STREAM_SAMPLES-1];
+        integer mixed_imag [0:STREAM_SAMPLES-1];
+        for (x = 0; x < length; x = x + 1) begin
+            mixed_real[x] = turned_real(mix_real[x], mix_imag[x], direction * x);
+            mixed_imag[x] = turned_imag(mix_real[x], mix_imag[x], direction * x);
+        end
+        for (m = 0; m < length / 2; m = m + 1) begin
+            sum_real = 0;
+            sum_imag = 0;
+            for (t = 0; t <= 10; t = t + 1)
+                if (2 * m - t >= 0) begin
+                    sum_real = sum_real + halfband_taps[t] * mixed_real[2 * m - t];
+                    sum_imag = sum_imag + halfband_taps[t] * mixed_imag[2 * m - t];
+                end
+            if (to_bank) begin
+                bank_real[m] = saturate8((sum_real + 256) >>> 9);
+                bank_imag[m] = saturate8((sum_imag + 256) >>> 9);
+            end else begin
+                p_real[m] = saturate8((sum_real + 256) >>> 9);
+                p_imag[m] = saturate8((sum_imag + 256) >>> 9);
+            end
+        end
+    endtask
+
+    // P0 and C0, C1 take S turned by j^n, P1 and C2, C3 by (-j)^n.
+    task automatic bank_stream(input integer h);
+        integer x;
+        stream_base = 8 * ((preamble_first - 64) / 8);
+        for (x = 0; x < STREAM_SAMPLES; x = x + 1) begin
+            s_real[x] = preamble_real(stream_base + x);
+            s_imag[x] = preamble_imag(stream_base + x);
+        end
+        if (h == 6) begin
+            for (x = 0; x < STREAM_SAMPLES; x = x + 1) begin
+                bank_real[x] = s_real[x];
+                bank_imag[x] = s_imag[x];
+            end
+        end else begin
+            for (x = 0; x < STREAM_SAMPLES; x = x + 1) begin
+                mix_real[x] = s_real[x];
+                mix_imag[x] = s_imag[x];
+            end
+            halfband_mix((h == 0 || h == 1 || h == 4) ? 1 : -1, STREAM_SAMPLES, h >= 4);
+            if (h < 4) begin
+                for (x = 0; x < STREAM_SAMPLES / 2; x = x + 1) begin
+                    mix_real[x] = p_real[x];
+                    mix_imag[x] = p_imag[x];
+                end
+                halfband_mix((h % 2 == 0) ? 1 : -1, STREAM_SAMPLES / 2, 1'b1);
+            end
+        end
+    endtask
+
+    // Bank sample of the last chip of block b: a C sample k stands at S
+    // sample 4k - 15 and a P sample k at 2k - 5.
+    function automatic integer bank_block_end(input integer h, input integer b);
+        integer last;
+        last = preamble_first + (b + 1) * BLOCK_SAMPLES - 1;
+        if (h == 6)
+            return last - stream_base;
+        if (h >= 4)
+            return (last + 5) / 2 - stream_base / 2;
+        return (last + 15) / 4 - stream_base / 4;
+    endfunction
+
+    // Metric of block b at its last sample in release 2.0 terms, on the
+    // block without rotation: bank sample j of chip k turned back by
+    // (-j)^k at full precision, then saturated and correlated. The bank
+    // instead turns sample n by (-j)^n, which differs by a constant
+    // quarter m. Away from the quantizer's steps (multiples of 16 within
+    // +-48) a quarter turn commutes with the saturation, so the bank's
+    // 3-bit values stand for the reference's levels v + (1 + j) / 2
+    // turned by j^m, and its correlation differs from the reference only
+    // by (j^m - 1)(1 + j) / 2 times the sum of the block's chips. That
+    // moves |Re| + |Im| by at most twice |sum Ga|: 0 for Ga128, 32 for
+    // Ga256 and 64 for Ga512, so at most 4% of the peaks below. Each
+    // component on a step may move one more.
+    task automatic unrotated_metric(input integer h, input integer b, output integer metric,
+                                    output integer tolerance, output integer removed);
+        integer pair;
+        integer length;
+        integer last;
+        integer c;
+        integer j;
+        integer chip_sum;
+        integer steps;
+        integer re;
+        integer im;
+        integer sum_real;
+        integer sum_imag;
+        integer bank_sum_real;
+        integer bank_sum_imag;
+        pair   = (h < 4) ? 0 : (h < 6) ? 1 : 2;
+        length = 128 << pair;
+        bank_stream(h);
+        last = bank_block_end(h, b);
+        sum_real = 0;
+        sum_imag = 0;
+        bank_sum_real = 0;
+        bank_sum_imag = 0;
+        chip_sum = 0;
+        steps = 0;
+        for (c = 0; c < length; c = c + 1) begin
+            j  = last - (length - 1) + c;
+            re = bank_real[j];
+            im = bank_imag[j];
+            chip_sum = chip_sum + golay_ga[pair][c];
+            if (re % 16 == 0 && re >= -48 && re <= 48)
+                steps = steps + 1;
+            if (im % 16 == 0 && im >= -48 && im <= 48)
+                steps = steps + 1;
+            sum_real = sum_real + golay_ga[pair][c] * clip3(turned_real(re, im, -(b * length + c)));
+            sum_imag = sum_imag + golay_ga[pair][c] * clip3(turned_imag(re, im, -(b * length + c)));
+            bank_sum_real = bank_sum_real + golay_ga[pair][c] * clip3(turned_real(re, im, -(bank_index(h) + j)));
+            bank_sum_imag = bank_sum_imag + golay_ga[pair][c] * clip3(turned_imag(re, im, -(bank_index(h) + j)));
+        end
+        metric    = ((sum_real < 0) ? -sum_real : sum_real) + ((sum_imag < 0) ? -sum_imag : sum_imag);
+        removed   = ((bank_sum_real < 0) ? -bank_sum_real : bank_sum_real) +
+                    ((bank_sum_imag < 0) ? -bank_sum_imag : bank_sum_imag);
+        tolerance = 2 * ((chip_sum < 0) ? -chip_sum : chip_sum) + steps;
+    endtask
+
+    // bank stream index of local sample 0
+    function automatic integer bank_index(input integer h);
+        return (h == 6) ? stream_base : (h >= 4) ? stream_base / 2 : stream_base / 4;
+    endfunction
+
+    // ================================================================
     // Case player and checker
     // ================================================================
 
@@ -1028,7 +1228,9 @@ module golay_sync_tb;
     // junk_in_reset it drives changing valid words while core_rst_n is
     // low and through tick 0, which must change no output. The checker
     // compares dm_det up to det_to, and output words and descriptors
-    // in order up to out_to (both ticks of the design).
+    // in order up to out_to (both ticks of the design). The model lists
+    // flags and words of the case's own ticks alone, so both stop at the
+    // case's last tick.
     bit     play_on        = 1'b0;
     integer play_offset    = 0;
     integer play_cut       = NEVER;
@@ -1180,8 +1382,8 @@ module golay_sync_tb;
         checker_clear();
         play_offset = 0;
         play_cut    = NEVER;
-        det_to      = meta_cycles;
-        out_to      = meta_cycles;
+        det_to      = meta_cycles - 1;
+        out_to      = meta_cycles - 1;
         play_on     = 1'b1;
         check_on    = 1'b1;
     endtask
@@ -1486,8 +1688,8 @@ module golay_sync_tb;
         if (arm_ready > cfg_arm_tick)
             play_offset = ((arm_ready - cfg_arm_tick) / 128 + 1) * 128;
         play_cut      = NEVER;
-        det_to        = meta_cycles + play_offset;
-        out_to        = meta_cycles + play_offset;
+        det_to        = meta_cycles - 1 + play_offset;
+        out_to        = meta_cycles - 1 + play_offset;
         play_on       = 1'b1;
         check_on      = 1'b1;
         junk_in_reset = 1'b0;
@@ -1618,19 +1820,22 @@ module golay_sync_tb;
     // ================================================================
 
     // After the case, which finds nothing at the largest thresholds,
-    // one hypothesis at a time gets a working threshold and the bench
-    // drives its preamble with no carrier offset. Over the carrier and
-    // word phases the H0 peaks lie between 570 and 720, its sidelobes
+    // each hypothesis in turn gets a working threshold and the bench
+    // drives its rotated preamble with no carrier offset. Over the word
+    // phases the H0 to H3 peaks lie between 560 and 710, their sidelobes
     // and Gb metrics stay below 330, and a correlator matched to the
-    // sequences read the other way round stays below 300. H5 peaks at
-    // about 790 against 170 and 250 for these, and H6 at 1536 against
-    // 270 and 350. The hypothesis qualifies on its third Ga block,
-    // finds the inversion on the -Ga block and decides on the first -Gb
-    // block. A C sample k stands at S sample 4k - 15 and a P sample k at
-    // 2k - 5 after the group delay of the half-band stages. The 4-bit
-    // products leave a frequency word of a few tens of LSB.
+    // sequences read the other way round stays below 250. H4 and H5
+    // peak at about 900 against 410 and 320 for these, and H6 at about
+    // 2550 against 480 and 610. The larger P band sidelobe lies one
+    // sample ahead of the peak, where the half-band stage leaves a part
+    // of the last chip turned by a quarter against the chip before. The
+    // hypothesis qualifies on its third Ga block, finds the inversion on
+    // the -Ga block and decides on the first -Gb block. A C sample k
+    // stands at S sample 4k - 15 and a P sample k at 2k - 5 after the
+    // group delay of the half-band stages. The 4-bit products leave a
+    // frequency word of a few tens of LSB.
     localparam integer PREAMBLE_THRESHOLD = 400;
-    localparam integer BONDED_THRESHOLD   = 500;
+    localparam integer BONDED_THRESHOLD   = 600;
     localparam integer FULL_THRESHOLD     = 1200;
 
     integer    preamble_desc_tick = -1;
@@ -1675,6 +1880,10 @@ module golay_sync_tb;
         integer    error_x8;
         integer    freq;
         integer    length;
+        integer    reference;
+        integer    tolerance;
+        integer    removed;
+        integer    deviation;
         reg [15:0] peak;
         reg [15:0] state;
         reg [2:0]  winner;
@@ -1716,8 +1925,15 @@ module golay_sync_tb;
         // selection and descriptor
         if (preamble_desc_tick < 0 || peak[15:13] !== winner || integer'(peak[12:0]) < threshold ||
             state[6:0] !== {mode, winner, 2'd3})
-            fail($sformatf("H%0d preamble of length %0d in the standard's order not found: PEAK %04h, STATUS %04h, %0s descriptor",
+            fail($sformatf("H%0d preamble of length %0d with the standard's chip rotation not selected: PEAK %04h, STATUS %04h, %0s descriptor",
                            hyp, length, peak, state, (preamble_desc_tick < 0) ? "no" : "a"));
+
+        // PEAK holds the third Ga block, which brought the run to QUAL
+        unrotated_metric(hyp, 2, reference, tolerance, removed);
+        deviation = integer'(peak[12:0]) - reference;
+        if (peak[15:13] === winner && (deviation > tolerance || deviation < -tolerance))
+            fail($sformatf("H%0d PEAK metric %0d on the rotated preamble, the block without rotation gives %0d in release 2.0 terms, allowed +-%0d",
+                           hyp, peak[12:0], reference, tolerance));
         first_out = arm_tick;
         while (first_out < preamble_desc_tick && valid_seen[first_out] !== 1'b1)
             first_out = first_out + 1;
@@ -1726,7 +1942,7 @@ module golay_sync_tb;
         freq = {{8{preamble_desc_freq[23]}}, preamble_desc_freq};
         if (preamble_desc_mode !== mode || preamble_desc_hyp !== winner || error_x8 > 8 || error_x8 < -8 ||
             freq > 64 || freq < -64)
-            fail($sformatf("H%0d descriptor mode %0d hyp %0d time %0d freq %06h, expected mode %0d hyp %0d time %0.2f, freq within 64 of 0",
+            fail($sformatf("H%0d descriptor of the rotated preamble: mode %0d hyp %0d time %0d freq %06h, expected mode %0d hyp %0d time %0.2f, freq within 64 of 0",
                            hyp, preamble_desc_mode, preamble_desc_hyp, preamble_desc_time, preamble_desc_freq,
                            mode, hyp, time_x8 / 8.0));
 
@@ -1761,6 +1977,8 @@ module golay_sync_tb;
         $display("H%0d preamble of length %0d in the standard's order: PEAK %04h, descriptor in tick %0d mode %0d hyp %0d time %0d (%0.3f expected) freq %06h, %0d flags, latency at most %0d cycles",
                  hyp, length, peak, preamble_desc_tick, preamble_desc_mode, preamble_desc_hyp, preamble_desc_time,
                  time_x8 / 8.0, preamble_desc_freq, flags, worst);
+        $display("H%0d PEAK metric %0d, %0d for the block without rotation (allowed +-%0d), %0d by the turn ahead of the saturation",
+                 hyp, peak[12:0], reference, tolerance, removed);
         if (worst > 36)
             fail($sformatf("detection latency %0d cycles exceeds 36", worst));
         command_ok(OP_STOP);
@@ -3360,8 +3578,8 @@ module golay_sync_tb;
             play_offset = ((arm_ready - cfg_arm_tick) / 128 + 1) * 128;
         if (play_offset != 0)
             $display("replay moved by %0d cycles to arm in time", play_offset);
-        det_to   = meta_cycles + play_offset;
-        out_to   = meta_cycles + play_offset;
+        det_to   = meta_cycles - 1 + play_offset;
+        out_to   = meta_cycles - 1 + play_offset;
         play_on  = 1'b1;
         check_on = 1'b1;
         junk_in_reset = 1'b0;
@@ -4037,6 +4255,7 @@ module golay_sync_tb;
     // ================================================================
 
     initial begin : main
+        integer h;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         #0.002;
@@ -4047,10 +4266,9 @@ module golay_sync_tb;
             if (test_name == "fullscale")
                 run_decision_at_loss();
             if (test_name == "thresh_max") begin
-                watchdog_ns = watchdog_ns + 60000;
-                standard_preamble(0, PREAMBLE_THRESHOLD);
-                standard_preamble(6, FULL_THRESHOLD);
-                standard_preamble(5, BONDED_THRESHOLD);
+                watchdog_ns = watchdog_ns + 140000;
+                for (h = 0; h < 7; h = h + 1)
+                    standard_preamble(h, (h < 4) ? PREAMBLE_THRESHOLD : (h < 6) ? BONDED_THRESHOLD : FULL_THRESHOLD);
             end
             if (test_name == "lost")
                 run_loss_rules();

@@ -192,9 +192,11 @@ module channels2_tb;
     integer word_phase;
     integer first_word = 1 << 24;
 
-    // H2 takes the packet on S, one chip a sample. For H0 each chip of
-    // length 128 is held for two S samples and turned to the C0 band at
-    // -fs/4, by (-j)^n for S sample n.
+    // H2 takes the packet on S, one chip a sample. For H0 and H1 each
+    // chip of length 128 is held for two S samples and turned to the C0
+    // band at -fs/4 by (-j)^n, or to the C1 band at +fs/4 by j^n, for S
+    // sample n. Chip k of the packet is turned by j^k, as IEEE
+    // 802.11ad-2012 sends it.
     integer packet_hyp    = 2;
     integer packet_blocks = BLOCKS;
 
@@ -206,26 +208,196 @@ module channels2_tb;
         if (offset < 0 || offset >= packet_blocks * LENGTH)
             return 0;
         block = offset / LENGTH;
-        if (packet_hyp == 0)
+        if (packet_hyp < 2)
             chip = (block_is_b[block] != 0) ? short_b[(offset % LENGTH) / 2] : short_a[(offset % LENGTH) / 2];
         else
             chip = (block_is_b[block] != 0) ? golay_b[offset % LENGTH] : golay_a[offset % LENGTH];
         return AMPLITUDE * block_sign[block] * chip;
     endfunction
 
-    function automatic [15:0] sample_word(input integer sample);
+    // (re + j im) j^turns
+    function automatic integer turned_real(input integer re, input integer im, input integer turns);
+        case (((turns % 4) + 4) % 4)
+            0:       return re;
+            1:       return -im;
+            2:       return -re;
+            default: return im;
+        endcase
+    endfunction
+
+    function automatic integer turned_imag(input integer re, input integer im, input integer turns);
+        case (((turns % 4) + 4) % 4)
+            0:       return im;
+            1:       return re;
+            2:       return -im;
+            default: return -re;
+        endcase
+    endfunction
+
+    // quarter turns of the chip that S sample n carries
+    function automatic integer chip_turn(input integer sample);
+        return (sample - 5 * first_word) / ((packet_hyp < 2) ? 2 : 1);
+    endfunction
+
+    // S sample as sent, before the turn to its band. H2 takes its chips
+    // as 40 + 40j, clear of the quantizer's steps, where a turn by a
+    // quarter does not commute with the saturation.
+    function automatic integer chip_real(input integer sample);
         integer value;
+        value = chip_value(sample);
+        if (packet_hyp == 2)
+            return turned_real(value * 4 / 9, value * 4 / 9, chip_turn(sample));
+        return turned_real(value, 0, chip_turn(sample));
+    endfunction
+
+    function automatic integer chip_imag(input integer sample);
+        integer value;
+        value = chip_value(sample);
+        if (packet_hyp == 2)
+            return turned_imag(value * 4 / 9, value * 4 / 9, chip_turn(sample));
+        return turned_imag(value, 0, chip_turn(sample));
+    endfunction
+
+    function automatic integer sample_real(input integer sample);
+        return turned_real(chip_real(sample), chip_imag(sample), (packet_hyp == 0) ? -sample : (packet_hyp == 1) ? sample : 0);
+    endfunction
+
+    function automatic integer sample_imag(input integer sample);
+        return turned_imag(chip_real(sample), chip_imag(sample), (packet_hyp == 0) ? -sample : (packet_hyp == 1) ? sample : 0);
+    endfunction
+
+    function automatic [15:0] sample_word(input integer sample);
         integer i;
         integer q;
-        value = chip_value(sample);
-        i = value;
-        q = 0;
-        if (packet_hyp == 0) begin
-            i = ((sample % 4) == 0) ? value : ((sample % 4) == 2) ? -value : 0;
-            q = ((sample % 4) == 1) ? -value : ((sample % 4) == 3) ? value : 0;
-        end
+        i = sample_real(sample);
+        q = sample_imag(sample);
         return {q[7:0], i[7:0]};
     endfunction
+
+    // ================================================================
+    // Metric without rotation
+    // ================================================================
+
+    // The third Ga block brings the run to QUAL and its metric to PEAK.
+    // The reference is its metric in release 2.0 terms on the block
+    // without rotation: bank sample j of chip k turned back by (-j)^k at
+    // full precision, then saturated and correlated at the block's last
+    // sample. The bank turns sample n by (-j)^n instead, a constant
+    // quarter m away. Away from the quantizer's steps (multiples of 16
+    // within +-48) a quarter turn commutes with the saturation, so the
+    // bank's correlation differs only by (j^m - 1)(1 + j) / 2 times the
+    // sum of the block's chips, which moves |Re| + |Im| by at most twice
+    // |sum Ga|: 0 for Ga128 and 32 for Ga256. Each component on a step
+    // may move one more. H0 and H1 take S through one half-band stage,
+    // and a C sample k stands at S sample 2k - 5.
+    localparam integer STREAM_SAMPLES = 1024;
+
+    integer halfband_taps [0:10];
+    integer bank_real [0:STREAM_SAMPLES-1];
+    integer bank_imag [0:STREAM_SAMPLES-1];
+
+    initial halfband_taps = '{3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3};
+
+    function automatic integer clip3(input integer value);
+        integer shifted;
+        shifted = value >>> 4;
+        return (shifted > 3) ? 3 : (shifted < -4) ? -4 : shifted;
+    endfunction
+
+    function automatic integer saturate8(input integer value);
+        return (value > 127) ? 127 : (value < -128) ? -128 : value;
+    endfunction
+
+    // Bank samples from stream index base on, base a multiple of 4
+    task automatic bank_stream(input integer h, input integer base);
+        integer m;
+        integer t;
+        integer n;
+        integer sum_real;
+        integer sum_imag;
+        for (m = 0; m < STREAM_SAMPLES; m = m + 1) begin
+            if (h == 2) begin
+                bank_real[m] = sample_real(base + m);
+                bank_imag[m] = sample_imag(base + m);
+            end else begin
+                sum_real = 0;
+                sum_imag = 0;
+                for (t = 0; t <= 10; t = t + 1) begin
+                    n = 2 * (base + m) - t;
+                    sum_real = sum_real + halfband_taps[t] *
+                               turned_real(sample_real(n), sample_imag(n), (h == 0) ? n : -n);
+                    sum_imag = sum_imag + halfband_taps[t] *
+                               turned_imag(sample_real(n), sample_imag(n), (h == 0) ? n : -n);
+                end
+                bank_real[m] = saturate8((sum_real + 256) >>> 9);
+                bank_imag[m] = saturate8((sum_imag + 256) >>> 9);
+            end
+        end
+    endtask
+
+    task automatic unrotated_metric(input integer h, input integer block, output integer metric,
+                                    output integer tolerance, output integer removed);
+        integer length;
+        integer last;
+        integer base;
+        integer c;
+        integer j;
+        integer re;
+        integer im;
+        integer chip_sum;
+        integer steps;
+        integer sum_real;
+        integer sum_imag;
+        integer bank_sum_real;
+        integer bank_sum_imag;
+        integer chip;
+        length = (h == 2) ? 256 : 128;
+        last = 5 * first_word + LENGTH * (block + 1) - 1;
+        if (h < 2)
+            last = (last + 5) / 2;
+        base = 4 * ((last - length - 16) / 4);
+        bank_stream(h, base);
+        sum_real = 0;
+        sum_imag = 0;
+        bank_sum_real = 0;
+        bank_sum_imag = 0;
+        chip_sum = 0;
+        steps = 0;
+        for (c = 0; c < length; c = c + 1) begin
+            j    = last - (length - 1) + c;
+            re   = bank_real[j - base];
+            im   = bank_imag[j - base];
+            chip = (h == 2) ? golay_a[c] : short_a[c];
+            chip_sum = chip_sum + chip;
+            if (re % 16 == 0 && re >= -48 && re <= 48)
+                steps = steps + 1;
+            if (im % 16 == 0 && im >= -48 && im <= 48)
+                steps = steps + 1;
+            sum_real = sum_real + chip * clip3(turned_real(re, im, -(block * length + c)));
+            sum_imag = sum_imag + chip * clip3(turned_imag(re, im, -(block * length + c)));
+            bank_sum_real = bank_sum_real + chip * clip3(turned_real(re, im, -j));
+            bank_sum_imag = bank_sum_imag + chip * clip3(turned_imag(re, im, -j));
+        end
+        metric    = ((sum_real < 0) ? -sum_real : sum_real) + ((sum_imag < 0) ? -sum_imag : sum_imag);
+        removed   = ((bank_sum_real < 0) ? -bank_sum_real : bank_sum_real) +
+                    ((bank_sum_imag < 0) ? -bank_sum_imag : bank_sum_imag);
+        tolerance = 2 * ((chip_sum < 0) ? -chip_sum : chip_sum) + steps;
+    endtask
+
+    // PEAK of the winner against the reference
+    task automatic check_unrotated(input integer h, input [15:0] peak);
+        integer reference;
+        integer tolerance;
+        integer removed;
+        integer deviation;
+        unrotated_metric(h, 2, reference, tolerance, removed);
+        deviation = integer'(peak[12:0]) - reference;
+        $display("H%0d PEAK metric %0d, %0d for the block without rotation (allowed +-%0d), %0d by the turn ahead of the saturation",
+                 h, peak[12:0], reference, tolerance, removed);
+        if (peak[15:13] === h[2:0] && (deviation > tolerance || deviation < -tolerance))
+            fail($sformatf("H%0d PEAK metric %0d on the rotated preamble, the block without rotation gives %0d in release 2.0 terms, allowed +-%0d",
+                           h, peak[12:0], reference, tolerance));
+    endtask
 
     // Random samples of 20 to 40 on every lane, for the commit phase
     bit        random_on = 1'b0;
@@ -403,6 +575,7 @@ module channels2_tb;
         integer word;
         integer lane;
         integer expect_i;
+        integer expect_q;
         integer got_i;
         integer got_q;
         t = tick();
@@ -421,14 +594,15 @@ module channels2_tb;
             end else begin
                 word = (t - 9) / 2;
                 for (lane = 0; lane < 5; lane = lane + 1) begin
-                    expect_i = chip_value(5 * word + lane);
+                    expect_i = chip_real(5 * word + lane);
+                    expect_q = chip_imag(5 * word + lane);
                     got_i    = signed8(dm_data[16*lane +: 8]);
                     got_q    = signed8(dm_data[16*lane + 8 +: 8]);
-                    if (got_i - expect_i > 2 || expect_i - got_i > 2 || got_q > 4 || got_q < -4) begin
+                    if (got_i - expect_i > 4 || expect_i - got_i > 4 || got_q - expect_q > 4 || expect_q - got_q > 4) begin
                         out_errors = out_errors + 1;
                         if (out_errors <= 5)
-                            fail($sformatf("output lane %0d of S word %0d is (%0d, %0d), expected about (%0d, 0)",
-                                           lane, word, got_i, got_q, expect_i));
+                            fail($sformatf("output lane %0d of S word %0d is (%0d, %0d), expected about (%0d, %0d)",
+                                           lane, word, got_i, got_q, expect_i, expect_q));
                     end
                 end
             end
@@ -452,16 +626,17 @@ module channels2_tb;
     end
 
     // ================================================================
-    // Phase 3: H0 preamble in the standard's order
+    // Phase 3: H0 and H1 preambles in the standard's order
     // ================================================================
 
-    // One half-band stage leaves H0 peaks of about 396 against
-    // sidelobes and Gb metrics below 110, and 130 for a correlator
-    // matched to the sequences read the other way round. A C sample k
-    // stands at S sample 2k - 5, and C word v leaves at tick 4v + 14.
+    // One half-band stage leaves H0 and H1 peaks of about 450 against
+    // sidelobes below 200, Gb metrics below 130, and 210 for a
+    // correlator matched to the sequences read the other way round. A C
+    // sample k stands at S sample 2k - 5, and C word v leaves at tick
+    // 4v + 14.
     localparam integer SHORT_THRESHOLD = 250;
 
-    task automatic h0_preamble();
+    task automatic c_preamble(input integer h);
         integer    k;
         integer    first_out;
         integer    time_x8;
@@ -478,10 +653,16 @@ module channels2_tb;
             if (short_a[k] != ga128_table[k])
                 fail($sformatf("Ga128 chip %0d is %0d, IEEE 802.11ad-2012 section 21.11 gives %0d",
                                k, short_a[k], ga128_table[k]));
-        packet_hyp = 0;
-        flag_bank  = 0;
-        ring_command(OP_WRITE, ADDR_THRESH + 8'd0, SHORT_THRESHOLD[15:0]);
-        ring_command(OP_WRITE, ADDR_THRESH + 8'd1, 16'h1FFF);
+        if (h != 0)
+            ring_command(OP_STOP, 8'h00, 16'd0);
+        packet_hyp = h;
+        flag_bank  = h;
+        first_word = 1 << 24;
+        desc_count = 0;
+        desc_tick  = -1;
+        det_count  = 0;
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd0, (h == 0) ? SHORT_THRESHOLD[15:0] : 16'h1FFF);
+        ring_command(OP_WRITE, ADDR_THRESH + 8'd1, (h == 1) ? SHORT_THRESHOLD[15:0] : 16'h1FFF);
         ring_command(OP_WRITE, ADDR_THRESH + 8'd2, 16'h1FFF);
         ring_command(OP_WRITE, ADDR_TRACK, 16'h0000);
         ring_command(OP_ARM, 8'h00, 16'd0);
@@ -506,16 +687,17 @@ module channels2_tb;
                         worst = det_ticks[k] - (2 * ((5 * first_word + LENGTH * (t + 1) - 1) / 5) - 2 + word_phase);
                 end
             if (found == 0)
-                fail($sformatf("dm_det[0] in tick %0d, away from the training blocks", det_ticks[k]));
+                fail($sformatf("dm_det[%0d] in tick %0d, away from the training blocks", h, det_ticks[k]));
         end
         if (flags < STF_BLOCKS)
-            fail($sformatf("%0d flags of H0 on the H0 preamble in the standard's order, expected %0d", flags, STF_BLOCKS));
+            fail($sformatf("%0d flags of H%0d on its rotated preamble, expected %0d", flags, h, STF_BLOCKS));
 
         ring_request(OP_READ, ADDR_PEAK, 16'd0, status, peak);
         ring_request(OP_READ, ADDR_STATUS, 16'd0, status, state);
-        if (desc_count != 1 || peak[15:13] !== 3'd0 || integer'(peak[12:0]) < SHORT_THRESHOLD || state[6:0] !== 7'b00_000_11)
-            fail($sformatf("H0 preamble in the standard's order not found: PEAK %04h, STATUS %04h, %0d descriptors",
-                           peak, state, desc_count));
+        if (desc_count != 1 || peak[15:13] !== h[2:0] || integer'(peak[12:0]) < SHORT_THRESHOLD || state[6:0] !== {2'b00, h[2:0], 2'b11})
+            fail($sformatf("H%0d preamble with the standard's chip rotation not selected: PEAK %04h, STATUS %04h, %0d descriptors",
+                           h, peak, state, desc_count));
+        check_unrotated(h, peak);
         if (desc_count > 0) begin
             first_out = desc_tick;
             for (t = desc_tick; t > 2 * first_word - 400; t = t - 1)
@@ -524,12 +706,13 @@ module channels2_tb;
             time_x8  = 4 * (5 * first_word + STF_BLOCKS * LENGTH) + 22 - 40 * ((first_out - 14) / 4);
             error_x8 = 8 * integer'(desc_time) - time_x8;
             freq_signed = {{8{desc_freq[23]}}, desc_freq};
-            if (desc_mode !== 2'd0 || desc_hyp !== 3'd0 || error_x8 > 8 || error_x8 < -8 || freq_signed > 64 || freq_signed < -64)
-                fail($sformatf("H0 descriptor mode %0d hyp %0d time %0d freq %06h, expected mode 0 hyp 0 time %0.2f",
-                               desc_mode, desc_hyp, desc_time, desc_freq, time_x8 / 8.0));
+            if (desc_mode !== 2'd0 || desc_hyp !== h[2:0] || error_x8 > 8 || error_x8 < -8 || freq_signed > 64 || freq_signed < -64)
+                fail($sformatf("H%0d descriptor of the rotated preamble: mode %0d hyp %0d time %0d freq %06h, expected mode 0 hyp %0d time %0.2f",
+                               h, desc_mode, desc_hyp, desc_time, desc_freq, h, time_x8 / 8.0));
+            $display("H%0d descriptor time %0d against %0.3f for the first channel estimation sample", h, desc_time, time_x8 / 8.0);
         end
-        $display("H0 preamble in the standard's order: PEAK %04h, descriptor at tick %0d mode %0d hyp %0d time %0d freq %06h, %0d flags, latency at most %0d cycles",
-                 peak, desc_tick, desc_mode, desc_hyp, desc_time, desc_freq, flags, worst);
+        $display("H%0d preamble in the standard's order: PEAK %04h, descriptor at tick %0d mode %0d hyp %0d time %0d freq %06h, %0d flags, latency at most %0d cycles",
+                 h, peak, desc_tick, desc_mode, desc_hyp, desc_time, desc_freq, flags, worst);
     endtask
 
     // Output valid for the descriptor time, kept for 4,096 ticks
@@ -1004,6 +1187,8 @@ module channels2_tb;
     integer cef_sample;
     integer n;
     integer metric;
+    integer reference;
+    integer tolerance;
     reg [3:0]  status;
     reg [15:0] value;
     reg [15:0] expect_time;
@@ -1021,7 +1206,7 @@ module channels2_tb;
             0:       $display("AFE words on even ticks");
             1:       $display("AFE words on odd ticks");
             2:       $display("AFE words on odd ticks, decoy words on even ticks");
-            3:       $display("H0 preamble in the standard's order");
+            3:       $display("H0 and H1 preambles in the standard's order");
             4:       $display("ring resets around selections");
             default: $display("detection flags after decisions");
         endcase
@@ -1039,7 +1224,10 @@ module channels2_tb;
         wait_core_ready();
         if (phase >= 3) begin
             case (phase)
-                3:       h0_preamble();
+                3: begin
+                    c_preamble(0);
+                    c_preamble(1);
+                end
                 4:       ring_reset_sweep();
                 default: commit_flags();
             endcase
@@ -1106,12 +1294,12 @@ module channels2_tb;
                 fail($sformatf("frequency word %06h without a carrier offset", desc_freq));
         end
 
-        // The third Ga block qualifies H2. With 3-bit samples of 3 for a
-        // chip of +1 and -4 for -1, its metric is 3 or 4 for each chip.
-        metric = 0;
-        for (n = 0; n < LENGTH; n = n + 1)
-            metric = metric + ((golay_a[n] > 0) ? 3 : 4);
+        // The third Ga block qualifies H2. Its metric follows from the
+        // S samples turned by (-j)^n, saturated and correlated.
+        unrotated_metric(2, 2, reference, tolerance, metric);
         expect_peak({3'd2, metric[12:0]}, "after the selection of H2");
+        ring_request(OP_READ, ADDR_PEAK, 16'd0, status, value);
+        check_unrotated(2, value);
 
         // Output words
         $display("%0d output words from tick %0d to %0d", out_count, out_first_tick, out_last_tick);
