@@ -771,7 +771,8 @@ of any lane at either setting of ``CHANNELS``, in the word count against
 the model's sample index (4,000 cycles of a unit bench with valid
 patterns, commits and a reset, 0 mismatches), in the inversion test, in
 the estimators or in the timing of the first broadcast. W1 to W5 below
-are what it raised.
+are what it raised. W6 and W7 were found while the testbench was
+brought to the rotated preambles.
 
 .. list-table::
    :header-rows: 1
@@ -824,3 +825,26 @@ are what it raised.
      - Interface 4.1 gives the factor ``j^(i - dm_desc_time)`` of output
        sample ``i``.
      - None: no bench run checks the turn of ``dm_data``.
+   * - W6
+     - On the C and P streams the splitter's filters leave part of a
+       peak on the neighbouring sample, which the removal turns by a
+       quarter against the peak. When the tracker accepts that word,
+       the inversion test ``Re(v * conj(value_h)) < 0`` can fire one or
+       two blocks before the -Ga block. In the ``lost`` case both H2
+       packets invert early (products of -0.35 and -0.54 of the
+       magnitudes), and in ``fullscale`` the H1 packet. The decision
+       still falls on the first -Gb block, because no Gb hit reaches the
+       threshold inside the training field.
+     - low
+     - None in release 2.1, which changes no tracking rule. A test that
+       asks for more than a quarter turn would remove it.
+     - ``lost`` and ``fullscale`` bench runs check the decisions that
+       the model gives.
+   * - W7
+     - The third packet of the ``lost`` case was built to leave the
+       inversion to a small product at the -Ga block. With the rotation
+       it inverts a block early (W6), so that case no longer tests what
+       it was built for. The fifth packet (H0) still does (-0.07).
+     - low
+     - None yet: the case stays as generated and its aim is listed here.
+     - None.
