@@ -27,6 +27,7 @@ e03   bc54cd8      ECO 2      +7.5        0           +5.3       0         0    
 e04   1572564      ECO 3      +7.3        0           +5.3       n/a       0 [8]  27,422      140,298 [3]
 e05   cdd9f51      ECO 3      +7.3        0           +5.3       n/a       0 [8]  27,422      140,298 [3]
 r07   afc37f1      routed     +10.0       0           +9.3       0         0      27,257      138,739 [3]
+r08   861226a      routed     +8.1        0           +9.3       0         0      27,276      138,822 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
@@ -62,6 +63,7 @@ s14   40ef8df and  r06, e01, e03    +14.3 /     +7.95 /    PASS all four,
                                     +14.3       +4.4
 s15   97523bb      r07              +16.1       +7.25      PASS, recording
 s16   651ed99      r07, rebuilt     +16.1       +7.25      PASS, release 2.0 [11]
+s17   f1c6199      r08              +13.8       +9.02      PASS, recording
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -103,6 +105,7 @@ and the release 1.2 record ``s12_release.rst``, the ECO 3 trials
 ``s13_eco3_signoff.rst``, and the release 1.3 record
 ``s14_release.rst``, and for release 2.0 the layout record
 ``r07_release2.rst``, its whole sign-off ``s15_signoff.rst`` and the
-release run ``s16_release.rst``. Run
+release run ``s16_release.rst``, and for release 2.1 the layout record
+``r08_rotation.rst`` and its whole sign-off ``s17_signoff.rst``. Run
 r07 is the new layout from ``rtl/`` of release 2.0; its figures are
 the flow's own, on its extraction.
