@@ -496,57 +496,67 @@ def commit_case():
 # ====================================================================
 
 # Random samples of small amplitude on every lane, with every threshold
-# but H1's at its maximum, so that H1 wins every selection. Its Ga
-# values stay within a few tens, where a single value bit of weight 32
-# can turn the sign of the inversion test Re(v * conj(value)). Each
+# but the case's hypothesis at its maximum, so that it wins every
+# selection. Its Ga values stay within a few tens and take both signs,
+# so that one wrong high value bit, such as weight 32 at H1 or 512 at
+# H4, can turn the sign of the inversion test Re(v * conj(value)). Each
 # decision follows an inversion, so every decision counts one such test.
-INVERSION_CASE       = "inversion_h1"
-INVERSION_CYCLES     = 9000
-INVERSION_SEED       = 18
-INVERSION_QUAL       = 1
-INVERSION_TRACK      = 2
-INVERSION_THRESHOLDS = (THRESHOLD_MAX, 12, THRESHOLD_MAX, THRESHOLD_MAX,
-                        THRESHOLD_MAX, THRESHOLD_MAX, THRESHOLD_MAX)
-INVERSION_MAGNITUDE  = (10, 24)
-INVERSION_VALUE_MAX  = 63
-INVERSION_DECISIONS  = 10
+@dataclass
+class InversionCase:
+    name: str
+    hypothesis: int
+    seed: int
+    cycles: int
+    threshold: int
+    decisions: int
 
 
-def inversion_case():
-    lanes = random_lanes(INVERSION_SEED, INVERSION_CYCLES, INVERSION_MAGNITUDE)
-    valid = np.ones(INVERSION_CYCLES, dtype=np.int64)
-    scenario = Scenario(INVERSION_CASE, [], INVERSION_TRACK, INVERSION_SEED,
-                        INVERSION_THRESHOLDS, qual=INVERSION_QUAL)
+INVERSION_CASES = (
+    InversionCase("inversion_h1", 1, 18, 9000, 12, 10),
+    InversionCase("inversion_h4", 4, 26, 6000, 16, 5),
+)
+INVERSION_QUAL      = 1
+INVERSION_TRACK     = 2
+INVERSION_MAGNITUDE = (10, 24)
+INVERSION_VALUE_MAX = 63
 
-    # Ga values of H1 at its peak lane
+
+def inversion_case(case):
+    h = case.hypothesis
+    lanes = random_lanes(case.seed, case.cycles, INVERSION_MAGNITUDE)
+    valid = np.ones(case.cycles, dtype=np.int64)
+    thresholds = tuple(case.threshold if other == h else THRESHOLD_MAX
+                       for other in range(model.HYPOTHESES))
+    scenario = Scenario(case.name, [], INVERSION_TRACK, case.seed, thresholds,
+                        qual=INVERSION_QUAL)
+
+    # Ga values at the peak lane
     streams = model.front_end(valid, lanes)
-    table = model.word_events(model.bank_metrics(streams[1], model.LENGTHS[1]),
-                              INVERSION_THRESHOLDS[1])
+    table = model.word_events(model.bank_metrics(streams[h], model.LENGTHS[h]), case.threshold)
     hits = [word for word, hit in enumerate(table.ga_hit) if hit]
     largest = max(max(abs(table.ga_real[word]), abs(table.ga_imag[word])) for word in hits)
     if largest > INVERSION_VALUE_MAX:
-        raise ValueError(f"{INVERSION_CASE}: H1 Ga value component {largest}")
+        raise ValueError(f"{case.name}: H{h} Ga value component {largest}")
     lane_count = [sum(1 for word in hits if table.ga_lane[word] == lane)
                   for lane in range(model.LANES)]
+    negative = sum(1 for word in hits if table.ga_real[word] < 0)
 
-    config = model.Config(qual=INVERSION_QUAL, track=INVERSION_TRACK,
-                          thresholds=INVERSION_THRESHOLDS)
-    result = model.simulate(valid, lanes, config, {ARM_TICK - 1: "arm"}, INVERSION_CYCLES, streams)
+    config = model.Config(qual=INVERSION_QUAL, track=INVERSION_TRACK, thresholds=thresholds)
+    result = model.simulate(valid, lanes, config, {ARM_TICK - 1: "arm"}, case.cycles, streams)
     winners = {winner for _, winner, *_ in result.selections}
-    if winners != {1}:
-        raise ValueError(f"{INVERSION_CASE}: winners {sorted(winners)}")
+    if winners != {h}:
+        raise ValueError(f"{case.name}: winners {sorted(winners)}")
     commits = [tick for tick, *_ in result.decisions]
-    if len(commits) < INVERSION_DECISIONS:
-        raise ValueError(f"{INVERSION_CASE}: {len(commits)} decisions")
+    if len(commits) < case.decisions:
+        raise ValueError(f"{case.name}: {len(commits)} decisions")
 
-    write_case(INVERSION_CASE, scenario, valid, lanes, [], INVERSION_CYCLES, result, 0, None,
-               commits)
-    print(f"{INVERSION_CASE}: {INVERSION_CYCLES} cycles, {len(result.dm)} output words, "
+    write_case(case.name, scenario, valid, lanes, [], case.cycles, result, 0, None, commits)
+    print(f"{case.name}: {case.cycles} cycles, {len(result.dm)} output words, "
           f"{len(result.descriptors)} descriptors, {len(result.det)} det cycles")
-    print(f"  {len(result.selections)} selections of H1, {len(result.inversions)} inversions, "
+    print(f"  {len(result.selections)} selections of H{h}, {len(result.inversions)} inversions, "
           f"{len(result.losses)} losses, decisions in ticks {commits}")
-    print(f"  H1 Ga hits on {len(hits)} words, by lane " + " ".join(map(str, lane_count))
-          + f", largest value component {largest}")
+    print(f"  H{h} Ga hits on {len(hits)} words, by lane " + " ".join(map(str, lane_count))
+          + f", {negative} with a negative real part, largest value component {largest}")
 
 
 # ====================================================================
@@ -627,4 +637,5 @@ def main():
 if __name__ == "__main__":
     main()
     commit_case()
-    inversion_case()
+    for case in INVERSION_CASES:
+        inversion_case(case)

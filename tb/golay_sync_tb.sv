@@ -2569,7 +2569,8 @@ module golay_sync_tb;
         expect_peak(peak_word(3'd6, 13'd0), "after an arm without a selection");
 
         commit_flags();
-        inversion_small_peaks();
+        inversion_small_peaks("inversion_h1", 1);
+        inversion_small_peaks("inversion_h4", 4);
     endtask
 
     // ================================================================
@@ -2643,22 +2644,24 @@ module golay_sync_tb;
     // Run: thresh_zero, sign inversion on small peaks
     // ================================================================
 
-    // Only H1 passes its threshold in the inversion case, and its Ga
-    // values stay within a few tens, so that one wrong value bit of
-    // weight 32 can turn the sign of an inversion test. A turned sign
-    // moves or adds a decision, which the player sees in the flags, the
-    // descriptors and the output words. The decision cycles are also
-    // compared with the case.
-    task automatic inversion_small_peaks();
+    // Only the case's hypothesis passes its threshold in an inversion
+    // case, and its Ga values stay within a few tens with both signs.
+    // One wrong high value bit, such as weight 32 at H1 or 512 at H4,
+    // can then turn the sign of an inversion test.
+    // A turned sign moves or adds a decision, which the player sees in
+    // the flags, the descriptors and the output words. The decision
+    // cycles are also compared with the case.
+    task automatic inversion_small_peaks(input string name, input integer hyp);
         integer k;
         integer decided;
         integer moved;
-        load_case("inversion_h1");
+        load_case(name);
         watchdog_ns = watchdog_ns + longint'(meta_cycles) * core_period_ps / 1000 * 2 + 20000;
 
-        // The commit case ends in search with H6 at threshold 1, which
-        // then selects on the tail of its delay lines and sends words. A
-        // stop ends that before the replay.
+        // The case before can end with a selection. The commit case
+        // leaves H6 at threshold 1, which then selects on the tail of its
+        // delay lines and sends words. A stop ends either before the
+        // replay.
         command_ok(OP_STOP);
         wait_ring_cycles(12);
         expect_state(2'd0);
@@ -2669,16 +2672,23 @@ module golay_sync_tb;
         for (k = 0; k < desc_count && k < commit_count && k < MAX_DESC; k = k + 1) begin
             decided = desc_tick[k] - 1 - play_offset;
             if (decided != commit_case_tick[k]) begin
-                fail($sformatf("H1 decision %0d on small peaks in case tick %0d, the case gives %0d",
-                               k, decided, commit_case_tick[k]));
+                fail($sformatf("H%0d decision %0d on small peaks in case tick %0d, the case gives %0d",
+                               hyp, k, decided, commit_case_tick[k]));
                 moved = moved + 1;
             end
         end
+        // The last selection can come a few cycles before the end of the
+        // case, and PEAK shows the core's value of up to 13 ring cycles
+        // before a read, so the read waits for it to settle.
+        wait_ring_cycles(13);
         if (sel_count == 0)
             fail($sformatf("case %0s gives no selection", case_name));
+        else if (sel_winner[sel_count - 1] != hyp[2:0])
+            fail($sformatf("case %0s selects H%0d, expected H%0d", case_name, sel_winner[sel_count - 1], hyp));
         else
             expect_peak(peak_word(sel_winner[sel_count - 1], sel_metric[sel_count - 1]), "after the inversion case");
-        $display("inversion case: %0d decisions of H1 on small peaks, %0d of them away from the case's cycle", desc_count, moved);
+        $display("inversion case %0s: %0d decisions of H%0d on small peaks, %0d of them away from the case's cycle",
+                 case_name, desc_count, hyp, moved);
         play_on  = 1'b0;
         check_on = 1'b0;
     endtask
