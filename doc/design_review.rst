@@ -750,8 +750,8 @@ and core reset orders around a status transfer, or in the timing of
      - The ``scan_en`` figures cited runs without a record, and hold was
        given at SS only.
      - low
-     - The r07 record and the integration notes (section 10) give the
-       worst setup at SS and hold at FF from ``make paths``.
+     - The run records and the integration notes (section 10) give
+       the worst setup at SS and hold at FF from ``make paths``.
      - ``make paths``; sign-off ``slack`` in the shift mode.
    * - V6
      - Figures of the release run were missing from the documents.

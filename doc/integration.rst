@@ -20,15 +20,15 @@ to each other. Port behaviour and registers are specified in the
 document "golay_sync: interface", and the design in "golay_sync: Golay
 preamble synchronizer specification".
 
-These notes are of release 2.0, one layout built from the RTL. Its
-function is that of release 1.3 except in the three cases that the
+These notes are of release 2.1, one layout built from the RTL. Its
+function is that of release 2.0 except in the two cases that the
 interface description lists in its section 1, and the pins stand at new
 positions on the same edges (section 3).
 
 2. Hand-off views
 =================
 
-The views of release 2.0 are built by ``make handoff`` from the final
+The views of release 2.1 are built by ``make handoff`` from the final
 routed database and its extracted parasitics, into ``build/handoff/``.
 The file ``MANIFEST`` in that folder names the release, the commit that
 the views were built from and the checksum of each view. The views are
@@ -90,27 +90,27 @@ rectangle at the outline.
 ======  ======================  =====  =====  ==================
 Edge    Pins                    Layer  Count  Position (um)
 ======  ======================  =====  =====  ==================
-west    ``afe_valid``           M4     1      y 41.676
-west    ``afe_data``            M4     80     y 39.372 to 53.484
-east    ``dm_data``             M4     80     y 7.980 to 52.812
-east    ``dm_valid``            M4     1      y 26.988
-east    ``dm_desc_valid``       M4     1      y 71.628
-east    ``dm_desc_freq``        M4     24     y 27.756 to 39.084
-east    ``dm_desc_mode``        M4     2      y 89.964 to 102.252
-east    ``dm_desc_hyp``         M4     3      y 52.716 to 72.012
-east    ``dm_desc_time``        M4     16     y 85.548 to 97.260
-east    ``dm_det``              M4     7      y 101.388 to 120.588
-north   ``ring_clk``            M5     1      x 184.140
-north   ``ring_rst_n``          M5     1      x 183.372
-north   ``ring_in_valid``       M5     1      x 186.828
-north   ``ring_in_data``        M5     16     x 185.484 to 188.652
-north   ``ring_out_valid``      M5     1      x 188.172
-north   ``ring_out_data``       M5     16     x 186.732 to 188.364
-south   ``core_clk``            M5     1      x 145.068
-south   ``core_rst_n``          M5     1      x 117.996
+west    ``afe_valid``           M4     1      y 48.588
+west    ``afe_data``            M4     80     y 41.580 to 50.028
+east    ``dm_data``             M4     80     y 7.212 to 60.204
+east    ``dm_valid``            M4     1      y 14.508
+east    ``dm_desc_valid``       M4     1      y 76.812
+east    ``dm_desc_freq``        M4     24     y 17.772 to 28.716
+east    ``dm_desc_mode``        M4     2      y 102.252 to 111.468
+east    ``dm_desc_hyp``         M4     3      y 55.212 to 98.412
+east    ``dm_desc_time``        M4     16     y 55.308 to 58.956
+east    ``dm_det``              M4     7      y 107.244 to 121.356
+north   ``ring_clk``            M5     1      x 168.204
+north   ``ring_rst_n``          M5     1      x 167.340
+north   ``ring_in_valid``       M5     1      x 172.620
+north   ``ring_in_data``        M5     16     x 170.700 to 174.444
+north   ``ring_out_valid``      M5     1      x 173.772
+north   ``ring_out_data``       M5     16     x 171.948 to 173.580
+south   ``core_clk``            M5     1      x 140.940
+south   ``core_rst_n``          M5     1      x 150.636
 south   ``scan_en``             M5     1      x 120.108
 south   ``scan_in``             M5     33     x 0.780 to 253.836
-south   ``scan_out``            M5     33     x 106.188 to 161.676
+south   ``scan_out``            M5     33     x 102.444 to 164.364
 ======  ======================  =====  =====  ==================
 
 The bus groups of each edge interleave within the ranges given. The lag
@@ -144,38 +144,36 @@ insertion delay, as the chip sees it, is given below for an edge of
 40 ps at the pin, with no driving cell and no derate, on the block's
 extraction that is handed off with the views. Earliest and latest are
 the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-the timing models, taken over every register and lag memory clock pin.
-The mean is taken over the registers alone, of the midpoint between
-early and late arrival. The figures are measured on the final database
-with ``scripts/report_insertion.tcl`` (``make insertion``). There is no
-TT model, so the TT rows are measured only.
+the timing models of run r08, taken over every register and lag memory
+clock pin. The mean is taken over the registers alone, of the midpoint
+between early and late arrival, and is measured on the final database
+with ``scripts/report_insertion.tcl`` (``make insertion``), which also
+gives the TT row, since there is no TT model. Both are of run r08.
 
-=============  ======  ==========  ==========  ==========
-Clock          Corner  Earliest    Latest      Mean
-=============  ======  ==========  ==========  ==========
-``core_clk``   SS      236.3 ps    269.4 ps    251.8 ps
-``core_clk``   TT      180.4 ps    207.5 ps    192.6 ps
-``core_clk``   FF      147.6 ps    173.5 ps    159.0 ps
-``ring_clk``   SS      66.6 ps     74.7 ps     70.6 ps
-``ring_clk``   TT      51.4 ps     57.8 ps     54.6 ps
-``ring_clk``   FF      42.2 ps     47.8 ps     45.0 ps
-=============  ======  ==========  ==========  ==========
-
-These are figures of the r07 layout, the layout of release 2.0.
+=============  ======  ============  ============  ============
+Clock          Corner  Earliest      Latest        Mean
+=============  ======  ============  ============  ============
+``core_clk``   SS      242.0 ps      274.0 ps      257.9 ps
+``core_clk``   TT      183.8 ps      209.0 ps      196.4 ps
+``core_clk``   FF      150.5 ps      171.9 ps      161.3 ps
+``ring_clk``   SS      68.8 ps       79.2 ps       73.1 ps
+``ring_clk``   TT      52.7 ps       61.0 ps       56.3 ps
+``ring_clk``   FF      43.1 ps       50.4 ps       46.4 ps
+=============  ======  ============  ============  ============
 
 The chip's tree must clock its own registers that talk to the block's
-ports at the pin's arrival plus the mean, at each corner. A tool can
-balance to the midpoint of the models' earliest and latest figures,
-which lies 1.1 ps (SS), 1.4 ps (TT) and 1.6 ps (FF) after the mean of
-``core_clk`` and within 0.1 ps of the mean of ``ring_clk``.
+ports at the pin's arrival plus the mean, at each corner. The mean lies
+within 1 ps of the midpoint of earliest and latest at every corner
+(0.9 ps before it for ``ring_clk`` at SS), so a tool that balances to
+the models' midpoint meets it.
 
 The clock tree tables carry no derate, and neither do the timing arcs
-of section 2. Earliest and latest differ by the spread of the arrivals and
-by the libraries' range of pin capacitance. The figures grow by 1 to
-3 ps for each 10 ps of slew at the pin between 20 and 80 ps, and the
-models hold the range from 0 to 320 ps. An edge of 40 ps is assumed,
-close to the slowest edge that the block's tree gives a register
-(34.9 ps at TT in the sign-off's ``clocks`` check, run s15).
+of section 2. Earliest and latest differ by the spread of the arrivals
+and by the libraries' range of pin capacitance. The figures grow by 0.8
+to 2.5 ps for each 10 ps of slew at the pin between 20 and 80 ps, and
+the models hold the range from 0 to 320 ps. An edge of 40 ps is
+assumed, close to the slowest edge that the block's tree gives a
+register (33.9 ps at TT in the sign-off's ``clocks`` check, run s17).
 
 The mean arrival of the sign-off's ``clocks`` check is larger than the
 insertion delay above, because it counts the ``BUFx4_ASAP7_75t_R``
@@ -183,13 +181,10 @@ driving cell of the constraints on the clock pin, the derates and the
 sign-off's own extraction. The port budgets of section 7 count from
 that mean.
 
-For ``core_clk`` at SS that mean is 251.6 ps (run s15). Measured on the
-final database from an edge of 0 ps, the mean of 241.0 ps grows by
-0.4 ps with the derates, 9.7 ps with the driving cell and 0.5 ps with
-the sign-off's extraction. The same steps take ``ring_clk`` from
-60.3 ps to the sign-off's 83.2 ps, the driving cell alone adding
-20.4 ps. At SS the 278 port registers of ``core_clk`` lie within 7.9 ps
-of the sign-off mean, and the 144 of ``ring_clk`` within 1.1 ps.
+At SS that mean is 257.7 ps for ``core_clk`` and 82.5 ps for
+``ring_clk`` (run s17). At SS the 277 port registers of ``core_clk`` lie
+within 6.3 ps of the sign-off mean, and the 144 of ``ring_clk`` within
+2.7 ps.
 
 5. Resets
 =========
@@ -311,18 +306,20 @@ and the block from its one reference register, and the check allows
 Port group                  SS setup,   SS setup,   FF hold,    FF hold,
                             top (ps)    block (ps)  top (ps)    block (ps)
 ==========================  ==========  ==========  ==========  ==========
-AFE inputs                  +87.0       +81.9       +9.8        +8.8
-Demodulator outputs         +97.9       +111.5      +32.9       +47.9
-Ring inputs                 +5,303.6    +5,301.2    +21.4       +20.8
-Ring outputs                +5,732.7    +5,739.3    +62.7       +65.8
-Ring hop from rx0 to rx1    +9,137.7    none        +93.5       none
+AFE inputs                  +21.7       +19.6       +25.2       +24.7
+Demodulator outputs         +77.2       +93.4       +36.3       +44.2
+Ring inputs                 +5,246.0    +5,246.0    +18.8       +18.5
+Ring outputs                +5,741.9    +5,748.4    +53.7       +58.0
+Ring hop from rx0 to rx1    +9,102.8    none        +76.2       none
 ==========================  ==========  ==========  ==========  ==========
 
-These figures are of the r07 views. Every group is met at the top. The
-demodulator outputs read 13.6 ps less setup slack and 15.0 ps less hold
-slack at the top than in the block, beyond the 10 ps that the check
-allows, and on the safe side. The top derates the models' arcs by 5%
-and clocks the demodulator at the earliest arrival inside the
+These figures are of the r08 views. Every group is met at the top. The
+demodulator outputs read 16.2 ps less setup slack at the top than in
+the block, beyond the 10 ps that the check allows, and on the safe
+side, so the views check fails and the miss is listed in
+``signoff/pending``. Their hold slack is 7.9 ps less, within the
+tolerance. The top derates the models' arcs by 5% and clocks the
+demodulator at the earliest arrival inside the
 instance, where the block's budget counts from the register nearest
 the mean.
 
@@ -344,8 +341,9 @@ VDD     1.75%        3%           1.25%
 VSS     1.71%        3%           1.29%
 ======  ===========  ===========  ====================================
 
-These figures are of sign-off run s15. The worst point of both rails
-lies at the western lag memory of H6, near the south-west corner.
+These figures are of sign-off run s17. The worst point of both rails
+lies at the eastern lag memory of H6, the second macro from the west
+core edge, near the south-west corner.
 
 The drops of the two levels add, so the chip's drop from its bumps to
 the block's M9 straps must stay within the share that the block leaves
@@ -361,16 +359,16 @@ and the derotator are active.
 ===========================  ===========
 Part                         Power
 ===========================  ===========
-Total                        157.0 mW
+Total                        157.5 mW
 Lag memories (8)             85.8 mW
-Sequential cells             40.5 mW
-Combinational cells          17.4 mW
-Clock trees                  13.3 mW
+Sequential cells             40.8 mW
+Combinational cells          17.9 mW
+Clock trees                  13.1 mW
 Leakage (within the above)   1.2 mW
 ===========================  ===========
 
 The window runs from 15,344 to 17,169 ns of the run, and the figures
-are of sign-off run s15.
+are of sign-off run s17.
 
 The activity comes from a simulation without cell delays, so glitch
 power is left out. The lag memory figure is what their typical Liberty
@@ -388,7 +386,7 @@ of odd length returns the shifted bit inverted.
 Chains        Ports               Clock         Contents
 ============  ==================  ============  ===================================
 0 to 31       ``scan_in[31:0]``,  ``core_clk``  registers on ``core_clk``, 1,342 or
-              ``scan_out[31:0]``                1,343 flops a chain, 42,949 in all
+              ``scan_out[31:0]``                1,343 flops a chain, 42,963 in all
 32            ``scan_in[32]``,    ``ring_clk``  290 registers on ``ring_clk``
               ``scan_out[32]``
 ============  ==================  ============  ===================================
@@ -405,19 +403,19 @@ mean arrival of each clock and a minimum delay of 0. The scan
 controller must meet that budget against both clocks. A change of
 ``scan_en`` timed against one clock and taken by the other domain's
 flops is bounded by one shift period, with no hold check, as for the
-other crossings between the clocks. The enable's buffer tree inside the
-block has an insertion delay of about 1.7 to 2 ns, and ``scan_en`` is
-timed at the shift period only, so the scan controller changes it only
-while both clocks run at that period. The worst paths from ``scan_en``
-in the shift mode on the routed block are given below, from ``make
-paths`` on the sign-off's extraction (runs r07 and s15).
+other crossings between the clocks. The enable reaches its slowest
+flops through a buffer tree of 25 stages inside the block, and
+``scan_en`` is timed at the shift period only, so the scan controller
+changes it only while both clocks run at that period. The worst paths
+from ``scan_en`` in the shift mode on the routed block are given below,
+from ``make paths`` on the sign-off's extraction (runs r08 and s17).
 
-===================================  ==========  ======================================
-Check                                Slack       Endpoint
-===================================  ==========  ======================================
-Setup at SS                          +925.2 ps   ``u_ring_node.cfg_data[70]`` (SE)
-Hold at FF                           +5.5 ps     ``u_derotator.word_data_q[16]`` (SE)
-===================================  ==========  ======================================
+===========  ==========  =================================================================================
+Check        Slack       Endpoint
+===========  ==========  =================================================================================
+Setup at SS  +709.2 ps   ``g_hyp[6].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[54].stored_q[9]`` (SE)
+Hold at FF   +22.1 ps    ``g_hyp[0].g_used.u_lag.g_single.low_half_q[21]`` (SE)
+===========  ==========  =================================================================================
 
 11. Placing two instances
 =========================
@@ -448,18 +446,23 @@ only, which both models use. Every timing, power and IR drop figure that
 rests on them is therefore an estimate, and the block times its paths
 to and from them with a doubled derate of 10%.
 
-13. Moving from release 1.3
+13. Moving from release 2.0
 ===========================
 
-Release 2.0 is a new layout, so it replaces every layer of the GDS of
-release 1.3, base layers included, and the chip takes it with the new
+Release 2.1 is a new layout, so it replaces every layer of the GDS of
+release 2.0, base layers included, and the chip takes it with the new
 abstract, timing models, netlist and parasitics. The outline, the pin
-layers and the edge of each pin are as in 1.3, while the positions of
-the pins along their edges have changed (section 3), so the chip's
-routes to the pins are made again. The block has no spare cells.
+layers and the edge of each pin are as in 2.0. The positions of all
+pins along their edges have changed except those of ``scan_en`` and
+``scan_in`` (section 3), so the chip's routes to the pins are made
+again. The block has no spare cells.
 
-Software sees the register map of release 1.3, with ``PEAK`` and
-``STATUS[9]``, and a winner kept for 2,048 core cycles without an
-accepted peak (interface description, sections 6 and 7). The three
-cases in which the ports behave differently from release 1.3 are listed
-in the interface description, section 1.
+Software sees the register map of release 2.0. The two cases in which
+the ports behave differently from release 2.0 are listed in the
+interface description, section 1. Each bank now removes the standard's
+pi/2 chip rotation, so a preamble sent with it reaches the full peak
+metric, and thresholds must be set for that metric rather than the
+halved one of release 2.0. ``dm_desc_time`` points at the first sample
+of the channel estimation field. ``dm_data`` still carries the chip
+rotation, which the demodulator removes (interface description,
+section 4.1).

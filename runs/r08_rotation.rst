@@ -3,9 +3,9 @@
 .. Layout of release 2.1 with the chip rotation removed
 .. ====================================================================
 
-==============================================
+=================================================
 r08: layout of release 2.1, chip rotation removed
-==============================================
+=================================================
 
 1. Change
 =========
@@ -100,3 +100,18 @@ reset runs on the RTL and on the routed netlist, and the shift
 simulation through the 33 chains passed. The four-state RTL run first
 failed on this RTL, because its H6 preamble was sent without the
 rotation, and passes with the rotation (d501dfb).
+
+6. Changes not analysed
+=======================
+
+Two figures moved more than the change explains, both still met. The
+``scan_en`` buffer tree has 2,341 cells against 1,168 in r07 (cells by
+unit, ``make units``), and the worst AFE input in the views check's
+block timing has +19.6 ps of setup at SS (``afe_valid``) against +81.9
+ps in r07. Neither path passes through a quantizer. The AFE path runs
+from ``afe_valid`` through three hold buffers that the repair placed ahead
+of ``u_sample_in.afe_q[22]``, whose clock arrives 40 ps before the
+reference register's, so the input's minimum delay of 0 needed hold
+margin there. Why the repair chose that register in r08 and not in r07,
+and the cause of the larger ``scan_en`` tree, were not traced.
+

@@ -46,7 +46,7 @@ Setup, func, SS                     +16.13 ps       +13.80 ps
 Hold, both modes, FF                +7.25 ps        +9.02 ps
 Setup, shift, SS                    +417.1 ps       +420.7 ps
 Clock slew, TT                      34.9 ps         33.9 ps
-Clock skew, core domain             17.4 ps        16.1 ps
+Clock skew, core domain             17.4 ps         16.1 ps
 Port-register skew, SS              7.9 ps          8.8 ps
 IR drop, VDD / VSS                  1.75% / 1.71%   1.75% / 1.71%
 Power, workload window, TT          157.0 mW        157.5 mW
