@@ -941,7 +941,10 @@ scripts of a clean checkout, with the sign-off configuration
 database, with a manifest that names the release and the commit.
 Release 2.1 has no spare cells.
 
-Release 2.1 is commit db4ce9c. RELEASE_RUN
+Release 2.1 is commit db4ce9c. On a clean clone of it, ``make signoff``
+rebuilt the layout of run r08 with the checksums in
+``signoff/released.md5`` and gave SIGNOFF PASS under the release bars
+(run s18).
 
 19. Earlier releases
 ====================

@@ -64,6 +64,7 @@ s14   40ef8df and  r06, e01, e03    +14.3 /     +7.95 /    PASS all four,
 s15   97523bb      r07              +16.1       +7.25      PASS, recording
 s16   651ed99      r07, rebuilt     +16.1       +7.25      PASS, release 2.0 [11]
 s17   f1c6199      r08              +13.8       +9.02      PASS, recording
+s18   db4ce9c      r08, rebuilt     +13.8       +9.02      PASS, release 2.1 [13]
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -79,7 +80,8 @@ levels, the three ECOs with the release bars; in two parts, since the
 ECO 3 sign-off of 40ef8df lacked its ``files.synth`` netlist (fixed in
 098d278, the release commit). [11] ``make signoff`` on a clean clone
 beside the locked limits with the release bars; the views check failed
-on the demodulator outputs, beyond its tolerance on the safe side.
+on the demodulator outputs, beyond its tolerance on the safe side. [13]
+As [11], on a clean clone of db4ce9c; mutants 28 of 30.
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
@@ -106,6 +108,7 @@ and the release 1.2 record ``s12_release.rst``, the ECO 3 trials
 ``s14_release.rst``, and for release 2.0 the layout record
 ``r07_release2.rst``, its whole sign-off ``s15_signoff.rst`` and the
 release run ``s16_release.rst``, and for release 2.1 the layout record
-``r08_rotation.rst`` and its whole sign-off ``s17_signoff.rst``. Run
+``r08_rotation.rst``, its whole sign-off ``s17_signoff.rst`` and the
+release run ``s18_release.rst``. Run
 r07 is the new layout from ``rtl/`` of release 2.0; its figures are
 the flow's own, on its extraction.
