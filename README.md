@@ -95,8 +95,8 @@ safe side and is listed in `signoff/pending`.
 | Item | State |
 |---|---|
 | Release run of 2.1: `make signoff` on a clean clone, release bars | SIGNOFF PASS, 29 checks passed; own scripts 13 of 14, the views check failing as below (s18, commit db4ce9c, tag release-2.1, 42.4 minutes). The whole sign-off s17 of the same layout in the working tree gave the same figures |
-| Project's own scripts on the 2.1 layout | pass: routed slack, floorplan and scan rules (45 of 45), broadcasts and SLVT, four-state reset on RTL and on the routed netlist, shift through 33 chains, equivalence of the routed and of the placed netlist, hand-off views, worst paths, cells by unit (s17); placed and clock-tree slack and skew in CI. The starting utilization is reported open as listed, and the views check fails as below |
-| CI | `.ci/run` on a clean clone of eb378df with an empty home folder: 14 of 14 in 13.7 minutes; later commits change only the README, records, documents and `signoff/released.md5` |
+| Project's own scripts on the 2.1 layout | pass: routed slack, floorplan and scan rules (45 of 45), broadcasts and SLVT, four-state reset on RTL and on the routed netlist, shift through 33 chains, equivalence of the routed and of the placed netlist, hand-off views, worst paths, cells by unit (s17 and s18); placed and clock-tree slack and skew in CI. The starting utilization is reported open as listed, and the views check fails as below |
+| CI | `.ci/run` on a clean clone of eb378df with an empty home folder: 14 of 14 in 13.7 minutes; later commits change only the README, records, documents, `tools/README.rst` and `signoff/released.md5` |
 | Preamble with the standard's pi/2 chip rotation | closed in 2.1: removed in every bank at both settings of `CHANNELS`; the bench drives the rotated preamble on every hypothesis |
 | Starting utilization | open: 66.57% against 66% within 0.5 points in the locked outline (r08, `signoff/pending`) |
 | Views check, demodulator outputs | open: 16.2 ps beyond the 10 ps tolerance at SS setup, on the safe side (`signoff/pending`, s17 record) |
