@@ -186,12 +186,13 @@ section 6.2), so a Ga or Gb block reaches its full peak metric on its
 last sample, and ``dm_desc_time`` points at the first sample of the
 channel estimation field. A preamble sent without the rotation reaches
 between a third and a half of the peak metric, in two peaks 8 samples
-either side of the block's end. The lag memories, the estimators and the derotator take
-the stream with the rotation in it, so ``dm_data`` carries the chip
-rotation, which the demodulator removes. The preamble ahead of the
-channel estimation field holds a multiple of 4 chips, so output sample
-``i`` carries the factor ``j^(i - dm_desc_time)`` beside the carrier's
-own phase.
+either side of the block's end.
+
+The lag memories, the estimators and the derotator take the stream with
+the rotation in it, so ``dm_data`` carries the chip rotation, which the
+demodulator removes. The preamble ahead of the channel estimation field
+holds a multiple of 4 chips, so output sample ``i`` carries the factor
+``j^(i - dm_desc_time)`` beside the carrier's own phase.
 
 4.2 Word index
 --------------
