@@ -399,12 +399,30 @@ class Config:
     thresholds: tuple = (0x0200,) * HYPOTHESES
 
 
+def inversion_product(value, previous, offset):
+    """Re(value * conj(previous) * j^offset) for a periodic peak.
+
+    The bank's stream is turned by (-j)^n, so a peak that lands one
+    sample off the period carries a quarter turn against the one before
+    it. The factor j^offset takes that turn out."""
+    real = value[0] * previous[0] + value[1] * previous[1]
+    imag = value[1] * previous[0] - value[0] * previous[1]
+    if offset == 0:
+        return real
+    if offset == 1:
+        return -imag
+    if offset == -1:
+        return imag
+    raise ValueError(f"offset {offset} of a periodic peak")
+
+
 class Tracker:
     def __init__(self):
         self.clear()
 
     def clear(self):
         self.since = SINCE_MAX
+        self.distance = 0
         self.lane = 0
         self.run = 0
         self.metric = 0
@@ -419,6 +437,7 @@ class Tracker:
         # adds one more. With 5 * since alone an exactly periodic peak
         # would measure N - 5 and never qualify.
         distance = LANES * (self.since + 1) + event.ga_lane - self.lane
+        self.distance = distance
         periodic = length - 1 <= distance <= length + 1
         if periodic:
             self.run = min(self.run + 1, RUN_MAX)
@@ -495,8 +514,8 @@ class ModeArbiter:
                 accepted, periodic = self.trackers[h].update(event, LENGTHS[h])
                 if state == SELECTED and h == self.winner and accepted:
                     outcome.winner_accepted = True
-                    turn = event.ga_value[0] * previous[0] + event.ga_value[1] * previous[1]
-                    if periodic and turn < 0:
+                    offset = self.trackers[h].distance - LENGTHS[h]
+                    if periodic and inversion_product(event.ga_value, previous, offset) < 0:
                         outcome.inversion = True
 
         # A Gb hit decides only from the cycle after the inversion

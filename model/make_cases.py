@@ -499,8 +499,10 @@ def commit_case():
 # but the case's hypothesis at its maximum, so that it wins every
 # selection. Its Ga values stay within a few tens and take both signs,
 # so that one wrong high value bit, such as weight 32 at H1 or 512 at
-# H4, can turn the sign of the inversion test Re(v * conj(value)). Each
-# decision follows an inversion, so every decision counts one such test.
+# H4, can turn the sign of the inversion test. Their peaks fall on
+# every lane, so the test meets peaks at N - 1, N and N + 1 samples.
+# Each decision follows an inversion, so every decision counts one such
+# test.
 @dataclass
 class InversionCase:
     name: str

@@ -407,6 +407,102 @@ if result.selections:
           and model.peak_word(winner, metric) == 0xC000 | peak_metric)
 
 # ====================================================================
+# Sign inversion across a sample
+# ====================================================================
+
+# The same chips on samples n and n + 1 leave the removal turned by -j
+# against each other, so a periodic peak one sample late or early must
+# be turned back before the product is judged.
+value = (40, -25)
+late = (value[1], -value[0])
+early = (-value[1], value[0])
+check("inversion product of a peak one sample late or early, same sign",
+      model.inversion_product(late, value, 1) > 0 and model.inversion_product(early, value, -1) > 0
+      and model.inversion_product(value, value, 0) > 0)
+check("inversion product of a negated block one sample late or early",
+      model.inversion_product((-late[0], -late[1]), value, 1) < 0
+      and model.inversion_product((-early[0], -early[1]), value, -1) < 0)
+check("a product of exactly zero is no inversion",
+      model.inversion_product((25, 40), value, 0) == 0)
+
+# Training field of the standard, rotated, with band-limited chips whose
+# boundaries fall at a quarter, half or three quarters of a chip, and
+# the same preamble with the chips on the samples as the time reference.
+# The thresholds are a third to a half of the peak metric. On H6 a threshold
+# below a quarter of it lets the side lobe one sample ahead of a peak
+# split across two words be accepted instead of the peak, whose turn
+# the test does not undo.
+SINC_SPAN = 6
+
+
+def shaped_preamble(h, sub_chip, phase, noise_seed):
+    length = model.LENGTHS[h]
+    hold = chip_hold[h]
+    ga, gb = model.golay_pair(length)
+    chips = np.concatenate([ga] * 8 + [-ga, -gb, -ga, gb, -ga])
+    k = np.arange(len(chips))
+    first = 1500
+    words = (first + hold * len(chips)) // model.LANES + 400
+    n = np.arange(words * model.LANES)
+    position = (n - first) / hold - sub_chip
+    wave = np.zeros(len(n), dtype=complex)
+    for tap in range(-SINC_SPAN, SINC_SPAN + 1):
+        index = np.floor(position).astype(np.int64) - tap
+        inside = (index >= 0) & (index < len(chips))
+        distance = position - index
+        window = np.where(np.abs(distance) < SINC_SPAN,
+                          0.5 + 0.5 * np.cos(np.pi * distance / SINC_SPAN), 0.0)
+        wave[inside] += (chips * 1j ** (k % 4))[index[inside]] * np.sinc(distance[inside]) * window[inside]
+    noise = np.random.default_rng(noise_seed).normal(0.0, 1.0, (len(n), 2))
+    signal = 62 * wave * np.exp(1j * (2 * np.pi * band_centre[h] * n + phase))
+    lanes = np.stack([signal.real, signal.imag], axis=-1) + noise
+    lanes = np.clip(np.round(lanes), -128, 127).astype(np.int64).reshape(words, model.LANES, 2)
+    threshold = 200 if h < 4 else 400 if h < 6 else 800
+    thresholds = tuple(0x1FFF if g != h else threshold for g in range(7))
+    config = model.Config(qual=3, track=40, thresholds=thresholds)
+    return model.simulate(np.ones(words, dtype=np.int64), lanes, config, {100: "arm"}, words)
+
+
+def shaped_outcomes(h, sub_chips, phases):
+    """(decisions, inversions, time error in stream samples) of each preamble."""
+    hold = chip_hold[h]
+    outcomes = []
+    for phase in phases:
+        reference = shaped_preamble(h, 0.0, phase, 3)
+        for sub_chip in sub_chips:
+            result = shaped_preamble(h, sub_chip, phase, 3)
+            error = None
+            if len(result.descriptors) == 1 and len(reference.descriptors) == 1:
+                first = result.output_runs[0][1]
+                first_reference = reference.output_runs[0][1]
+                shift = model.LANES * (first - first_reference) // hold
+                error = (result.descriptors[0][3] + shift - reference.descriptors[0][3]
+                         - sub_chip)
+            outcomes.append((len(result.descriptors), len(result.inversions), error))
+    return outcomes
+
+
+phases = (0.3, 1.1, 1.9, 2.7, 3.5, 4.3, 5.1, 5.9)
+mended = {h: shaped_outcomes(h, (0.25, 0.5, 0.75), phases) for h in range(7)}
+good = all(decisions == 1 and inversions == 1 and error is not None and abs(error) <= 1
+           for outcomes in mended.values() for decisions, inversions, error in outcomes)
+errors = [error for outcomes in mended.values() for *_, error in outcomes if error is not None]
+check(f"H0 to H6, chips a quarter, half and three quarters off the samples, {len(phases)} "
+      "carrier phases: one inversion, one decision, time within one sample "
+      f"({min(errors):+.2f} to {max(errors):+.2f})", good,
+      f"{[(h, o) for h, outcomes in mended.items() for o in outcomes if o[:2] != (1, 1)]}")
+
+# The same preambles judged on Re(v * conj(value_h)) alone lose some
+# decisions, so they hold the case that the turn mends.
+mended_product = model.inversion_product
+model.inversion_product = lambda value, previous, offset: mended_product(value, previous, 0)
+unturned = {h: shaped_outcomes(h, (0.5,), phases) for h in range(6)}
+model.inversion_product = mended_product
+lost = sum(decisions != 1 for outcomes in unturned.values() for decisions, *_ in outcomes)
+check(f"without the turn, {lost} of {6 * len(phases)} preambles half a chip off get no "
+      "single decision", lost > 0)
+
+# ====================================================================
 # PEAK metric held by the arbiter
 # ====================================================================
 
