@@ -275,9 +275,9 @@ Field              Value
                    sample, the word the derotator is using
 =================  ===================================================================
 
-A Gb hit in the cycle in which the inversion is found does not decide. An
-arm or stop that the arbiter sees in the cycle of a decision wins, and
-no descriptor is sent.
+A Gb hit in the word of the winner's inverting Ga peak does not decide,
+and one in the winner's next word does. An arm or stop that the arbiter
+sees in the cycle of a decision wins, and no descriptor is sent.
 
 5.3 Detection flags
 -------------------

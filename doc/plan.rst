@@ -509,11 +509,25 @@ cancels it.
 9.4 Inversion, decision and descriptor
 --------------------------------------
 
-In SELECTED, a periodic accepted peak of the winner whose value ``v``
-gives ``Re(v * conj(value_h)) < 0`` marks the sign inversion at the end
-of the STF. After the inversion, the first Gb hit of the winner is the
-decision: ``commit_q`` is set, the state goes to TRACK and the
-descriptor is sent.
+In SELECTED, a periodic accepted peak of the winner at distance ``d``
+(section 9.1) whose value ``v`` gives
+
+``Re(v * conj(value_h) * j^(d - N)) < 0``
+
+marks the sign inversion at the end of the STF. After the inversion,
+the first Gb hit of the winner is the decision: ``commit_q`` is set,
+the state goes to TRACK and the descriptor is sent.
+
+The factor ``j^(d - N)`` undoes the turn of section 6.2 between two
+peaks that are not exactly one period apart. Where the splitter's
+filters spread a chip over two neighbouring samples of the stream, a
+block can peak on either of them, and the bank's values of the same
+chips on samples ``n`` and ``n + 1`` differ by the factor ``-j``. With
+``p = v * conj(value_h)``, the test reads ``Re p`` for ``d = N``,
+``-Im p`` for ``d = N + 1`` and ``Im p`` for ``d = N - 1``. The arbiter
+registers the short products of both parts, together with ``d - N``,
+in the cycle of the peak and takes the sign of the chosen part in the
+next cycle.
 
 The descriptor gives ``mode``, ``hyp`` = winner, ``freq`` = ``F`` and
 ``time = 5 * (w_gb - w_first) + l_gb - (N - 1)`` modulo 2^16. Here
@@ -530,7 +544,8 @@ quarter of that rate for H0 to H3), so a winner is kept through 20
 periods without an accepted peak, as the modem asks.
 
 An arm command in the cycle of a decision wins, and no descriptor is
-sent. A Gb hit in the cycle of the inversion does not decide. An
+sent. A Gb hit in the word of the inverting peak does not decide, and
+one in the winner's next word does. An
 accepted peak or a decision in the cycle of a loss keeps the winner.
 The descriptor is valid in the cycle after the decision.
 

@@ -123,10 +123,14 @@ module mode_arbiter #(
 
     wire [6:0]  accept;
     wire [6:0]  periodic;
+    wire [6:0]  early;
+    wire [6:0]  late;
     wire [6:0]  qualified;
 
     reg  winner_accept;
     reg  winner_periodic;
+    reg  winner_early;
+    reg  winner_late;
     reg  winner_gb;
     wire value_turned;
     wire inverted;
@@ -178,6 +182,8 @@ module mode_arbiter #(
                     .ga_value  (ga_value[h*26 +: 26]),
                     .accept    (accept[h]),
                     .periodic  (periodic[h]),
+                    .early     (early[h]),
+                    .late      (late[h]),
                     .run       (run),
                     .metric    (metric_all[h*13 +: 13]),
                     .value     (value_all[h*26 +: 26])
@@ -187,6 +193,8 @@ module mode_arbiter #(
             end else begin : unused
                 assign accept[h]              = 1'b0;
                 assign periodic[h]            = 1'b0;
+                assign early[h]               = 1'b0;
+                assign late[h]                = 1'b0;
                 assign qualified[h]           = 1'b0;
                 assign metric_all[h*13 +: 13] = 13'd0;
                 assign value_all[h*26 +: 26]  = 26'd0;
@@ -283,6 +291,8 @@ module mode_arbiter #(
         winner_gb        = 1'b0;
         winner_accept    = 1'b0;
         winner_periodic  = 1'b0;
+        winner_early     = 1'b0;
+        winner_late      = 1'b0;
         winner_new_value = 26'd0;
         winner_old_value = 26'd0;
         for (k = 0; k < HYPS; k = k + 1) begin
@@ -291,6 +301,8 @@ module mode_arbiter #(
                 winner_gb        = winner_gb | (ev[k] & gb_hit[k]);
                 winner_accept    = winner_accept | accept[k];
                 winner_periodic  = winner_periodic | periodic[k];
+                winner_early     = winner_early | early[k];
+                winner_late      = winner_late | late[k];
                 winner_new_value = winner_new_value | ga_value[k*26 +: 26];
                 winner_old_value = winner_old_value | value_all[k*26 +: 26];
             end
@@ -301,11 +313,18 @@ module mode_arbiter #(
     // Sign inversion
     // ----------------------------------------------------------------
 
-    // Re(v * conj(value)) < 0 is split over two cycles. The new value
-    // is cut into a signed upper part and two unsigned lower parts, and
-    // the six short products of a periodic winner peak are registered.
-    // Their sum is read combinationally in the next cycle, so a Gb hit
-    // in the word right after the inversion is still a decision.
+    // The bank turns sample n by (-j)^n, so a periodic peak that lands
+    // at distance N + e, one sample off the period, is turned by (-j)^e
+    // against the peak before it. The test is therefore made on
+    // Re(v * conj(value) * j^e): Re of the product for e = 0, -Im for
+    // e = +1 and Im for e = -1.
+    //
+    // Both parts of the product are split over two cycles. The new
+    // value is cut into a signed upper part and two unsigned lower
+    // parts, and the twelve short products of a periodic winner peak
+    // are registered with e. Their sums are read combinationally in the
+    // next cycle, so a Gb hit in the word right after the inversion is
+    // still a decision.
     wire signed [12:0] old_re = winner_old_value[12:0];
     wire signed [12:0] old_im = winner_old_value[25:13];
 
@@ -317,31 +336,56 @@ module mode_arbiter #(
     wire signed [4:0]  new_im_low  = {1'b0, winner_new_value[16:13]};
 
     reg         turn_check_q;
+    reg         peak_early_q;
+    reg         peak_late_q;
     reg  [16:0] part_re_high_q;
     reg  [17:0] part_re_mid_q;
     reg  [16:0] part_re_low_q;
     reg  [16:0] part_im_high_q;
     reg  [17:0] part_im_mid_q;
     reg  [16:0] part_im_low_q;
+    reg  [16:0] cross_re_high_q;
+    reg  [17:0] cross_re_mid_q;
+    reg  [16:0] cross_re_low_q;
+    reg  [16:0] cross_im_high_q;
+    reg  [17:0] cross_im_mid_q;
+    reg  [16:0] cross_im_low_q;
 
     always @(posedge clk) begin
         if (rst) begin
-            part_re_high_q <= 17'd0;
-            part_re_mid_q  <= 18'd0;
-            part_re_low_q  <= 17'd0;
-            part_im_high_q <= 17'd0;
-            part_im_mid_q  <= 18'd0;
-            part_im_low_q  <= 17'd0;
+            peak_early_q    <= 1'b0;
+            peak_late_q     <= 1'b0;
+            part_re_high_q  <= 17'd0;
+            part_re_mid_q   <= 18'd0;
+            part_re_low_q   <= 17'd0;
+            part_im_high_q  <= 17'd0;
+            part_im_mid_q   <= 18'd0;
+            part_im_low_q   <= 17'd0;
+            cross_re_high_q <= 17'd0;
+            cross_re_mid_q  <= 18'd0;
+            cross_re_low_q  <= 17'd0;
+            cross_im_high_q <= 17'd0;
+            cross_im_mid_q  <= 18'd0;
+            cross_im_low_q  <= 17'd0;
         end else if (winner_periodic) begin
-            part_re_high_q <= new_re_high * old_re;
-            part_re_mid_q  <= new_re_mid * old_re;
-            part_re_low_q  <= new_re_low * old_re;
-            part_im_high_q <= new_im_high * old_im;
-            part_im_mid_q  <= new_im_mid * old_im;
-            part_im_low_q  <= new_im_low * old_im;
+            peak_early_q    <= winner_early;
+            peak_late_q     <= winner_late;
+            part_re_high_q  <= new_re_high * old_re;
+            part_re_mid_q   <= new_re_mid * old_re;
+            part_re_low_q   <= new_re_low * old_re;
+            part_im_high_q  <= new_im_high * old_im;
+            part_im_mid_q   <= new_im_mid * old_im;
+            part_im_low_q   <= new_im_low * old_im;
+            cross_re_high_q <= new_re_high * old_im;
+            cross_re_mid_q  <= new_re_mid * old_im;
+            cross_re_low_q  <= new_re_low * old_im;
+            cross_im_high_q <= new_im_high * old_re;
+            cross_im_mid_q  <= new_im_mid * old_re;
+            cross_im_low_q  <= new_im_low * old_re;
         end
     end
 
+    // Re(v * conj(value)), Re(v) * Im(value) and Im(v) * Re(value)
     wire [26:0] value_dot = {{1{part_re_high_q[16]}}, part_re_high_q, 9'd0}
                           + {{1{part_im_high_q[16]}}, part_im_high_q, 9'd0}
                           + {{5{part_re_mid_q[17]}}, part_re_mid_q, 4'd0}
@@ -349,7 +393,23 @@ module mode_arbiter #(
                           + {{10{part_re_low_q[16]}}, part_re_low_q}
                           + {{10{part_im_low_q[16]}}, part_im_low_q};
 
-    assign value_turned = turn_check_q & value_dot[26];
+    wire [26:0] cross_re = {{1{cross_re_high_q[16]}}, cross_re_high_q, 9'd0}
+                         + {{5{cross_re_mid_q[17]}}, cross_re_mid_q, 4'd0}
+                         + {{10{cross_re_low_q[16]}}, cross_re_low_q};
+
+    wire [26:0] cross_im = {{1{cross_im_high_q[16]}}, cross_im_high_q, 9'd0}
+                         + {{5{cross_im_mid_q[17]}}, cross_im_mid_q, 4'd0}
+                         + {{10{cross_im_low_q[16]}}, cross_im_low_q};
+
+    // Im(v * conj(value)) and its negation, each tested for < 0
+    wire [26:0] value_cross         = cross_im - cross_re;
+    wire [26:0] value_cross_negated = cross_re - cross_im;
+
+    wire value_negative = peak_early_q ? value_cross[26] :
+                          peak_late_q  ? value_cross_negated[26] :
+                                         value_dot[26];
+
+    assign value_turned = turn_check_q & value_negative;
     assign inverted     = inverted_q | value_turned;
 
     // ----------------------------------------------------------------

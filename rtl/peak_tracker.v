@@ -16,6 +16,8 @@ module peak_tracker #(
     input  wire [25:0] ga_value,
     output wire        accept,
     output wire        periodic,
+    output wire        early,
+    output wire        late,
     output reg  [2:0]  run,
     output reg  [12:0] metric,
     output reg  [25:0] value
@@ -43,6 +45,11 @@ module peak_tracker #(
 
     assign accept   = hit & (in_period | past);
     assign periodic = hit & in_period;
+
+    // Periodic peak one sample before or after the period. The period
+    // is a multiple of 4, so the low bits of the distance tell them apart.
+    assign early = periodic & (distance[1:0] == 2'b11);
+    assign late  = periodic & (distance[1:0] == 2'b01);
 
     // ----------------------------------------------------------------
     // Tracker registers
