@@ -1220,6 +1220,144 @@ module golay_sync_tb;
     endfunction
 
     // ================================================================
+    // Preamble with band-limited chips
+    // ================================================================
+
+    // Each chip of the burst is an impulse at its own instant, and the
+    // S samples carry it through a windowed sinc. The pulse stands for
+    // the transmitter's band-limiting filter, whose sinc is zero at
+    // every other chip instant and is cut to PULSE_SPAN chips each side
+    // by a raised-cosine window of weight PULSE_WINDOW (0.5 is Hann).
+    localparam integer PULSE_SPAN   = 6;
+    localparam real    PULSE_WINDOW = 0.5;
+    localparam real    PI           = 3.141592653589793;
+
+    // Eight Ga blocks and one -Ga, then -Gb -Ga +Gb -Ga of the channel
+    // estimation field, chip k turned by j^k. The carrier offset is in
+    // turns per S sample.
+    localparam integer SHAPED_BLOCKS    = 13;
+    localparam integer SHAPED_SAMPLES   = 8192;
+    localparam real    SHAPED_AMPLITUDE = 62.0;
+    localparam real    SHAPED_OFFSET    = 4.0e-5;
+    localparam [31:0]  NOISE_SEED       = 32'h2545_F491;
+
+    integer    shaped_sign [0:SHAPED_BLOCKS-1];
+    bit        shaped_gb   [0:SHAPED_BLOCKS-1];
+    integer    shaped_real [0:SHAPED_SAMPLES-1];
+    integer    shaped_imag [0:SHAPED_SAMPLES-1];
+    bit        shaped_on    = 1'b0;
+    integer    shaped_first = 0;
+    integer    shaped_count = 0;
+    reg [31:0] noise_state  = NOISE_SEED;
+
+    initial begin
+        shaped_sign = '{1, 1, 1, 1, 1, 1, 1, 1, -1, -1, -1, 1, -1};
+        shaped_gb   = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0};
+    end
+
+    // u in chips from the chip's instant
+    function automatic real chip_pulse(input real u);
+        real x;
+        if (u == 0.0)
+            return 1.0;
+        x = PI * u;
+        return $sin(x) / x * (PULSE_WINDOW + (1.0 - PULSE_WINDOW) * $cos(PI * u / PULSE_SPAN));
+    endfunction
+
+    // Uniform in [-1, 1). Three draws add up to 1 LSB rms.
+    function automatic real noise_draw();
+        noise_state = noise_state * 32'd1664525 + 32'd1013904223;
+        return real'(noise_state[31:8]) / 8388608.0 - 1.0;
+    endfunction
+
+    // S samples of the burst on hypothesis h, with chip 0 at S position
+    // chip_x2 / 2 and the carrier's phase there in turns
+    task automatic shaped_burst(input integer h, input integer chip_x2, input real carrier);
+        integer pair;
+        integer hold;
+        integer length;
+        integer chips;
+        integer last;
+        integer n;
+        integer k;
+        integer centre;
+        integer block;
+        integer chip;
+        integer i;
+        integer q;
+        real    u;
+        real    w;
+        real    re;
+        real    im;
+        real    turns;
+        real    rotate_cos;
+        real    rotate_sin;
+        real    noise_real;
+        real    noise_imag;
+        pair   = (h < 4) ? 0 : (h < 6) ? 1 : 2;
+        hold   = 4 >> pair;
+        length = 128 << pair;
+        chips  = SHAPED_BLOCKS * length;
+        shaped_first = (chip_x2 - 2 * PULSE_SPAN * hold) / 2;
+        last         = (chip_x2 + 2 * (chips - 1) * hold + 2 * PULSE_SPAN * hold + 1) / 2;
+        shaped_count = last - shaped_first + 1;
+        noise_state  = NOISE_SEED;
+        for (n = shaped_first; n <= last; n = n + 1) begin
+            re = 0.0;
+            im = 0.0;
+            centre = (2 * n - chip_x2) / (2 * hold);
+            for (k = centre - PULSE_SPAN - 1; k <= centre + PULSE_SPAN + 1; k = k + 1) begin
+                u = real'(2 * n - chip_x2 - 2 * k * hold) / (2.0 * hold);
+                if (k >= 0 && k < chips && u > -PULSE_SPAN && u < PULSE_SPAN) begin
+                    w     = chip_pulse(u);
+                    block = k / length;
+                    chip  = shaped_sign[block] * (shaped_gb[block] ? golay_gb[pair][k % length] : golay_ga[pair][k % length]);
+                    case (k % 4)
+                        0:       re = re + chip * w;
+                        1:       im = im + chip * w;
+                        2:       re = re - chip * w;
+                        default: im = im - chip * w;
+                    endcase
+                end
+            end
+
+            // band of h, carrier offset and noise
+            turns      = real'(((band_steps[h] * n) % 8 + 8) % 8) / 8.0 + carrier + SHAPED_OFFSET * (n - chip_x2 / 2);
+            rotate_cos = $cos(2.0 * PI * turns);
+            rotate_sin = $sin(2.0 * PI * turns);
+            noise_real = noise_draw();
+            noise_real = noise_real + noise_draw();
+            noise_real = noise_real + noise_draw();
+            noise_imag = noise_draw();
+            noise_imag = noise_imag + noise_draw();
+            noise_imag = noise_imag + noise_draw();
+            i = $rtoi($floor(SHAPED_AMPLITUDE * (re * rotate_cos - im * rotate_sin) + noise_real + 0.5));
+            q = $rtoi($floor(SHAPED_AMPLITUDE * (re * rotate_sin + im * rotate_cos) + noise_imag + 0.5));
+            shaped_real[n - shaped_first] = saturate8(i);
+            shaped_imag[n - shaped_first] = saturate8(q);
+        end
+    endtask
+
+    // Word driven in tick t, which becomes S word t + 1
+    function automatic [79:0] shaped_word(input integer t);
+        integer    lane;
+        integer    x;
+        reg [7:0]  i;
+        reg [7:0]  q;
+        reg [79:0] word;
+        word = 80'd0;
+        for (lane = 0; lane < 5; lane = lane + 1) begin
+            x = 5 * (t + 1) + lane - shaped_first;
+            if (x >= 0 && x < shaped_count) begin
+                i = 8'(shaped_real[x]);
+                q = 8'(shaped_imag[x]);
+                word[16*lane +: 16] = {q, i};
+            end
+        end
+        return word;
+    endfunction
+
+    // ================================================================
     // Case player and checker
     // ================================================================
 
@@ -1276,6 +1414,9 @@ module golay_sync_tb;
         end else if (play_on && t >= 0 && ct - splice_shift >= splice_from && ct - splice_shift <= splice_to) begin
             afe_valid = afe_mem[ct - splice_shift][80];
             afe_data  = afe_mem[ct - splice_shift][79:0];
+        end else if (shaped_on && t >= 0) begin
+            afe_valid = 1'b1;
+            afe_data  = shaped_word(t);
         end else if (preamble_on && t >= 0) begin
             afe_valid = 1'b1;
             afe_data  = preamble_word(t);
@@ -1981,6 +2122,132 @@ module golay_sync_tb;
                  hyp, peak[12:0], reference, tolerance, removed);
         if (worst > 36)
             fail($sformatf("detection latency %0d cycles exceeds 36", worst));
+        command_ok(OP_STOP);
+    endtask
+
+    // ================================================================
+    // Run: thresh_max, preambles with the chips between the samples
+    // ================================================================
+
+    // Carrier phases in 1/256 turn. At each of them the -Ga block peaks
+    // one sample off the period of the Ga block before, early or late,
+    // so its inversion shows only with the turn of the bank's stream
+    // taken out.
+    integer shaped_phases [0:6][0:1];
+
+    initial shaped_phases = '{'{23, 150}, '{86, 151}, '{23, 150}, '{25, 87}, '{216, 226}, '{220, 224}, '{160, 166}};
+
+    // Both H0 phases above peak early. At this one the -Ga block of H0
+    // peaks late, so H0 also takes the test of a late peak.
+    localparam integer SHAPED_LATE_H0 = 55;
+
+    integer    shaped_desc_count = 0;
+    integer    shaped_desc_tick  = -1;
+    reg [1:0]  shaped_desc_mode;
+    reg [2:0]  shaped_desc_hyp;
+    reg [15:0] shaped_desc_time;
+    reg [23:0] shaped_desc_freq;
+
+    always @(negedge core_clk) begin : shaped_descriptor
+        if (shaped_on && dm_desc_valid === 1'b1) begin
+            if (shaped_desc_count == 0) begin
+                shaped_desc_tick = tick();
+                shaped_desc_mode = dm_desc_mode;
+                shaped_desc_hyp  = dm_desc_hyp;
+                shaped_desc_time = dm_desc_time;
+                shaped_desc_freq = dm_desc_freq;
+            end
+            shaped_desc_count = shaped_desc_count + 1;
+        end
+    end
+
+    // Output sample index of the first chip instant of the channel
+    // estimation field, in eighths, for the first output word in tick
+    // first_out. A C sample k stands at S position 4k - 15, a P sample k
+    // at 2k - 5 and an S sample k at k, so S position x is stream sample
+    // (x + 15) / 4, (x + 5) / 2 or x. The output index counts from lane
+    // 0 of the first output word.
+    function automatic integer shaped_time_x8(input integer h, input integer cef_x2, input integer first_out);
+        if (h == 6)
+            return 4 * cef_x2 - 40 * (first_out - 9);
+        if (h >= 4)
+            return 2 * cef_x2 + 20 - 40 * ((first_out - 13) / 2);
+        return cef_x2 + 30 - 40 * ((first_out - 18) / 4);
+    endfunction
+
+    // The burst starts on a tick that is a multiple of 128, so the word
+    // phase, the mixers' quarter turns and the estimator's blocks are
+    // the same for every preamble. Chip 0 stands half a chip after a
+    // sample of the bank's stream, at S position 5 t + 1 + hold / 2 on a
+    // C or P band and 5 t + 0.5 on S, so every chip instant, the first
+    // one of the channel estimation field included, falls midway
+    // between two stream samples. The descriptor may take either, so it
+    // must lie within one sample of the instant.
+    task automatic shaped_preamble(input integer hyp, input integer phase_256);
+        integer    h;
+        integer    hold;
+        integer    length;
+        integer    arm_tick;
+        integer    start;
+        integer    chip_x2;
+        integer    cef_x2;
+        integer    first_out;
+        integer    time_x8;
+        integer    error_x8;
+        reg [15:0] peak;
+        reg [15:0] state;
+        reg [2:0]  winner;
+        reg [1:0]  mode;
+        string     what;
+
+        winner = hyp[2:0];
+        mode   = winner_mode(winner);
+        hold   = 4 >> ((hyp < 4) ? 0 : (hyp < 6) ? 1 : 2);
+        length = 128 << ((hyp < 4) ? 0 : (hyp < 6) ? 1 : 2);
+        what   = $sformatf("H%0d preamble with the chips half a chip off the samples, carrier phase %0d/256", hyp, phase_256);
+
+        play_on     = 1'b0;
+        check_on    = 1'b0;
+        pulse_count = 0;
+        reg_write_ok(ADDR_QUAL, 16'd3);
+        reg_write_ok(ADDR_TRACK, 16'd0);
+        for (h = 0; h < 7; h = h + 1)
+            reg_write_ok(thresh_addr(h), (h < 4) ? 16'd200 : (h < 6) ? 16'd400 : 16'd800);
+        command_ok(OP_ARM);
+        arm_tick = tick();
+
+        start   = 128 * ((arm_tick + 200) / 128 + 1);
+        chip_x2 = 10 * start + ((hyp == 6) ? 1 : 2 + hold);
+        cef_x2  = chip_x2 + 2 * 9 * length * hold;
+        shaped_burst(hyp, chip_x2, phase_256 / 256.0);
+        shaped_desc_count = 0;
+        shaped_desc_tick  = -1;
+        shaped_on = 1'b1;
+        wait_tick((shaped_first + shaped_count) / 5 + 60);
+        reg_read(ADDR_PEAK, peak);
+        reg_read(ADDR_STATUS, state);
+        shaped_on = 1'b0;
+
+        if (peak[15:13] !== winner || state[6:2] !== {mode, winner} || state[1] !== 1'b1)
+            fail($sformatf("%0s, not selected: PEAK %04h, STATUS %04h", what, peak, state));
+        else if (shaped_desc_count == 0)
+            fail($sformatf("%0s: no decision after the selection, no descriptor and STATUS %04h", what, state));
+        else if (shaped_desc_count > 1)
+            fail($sformatf("%0s: %0d descriptors, expected one", what, shaped_desc_count));
+
+        if (shaped_desc_count > 0) begin
+            first_out = arm_tick;
+            while (first_out < shaped_desc_tick && valid_seen[first_out] !== 1'b1)
+                first_out = first_out + 1;
+            time_x8  = shaped_time_x8(hyp, cef_x2, first_out);
+            error_x8 = 8 * integer'(shaped_desc_time) - time_x8;
+            if (shaped_desc_mode !== mode || shaped_desc_hyp !== winner || error_x8 > 8 || error_x8 < -8)
+                fail($sformatf("%0s: descriptor mode %0d hyp %0d time %0d, expected mode %0d hyp %0d time within 1 of %0.3f",
+                               what, shaped_desc_mode, shaped_desc_hyp, shaped_desc_time, mode, hyp, time_x8 / 8.0));
+            $display("%0s: descriptor in tick %0d mode %0d hyp %0d time %0d (%0.3f expected, error %0.3f) freq %06h",
+                     what, shaped_desc_tick, shaped_desc_mode, shaped_desc_hyp, shaped_desc_time, time_x8 / 8.0,
+                     error_x8 / 8.0, shaped_desc_freq);
+        end
         command_ok(OP_STOP);
     endtask
 
@@ -4266,6 +4533,7 @@ module golay_sync_tb;
 
     initial begin : main
         integer h;
+        integer k;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         #0.002;
@@ -4279,6 +4547,11 @@ module golay_sync_tb;
                 watchdog_ns = watchdog_ns + 140000;
                 for (h = 0; h < 7; h = h + 1)
                     standard_preamble(h, (h < 4) ? PREAMBLE_THRESHOLD : (h < 6) ? BONDED_THRESHOLD : FULL_THRESHOLD);
+                watchdog_ns = watchdog_ns + 30000;
+                for (h = 0; h < 7; h = h + 1)
+                    for (k = 0; k < 2; k = k + 1)
+                        shaped_preamble(h, shaped_phases[h][k]);
+                shaped_preamble(0, SHAPED_LATE_H0);
             end
             if (test_name == "lost")
                 run_loss_rules();

@@ -399,6 +399,144 @@ module channels2_tb;
                            h, peak[12:0], reference, tolerance));
     endtask
 
+    // ================================================================
+    // Preamble with band-limited chips
+    // ================================================================
+
+    // Each chip of the burst is an impulse at its own instant, and the
+    // S samples carry it through a windowed sinc. The pulse stands for
+    // the transmitter's band-limiting filter, whose sinc is zero at
+    // every other chip instant and is cut to PULSE_SPAN chips each side
+    // by a raised-cosine window of weight PULSE_WINDOW (0.5 is Hann).
+    localparam integer PULSE_SPAN   = 6;
+    localparam real    PULSE_WINDOW = 0.5;
+    localparam real    PI           = 3.141592653589793;
+
+    // Eight Ga blocks and one -Ga, then -Gb -Ga +Gb -Ga of the channel
+    // estimation field, chip k turned by j^k. The carrier offset is in
+    // turns per S sample.
+    localparam integer SHAPED_BLOCKS    = 13;
+    localparam integer SHAPED_SAMPLES   = 4096;
+    localparam real    SHAPED_AMPLITUDE = 62.0;
+    localparam real    SHAPED_OFFSET    = 4.0e-5;
+    localparam [31:0]  NOISE_SEED       = 32'h2545_F491;
+
+    integer    shaped_sign [0:SHAPED_BLOCKS-1];
+    bit        shaped_gb   [0:SHAPED_BLOCKS-1];
+    integer    shaped_real [0:SHAPED_SAMPLES-1];
+    integer    shaped_imag [0:SHAPED_SAMPLES-1];
+    bit        shaped_on    = 1'b0;
+    integer    shaped_first = 0;
+    integer    shaped_count = 0;
+    reg [31:0] noise_state  = NOISE_SEED;
+
+    initial begin
+        shaped_sign = '{1, 1, 1, 1, 1, 1, 1, 1, -1, -1, -1, 1, -1};
+        shaped_gb   = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0};
+    end
+
+    // u in chips from the chip's instant
+    function automatic real chip_pulse(input real u);
+        real x;
+        if (u == 0.0)
+            return 1.0;
+        x = PI * u;
+        return $sin(x) / x * (PULSE_WINDOW + (1.0 - PULSE_WINDOW) * $cos(PI * u / PULSE_SPAN));
+    endfunction
+
+    // Uniform in [-1, 1). Three draws add up to 1 LSB rms.
+    function automatic real noise_draw();
+        noise_state = noise_state * 32'd1664525 + 32'd1013904223;
+        return real'(noise_state[31:8]) / 8388608.0 - 1.0;
+    endfunction
+
+    // S samples of the burst on hypothesis h, with chip 0 at S position
+    // chip_x2 / 2 and the carrier's phase there in turns. H0 and H1
+    // send a chip of length 128 every two S samples, in the C0 band at
+    // -fs/4 or the C1 band at +fs/4, and H2 a chip of length 256 every
+    // sample. The band is reached by the turn e^(j pi band_step n / 4)
+    // of S sample n.
+    task automatic shaped_burst(input integer h, input integer chip_x2, input real carrier);
+        integer hold;
+        integer length;
+        integer band_step;
+        integer chips;
+        integer last;
+        integer n;
+        integer k;
+        integer centre;
+        integer block;
+        integer chip;
+        integer i;
+        integer q;
+        real    u;
+        real    w;
+        real    re;
+        real    im;
+        real    turns;
+        real    rotate_cos;
+        real    rotate_sin;
+        real    noise_real;
+        real    noise_imag;
+        hold      = (h < 2) ? 2 : 1;
+        length    = (h < 2) ? 128 : 256;
+        band_step = (h == 0) ? -2 : (h == 1) ? 2 : 0;
+        chips     = SHAPED_BLOCKS * length;
+        shaped_first = (chip_x2 - 2 * PULSE_SPAN * hold) / 2;
+        last         = (chip_x2 + 2 * (chips - 1) * hold + 2 * PULSE_SPAN * hold + 1) / 2;
+        shaped_count = last - shaped_first + 1;
+        noise_state  = NOISE_SEED;
+        for (n = shaped_first; n <= last; n = n + 1) begin
+            re = 0.0;
+            im = 0.0;
+            centre = (2 * n - chip_x2) / (2 * hold);
+            for (k = centre - PULSE_SPAN - 1; k <= centre + PULSE_SPAN + 1; k = k + 1) begin
+                u = real'(2 * n - chip_x2 - 2 * k * hold) / (2.0 * hold);
+                if (k >= 0 && k < chips && u > -PULSE_SPAN && u < PULSE_SPAN) begin
+                    w     = chip_pulse(u);
+                    block = k / length;
+                    if (h < 2)
+                        chip = shaped_sign[block] * (shaped_gb[block] ? short_b[k % length] : short_a[k % length]);
+                    else
+                        chip = shaped_sign[block] * (shaped_gb[block] ? golay_b[k % length] : golay_a[k % length]);
+                    case (k % 4)
+                        0:       re = re + chip * w;
+                        1:       im = im + chip * w;
+                        2:       re = re - chip * w;
+                        default: im = im - chip * w;
+                    endcase
+                end
+            end
+
+            // band of h, carrier offset and noise
+            turns      = real'(((band_step * n) % 8 + 8) % 8) / 8.0 + carrier + SHAPED_OFFSET * (n - chip_x2 / 2);
+            rotate_cos = $cos(2.0 * PI * turns);
+            rotate_sin = $sin(2.0 * PI * turns);
+            noise_real = noise_draw();
+            noise_real = noise_real + noise_draw();
+            noise_real = noise_real + noise_draw();
+            noise_imag = noise_draw();
+            noise_imag = noise_imag + noise_draw();
+            noise_imag = noise_imag + noise_draw();
+            i = $rtoi($floor(SHAPED_AMPLITUDE * (re * rotate_cos - im * rotate_sin) + noise_real + 0.5));
+            q = $rtoi($floor(SHAPED_AMPLITUDE * (re * rotate_sin + im * rotate_cos) + noise_imag + 0.5));
+            shaped_real[n - shaped_first] = saturate8(i);
+            shaped_imag[n - shaped_first] = saturate8(q);
+        end
+    endtask
+
+    function automatic [15:0] shaped_sample(input integer sample);
+        integer    x;
+        reg [7:0]  i;
+        reg [7:0]  q;
+        x = sample - shaped_first;
+        if (x < 0 || x >= shaped_count)
+            return 16'd0;
+        i = 8'(shaped_real[x]);
+        q = 8'(shaped_imag[x]);
+        return {q, i};
+    endfunction
+
     // Random samples of 20 to 40 on every lane, for the commit phase
     bit        random_on = 1'b0;
     reg [31:0] random_state = 32'hC0FF_EE11;
@@ -431,7 +569,8 @@ module channels2_tb;
             word = (t + 2 - word_phase) / 2;
             afe_valid = 1'b1;
             for (lane = 0; lane < 5; lane = lane + 1)
-                afe_data[16*lane +: 16] = random_on ? random_sample() : sample_word(5 * word + lane);
+                afe_data[16*lane +: 16] = random_on ? random_sample() :
+                                          shaped_on ? shaped_sample(5 * word + lane) : sample_word(5 * word + lane);
         end else begin
             afe_valid = t >= 0 && phase == 2;
             afe_data  = {noise[15:0], noise, noise};
@@ -579,7 +718,7 @@ module channels2_tb;
         integer got_i;
         integer got_q;
         t = tick();
-        if (!monitor_on || packet_hyp != 2) begin
+        if (!monitor_on || packet_hyp != 2 || shaped_on) begin
         end else if (dm_valid === 1'b1) begin
             if (desc_count == 0) begin
                 if (out_last_tick >= 0 && t - out_last_tick != 2)
@@ -721,6 +860,97 @@ module channels2_tb;
     always @(negedge core_clk)
         if (tick() >= 0)
             valid_seen[tick() % 4096] = dm_valid;
+
+    // ================================================================
+    // Phase 6: preambles with the chips between the samples
+    // ================================================================
+
+    // The burst starts on an S word that is a multiple of 8, so the
+    // word phase and the mixers' quarter turns are the same for every
+    // preamble. Chip 0 stands half a chip after a sample of the bank's
+    // stream, at S position 5 w + 2 for H0 and H1 (a C sample k stands
+    // at S sample 2k - 5) and 5 w + 0.5 for H2, so every chip instant,
+    // the first one of the channel estimation field included, falls
+    // midway between two stream samples. The descriptor may take
+    // either, so it must lie within one sample of the instant. At each
+    // carrier phase (in 1/256 turn) the -Ga block peaks one sample off
+    // the period of the Ga block before.
+    integer shaped_phases [0:2][0:2];
+
+    initial shaped_phases = '{'{20, 86, 231}, '{33, 44, 231}, '{50, 52, 251}};
+
+    task automatic shaped_preamble(input integer h, input integer phase_256);
+        integer    k;
+        integer    arm_tick;
+        integer    hold;
+        integer    length;
+        integer    chip_x2;
+        integer    cef_x2;
+        integer    first_out;
+        integer    time_x8;
+        integer    error_x8;
+        reg [15:0] peak;
+        reg [15:0] state;
+        reg [3:0]  status;
+        reg [1:0]  mode;
+        string     what;
+
+        hold   = (h < 2) ? 2 : 1;
+        length = (h < 2) ? 128 : 256;
+        mode   = (h == 2) ? 2'd1 : 2'd0;
+        what   = $sformatf("H%0d preamble with the chips half a chip off the samples, carrier phase %0d/256", h, phase_256);
+
+        flag_bank  = h;
+        desc_count = 0;
+        desc_tick  = -1;
+        for (k = 0; k < 3; k = k + 1)
+            ring_command(OP_WRITE, ADDR_THRESH + 8'(k), (k == h) ? ((h < 2) ? SHORT_THRESHOLD[15:0] : 16'h0200) : 16'h1FFF);
+        ring_command(OP_WRITE, ADDR_QUAL, 16'd3);
+        ring_command(OP_WRITE, ADDR_TRACK, 16'h0000);
+        ring_command(OP_ARM, 8'h00, 16'd0);
+        arm_tick = tick();
+
+        first_word = 8 * ((tick() / 2 + 200) / 8 + 1);
+        chip_x2    = 10 * first_word + ((h < 2) ? 4 : 1);
+        cef_x2     = chip_x2 + 2 * 9 * length * hold;
+        shaped_burst(h, chip_x2, phase_256 / 256.0);
+        shaped_on = 1'b1;
+        while (tick() < 2 * ((shaped_first + shaped_count) / 5) + 120)
+            @(negedge core_clk);
+        ring_request(OP_READ, ADDR_PEAK, 16'd0, status, peak);
+        ring_request(OP_READ, ADDR_STATUS, 16'd0, status, state);
+
+        if (peak[15:13] !== h[2:0] || state[6:2] !== {mode, h[2:0]} || state[1] !== 1'b1)
+            fail($sformatf("%0s, not selected: PEAK %04h, STATUS %04h", what, peak, state));
+        else if (desc_count == 0)
+            fail($sformatf("%0s: no decision after the selection, no descriptor and STATUS %04h", what, state));
+        else if (desc_count > 1)
+            fail($sformatf("%0s: %0d descriptors, expected one", what, desc_count));
+
+        // C word v leaves at tick 4v + 14 and S word w at 2w + 9
+        if (desc_count > 0) begin
+            first_out = desc_tick;
+            for (k = desc_tick; k > arm_tick; k = k - 1)
+                if (valid_seen[k % 4096] === 1'b1)
+                    first_out = k;
+            if (h < 2)
+                time_x8 = 2 * cef_x2 + 20 - 40 * ((first_out - 14) / 4);
+            else
+                time_x8 = 4 * cef_x2 - 40 * ((first_out - 9) / 2);
+            error_x8 = 8 * integer'(desc_time) - time_x8;
+            if (desc_mode !== mode || desc_hyp !== h[2:0] || error_x8 > 8 || error_x8 < -8)
+                fail($sformatf("%0s: descriptor mode %0d hyp %0d time %0d, expected mode %0d hyp %0d time within 1 of %0.3f",
+                               what, desc_mode, desc_hyp, desc_time, mode, h, time_x8 / 8.0));
+            $display("%0s: descriptor in tick %0d mode %0d hyp %0d time %0d (%0.3f expected, error %0.3f) freq %06h",
+                     what, desc_tick, desc_mode, desc_hyp, desc_time, time_x8 / 8.0, error_x8 / 8.0, desc_freq);
+        end
+
+        // The output monitor expects the packet of phases 0 to 2, so it
+        // stays off until the winner's last word has left.
+        ring_command(OP_STOP, 8'h00, 16'd0);
+        repeat (32) @(negedge core_clk);
+        shaped_on = 1'b0;
+    endtask
 
     // ================================================================
     // Ring log
@@ -1179,6 +1409,8 @@ module channels2_tb;
     // ================================================================
 
     integer block;
+    integer hyp;
+    integer trial;
     integer last_sample;
     integer expect_tick;
     integer latency;
@@ -1208,7 +1440,8 @@ module channels2_tb;
             2:       $display("AFE words on odd ticks, decoy words on even ticks");
             3:       $display("H0 and H1 preambles in the standard's order");
             4:       $display("ring resets around selections");
-            default: $display("detection flags after decisions");
+            5:       $display("detection flags after decisions");
+            default: $display("preambles with the chips between the samples");
         endcase
         word_phase = (phase == 0) ? 0 : 1;
 
@@ -1229,7 +1462,11 @@ module channels2_tb;
                     c_preamble(1);
                 end
                 4:       ring_reset_sweep();
-                default: commit_flags();
+                5:       commit_flags();
+                default:
+                    for (hyp = 0; hyp < 3; hyp = hyp + 1)
+                        for (trial = 0; trial < 3; trial = trial + 1)
+                            shaped_preamble(hyp, shaped_phases[hyp][trial]);
             endcase
             if (failures == 0)
                 $display("BENCH PASS phase %0d", phase);

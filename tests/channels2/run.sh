@@ -35,7 +35,7 @@ fi
 
 passed=0
 failed=0
-for phase in 0 1 2 3 4 5; do
+for phase in 0 1 2 3 4 5 6; do
     log="$BUILD/phase$phase.log"
     "$BUILD/obj/channels2_tb" +phase=$phase > "$log" 2>&1
     status=$?
