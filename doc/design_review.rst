@@ -828,23 +828,116 @@ brought to the rotated preambles.
    * - W6
      - On the C and P streams the splitter's filters leave part of a
        peak on the neighbouring sample, which the removal turns by a
-       quarter against the peak. When the tracker accepts that word,
-       the inversion test ``Re(v * conj(value_h)) < 0`` can fire one or
-       two blocks before the -Ga block. In the ``lost`` case both H2
-       packets invert early (products of -0.35 and -0.54 of the
-       magnitudes), and in ``fullscale`` the H1 packet. The decision
-       still falls on the first -Gb block, because no Gb hit reaches the
-       threshold inside the training field.
-     - low
-     - None in release 2.1, which changes no tracking rule. A test that
-       asks for more than a quarter turn would remove it.
-     - ``lost`` and ``fullscale`` bench runs check the decisions that
-       the model gives.
+       quarter against the peak. The tracker accepts a periodic peak
+       one sample off the period, and the inversion test
+       ``Re(v * conj(value_h)) < 0`` then judged two values of different
+       sample phase. In the ``lost`` case both H2 packets inverted one
+       or two blocks before the -Ga block, and in ``fullscale`` the H1
+       packet. With band-limited chips half a chip off the samples the
+       -Ga block was missed as well, and the preamble got no decision:
+       10 of 48 such preambles on H0 to H5 in the model's self-test.
+     - high
+     - The test is made on ``Re(v * conj(value_h) * j^(d - N))`` for a
+       periodic peak at distance ``d`` (specification, section 9.4).
+       The arbiter registers the short products of both parts of the
+       product and ``d - N`` in the cycle of the peak, and takes the
+       sign of the chosen part in the next cycle, so every stated cycle
+       is kept. The products add 172 um2 of cells, and the starting
+       utilization rises to 67.03% (run r09, ``signoff/pending``).
+     - Model self-test (section "Sign inversion across a sample"),
+       bench run ``thresh_max`` and the two-channel bench with the
+       chips half a chip off the samples; in ``lost`` and
+       ``fullscale`` every packet now inverts at its -Ga block.
    * - W7
-     - The third packet of the ``lost`` case was built to leave the
-       inversion to a small product at the -Ga block. With the rotation
-       it inverts a block early (W6), so that case no longer tests what
-       it was built for. The fifth packet (H0) still does (-0.07).
+     - The fourth packet of the ``lost`` case (H2) was built to leave
+       the inversion to a small product at the -Ga block. With the
+       rotation its -Ga block peaks one sample off the period, and the
+       turned product there is -0.86 of the magnitudes, so that packet
+       no longer tests what it was built for. The fifth packet (H0)
+       still does (-0.08).
      - low
      - None yet: the case stays as generated and its aim is listed here.
      - None.
+
+7. Findings on release 2.2
+==========================
+
+The quarter turn in the sign inversion test (W6) was reviewed by a
+reviewer who had no part in it, with the requirements, the
+specification, the interface description, the RTL and the model. A unit
+bench of the review, kept outside the project, compared the arbiter RTL
+with the model's arbiter over 240 runs of 100,000 cycles at both
+settings of ``CHANNELS``. They held 4,485 decisions and 6,378
+inversions, with turned products of both signs and of exactly zero at
+``d = N - 1``, ``N`` and ``N + 1`` and values at full scale, and gave
+no mismatch. The sign of the turn was derived from section 6.2 and
+measured through the splitter's arithmetic, where the angle between a
+split peak's two samples is -73 to -108 degrees on H0 to H5. T1 to T5
+below are what it raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - H6 at amplitude 100, chips a quarter of a chip off the samples,
+       ``THRESH_6`` at 0x200, about a quarter of the peak metric of
+       about 2,070. The sample one ahead of a peak that is split across
+       two words lies on the pulse's negative side lobe and reaches 530.
+       The tracker accepts it at ``d = N - 1`` instead of the peak in
+       the next word, and its value is about ``-0.25j`` times the peak,
+       so the turned product inverts in the third Ga block. The -Ga block
+       is then missed, and the decision falls on the -Gb block only
+       because no Gb hit comes earlier. In the review's counts 13 of 192
+       such H6 preambles inverted early at thresholds of a quarter of
+       the peak, against 25 with the test of release 2.1. H0 to H5
+       showed none down to about 26% of the peak. The S stream at
+       ``CHANNELS`` = 2 was not simulated.
+     - medium
+     - None in release 2.2, which changes no tracking rule. The
+       integration notes ask for ``THRESH_6``, and ``THRESH_2`` at
+       ``CHANNELS`` = 2, of at least a third of the expected peak metric.
+     - Model self-test: H6 at a third to a half of its peak, one
+       inversion and one decision at every chip timing. No test at lower
+       thresholds.
+   * - T2
+     - Synthesized alone, the arbiter's decision path into ``commit_q``
+       went from +17 to -2 ps of setup slack at SS, and ``inverted_q``
+       to -7 ps.
+     - low
+     - None needed: in the routed block the paths through the product
+       registers keep +13.0 ps, and the block signs off (runs r09 and
+       s19).
+     - Sign-off ``slack``.
+   * - T3
+     - The model arms at the end of the track in a cycle in which a stop
+       arrives, where the interface description (section 8) and the RTL
+       give IDLE.
+     - low
+     - None in release 2.2, whose change is limited to the inversion
+       test. No case of the bench meets that cycle.
+     - None.
+   * - T4
+     - H6 at ``THRESH_6`` of 0x200 and amplitude 80, chips on the
+       samples: the decision can fall on a Gb side lobe 35 words after
+       the -Ga peak, with the descriptor time 337 samples off. Release
+       2.1 does the same.
+     - low
+     - The integration notes ask for the thresholds of T1, which lie
+       above those side lobes. The generated cases set H6 above its
+       early Gb hits.
+     - Cases of the bench (thresholds chosen above the side lobes).
+   * - T5
+     - The interface description and the specification said that a Gb
+       hit in the cycle of the inversion does not decide, which with the
+       sign taken in the next cycle reads as that next cycle, where a Gb
+       hit does decide.
+     - low
+     - Both now say that a Gb hit in the word of the inverting peak does
+       not decide and one in the winner's next word does.
+     - Review's unit bench (a Gb hit in the word after the peak).
