@@ -141,7 +141,7 @@ gds: $(FLOW_DIR)/final.gds
 # and 'make views-check' times them at a two-instance top.
 HANDOFF_DIR   ?= build/handoff
 VIEWS_FLOW    ?= $(FLOW_DIR)
-RELEASE       ?= 2.1
+RELEASE       ?= 2.2
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/golay_sync,.gds .lef .v .spef _func.sdc _shift.sdc _ss.lib _ff.lib)
 
 $(STAMP_DIR)/handoff.sum: FORCE

@@ -20,15 +20,15 @@ to each other. Port behaviour and registers are specified in the
 document "golay_sync: interface", and the design in "golay_sync: Golay
 preamble synchronizer specification".
 
-These notes are of release 2.1, one layout built from the RTL. Its
-function is that of release 2.0 except in the two cases that the
-interface description lists in its section 1, and the pins stand at new
-positions on the same edges (section 3).
+These notes are of release 2.2, one layout built from the RTL. Its
+function is that of release 2.1 except in the case that the interface
+description lists in its section 1, and the pins stand at new positions
+on the same edges (section 3).
 
 2. Hand-off views
 =================
 
-The views of release 2.1 are built by ``make handoff`` from the final
+The views of release 2.2 are built by ``make handoff`` from the final
 routed database and its extracted parasitics, into ``build/handoff/``.
 The file ``MANIFEST`` in that folder names the release, the commit that
 the views were built from and the checksum of each view. The views are
@@ -90,27 +90,27 @@ rectangle at the outline.
 ======  ======================  =====  =====  ==================
 Edge    Pins                    Layer  Count  Position (um)
 ======  ======================  =====  =====  ==================
-west    ``afe_valid``           M4     1      y 48.588
-west    ``afe_data``            M4     80     y 41.580 to 50.028
-east    ``dm_data``             M4     80     y 7.212 to 60.204
-east    ``dm_valid``            M4     1      y 14.508
-east    ``dm_desc_valid``       M4     1      y 76.812
-east    ``dm_desc_freq``        M4     24     y 17.772 to 28.716
-east    ``dm_desc_mode``        M4     2      y 102.252 to 111.468
-east    ``dm_desc_hyp``         M4     3      y 55.212 to 98.412
-east    ``dm_desc_time``        M4     16     y 55.308 to 58.956
-east    ``dm_det``              M4     7      y 107.244 to 121.356
-north   ``ring_clk``            M5     1      x 168.204
-north   ``ring_rst_n``          M5     1      x 167.340
-north   ``ring_in_valid``       M5     1      x 172.620
-north   ``ring_in_data``        M5     16     x 170.700 to 174.444
-north   ``ring_out_valid``      M5     1      x 173.772
-north   ``ring_out_data``       M5     16     x 171.948 to 173.580
+west    ``afe_valid``           M4     1      y 46.572
+west    ``afe_data``            M4     80     y 40.332 to 50.604
+east    ``dm_data``             M4     80     y 31.116 to 70.860
+east    ``dm_valid``            M4     1      y 64.716
+east    ``dm_desc_valid``       M4     1      y 74.700
+east    ``dm_desc_freq``        M4     24     y 61.260 to 71.052
+east    ``dm_desc_mode``        M4     2      y 98.028 to 108.588
+east    ``dm_desc_hyp``         M4     3      y 111.084 to 116.556
+east    ``dm_desc_time``        M4     16     y 107.244 to 112.332
+east    ``dm_det``              M4     7      y 111.660 to 131.628
+north   ``ring_clk``            M5     1      x 152.460
+north   ``ring_rst_n``          M5     1      x 152.748
+north   ``ring_in_valid``       M5     1      x 153.708
+north   ``ring_in_data``        M5     16     x 153.900 to 155.820
+north   ``ring_out_valid``      M5     1      x 154.668
+north   ``ring_out_data``       M5     16     x 152.556 to 154.284
 south   ``core_clk``            M5     1      x 140.940
-south   ``core_rst_n``          M5     1      x 150.636
-south   ``scan_en``             M5     1      x 120.108
+south   ``core_rst_n``          M5     1      x 120.108
+south   ``scan_en``             M5     1      x 120.012
 south   ``scan_in``             M5     33     x 0.780 to 253.836
-south   ``scan_out``            M5     33     x 102.444 to 164.364
+south   ``scan_out``            M5     33     x 95.532 to 168.876
 ======  ======================  =====  =====  ==================
 
 The bus groups of each edge interleave within the ranges given. The lag
@@ -144,28 +144,30 @@ insertion delay, as the chip sees it, is given below for an edge of
 40 ps at the pin, with no driving cell and no derate, on the block's
 extraction that is handed off with the views. Earliest and latest are
 the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-the timing models of run r08, taken over every register and lag memory
+the timing models of run r09, taken over every register and lag memory
 clock pin. The mean is taken over the registers alone, of the midpoint
 between early and late arrival, and is measured on the final database
 with ``scripts/report_insertion.tcl`` (``make insertion``), which also
-gives the TT row, since there is no TT model. Both are of run r08.
+gives the TT row, since there is no TT model. Both are of run r09.
 
 =============  ======  ============  ============  ============
 Clock          Corner  Earliest      Latest        Mean
 =============  ======  ============  ============  ============
-``core_clk``   SS      242.0 ps      274.0 ps      257.9 ps
-``core_clk``   TT      183.8 ps      209.0 ps      196.4 ps
-``core_clk``   FF      150.5 ps      171.9 ps      161.3 ps
-``ring_clk``   SS      68.8 ps       79.2 ps       73.1 ps
-``ring_clk``   TT      52.7 ps       61.0 ps       56.3 ps
-``ring_clk``   FF      43.1 ps       50.4 ps       46.4 ps
+``core_clk``   SS      226.1 ps      265.0 ps      242.4 ps
+``core_clk``   TT      171.5 ps      203.4 ps      184.8 ps
+``core_clk``   FF      139.7 ps      169.1 ps      152.2 ps
+``ring_clk``   SS      72.7 ps       81.6 ps       77.2 ps
+``ring_clk``   TT      56.0 ps       63.0 ps       59.5 ps
+``ring_clk``   FF      46.0 ps       51.9 ps       49.0 ps
 =============  ======  ============  ============  ============
 
 The chip's tree must clock its own registers that talk to the block's
-ports at the pin's arrival plus the mean, at each corner. The mean lies
-within 1 ps of the midpoint of earliest and latest at every corner
-(0.9 ps before it for ``ring_clk`` at SS), so a tool that balances to
-the models' midpoint meets it.
+ports at the pin's arrival plus the mean, at each corner. For
+``ring_clk`` the mean lies within 0.1 ps of the midpoint of earliest and
+latest. For ``core_clk`` it lies 2.2 ps (FF) to 3.1 ps (SS) before the
+midpoint, so a tool that balances to the models' midpoint clocks the
+chip's registers up to 3.1 ps later than the mean. The chip's tree
+should be balanced to the mean.
 
 The clock tree tables carry no derate, and neither do the timing arcs
 of section 2. Earliest and latest differ by the spread of the arrivals
@@ -173,7 +175,7 @@ and by the libraries' range of pin capacitance. The figures grow by 0.8
 to 2.5 ps for each 10 ps of slew at the pin between 20 and 80 ps, and
 the models hold the range from 0 to 320 ps. An edge of 40 ps is
 assumed, close to the slowest edge that the block's tree gives a
-register (33.9 ps at TT in the sign-off's ``clocks`` check, run s17).
+register (29.4 ps at TT in the sign-off's ``clocks`` check, run s19).
 
 The mean arrival of the sign-off's ``clocks`` check is larger than the
 insertion delay above, because it counts the ``BUFx4_ASAP7_75t_R``
@@ -181,10 +183,10 @@ driving cell of the constraints on the clock pin, the derates and the
 sign-off's own extraction. The port budgets of section 7 count from
 that mean.
 
-At SS that mean is 257.7 ps for ``core_clk`` and 82.5 ps for
-``ring_clk`` (run s17). At SS the 277 port registers of ``core_clk`` lie
-within 6.3 ps of the sign-off mean, and the 144 of ``ring_clk`` within
-2.7 ps.
+At SS that mean is 243.2 ps for ``core_clk`` and 96.3 ps for
+``ring_clk`` (run s19). At SS the 278 port registers of ``core_clk`` lie
+within 7.3 ps of the sign-off mean, and the 143 of ``ring_clk`` within
+1.1 ps.
 
 5. Resets
 =========
@@ -230,6 +232,13 @@ After power-up the block is brought into use in the following order:
 3. Read ``STATUS`` until bit 7 (core ready) is 1 and bit 8 (reload in
    flight) is 0.
 4. Write ``QUAL``, ``TRACK`` and the thresholds, then send an arm.
+
+Each threshold should be at least a third of the peak metric that its
+hypothesis reaches at the expected input level. Below about a quarter
+of it, H6, and H2 at ``CHANNELS`` = 2, can take the side lobe ahead of
+a peak that is split across two words for the peak and find the sign
+inversion early, or decide on a Gb side lobe (design review, items T1
+and T4).
 
 6. Register ring
 ================
@@ -306,19 +315,18 @@ and the block from its one reference register, and the check allows
 Port group                  SS setup,   SS setup,   FF hold,    FF hold,
                             top (ps)    block (ps)  top (ps)    block (ps)
 ==========================  ==========  ==========  ==========  ==========
-AFE inputs                  +21.7       +19.6       +25.2       +24.7
-Demodulator outputs         +77.2       +93.4       +36.3       +44.2
-Ring inputs                 +5,246.0    +5,246.0    +18.8       +18.5
-Ring outputs                +5,741.9    +5,748.4    +53.7       +58.0
-Ring hop from rx0 to rx1    +9,102.8    none        +76.2       none
+AFE inputs                  +51.4       +56.2       +6.5        +4.9
+Demodulator outputs         +113.0      +134.2      +21.8       +36.3
+Ring inputs                 +5,271.8    +5,269.7    +17.3       +16.2
+Ring outputs                +5,727.9    +5,735.1    +45.1       +49.1
+Ring hop from rx0 to rx1    +9,145.6    none        +84.8       none
 ==========================  ==========  ==========  ==========  ==========
 
-These figures are of the r08 views. Every group is met at the top. The
-demodulator outputs read 16.2 ps less setup slack at the top than in
-the block, beyond the 10 ps that the check allows, and on the safe
-side, so the views check fails and the miss is listed in
-``signoff/pending``. Their hold slack is 7.9 ps less, within the
-tolerance. The top derates the models' arcs by 5% and clocks the
+These figures are of the r09 views (run s19). Every group is met at
+the top. The demodulator outputs read 21.3 ps less setup slack and
+14.5 ps less hold slack at the top than in the block, beyond the 10 ps
+that the check allows, and on the safe side, so the views check fails
+and the miss is listed in ``signoff/pending``. The top derates the models' arcs by 5% and clocks the
 demodulator at the earliest arrival inside the
 instance, where the block's budget counts from the register nearest
 the mean.
@@ -337,11 +345,11 @@ below.
 ======  ===========  ===========  ====================================
 Rail    Block drop   Limit        Left to the chip level
 ======  ===========  ===========  ====================================
-VDD     1.75%        3%           1.25%
-VSS     1.71%        3%           1.29%
+VDD     1.76%        3%           1.24%
+VSS     1.72%        3%           1.28%
 ======  ===========  ===========  ====================================
 
-These figures are of sign-off run s17. The worst point of both rails
+These figures are of sign-off run s19. The worst point of both rails
 lies at the eastern lag memory of H6, the second macro from the west
 core edge, near the south-west corner.
 
@@ -359,16 +367,16 @@ and the derotator are active.
 ===========================  ===========
 Part                         Power
 ===========================  ===========
-Total                        157.5 mW
+Total                        158.7 mW
 Lag memories (8)             85.8 mW
-Sequential cells             40.8 mW
-Combinational cells          17.9 mW
-Clock trees                  13.1 mW
-Leakage (within the above)   1.2 mW
+Sequential cells             40.9 mW
+Combinational cells          18.0 mW
+Clock trees                  14.0 mW
+Leakage (within the above)   1.3 mW
 ===========================  ===========
 
 The window runs from 15,344 to 17,169 ns of the run, and the figures
-are of sign-off run s17.
+are of sign-off run s19.
 
 The activity comes from a simulation without cell delays, so glitch
 power is left out. The lag memory figure is what their typical Liberty
@@ -385,8 +393,8 @@ of odd length returns the shifted bit inverted.
 ============  ==================  ============  ===================================
 Chains        Ports               Clock         Contents
 ============  ==================  ============  ===================================
-0 to 31       ``scan_in[31:0]``,  ``core_clk``  registers on ``core_clk``, 1,342 or
-              ``scan_out[31:0]``                1,343 flops a chain, 42,963 in all
+0 to 31       ``scan_in[31:0]``,  ``core_clk``  registers on ``core_clk``, 1,345 or
+              ``scan_out[31:0]``                1,346 flops a chain, 43,069 in all
 32            ``scan_in[32]``,    ``ring_clk``  290 registers on ``ring_clk``
               ``scan_out[32]``
 ============  ==================  ============  ===================================
@@ -404,17 +412,17 @@ controller must meet that budget against both clocks. A change of
 ``scan_en`` timed against one clock and taken by the other domain's
 flops is bounded by one shift period, with no hold check, as for the
 other crossings between the clocks. The enable reaches its slowest
-flops through a buffer tree of 25 stages inside the block, and
+flops through a buffer tree of 18 stages inside the block, and
 ``scan_en`` is timed at the shift period only, so the scan controller
 changes it only while both clocks run at that period. The worst paths
 from ``scan_en`` in the shift mode on the routed block are given below,
-from ``make paths`` on the sign-off's extraction (runs r08 and s17).
+from ``make paths`` on the sign-off's extraction (runs r09 and s19).
 
 ===========  ==========  =================================================================================
 Check        Slack       Endpoint
 ===========  ==========  =================================================================================
-Setup at SS  +709.2 ps   ``g_hyp[6].g_used.u_bank.stage[7].u_stage.u_delay_line.tap[54].stored_q[9]`` (SE)
-Hold at FF   +22.1 ps    ``g_hyp[0].g_used.u_lag.g_single.low_half_q[21]`` (SE)
+Setup at SS  +646.1 ps   ``g_hyp[4].g_used.u_bank.stage[8].u_stage.pipeline.b_q[58]`` (SE)
+Hold at FF   +4.9 ps     ``g_hyp[4].g_used.u_lag.lag_q[23]`` (SE)
 ===========  ==========  =================================================================================
 
 11. Placing two instances
@@ -446,23 +454,23 @@ only, which both models use. Every timing, power and IR drop figure that
 rests on them is therefore an estimate, and the block times its paths
 to and from them with a doubled derate of 10%.
 
-13. Moving from release 2.0
+13. Moving from release 2.1
 ===========================
 
-Release 2.1 is a new layout, so it replaces every layer of the GDS of
-release 2.0, base layers included, and the chip takes it with the new
+Release 2.2 is a new layout, so it replaces every layer of the GDS of
+release 2.1, base layers included, and the chip takes it with the new
 abstract, timing models, netlist and parasitics. The outline, the pin
-layers and the edge of each pin are as in 2.0. The positions of all
-pins along their edges have changed except those of ``scan_en`` and
+layers and the edge of each pin are as in 2.1. The positions of all
+pins along their edges have changed except those of ``core_clk`` and
 ``scan_in`` (section 3), so the chip's routes to the pins are made
 again. The block has no spare cells.
 
-Software sees the register map of release 2.0. The two cases in which
-the ports behave differently from release 2.0 are listed in the
-interface description, section 1. Each bank now removes the standard's
-pi/2 chip rotation, so a preamble sent with it reaches the full peak
-metric, and thresholds must be set for that metric rather than the
-halved one of release 2.0. ``dm_desc_time`` points at the first sample
-of the channel estimation field. ``dm_data`` still carries the chip
-rotation, which the demodulator removes (interface description,
-section 4.1).
+Software sees the register map of release 2.1. The case in which the
+ports behave differently from release 2.1 is listed in the interface
+description, section 1: a preamble whose chips fall between the
+samples of the bank's stream now gets its decision. Each bank removes
+the standard's pi/2 chip rotation, as in release 2.1, so a preamble
+sent with it reaches the full peak metric, and ``dm_desc_time`` points
+at the first sample of the channel estimation field. ``dm_data`` still
+carries the chip rotation, which the demodulator removes (interface
+description, section 4.1).

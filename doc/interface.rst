@@ -18,24 +18,27 @@ demodulator ports run on ``core_clk`` (710 ps), the ring ports on
 ``ring_clk`` (10 ns), and the two clocks are asynchronous. Figures are
 given for ``CHANNELS`` = 4 unless stated otherwise.
 
-This description is of release 2.1. Against release 2.0, the ports and
-registers behave differently in the two cases below.
+This description is of release 2.2. Against release 2.1, the ports
+behave differently in the case below.
 
-==============================  ================================  ================================
-Case                            Release 2.0                       Release 2.1
-==============================  ================================  ================================
-Short training field sent       a third to a half of the peak     the rotation is removed in
-with the standard's pi/2 chip   metric, in two peaks 8 samples    every bank, the peak of
-rotation                        either side of each block's end,  ``N * q`` falls on the last
-                                no selection at thresholds set    sample of each block, and
-                                for the full metric, and a        ``dm_desc_time`` is the index
-                                ``dm_desc_time`` off by several   of the first sample of the
-                                samples at halved thresholds      channel estimation field
-                                                                  (section 4.1)
-Short training field sent       peak of ``N * q`` on the last     a third to a half of the peak
-without the rotation            sample of each block              metric, in two peaks 8 samples
-                                                                  either side of each block's end
-==============================  ================================  ================================
+==============================  ==================================  ================================
+Case                            Release 2.1                         Release 2.2
+==============================  ==================================  ================================
+Short training field whose      a -Ga block that peaks one sample   one inversion, at the -Ga
+chips fall between the          off the period can be missed, and   block, and the decision on the
+samples of the bank's stream    the preamble then gets no decision  -Gb block, with
+(a sub-band preamble captured   (10 of 48 preambles half a chip     ``dm_desc_time`` within one
+at any chip timing)             off, in the model's self-test);     sample of the first sample of
+                                false inversions can come inside    the channel estimation field
+                                the training field                  (section 5.2)
+==============================  ==================================  ================================
+
+Every bank removes the standard's pi/2 chip rotation, so a preamble
+sent with it reaches the full peak metric of ``N * q`` on the last
+sample of each block, and ``dm_desc_time`` is the index of the first
+sample of the channel estimation field (section 4.1). A preamble sent
+without the rotation reaches a third to a half of that metric, in two
+peaks 8 samples either side of each block's end.
 
 2. Ports
 ========

@@ -36,7 +36,7 @@ Output                        up to 5 derotated samples per cycle, a
                               descriptor and 7 detection flags
 Detection latency             at most 36 cycles (section 12)
 Lag memories                  8 macros of 128 words of 64 bits
-Size                          120,171 synthesized cells, with the 8 macros
+Size                          121,077 synthesized cells, with the 8 macros
                               (section 14.1)
 ============================  ==============================================
 
@@ -786,8 +786,8 @@ that setting meets the output goal (section 13 gives the block at 2).
 
 The planned size of about 82,000 placed cells was an estimate made
 before synthesis, and the measured size replaces it. The netlist has
-120,171 cells, 43,253 of them registers, with a cell area of
-22,682.0 um2 (run r08), 1.47 times the estimate. At two channels the
+121,077 cells, 43,359 of them registers, with a cell area of
+22,853.7 um2 (run r09), 1.48 times the estimate. At two channels the
 block synthesized to 55,071 cells against about 40,000 estimated, 1.4
 times (run r02, not repeated on the present RTL). The estimate was
 therefore off at both settings alike, not the setting. The banks take
@@ -807,28 +807,28 @@ named cell that they drive, scan inputs included. The count is made by
 =================================  ===========  =======  =======
 Unit                               Synthesized  Placed   Routed
 =================================  ===========  =======  =======
-Banks H0 to H3                     30,170       30,793   32,296
-Banks H4 and H5                    22,155       22,613   24,014
-Bank H6                            17,976       18,226   20,360
-Estimators H0 to H6                14,723       15,171   15,208
-Mode arbiter                       9,566        9,941    9,994
-Derotator                          9,154        9,664    9,644
-Splitter                           8,399        8,736    8,876
-Lag memory logic                   6,028        6,144    6,702
-Ring node and core configuration   1,618        1,646    1,656
-Sample input, time base, resets    249          252      491
-Output port logic                  123          155      150
+Banks H0 to H3                     30,019       30,592   32,436
+Banks H4 and H5                    21,852       22,225   24,117
+Bank H6                            17,788       18,073   20,216
+Estimators H0 to H6                14,420       14,720   14,824
+Mode arbiter                       11,704       12,179   12,395
+Derotator                          8,967        9,547    9,631
+Splitter                           8,299        8,679    8,878
+Lag memory logic                   6,022        6,183    6,841
+Ring node and core configuration   1,626        1,664    1,688
+Sample input, time base, resets    247          249      468
+Output port logic                  123          160      160
 Port buffers                       0            317      317
-Scan enable tree                   0            1,164    2,341
-Clock trees                        0            0        1,253
+Scan enable tree                   0            1,158    1,162
+Clock trees                        0            0        1,390
 Tie and tap cells                  2            5,512    5,512
 Lag memory macros                  8            8        8
-All, without fillers               120,171      130,342  138,822
+All, without fillers               121,077      131,266  140,043
 =================================  ===========  =======  =======
 
-Layout adds 6,327 hold buffers, 5,228 repair buffers, 1,744 remapped
-cells, 1,029 load and slew buffers and 317 port buffers on the routed
-block (run r08).
+Layout adds 7,284 hold buffers, 4,302 repair buffers, 1,554 remapped
+cells, 1,162 load and slew buffers and 317 port buffers on the routed
+block (run r09).
 
 14.2 Outline
 ------------
@@ -836,15 +836,15 @@ block (run r08).
 The outline is that of the limits, at an aspect ratio of 1.6:1: a core
 of 250.344 by 156.330 um in 579 rows of 4,636 sites, and a die of
 254.664 by 160.650 um (40,911.8 um2). With flops counted at the size
-of their scan twins, the cells take 23,633.7 um2 and the macros
+of their scan twins, the cells take 23,813.1 um2 and the macros
 2,247.2 um2. With the tap cells, the starting utilization at the scan
-stage is 66.57% (run r08). This misses the tolerance of 0.5 points
+stage is 67.03% (run r09). This misses the tolerance of 0.5 points
 around 66%, and the miss is listed in ``signoff/pending`` under
 ``start_utilization``. An outline sized from this netlist for 66% would
-have 581 rows of 4,651 sites and a die of 41,180 um2, above the limit of
+have 583 rows of 4,667 sites and a die of 41,458 um2, above the limit of
 40,912 um2, so the outline of the limits is kept. The final utilization,
-with the clock trees and every repair buffer, is 69.69% (27,276 um2,
-run r08), under the cap of section 15. The macro row is 8 x 8.36 um of
+with the clock trees and every repair buffer, is 70.37% (27,538.6 um2,
+run r09), under the cap of section 15. The macro row is 8 x 8.36 um of
 macros, with a channel of 18 um between the west core edge and the
 first macro and 34.3 um between pairs.
 
@@ -870,14 +870,14 @@ South  69    ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``,
 cleared bank registers, the bank clock-gate enables, the 8 lag memory
 write enables, the estimator registers and the arbiter's own. Both are
 timed as single-cycle paths with no exception. On the routed block the
-worst endpoint of ``afe_q`` has +38.8 ps of setup slack at SS and that
-of ``commit_q`` +84.4 ps (run r08).
+worst endpoint of ``afe_q`` has +46.3 ps of setup slack at SS and that
+of ``commit_q`` +111.2 ps (run r09).
 
 15. Floorplan
 =============
 
 The core is a rectangle of 1.6:1, the outline of the limits, with a
-starting utilization of 66.57% (section 14.2). Samples enter on the west edge, the demodulator is on the
+starting utilization of 67.03% (section 14.2). Samples enter on the west edge, the demodulator is on the
 east edge, the ring is on the north edge, and scan, ``core_clk`` and
 ``core_rst_n`` are on the south edge.
 
@@ -935,8 +935,8 @@ by one shift period, with no hold check, as for the other crossings.
 17. RTL freeze
 ==============
 
-The RTL of release 2.1 is that of commit 861226a, and the layout of run
-r08 was built from it. Every later change to ``rtl/`` names, in its
+The RTL of release 2.2 is that of commit 8339f56, and the layout of run
+r09 was built from it. Every later change to ``rtl/`` names, in its
 commit, the report, review item or failing test that asks for it, and
 is followed by a new layout and a new sign-off run.
 
@@ -950,22 +950,22 @@ configuration of its own.
 18. Release
 ===========
 
-Release 2.1 is one layout, built by ``make`` from ``rtl/`` and the flow
+Release 2.2 is one layout, built by ``make`` from ``rtl/`` and the flow
 scripts of a clean checkout, with the sign-off configuration
 ``golay_sync``. ``make handoff`` builds its views from the final routed
 database, with a manifest that names the release and the commit.
-Release 2.1 has no spare cells.
+Release 2.2 has no spare cells.
 
-Release 2.1 is commit db4ce9c. On a clean clone of it, ``make signoff``
-rebuilt the layout of run r08 with the checksums in
-``signoff/released.md5`` and gave SIGNOFF PASS under the release bars
-(run s18).
+The whole sign-off of the layout of run r09, in the working tree of
+commit fd4616c, gave SIGNOFF PASS (run s19).
 
 19. Earlier releases
 ====================
 
-Release 2.0 is commit 651ed99, the layout of run r07, which removed no
-chip rotation; its release run is s16. Releases 1.0 to 1.3 are one
+Release 2.1 is commit db4ce9c, the layout of run r08, whose inversion
+test judged ``Re(v * conj(value_h))`` whatever the distance of the peak;
+its release run is s18. Release 2.0 is commit 651ed99, the layout of
+run r07, which removed no chip rotation; its release run is s16. Releases 1.0 to 1.3 are one
 layout and three ECO stages on its routed database. Commit 880381f builds all four and checks them against the
 checksums of their release runs. The ECO patches (``eco/``), stages
 (``flow/eco1_*.tcl`` to ``flow/eco3_*.tcl``), the scripts that they
