@@ -28,6 +28,7 @@ e04   1572564      ECO 3      +7.3        0           +5.3       n/a       0 [8]
 e05   cdd9f51      ECO 3      +7.3        0           +5.3       n/a       0 [8]  27,422      140,298 [3]
 r07   afc37f1      routed     +10.0       0           +9.3       0         0      27,257      138,739 [3]
 r08   861226a      routed     +8.1        0           +9.3       0         0      27,276      138,822 [3]
+r09   8339f56      routed     +3.9        0           +8.0       0         0      27,539      140,043 [3]
 ====  ===========  =========  ==========  ==========  =========  ========  =====  ==========  =========
 
 [1] Cell area of the synthesized netlist. [2] Synthesized cells at
@@ -65,6 +66,7 @@ s15   97523bb      r07              +16.1       +7.25      PASS, recording
 s16   651ed99      r07, rebuilt     +16.1       +7.25      PASS, release 2.0 [11]
 s17   f1c6199      r08              +13.8       +9.02      PASS, recording
 s18   db4ce9c      r08, rebuilt     +13.8       +9.02      PASS, release 2.1 [13]
+s19   fd4616c      r09              +14.7       +5.67      PASS, recording
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -109,6 +111,8 @@ and the release 1.2 record ``s12_release.rst``, the ECO 3 trials
 ``r07_release2.rst``, its whole sign-off ``s15_signoff.rst`` and the
 release run ``s16_release.rst``, and for release 2.1 the layout record
 ``r08_rotation.rst``, its whole sign-off ``s17_signoff.rst`` and the
-release run ``s18_release.rst``. Run
+release run ``s18_release.rst``, and for release 2.2 the layout
+record ``r09_inversion_turn.rst`` and its whole sign-off
+``s19_signoff.rst``. Run
 r07 is the new layout from ``rtl/`` of release 2.0; its figures are
 the flow's own, on its extraction.

@@ -3,19 +3,19 @@ golay_sync,bench_detect_latency_cycles,22
 golay_sync,bench_out_gsps,7.0423
 golay_sync,bench_power_from_ns,15344.2
 golay_sync,bench_power_to_ns,17168.9
-golay_sync,cell_area_um2,24888.7
+golay_sync,cell_area_um2,25151.8
 golay_sync,core_area_um2,39136.3
 golay_sync,die_area_um2,40911.8
-golay_sync,excepted_endpoints,173708
+golay_sync,excepted_endpoints,174132
 golay_sync,exceptions,17
-golay_sync,hold_slack_ns,0.009016
+golay_sync,hold_slack_ns,0.005673
 golay_sync,max_delays_ns,5.71
 golay_sync,period_ns,0.71
-golay_sync,power_mw,157.491
-golay_sync,setup_slack_ns,0.013799
-golay_sync,synth_cells,120163
-golay_sync,timed_endpoints,217597
-golay_sync,wire_length_um,549057
+golay_sync,power_mw,158.677
+golay_sync,setup_slack_ns,0.01467
+golay_sync,synth_cells,121069
+golay_sync,timed_endpoints,218127
+golay_sync,wire_length_um,567365
 golay_sync_eco1,bench_detect_latency_cycles,22
 golay_sync_eco1,bench_out_gsps,7.0423
 golay_sync_eco1,bench_power_from_ns,15344.2
