@@ -956,8 +956,10 @@ scripts of a clean checkout, with the sign-off configuration
 database, with a manifest that names the release and the commit.
 Release 2.2 has no spare cells.
 
-The whole sign-off of the layout of run r09, in the working tree of
-commit fd4616c, gave SIGNOFF PASS (run s19).
+Release 2.2 is commit 2f2a3a0. On a clean clone of it, ``make signoff``
+rebuilt the layout of run r09 with the checksums in
+``signoff/released.md5`` and gave SIGNOFF PASS under the release bars
+(run s20).
 
 19. Earlier releases
 ====================

@@ -67,6 +67,7 @@ s16   651ed99      r07, rebuilt     +16.1       +7.25      PASS, release 2.0 [11
 s17   f1c6199      r08              +13.8       +9.02      PASS, recording
 s18   db4ce9c      r08, rebuilt     +13.8       +9.02      PASS, release 2.1 [13]
 s19   fd4616c      r09              +14.7       +5.67      PASS, recording
+s20   2f2a3a0      r09, rebuilt     +14.7       +5.67      PASS, release 2.2 [14]
 ====  ===========  ===============  ==========  =========  ===================
 
 [4] ECO configuration, with the 1.0 bench and names that the
@@ -83,7 +84,9 @@ ECO 3 sign-off of 40ef8df lacked its ``files.synth`` netlist (fixed in
 098d278, the release commit). [11] ``make signoff`` on a clean clone
 beside the locked limits with the release bars; the views check failed
 on the demodulator outputs, beyond its tolerance on the safe side. [13]
-As [11], on a clean clone of db4ce9c; mutants 28 of 30.
+As [11], on a clean clone of db4ce9c; mutants 28 of 30. [14] As [11],
+on a clean clone of 2f2a3a0; the views check failed on the
+demodulator outputs at SS and at FF.
 
 Run s04 is ``make signoff`` on a clean clone with an empty build
 folder. It rebuilt the layout of r06 with equal checksums, and its own
@@ -113,6 +116,6 @@ release run ``s16_release.rst``, and for release 2.1 the layout record
 ``r08_rotation.rst``, its whole sign-off ``s17_signoff.rst`` and the
 release run ``s18_release.rst``, and for release 2.2 the layout
 record ``r09_inversion_turn.rst`` and its whole sign-off
-``s19_signoff.rst``. Run
+``s19_signoff.rst`` and the release run ``s20_release.rst``. Run
 r07 is the new layout from ``rtl/`` of release 2.0; its figures are
 the flow's own, on its extraction.

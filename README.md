@@ -38,11 +38,11 @@ is listed in `signoff/pending`, since the outline that the flow would
 size for 66% (583 rows of 4,667 sites) is larger than the limits allow
 (40,912 um2).
 
-The whole sign-off of the r09 layout (run s19, `make signoff` in the
-working tree of commit fd4616c) gave SIGNOFF PASS; 13 of the project's
-14 scripts passed, and the views check failed as listed below. The
-release run, `make signoff` with the release bars on a clean clone of
-the release commit, is recorded in the table below once it is made.
+Release 2.2 is commit 2f2a3a0. On a clean clone of it beside the
+locked limits, with an empty build folder and home, `make signoff`
+rebuilt the layout with the checksums of r09 (`signoff/released.md5`)
+and gave SIGNOFF PASS under the release bars; 13 of the project's 14
+scripts passed, and the views check failed as listed below (run s20).
 
 Release 2.1 (commit db4ce9c), release 2.0 (commit 651ed99) and releases
 1.0 to 1.3 were signed off on their own layouts. Releases 1.0 to 1.3 were one layout and three ECO
@@ -54,9 +54,10 @@ s05 to s14).
 
 ## Targets and results
 
-The 2.2 figures come from the whole sign-off s19 (`make signoff` on the
-working tree of commit fd4616c, layout r09) and from `make` targets on
-the r09 database; the 2.1 figures from the release run s18 (commit
+The 2.2 figures come from the release run s20 (commit 2f2a3a0, the
+layout of r09 rebuilt with equal checksums), whose sign-off repeated
+every figure of the whole sign-off s19, and from `make` targets on the
+r09 database; the 2.1 figures from the release run s18 (commit
 db4ce9c). The last column names the check that measured each figure: a
 sign-off check, or one of the project's own scripts. Records are in
 `runs/`.
@@ -95,8 +96,8 @@ on the safe side and is listed in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Release run of 2.2: `make signoff` on a clean clone, release bars | not yet made |
-| Whole sign-off of the 2.2 layout | SIGNOFF PASS, 28 checks passed, in the working tree of fd4616c (s19, 37 minutes) |
+| Release run of 2.2: `make signoff` on a clean clone, release bars | SIGNOFF PASS, 29 checks passed; own scripts 13 of 14, the views check failing as below (s20, commit 2f2a3a0, tag release-2.2, 43.1 minutes) |
+| Whole sign-off of the 2.2 layout | SIGNOFF PASS, 28 checks passed, in the working tree of fd4616c (s19, 37 minutes), with the figures of s20 |
 | Project's own scripts on the 2.2 layout | pass: routed slack, floorplan and scan rules (45 of 45), broadcasts and SLVT, four-state reset on RTL and on the routed netlist, shift through 33 chains, equivalence of the routed and of the placed netlist, hand-off views, worst paths, cells by unit (s19); placed and clock-tree slack and skew in CI. The starting utilization is reported open as listed, and the views check fails as below |
 | CI | no dry run of `.ci/run` on a clean clone of the 2.2 commits yet; `make function`, the two-channel bench and the model's self-test passed in the working tree |
 | Preamble whose chips fall between the stream's samples (review table, W6) | closed in 2.2: the inversion test undoes the quarter turn of a peak one sample off the period; `thresh_max` and the two-channel bench (phase 6) drive such preambles on every hypothesis, and on the 2.1 RTL they get no decision |
@@ -126,8 +127,8 @@ of the release and commit, and `make views-check` times them at a
 two-instance top. `make signoff` rebuilds the block from a clean
 checkout, runs the whole sign-off and the project's scripts on it, and
 builds and checks the views; give `SIGNOFF_ARGS=--release` for the
-release bars. With eight sign-off jobs it took 42.4 minutes on the
-present 15-core, 47 GB machine, at most 32.2 GB in use (s18). The
+release bars. With eight sign-off jobs it took 43.1 minutes on the
+present 15-core, 47 GB machine, at most 30.1 GB in use (s20). The
 release's checksums are in `signoff/released.md5` (`md5sum -c` after
 `make`).
 
