@@ -4155,7 +4155,94 @@ module golay_sync_tb;
             fail($sformatf("STATUS %04h after the core reset, expected no winner or mode", value));
         expect_peak(16'h0000, "after the core reset");
 
+        status_hold_phases();
         peak_hold();
+    endtask
+
+    // Core resets at twelve phases of the status handshake. The core
+    // starts a status transfer at core edge R + 48 after a core reset
+    // and then one every 6 ring cycles, locked to the ring edges that
+    // synchronize its request, as in the ring reset sweep. The node
+    // samples a request at the first ring edge after it rises and
+    // loads the transfer two edges later (interface description,
+    // section 7.6). Trial k selects, lets STATUS settle and pins the
+    // core reset low k * 5 ns after the first sampling edge of the
+    // previous reset's transfers, moved on by whole 6-cycle periods, so
+    // the twelve trials cover one period and some of them fall between
+    // the start of a transfer and its load. The transfer carries the
+    // values captured at its start (section 7.7), so a transfer that
+    // lands during the reset brings the core from before it, and the
+    // STATUS and PEAK reads up to 3 ring cycles after core edge R + 48
+    // must show the selection from before the reset.
+    localparam integer HOLD_PHASES = 12;
+
+    task automatic status_hold_phases();
+        reg [15:0] value;
+        reg [15:0] settled;
+        reg [15:0] selected;
+        reg [15:0] status_value;
+        reg [15:0] peak_value;
+        integer    k;
+        integer    tries;
+        integer    status_data;
+        integer    peak_data;
+        integer    last;
+        longint    anchor_ps;
+        longint    reset_ps;
+        longint    limit_ps;
+        string     list;
+
+        watchdog_ns = watchdog_ns + HOLD_PHASES * 4000;
+        list = "";
+        for (k = 0; k < HOLD_PHASES; k = k + 1) begin
+            wait_ready();
+            command_ok(OP_ARM);
+            tries = 0;
+            value = 16'd0;
+            while (value[1:0] !== 2'd2 && tries < 40) begin
+                reg_read(ADDR_STATUS, value);
+                tries = tries + 1;
+            end
+            wait_ring_cycles(16);
+            expect_state(2'd2);
+            reg_read(ADDR_STATUS, settled);
+            reg_read(ADDR_PEAK, selected);
+            if (settled[1:0] !== 2'd2 || settled[6:2] !== status_fields(selected))
+                fail($sformatf("STATUS %04h and PEAK %04h after the selection of phase trial %0d", settled, selected, k));
+
+            // first ring edge that samples the request started at core
+            // edge R + 48 of the previous reset
+            anchor_ps = ((core_edge_ps(48) + 5000) / 10000) * 10000 + 5000;
+            reset_ps  = anchor_ps + longint'(k) * 5000;
+            while (reset_ps < ring_fall_ps() + 10000)
+                reset_ps = reset_ps + 60000;
+            @(negedge core_clk);
+            while (core_fall_ps() < reset_ps)
+                @(negedge core_clk);
+            core_reset_assert();
+            repeat (64) @(negedge core_clk);
+            core_reset_release();
+
+            limit_ps = core_edge_ps(48) + 30000;
+            last = cycle_before(limit_ps + 1);
+            if (ring_cycle > last - 4)
+                fail("bench timing: STATUS and PEAK reads cannot reach the last edge of the hold");
+            while (ring_cycle < last - 4)
+                @(negedge ring_clk);
+            read_pair(0, status_value, peak_value, status_data, peak_data);
+            if (peak_data != last)
+                fail("bench timing: PEAK data word not at the last edge of the hold");
+            if (status_value[6:0] !== settled[6:0] || peak_value !== selected)
+                fail($sformatf("STATUS %04h and PEAK %04h within 3 ring cycles of core edge R + 48, core reset pinned %0d ps after a ring edge that samples a status request, before the reset STATUS %04h and PEAK %04h",
+                               status_value, peak_value, (reset_ps - anchor_ps) % 60000, settled, selected));
+            list = {list, $sformatf(" %0d", (reset_ps - anchor_ps) % 60000)};
+        end
+        $display("status hold at %0d core reset phases, ps after a sampling ring edge:%0s", HOLD_PHASES, list);
+
+        wait_ready();
+        wait_ring_cycles(16);
+        expect_state(2'd0);
+        expect_peak(16'h0000, "after the core resets of the phase trials");
     endtask
 
     // PEAK over a second core reset, after the selection of H6 in the
