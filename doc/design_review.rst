@@ -259,7 +259,10 @@ of release 1.0.
      - low
      - Interface 7.7 and section 8 say that it can still change once.
      - Bench run ``core_reset`` and ``status_hold`` with a selection
-       before the reset.
+       before the reset. ``status_hold`` also pins the core reset at
+       twelve phases 5 ns apart over one 6-cycle period of the status
+       handshake and reads ``STATUS`` and ``PEAK`` at the last ring edge
+       of the hold, so some of its transfers land during the reset.
    * - E7
      - Read ``PEAK`` (H3), a transfer with a new H3 selection lands, read
        ``STATUS`` (H3): the winners agree, but ``PEAK`` holds the older

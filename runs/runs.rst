@@ -98,7 +98,8 @@ configuration. Run s09 is release 1.1.
 
 Records: ``s01_signoff.rst``, ``s02_signoff.rst``, ``s03_signoff.rst``, ``r01_trial_netlist.rst``, ``r02_two_channels.rst``,
 ``r03_placement_repair.rst``, ``r04_clock_trees.rst``, ``r05_scan_chains.rst``, ``r06_routing.rst``, and the
-functional records ``m01_mutants.rst`` and ``m02_mutants.rst``, the
+functional records ``m01_mutants.rst``, ``m02_mutants.rst`` and
+``m03_status_phases.rst``, the
 views record ``v01_views.rst``, the clean-clone record
 ``s04_clean_signoff.rst``, the release record ``s05_release.rst``, the
 ECO trial ``e01_eco1_trial.rst`` and the ECO sign-off records

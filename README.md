@@ -111,6 +111,7 @@ on the safe side and is listed in `signoff/pending`.
 | `dm_data` rotation against `dm_desc_time` (review table, W5) | stated in the interface description, section 4.1; no bench run checks it |
 | Length-256 and length-512 sequences | open: built by the specification's recursion and sent time-reversed, as for length 128; not compared with the sequences that IEEE 802.11ay sends on bonded channels, because no copy of that standard was at hand, and the model and the bench build them by the same recursion |
 | Mutants | 99 (the early flag of H0's tracker stuck at 1) survived the first version of the new test in a trial of the bench; an added H0 phase at which the -Ga block peaks late catches it, and s19 caught all but 16 and 28, which survive as in every release (m02 record) |
+| Status transfer in flight at a core reset | closed: the bench run `status_hold` pins the core reset at twelve phases 5 ns apart over one period of the status handshake and reads `STATUS` and `PEAK` at the end of the hold; `rtl/` passes all twelve, and a copy whose status register loads in every cycle but a transfer's start fails four of them (m03 record). The two-channel bench does not repeat the trials |
 | Power-on order of the resets (review table, L8) | open in the design: the core reset must end only after the ring reset has acted (interface description, section 3.1); the integration notes state it |
 | Clock tree structure (review item R10) | one tree with a skew bound; the planned equal-depth, always-enabled and cloned gates were not built |
 | `rtl` check | part of the compare points rest on random simulation, as in 1.0; `equiv` proves the final netlist against the synthesized one in full |
