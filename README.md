@@ -99,7 +99,7 @@ on the safe side and is listed in `signoff/pending`.
 | Release run of 2.2: `make signoff` on a clean clone, release bars | SIGNOFF PASS, 29 checks passed; own scripts 13 of 14, the views check failing as below (s20, commit 2f2a3a0, tag release-2.2, 43.1 minutes) |
 | Whole sign-off of the 2.2 layout | SIGNOFF PASS, 28 checks passed, in the working tree of fd4616c (s19, 37 minutes), with the figures of s20 |
 | Project's own scripts on the 2.2 layout | pass: routed slack, floorplan and scan rules (45 of 45), broadcasts and SLVT, four-state reset on RTL and on the routed netlist, shift through 33 chains, equivalence of the routed and of the placed netlist, hand-off views, worst paths, cells by unit (s19); placed and clock-tree slack and skew in CI. The starting utilization is reported open as listed, and the views check fails as below |
-| CI | `.ci/run` on a clean clone of 2f2a3a0 with an empty home folder: 14 of 14 in 14.8 minutes; later commits change only the README, records and the specification's release section, and `signoff/released.md5` |
+| CI | `.ci/run` on a clean clone of ddab0d9 with an empty home folder: 14 of 14 in 13.2 minutes; the release commit 2f2a3a0 gave 14 of 14 in 14.8 minutes |
 | Preamble whose chips fall between the stream's samples (review table, W6) | closed in 2.2: the inversion test undoes the quarter turn of a peak one sample off the period; `thresh_max` and the two-channel bench (phase 6) drive such preambles on every hypothesis, and on the 2.1 RTL they get no decision |
 | Preamble with the standard's pi/2 chip rotation | closed in 2.1: removed in every bank at both settings of `CHANNELS`; the bench drives the rotated preamble on every hypothesis |
 | Starting utilization | open: 67.03% against 66% within 0.5 points in the locked outline (r09, `signoff/pending`) |
